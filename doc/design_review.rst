@@ -1,0 +1,218 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Concrete cases were worked
+through it step by step, and only faults that could be shown with a failing
+case were reported (rows R1 to R12). The plan was then fixed, and the fixes
+stand in the *Engine specification*. A second set of cases (rows S1 to S5) was
+found later by reading the plan and the requirements. Nothing was run to find
+them.
+
+The column "Covered by" names the bench run or flow run that exercises each
+row. The results are entered from those runs, and a row stays open until
+then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 34 12 7
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - high
+     - With the ready registered in the top and again in the partition, its
+       round trip is three to four cycles. Two sources that send to one
+       destination in every cycle then overflow a two-entry skid and lose a
+       bundle of 16 products. A ready that is safe against this caps each
+       source at one half or two thirds of full rate (32 to 43 MACs per
+       cycle).
+     - The ready is registered once, in the receiving skid, and the sender's
+       port register takes it directly. The round trip is two cycles, and two
+       entries carry full rate. The drain link follows the same rule.
+     - bench run contention
+     - open
+   * - R2
+     - high
+     - With every port corner at the channel crossing, the four diagonal
+       264-bit buses (1,056 wires) all pass the 12 x 12 um crossing, about
+       528 wires on each side. That is more than its tracks once the pin
+       access of crossbar logic placed there and about 340 dispatch and
+       register wires are counted.
+     - The crossbar is distributed. Source skids stand at the source corners,
+       and destination arbiters, multiplexers and registers at the
+       destination corners. The diagonals run along the channel arms, one
+       pair per arm, and dispatch, drain and register wires use the north and
+       south strips. If an arm overflows, the diagonals move to the strips
+       with one more stage for every pair.
+     - flow run tile global route
+     - open
+   * - R3
+     - medium
+     - The tile draws about 250 mW in 0.11 mm2, and about 120 mW of it
+       (banks, adders and crossbar) in a band around the channel crossing, at
+       about 6 W/mm2. Scaled from known ASAP7 results, a 40 um bump pitch
+       drops 3% or more in that band against the 1.5% given to the top.
+     - Bumps start at a 20 um pitch per rail. The first drop analysis sets the
+       pitch and the M8/M9 width over the band.
+     - flow run power and drop analysis
+     - open
+   * - R4
+     - medium
+     - An outline sized for 54% on the synthesis netlist reaches 57% to 61%
+       once scan flops, hold buffers on about 970 macro inputs and repair
+       cells are in.
+     - Utilization is counted on the final placement, and the outline is
+       sized from a placed scan netlist with an allowance for hold and repair
+       (about 130 um partition, about 330 um tile).
+     - flow run floorplan check
+     - open
+   * - R5
+     - medium
+     - ``macs_per_cycle`` computed as acceptance rate x 4 x ``LANES`` reports
+       16 instead of 32 at 8 lanes. At 8 lanes the four-block workload also
+       makes sources meet.
+     - The figure counts 16 MACs per block at either lane count. An 8-lane
+       build offers its workload at one activation every two cycles.
+     - bench run workload
+     - open
+   * - R6
+     - medium
+     - Full rate needs each row's blocks to rotate over the owners. With rows
+       stored in ascending column order, two sources meet on one destination
+       (block 1 of row 3 and block 0 of row 4 in the same cycle).
+     - The rotating owner order is a rule of the weight layout, written by
+       the reference model's packer and stated in the *Interface
+       specification* (see also S5).
+     - bench run workload
+     - open
+   * - R7
+     - low
+     - Under the full-rate workload no crossbar slot is ever empty, so a
+       register access to an accumulator waits for the whole run and the
+       register port hangs.
+     - The access is a fifth requester in the destination's round-robin
+       arbiter and is served within five cycles.
+     - bench run regs
+     - open
+   * - R8
+     - low
+     - The middle-half window leaves out the 4,096-cycle drain, so vectors
+       run back to back reach far less than 64 MACs per cycle.
+     - The figure is stated as the rate while a vector is computed, and the
+       whole-vector rate is reported beside it as no target.
+     - bench run drain
+     - open
+   * - R9
+     - high
+     - A one-cycle stall for a register access to a single-port macro lets
+       the next stage capture the register word. Header ``h`` is read at edge
+       ``k``, the register word at ``k+1``, and at ``k+2`` the header register
+       takes that word as a spurious block. Value and directory macros fail
+       in the same way.
+     - A register access takes two cycles of the reading unit, the access and
+       a re-read of the held address.
+     - bench run regs
+     - open
+   * - R10
+     - high
+     - A core reset alone with a register read in flight clears the core's
+       acknowledge. The read is performed again and answers the next
+       request, and every later response is one behind. On a config reset the
+       mirror case merges two requests.
+     - After either reset the config half takes no request until the
+       synchronized acknowledge and the core's busy flag are low. The
+       handling of a core reset was changed again by S1.
+     - bench run core_reset, bench run cfg_reset
+     - open
+   * - R11
+     - medium
+     - With the accumulators kept through reset, a core reset during a drain
+       or in mid-vector leaves old sums, and after power-up the banks hold
+       unknown values.
+     - After a core reset the tile writes zero to every accumulator word
+       (64 cycles) with ``fab_in_ready`` low.
+     - bench run core_reset
+     - open
+   * - R12
+     - low
+     - ``fab_in_ready`` is a register, so it is still high in the cycle in
+       which the synchronized reset first asserts, and an activation is taken
+       into logic that is being reset.
+     - The ready, valid and acknowledge of each port are gated by the
+       synchronized reset of their domain.
+     - bench run core_reset, bench run cfg_reset
+     - open
+   * - S1
+     - high
+     - A core reset alone while the master holds ``cfg_req`` for a read
+       leaves the master waiting for an acknowledge that the cleared bridge
+       never sends. Or the cleared config half takes the held request as a
+       new one and performs a write twice.
+     - The config half keeps its handshake state through a core reset. The
+       held request is performed after the reset and the accumulator clear
+       and is acknowledged exactly once. A read returns the value after the
+       reset, and a write completed before the reset is performed again with
+       the same data.
+     - bench run core_reset
+     - open
+   * - S2
+     - high
+     - A config reset between the synchronized request reaching the core and
+       the core seeing the reset lets the core sample an address and data
+       that the master is already changing after its reset. A write then
+       lands on a wrong directory entry, header or value word.
+     - Address, data and write strobe are captured in config-domain
+       registers without reset, loaded only when a request is taken. They
+       stay stable until the core half is idle.
+     - bench run cfg_reset (a set of words read back)
+     - open
+   * - S3
+     - medium
+     - After a core reset the 64-cycle accumulator clear owns the write
+       ports, but the config half can take a request two config edges after
+       the reset ends. A register write to an accumulator can then be lost,
+       or zeroed later by the clear.
+     - The core's busy flag stays high from the reset until the clear has
+       finished, and the register port takes no request before then.
+     - bench run core_reset (access to the last word cleared)
+     - open
+   * - S4
+     - high
+     - A register write to a sum followed in the next slot by an update to
+       the same word is lost, because forwarding covered only adder results.
+     - Register accesses pass through the same read-modify-write stage as
+       updates. A write replaces only the addressed half, loads the
+       forwarding register and uses the same address comparison.
+     - bench run regs (write and update to one sum in adjacent slots)
+     - open
+   * - S5
+     - medium
+     - With rows of five blocks the header order of the plan (block ``k`` of
+       each row in partition ``k mod 4``) cannot hold for every row. Two
+       sources then meet somewhere in every period, and the rate falls below
+       64 MACs per cycle.
+     - The rotation of a partition carries on from one of its rows to the
+       next, and rows of five, six and seven blocks are held to the same
+       target.
+     - bench run rows5
+     - open
+
+Cases worked through in the first review without a fault:
+
+* the directory, header and value field widths,
+* values that straddle two words, word 511 included,
+* the lane expansion rule and the product masking, against the reference
+  digest, MaskPE article, section on innovations and implementation details,
+* the seven-cycle latency, equal for all 16 pairs,
+* the accumulate read-modify-write traced at R, R+1 and R+2, with about
+  580 ps for the loop's logic,
+* four dispatch credits,
+* scan chains in one domain each, with clock gates enabled by ``scan_en``,
+* the fabric and register port budgets,
+* the partition pin count against 250 um of edge,
+* the top's cell estimate.
