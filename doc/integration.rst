@@ -38,7 +38,7 @@ Port                Dir   Protocol
 ``acc_slot``        in    one-cycle pulse granting the requested slot, never in
                           a cycle with ``acc_valid``; the access then passes the
                           bank pipeline in place of a bundle
-``drain_start``     in    one-cycle pulse: read and clear all 256 sums
+``drain_start``     in    one-cycle pulse: read and clear all 1,024 sums
 ``drain_valid``     out   sum valid, with ``drain_data``; sums leave in local
                           order, block 0 lanes 0 to 15 first
 ``drain_ready``     in    registered in the top's receiving skid

@@ -4,8 +4,8 @@ Interface specification
 The engine multiplies a stream of INT8 activations by a block-sparse INT8
 weight matrix of 4,096 rows and 4,096 columns and accumulates 4,096 INT32
 column sums. This document gives everything that is seen at the tile's ports
-and registers. The block diagram, floorplan and clocking are in the design
-plan, and the partition boundary is described in the integration notes.
+and registers. The data flow, floorplan and clocking are in the engine specification, and
+the partition boundary is described in the integration notes.
 
 Ports
 -----
