@@ -1,0 +1,83 @@
+include = "signoff/spmm_tile.limits.toml"
+design = "designs/spmm_tile.json"
+
+[files]
+synth = "build/spmm_tile/synth/spmm_tile.v"
+def = "build/spmm_tile/final.def"
+gds = "build/spmm_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/spmm_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spmm_tile.sdc"]
+
+# hardened partition
+[[macro]]
+name = "spmm_part"
+lef = "build/spmm_part/abstract/spmm_part.lef"
+gds = "build/spmm_part/final.gds"
+lib = { slow = "build/spmm_part/abstract/spmm_part_SS.lib", typical = "build/spmm_part/abstract/spmm_part_TT.lib", fast = "build/spmm_part/abstract/spmm_part_FF.lib" }
+
+# memories of the top and of the partition
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["sim/macros/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.v"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# scan ports in func, with the budget of their clock's other ports
+[[timing.port]]
+name = ["scan_in[4]", "scan_out[4]"]
+modes = ["func"]
+input_ns = [0.0, 2.75]
+output_ns = [0.0, 2.75]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+
+# register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_cfg.request", "u_bridge_core.core_ack", "u_bridge_core.core_busy"]
+reason = "request, acknowledge and busy levels of the register port, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_cfg.held_we", "u_bridge_cfg.held_addr", "u_bridge_cfg.held_wdata", "u_bridge_core.core_rdata"]
+reason = "held while the synchronized request or acknowledge that qualifies them is high"
+
+# reset pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous pins, each through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in shift the synchronizer flops are links of their scan chains, and the chain flush tests them"
