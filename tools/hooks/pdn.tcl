@@ -1,0 +1,1 @@
+check_run {power_grid clocked timed}
