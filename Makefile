@@ -1,0 +1,127 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+THREADS := 8
+export FLOW_HOME ?= /opt/orfs/flow
+
+BUILD := build
+PART := $(BUILD)/spmm_part
+
+include tools/tools.mk
+-include flow/tile.mk
+
+RTL_FILES := rtl/spmm_pkg.sv $(filter-out rtl/spmm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+PART_SDC := constraints/spmm_part.sdc
+SDC_FILES := $(PART_SDC) constraints/mode.sdc
+
+# the flow times func with scan_en left free, so shift paths are placed and repaired too
+export SDC_MODE := build
+export SDC_HELPER_DIR := /opt/signoff
+COMMON_FLOW := $(sort $(wildcard flow/common/*.tcl)) flow/part/config.tcl
+
+.PHONY: part-synth part-floorplan part-pdn part-scan part-gpl part-place part-abstract part-eqcheck \
+	part-check part-early clean FORCE
+
+part-synth: $(PART)/synth/spmm_part.v
+part-floorplan: $(PART)/floorplan.odb
+part-pdn: $(PART)/pdn.odb
+part-scan: $(PART)/scan.odb
+part-gpl: $(PART)/gpl.odb $(PART)/gpl.check
+part-place: $(PART)/place.odb $(PART)/place.check
+part-abstract: $(PART)/abstract/spmm_part.lef
+part-eqcheck: $(PART)/eqcheck/proved
+
+# A stamp holds the hash of a stage's settings and input files. It is rewritten only
+# when that hash changes, so a stage is redone on new content and never on a new date.
+# $(call input_stamp,SETTINGS,FILES)
+define input_stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(1); cat $(2); } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+# synthesis
+
+$(PART)/synth.stamp: FORCE
+	$(call input_stamp,$(THREADS) $(SDC_MODE) $(RTL_FILES) $(PART_SDC),$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk \
+		flow/common/libraries.tcl flow/common/cells.tcl)
+
+$(PART)/synth/spmm_part.v: $(PART)/synth.stamp
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	DESIGN_TOP=spmm_part SYNTH_DIR=$(@D) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(PART_SDC) \
+		$(call run_synthesis,tools/synth.tcl,$(@D)/synth.log)
+	cat $(@D)/summary.txt
+
+# layout stages, each from the database of the one before
+
+export PART_DIR := $(CURDIR)/$(PART)
+export SDC_FILE := $(CURDIR)/$(PART_SDC)
+
+$(PART)/floorplan.stamp: $(PART)/synth.stamp FORCE
+	$(call input_stamp,$(THREADS),$< flow/part/floorplan.tcl flow/part/estimates.tcl $(COMMON_FLOW) $(SDC_FILES) tools/tools.mk tools/hooks/floorplan.tcl)
+
+$(PART)/floorplan.odb: $(PART)/floorplan.stamp | $(PART)/synth/spmm_part.v
+	$(call run_layout,flow/part/floorplan.tcl,$(PART)/floorplan.log)
+
+$(PART)/pdn.stamp: $(PART)/floorplan.stamp FORCE
+	$(call input_stamp,$(THREADS),$< flow/part/pdn.tcl $(COMMON_FLOW) tools/hooks/pdn.tcl)
+
+$(PART)/pdn.odb: $(PART)/pdn.stamp | $(PART)/floorplan.odb
+	$(call run_layout,flow/part/pdn.tcl,$(PART)/pdn.log)
+
+$(PART)/scan.stamp: $(PART)/pdn.stamp FORCE
+	$(call input_stamp,$(THREADS),$< flow/part/scan_swap.tcl $(COMMON_FLOW) tools/hooks/scan.tcl)
+
+$(PART)/scan.odb: $(PART)/scan.stamp | $(PART)/pdn.odb
+	$(call run_layout,flow/part/scan_swap.tcl,$(PART)/scan.log)
+
+$(PART)/gpl.stamp: $(PART)/scan.stamp FORCE
+	$(call input_stamp,$(THREADS),$< flow/part/global_place.tcl flow/part/scan_stitch.tcl $(COMMON_FLOW) tools/hooks/gpl.tcl)
+
+$(PART)/gpl.odb: $(PART)/gpl.stamp | $(PART)/scan.odb
+	$(call run_layout,flow/part/global_place.tcl,$(PART)/gpl.log)
+
+$(PART)/place.stamp: $(PART)/gpl.stamp FORCE
+	$(call input_stamp,$(THREADS),$< flow/part/place.tcl flow/part/picture.tcl $(COMMON_FLOW) tools/hooks/place.tcl)
+
+$(PART)/place.odb: $(PART)/place.stamp | $(PART)/gpl.odb
+	$(call run_layout,flow/part/place.tcl,$(PART)/place.log)
+	PICTURE=$(PART_DIR)/place.png $(call run_picture,flow/part/picture.tcl,$(PART)/picture.log)
+
+# floorplan and scan targets, held on the placed design
+
+$(PART)/%.check: $(PART)/%.odb checks/floorplan_part.tcl
+	CHECK_DEF=$(PART_DIR)/$*.def CHECK_STAGE=$* $(call run_layout,checks/floorplan_part.tcl,$(PART)/$*.check.log)
+	grep -h '^check' $(PART)/$*.check.log
+	touch $@
+
+part-check: $(PART)/place.check
+
+# timing views and abstract for the tile, each corner in a session of its own
+
+ABSTRACT_CORNERS := SS TT FF
+
+$(PART)/abstract.stamp: $(PART)/place.stamp FORCE
+	$(call input_stamp,$(THREADS) $(ABSTRACT_CORNERS),$< flow/part/abstract.tcl $(COMMON_FLOW) $(SDC_FILES) tools/hooks/abstract.tcl)
+
+$(PART)/abstract/spmm_part.lef: $(PART)/abstract.stamp | $(PART)/place.odb
+	mkdir -p $(@D)
+	for corner in $(ABSTRACT_CORNERS); do \
+		CORNER=$$corner SDC_NO_DRIVERS=1 $(call run_layout,flow/part/abstract.tcl,$(@D)/abstract_$$corner.log); \
+	done
+
+# equivalence of the netlist that CI places against the RTL
+
+$(PART)/eqcheck/proved: $(PART)/gpl.odb tools/equivalence.tcl
+	$(call run_equivalence,$(PART)/eqcheck,$(PART)/gpl.v,$(PART)/synth/stages,$(RTL_FILES))
+	touch $@
+
+# early sign-off on the placed DEF
+
+part-early: $(PART)/place.odb
+	signoff run signoff/spmm_part.toml --early $(PART)/place.def
+
+clean:
+	rm -rf $(PART)

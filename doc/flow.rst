@@ -1,0 +1,157 @@
+Partition flow
+==============
+
+The hardened partition ``spmm_part`` is built by make, one script a stage,
+and every stage saves its database under ``build/spmm_part/``. A stage starts
+from the database of the stage before it, so any stage can be run again alone.
+Each stage has a stamp file that holds a hash of its scripts, settings and
+inputs, and of the stamp of the stage before it. The stamp is rewritten only
+when the hash changes, so a stage is redone when the content of its inputs
+changes and never because of a file's date.
+
+The programs behind each step, and their versions, are listed in
+``tools/README.rst``.
+
+Stages
+------
+
+=================== ============================== ====================================
+Target              Script                         Result
+=================== ============================== ====================================
+``part-synth``      ``tools/synth.tcl``            ``synth/spmm_part.v``,
+                                                   ``synth/summary.txt``
+``part-floorplan``  ``flow/part/floorplan.tcl``    ``floorplan.odb``
+``part-pdn``        ``flow/part/pdn.tcl``          ``pdn.odb``
+``part-scan``       ``flow/part/scan_swap.tcl``    ``scan.odb``
+``part-gpl``        ``flow/part/global_place.tcl`` ``gpl.odb``, ``gpl.def``, ``gpl.v``
+``part-place``      ``flow/part/place.tcl``        ``place.odb``, ``place.def``,
+                                                   ``place.png``, ``reports/``
+``part-abstract``   ``flow/part/abstract.tcl``     ``abstract/spmm_part.lef`` and one
+                                                   Liberty view a corner
+``part-eqcheck``    ``tools/equivalence.tcl``      ``eqcheck/proved``
+=================== ============================== ====================================
+
+``part-gpl`` and ``part-place`` also run ``checks/floorplan_part.tcl`` on the
+stage's DEF. ``make clean`` removes ``build/spmm_part``. Settings that several
+stages share are in ``flow/part/config.tcl``, and the platform, the corners
+and the wire values in ``flow/common/``, which the tile's flow reads as well.
+
+CI runs ``make part-gpl`` and ``make part-eqcheck``. The first fails on an
+unconstrained endpoint, a constraint that matches nothing, an unconnected
+supply, an illegal macro or a miss of the floorplan and scan targets. The
+second proves the stitched netlist of ``part-gpl`` equal to the RTL with
+``scan_en`` held at 0 and the scan outputs removed.
+
+Synthesis
+---------
+
+Synthesis reads the full RTL with ``rtl/spmm_pkg.sv`` first, the slow corner of
+the RVT, LVT and SLVT cells and the memories' views, and the partition's
+constraints in the ``build`` mode, in which ``scan_en`` is free so that shift
+paths are placed and repaired too. Flops map only to cells that have a scan
+twin, registers keep their RTL names and the instantiated clock gates stay.
+
+Floorplan
+---------
+
+The outline is a square sized for 54% utilization, counted as standard-cell
+and macro area over the core area on the final placement, with scan, hold,
+clock tree and repair cells included. The floorplan stage computes it from the
+synthesized netlist:
+
+* the standard-cell area of the netlist,
+* the area that scan adds, which is the difference between each flop and its
+  scan twin,
+* five BUFx2 for hold on every macro input that logic drives,
+* 4% of the cell area for repair at placement, measured on the placed runs,
+  6% for timing repair after the clock tree and 3% for the tree itself,
+* taps and end caps, 0.5% of the core.
+
+The core side is the square root of that area plus the 5,384 um2 of macros
+over 0.54, rounded up to 2.16 um, the step that rows (0.27 um) and M4 tracks
+(0.048 um) share. The die adds a margin of 2.16 um on each side. The west
+edge must also hold a value macro and the header macro stacked, 126.24 um.
+
+The eleven macros are found by their kit names. The eight accumulator banks
+(fakeregfile_64x64) stand in two columns of four along the east edge, from
+the south edge up, so that the north-east corner is left to the product and
+bundle port registers. The west column is mirrored (MY), so the pins of both
+columns face a channel of 13.8 um that holds the adders, the forwarding
+registers and the hold buffers of the bank inputs. The value macros
+(fakeram_256x128) face each other across a 15.1 um channel at the south-west
+corner, the west one mirrored, and the header macro (fakeram_256x64) stands on
+the west one, mirrored, facing the walker. Every macro is R0 or MY, because
+its pins are on one vertical edge in M4. Macro origins are on a 0.432 um step
+in x and a 2.16 um step in y, so every macro pin lies on an M4 track, and rows
+are cut 1.08 um around each macro.
+
+Pins are placed on the north and east edges only, in groups by interface.
+Product output (``prod_``) takes the east end of the north edge and bundle
+input (``acc_``) the north end of the east edge, the corner that faces the
+crossbar in every placement. The activation, drain, register, scan, clock and
+reset pins share the south half of the east edge, which lies next to the
+strips that carry dispatch, drain and register wires in all four placements.
+North pins are on M5, east pins on M4 and M6.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails on the rows, M5 straps and M6 straps, and the M6
+straps are the partition's supply pins, onto which the top drops vias from its
+M7 to M9 mesh. The M5 straps (0.12 um) repeat every 4.32 um, so each 8.36 um
+accumulator bank has two straps of each net over its M4 supply pins, which a
+macro grid joins to M5. The M6 straps (0.288 um) repeat every 8.64 um. Taps
+stand every 25 um in each row and at both ends of every row piece. The stage
+fails if ``check_power_grid`` finds an unconnected shape on VDD or VSS.
+
+The grid ends on M6, so it has none of the M6 to M7 and M8 to M9 via arrays
+whose cut pitch the kit's spacing rules bound. Those are the top's.
+
+Scan
+----
+
+After the power grid every flop is replaced by its scan twin under the same
+name (SDFHx1 for DFFHQNx1, and so on). SDFH has only an inverting output, so
+the data path keeps ``QN`` and the chains invert from flop to flop. Every
+``SE`` pin, including the clock gates' test enables, is on ``scan_en``, and
+the serial inputs are tied low until the chains are stitched.
+
+After the first global placement the flops are stitched into four chains by
+location, from ``scan_in[k]`` to ``scan_out[k]``. The flops are split into four
+horizontal bands of equal count. Each chain runs west along the lower half of
+its band and back east along the upper half, in 4 um columns of alternating
+direction, so that both ends stay near the scan pins. No chain ends on the
+first stage of a synchronizer. The final global placement then continues
+from the first.
+
+Placement
+---------
+
+Placement is timing driven with the platform's wire values, and clock wires
+are estimated on M5. ``repair_design`` fixes slew, load and fanout and builds
+the buffer tree of ``scan_en``, and the cells are then legalized and checked.
+The stage reports the worst and total slack at the slow corner with the
+constraints' derates and uncertainty, the 20 worst endpoints, the limits and
+the utilization under ``build/spmm_part/reports/``, and draws
+``build/spmm_part/place.png``.
+
+Abstract
+--------
+
+``part-abstract`` writes a LEF abstract of the placed partition and one
+Liberty timing view for each of the slow, typical and fast corners. Each view
+is written in a session with that corner alone and from the constraints
+without port drivers, because a driver on the clock port would be counted into
+every arc. These views are for the tile's trial placement. They rest on a
+placement with ideal clocks and estimated wires.
+
+Floorplan check
+---------------
+
+``checks/floorplan_part.tcl`` reads a DEF and fails if the design misses a
+floorplan or scan target: utilization within two points of 54% once the
+remaining repair, clock tree and hold cells are counted, a square outline,
+eleven macros in R0 or MY inside the core, on grid and apart, pins on the
+north and east edges only and on M1 to M6, the flow's signal layers within M1
+to M6, the SLVT share of at most 32%, and four scan chains on ``clk`` that
+hold every flop exactly once and differ in length by at most one flop.

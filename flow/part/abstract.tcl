@@ -1,0 +1,16 @@
+source flow/common/platform.tcl
+source flow/part/config.tcl
+run_hook abstract
+
+read_db $::env(PART_DIR)/place.odb
+read_sdc $::env(SDC_FILE)
+source flow/common/rc.tcl
+estimate_parasitics -placement
+
+set out $::env(PART_DIR)/abstract
+write_timing_model -library_name spmm_part_$corner $out/spmm_part_$corner.lib
+
+# the LEF is the same at every corner, so the slow session writes it
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $out/spmm_part.lef
+}

@@ -1,0 +1,34 @@
+# standard cells and macros over the core, on the final placement
+set target_utilization 0.54
+set utilization_band 0.02
+
+# Growth from the synthesized netlist to the final placement. Scan adds the
+# difference to each flop's twin, which the floorplan counts exactly. Hold
+# buffers take about five BUFx2 on every macro input that logic drives. Repair
+# at placement, the clock tree and timing repair after it take shares of the
+# synthesized cell area, the first measured on the placed runs.
+set placement_repair_share 0.04
+set timing_repair_share 0.06
+set clock_tree_share 0.03
+set hold_buffers_per_pin 5
+
+# taps and end caps, as a share of the core
+set tap_share 0.005
+
+set signal_layers {M2 M6}
+set clock_layers {M4 M6}
+
+set scan_chains 4
+set scan_clock clk
+
+# die edge to core, on the 2.16 um step that rows and M4 tracks share
+set core_margin 2.16
+
+# rows kept clear around every macro
+set macro_halo 1.08
+
+# flops that no chain may end on
+set synchronizer_first_stage {*sync*}
+
+# placement density, well above the share that the cells fill
+set placement_density 0.60

@@ -1,0 +1,13 @@
+source flow/common/libraries.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $::env(PART_DIR)/place.def
+
+# cells, macros and pins, without rows, rails and straps
+save_image -width 1400 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(PICTURE)

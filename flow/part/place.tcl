@@ -1,0 +1,32 @@
+source flow/common/platform.tcl
+source flow/part/config.tcl
+run_hook place
+
+read_db $::env(PART_DIR)/gpl.odb
+read_sdc $::env(SDC_FILE)
+source flow/common/rc.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# slew, load and fanout, which also builds the buffer tree of scan_en
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+# timing at the slow corner with the derates and uncertainty of the constraints
+set reports $::env(PART_DIR)/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $reports/place_timing.rpt
+report_tns -digits 1 >> $reports/place_timing.rpt
+report_worst_slack -min -digits 1 >> $reports/place_timing.rpt
+report_design_area >> $reports/place_timing.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports/place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_limits.rpt
+
+write_db $::env(PART_DIR)/place.odb
+write_def $::env(PART_DIR)/place.def
+write_verilog $::env(PART_DIR)/place.v
