@@ -304,10 +304,14 @@ Core reset alone (``rst_n`` low, ``cfg_rst_n`` high):
   takes 64 cycles. ``STATUS.CLEAR`` is high and ``fab_in_ready`` low until then,
   and the register port takes no new request until it has finished.
 * A register request that was taken before or during the reset and not yet
-  acknowledged is performed once the clear has finished, and is acknowledged
-  exactly once. A read returns the value after the reset. A write whose first
-  performance had already completed before the reset is performed again with
-  the same data, which leaves the same result.
+  acknowledged is acknowledged exactly once. If the core domain had not
+  finished the access when the reset arrived, the access is performed once the
+  clear has finished, and a read returns the value after the reset. If the core
+  domain had finished it, the acknowledge that was already crossing completes
+  the request, and a read returns the value from before the reset. Which of the
+  two applies is free for a reset in the last three cfg_clk cycles before
+  ``cfg_ack`` rises. A write is never performed with other data or at another
+  address.
 * The first activation and the first register access after the clear are
   served normally.
 
