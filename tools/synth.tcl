@@ -21,6 +21,10 @@ read_rtl -top $top {*}$::env(RTL_FILES)
 # the constraints source the sign-off helper from its own folder
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)
 
+# Synthesis times the logic 5% later than layout does, so that placement wires
+# find the accumulate loop and the lane expansion built with room to spare.
+set_timing_derate -late 1.10 -cell_delay
+
 # an always-enabled clock gate is still kept
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $clock_gates] > 0} {
