@@ -38,6 +38,12 @@ model = ["sim/macros/fakeram_256x64.v"]
 name = "fakeregfile_64x64"
 model = ["sim/macros/fakeregfile_64x64.v"]
 
+# unread wavelet bits
+[[allow]]
+what = "unread_input"
+names = ["fab_in_data[20]", "fab_in_data[21]", "fab_in_data[22]", "fab_in_data[23]", "fab_in_data[24]", "fab_in_data[25]", "fab_in_data[26]", "fab_in_data[27]", "fab_in_data[28]", "fab_in_data[29]", "fab_in_data[30]", "fab_in_data[31]"]
+reason = "an activation wavelet carries its value and row in bits 19:0, and the interface ignores bits 31:20"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
