@@ -8,7 +8,7 @@ module rf_64x64 (
   input  logic [63:0] write_data
 );
 
-  // whole words only, so every bit of the mask is set
+  // every write replaces a whole word
   fakeregfile_64x64 u_macro (
     .rclk      (clk),
     .ren_in    (read_enable),
