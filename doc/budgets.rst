@@ -32,11 +32,12 @@ File                             Contents
 The mode comes from ``SIGNOFF_MODE`` in sign-off and from ``SDC_MODE`` in the
 flow, and is ``func`` when neither is set. A third mode, ``build``, is ``func``
 with ``scan_en`` left free and given the core budget, so that placement and hold
-repair see the shift paths too. Abstract views are written with
-``SDC_NO_DRIVERS=1``, which leaves out the port drivers, because a timing model
-would otherwise count the clock port's driver into every arc. The flow reads
-each file again after the clock tree with ``::clock_tree_built`` set to 1, so
-that the port delays take their reference pin.
+repair see the shift paths too. ``SDC_NO_DRIVERS=1`` leaves out the port
+drivers, and abstract views must be written with it, because a timing model
+would otherwise count the clock port's driver into every arc. After the clock
+tree the constraints must be read again with ``::clock_tree_built`` set to 1, so
+that the port delays take their reference pin. Synthesis must be allowed to
+read the sign-off helper's folder, or the port delays are lost there.
 
 The constraints set no slew or fanout limit of their own. The Liberty limits
 and the sign-off bar of 60 ps on clock pins apply, and a tighter data slew is a
