@@ -84,7 +84,7 @@ $(PART)/gpl.odb: $(PART)/gpl.stamp | $(PART)/scan.odb
 	$(call run_layout,flow/part/global_place.tcl,$(PART)/gpl.log)
 
 $(PART)/place.stamp: $(PART)/gpl.stamp FORCE
-	$(call input_stamp,$(THREADS),$< flow/part/place.tcl flow/part/picture.tcl $(COMMON_FLOW) tools/hooks/place.tcl)
+	$(call input_stamp,$(THREADS),$< flow/part/place.tcl flow/part/picture.tcl $(COMMON_FLOW) tools/hooks/place.tcl tools/hooks/place_routability.tcl)
 
 $(PART)/place.odb: $(PART)/place.stamp | $(PART)/gpl.odb
 	$(call run_layout,flow/part/place.tcl,$(PART)/place.log)

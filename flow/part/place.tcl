@@ -30,3 +30,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 write_db $::env(PART_DIR)/place.odb
 write_def $::env(PART_DIR)/place.def
 write_verilog $::env(PART_DIR)/place.v
+
+# trial global route for the congestion of this placement, whose guides are not kept
+global_route -allow_congestion -verbose
+run_hook place_routability
