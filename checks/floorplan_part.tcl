@@ -153,6 +153,23 @@ foreach bterm [$block getBTerms] {
 report pins [expr {[llength $bad] == 0 && $placed > 0}] \
   [expr {[llength $bad] ? [join [lrange $bad 0 9] {; }] : "$placed pins on the north and east edges, M1 to M6"}]
 
+# every supply pin of every cell and macro on a supply net of its kind
+set bad {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [$iterm getSigType]
+    if {$kind ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} {
+      lappend bad "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+report supplies [expr {[llength $bad] == 0}] \
+  [expr {[llength $bad] ? "[llength $bad] supply pins open, such as [join [lrange $bad 0 4] {, }]" : "every supply pin on VDD or VSS"}]
+
 # scan chains
 # A chain is traced from scan_in[k] through buffers and inverters to a serial
 # input, then from that flop's output to the next, until scan_out[k].

@@ -14,6 +14,9 @@ source flow/part/scan_stitch.tcl
 # the chains' nets are short, so the final pass starts from the first placement
 global_placement -incremental -density $placement_density
 
+# placement buffers join the grid too
+global_connect
+
 # scan ports now drive and load flops, so every endpoint is checked again
 check_setup -unconstrained_endpoints
 
