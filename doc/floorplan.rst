@@ -1,0 +1,204 @@
+Tile floorplan
+==============
+
+The tile ``spmm_tile`` is a square of 332.64 um. Four placements of the
+hardened partition ``spmm_part`` form a 2 x 2 array with 12 um channels, and
+each partition turns its port corner to the channel crossing in the middle of
+the array. The two directory strips stand in a column west of the array, next
+to the fabric ports. A strip of 15 um south of the array holds the register and
+test logic, and a strip north of it holds the 35 x 35 um keep-out of the
+thermal diode and process monitor. The crossbar stands in the channels around
+the crossing, and only wires pass through the crossing itself.
+
+The floorplan is built by ``flow/tile/floorplan.tcl``, which finds every macro
+and partition by query and derives the positions below from their sizes. The
+figures in this note are those of the partition's abstract of 133.92 um.
+
+Outline
+-------
+
+The partition's outline is 129.60 um of core and 2.16 um of margin on each
+side, 133.92 um in all. The width and the height of the tile are:
+
+=============================== ============ ================================
+Part                            Size (um)    Reason
+=============================== ============ ================================
+west column                     50.00        two strips of 20.33 um and the
+                                             lookup channel between them
+two partitions and a channel    279.84       2 x 133.92 + 12
+width needed                    329.84
+south strip                     15.00        register and test logic
+two partitions and a channel    279.84
+clearance to the keep-out       2.00         keeps the keep-out clear of the
+                                             partition's edge
+north strip                     35.00        the keep-out's height
+height needed                   331.84
+=============================== ============ ================================
+
+The larger of the two, 331.84 um, is rounded up to 332.64 um, a multiple of
+2.16 um. That step holds whole rows (0.27 um), sites (0.054 um) and M1 to M5
+tracks. The width left over, 2.80 um, lies between the east partitions and the
+east edge, and the height left over widens the clearance to the keep-out to
+2.80 um. The rows start 1.08 um inside the die, so that the outermost rails and
+their vias stay inside it.
+
+Partitions
+----------
+
+Each partition's ports are on the north and east edges of its own frame. The
+placements mirror that frame so that the port corner faces the crossing:
+
+============ =========== =========== ==================== ====================
+Instance     Position    Orientation Origin (um)          Port corner
+============ =========== =========== ==================== ====================
+``u_part_0`` south-west  R0          (50.016, 15.024)     north-east
+``u_part_1`` south-east  MY          (195.912, 15.024)    north-west
+``u_part_2`` north-west  MX          (50.016, 160.920)    south-east
+``u_part_3`` north-east  R180        (195.912, 160.920)   south-west
+============ =========== =========== ==================== ====================
+
+The partition's number is the last number of its instance name, which is also
+its crossbar port. ``place_macro`` snaps each copy so that its pins land on the
+tile's tracks. The east column and the north row are aimed half an M5 pitch
+inside the channel, because the snap can move a copy by up to that much, and
+the floorplan stops if either channel then measures more than 12 um. Both
+channels measure 11.976 um.
+
+In every placement the partition's north edge faces a horizontal channel arm
+and its east edge a vertical one. A mirror in y keeps a horizontal pin on its
+track only when every horizontal pin layer has the same offset in the pitch
+that both share. The platform's M4 tracks start at 0.012 um in a pitch of
+0.048 um and its M6 tracks at 0.016 um in a pitch of 0.064 um, so MX and R180
+copies cannot put both layers on track at once. The partition's east-edge pins
+must therefore use one horizontal layer, M4.
+
+West column
+-----------
+
+The two directory strips (fakeram7_2048x39, 20.33 x 166.6 um) stand side by side
+with their tops level with the top of the partition array, at y = 128.24 um.
+The west strip is placed MY and the east strip R0, so that the pins of both
+face a lookup channel of 7.18 um between them, which holds the address and
+read-data registers of ``directory``. The strips keep 1.08 um from the die's
+west edge and from the partitions. Below them, 113 um of the column hold
+``fabric_in``, ``dispatch`` and ``drain_merge`` next to the fabric ports. The
+strips' read data leave at their south end, next to that logic.
+
+Pins
+----
+
+=========================== ======= ================================================
+Ports                       Edge    Span
+=========================== ======= ================================================
+``clk``, ``rst_n``,         west    15.00 to 126.24 um, below the directory strips
+``fab_in_*``, ``fab_out_*``
+``cfg_*``, ``scan_*``       south   10.00 to 173.92 um, under the south-west
+                                    partition
+=========================== ======= ================================================
+
+Pins are placed on M4 on the west edge and on M5 on the south edge.
+
+Keep-out
+--------
+
+The keep-out covers x and y from 297.64 to 332.64 um. It is a placement
+blockage and a routing obstruction on each of M1 to M7, and the rows are cut
+back from it before the taps are placed, so that no end cap stands inside it.
+The M8 and M9 mesh passes over it. The M7 straps stop at its edge.
+
+Crossbar
+--------
+
+The crossbar is distributed. The source skid of each partition and the
+arbiter, multiplexer and output register of each destination stand at that
+partition's port corner, and the crossing carries only wires. The crossing is
+a placement blockage, and its rows are cut out with those of the keep-out,
+because repair buffers placed there would add their wires to every arm's mouth.
+
+Each partition's skid (``u_crossbar.u_source_N``) and destination
+(``u_crossbar.u_dest_N``) are kept together in one region at its port corner.
+Synthesis keeps both modules whole, so that all of their cells carry the
+instance path by which the floorplan finds them. The region is made of the
+partition's own halves of the two arms that meet at its corner, each 5.45 um
+wide after a 0.54 um halo from the partition. A group's area goes to the two
+halves as its bus pins go to the two edges, product pins for the skid and
+bundle pins for the destination, and each half runs out from the crossing for
+as long as its cells need at a density of 40%.
+
+Channel tracks
+--------------
+
+The arms of the vertical channel run north and south from the crossing, and
+the arms of the horizontal channel west and east. A wire runs along an arm on
+the layers whose tracks run that way. Each arm is 11.976 um wide:
+
+======== ========== =============== ============= =================================
+Layer    Pitch (um) Vertical arm    Horizontal    Notes
+                                    arm
+======== ========== =============== ============= =================================
+M1       0.036      332             \-            cell pins only, no routing
+M2       0.036 [#]_ \-              310           41 tracks under the cell rails
+M3       0.036      332             \-
+M4       0.048      \-              250
+M5       0.048      250             \-
+M6       0.064      \-              187
+M7       0.064      187             \-            11 tracks under two supply straps
+free                758             706
+======== ========== =============== ============= =================================
+
+.. [#] Seven tracks in each 0.27 um row, one of which lies under the rail.
+
+The plan counts 528 bus wires along each arm, two diagonal buses of 264 wires,
+with the orthogonal pairs crossing an arm from side to side. That count holds
+only if each arm carries the buses of one pair. Every destination reads all
+four skids, so the wires that pass an arm's mouth follow from where the bus
+pins stand:
+
+* With the products on the north edge and the bundles on the east edge, as the
+  partition's pins now stand, the skids stand in the horizontal arms and the
+  destinations in the vertical arms. Each vertical arm then takes all four
+  skids' buses, 4 x 264 = 1,056 wires, against 758 tracks, and each horizontal
+  arm sends out its two skids' buses, 528 wires, against 706 tracks.
+* With the low 128 bits of both buses on the north edge and the high 128 bits
+  on the east edge, each product bit beside the bundle bit of the same lane,
+  each channel holds a complete crossbar for half of the bits. Each mouth then
+  passes two half buses out and two in, 4 x 128 = 512 wires, plus about 20 of
+  request, grant and block.
+
+Moving the diagonal buses to the strips, the plan's fallback, takes no wire
+out of a mouth in either arrangement. A skid's output is one net that feeds
+all four destinations, so an orthogonal destination behind the same mouth
+keeps the net there.
+
+The global router keeps 25% of each layer for detailed routing, which leaves
+568 tracks in a vertical arm and 530 in a horizontal one. The measured demand
+of each arm, the routed use and the overflow are in the run records in
+``runs/``, and ``flow/tile/route.tcl`` writes them for every run.
+
+Power grid
+----------
+
+============ =========== =========== ============ ================================
+Layer        Direction   Width (um)  Pitch (um)   Extent and joins
+============ =========== =========== ============ ================================
+M1, M2       horizontal  0.018       row rails    the top's rows
+M7           vertical    0.288       10.8         whole tile but the keep-out;
+                                                  vias to the M2 rails, to the
+                                                  partitions' M6 straps and to
+                                                  the strips' M4 rails
+M8           horizontal  1.6         20           whole tile, keep-out included
+M9           vertical    1.6         20           whole tile, keep-out included
+============ =========== =========== ============ ================================
+
+Each pitch is that of one net, and VDD and VSS alternate at half of it. The M7
+offset follows the vertical channel, so that one VDD strap and one VSS strap
+stand 2.7 um either side of its middle for the rows there and no third strap
+takes its tracks. The horizontal channel's rows reach the M7 straps that cross
+it.
+
+Vias between M6 and M7 have a cut pitch of 0.34 by 0.08 um, and those between
+M8 and M9 one of 0.114 um, as the kit's spacing rules need. The supply pins
+are the bump sites on M9, 1.6 um squares on the straps, VDD from (5, 5) um and
+VSS from (15, 15) um, each net every 20 um in x and y: 289 for VDD and 256 for
+VSS. The drop analysis feeds the mesh at these sites only, not along whole
+straps.
