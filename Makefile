@@ -118,10 +118,10 @@ $(PART)/eqcheck/proved: $(PART)/gpl.odb tools/equivalence.tcl
 	$(call run_equivalence,$(PART)/eqcheck,$(PART)/gpl.v,$(PART)/synth/stages,$(RTL_FILES))
 	touch $@
 
-# early sign-off on the placed DEF
+# early sign-off on the DEF that CI places
 
-part-early: $(PART)/place.odb
-	signoff run signoff/spmm_part.toml --early $(PART)/place.def
+part-early: $(PART)/gpl.odb
+	signoff run signoff/spmm_part.toml --early $(PART)/gpl.def
 
 clean:
 	rm -rf $(PART)
