@@ -36,11 +36,12 @@ stage's DEF. ``make clean`` removes ``build/spmm_part``. Settings that several
 stages share are in ``flow/part/config.tcl``, and the platform, the corners
 and the wire values in ``flow/common/``, which the tile's flow reads as well.
 
-CI runs ``make part-gpl`` and ``make part-eqcheck``. The first fails on an
-unconstrained endpoint, a constraint that matches nothing, an unconnected
-supply, an illegal macro or a miss of the floorplan and scan targets. The
-second proves the stitched netlist of ``part-gpl`` equal to the RTL with
-``scan_en`` held at 0 and the scan outputs removed.
+CI runs ``make part-gpl``, ``make part-eqcheck`` and ``make part-early``. The
+first fails on an unconstrained endpoint, a constraint that matches nothing,
+an unconnected supply, an illegal macro or a miss of the floorplan and scan
+targets. The second proves the stitched netlist of ``part-gpl`` equal to the
+RTL, from four cycles of reset, with ``scan_en`` held at 0 and the scan
+outputs removed. The third runs the early sign-off on ``gpl.def``.
 
 Synthesis
 ---------
@@ -133,7 +134,8 @@ the buffer tree of ``scan_en``, and the cells are then legalized and checked.
 The stage reports the worst and total slack at the slow corner with the
 constraints' derates and uncertainty, the 20 worst endpoints, the limits and
 the utilization under ``build/spmm_part/reports/``, and draws
-``build/spmm_part/place.png``.
+``build/spmm_part/place.png``. A trial global route then reports the
+congestion of the placement, and its guides are not kept.
 
 Abstract
 --------
@@ -153,5 +155,7 @@ floorplan or scan target: utilization within two points of 54% once the
 remaining repair, clock tree and hold cells are counted, a square outline,
 eleven macros in R0 or MY inside the core, on grid and apart, pins on the
 north and east edges only and on M1 to M6, the flow's signal layers within M1
-to M6, the SLVT share of at most 32%, and four scan chains on ``clk`` that
-hold every flop exactly once and differ in length by at most one flop.
+to M6 (M2 to M6, as M1 is left to the cells' pins), every supply pin on VDD
+or VSS, the SLVT share of at most 32%, and four scan chains on ``clk`` that
+hold every flop exactly once and differ in length by at most one flop. The
+check was seen to fail on edited copies of a DEF (``runs/part-ci-faults.rst``).

@@ -15,6 +15,7 @@ set hold_buffers_per_pin 5
 # taps and end caps, as a share of the core
 set tap_share 0.005
 
+# M1 is left to the cells' own pins
 set signal_layers {M2 M6}
 set clock_layers {M4 M6}
 
@@ -27,8 +28,8 @@ set core_margin 2.16
 # rows kept clear around every macro
 set macro_halo 1.08
 
-# flops that no chain may end on
-set synchronizer_first_stage {*sync*}
+# first stages of the sync_2ff synchronizers, on which no chain may end
+set synchronizer_first_stage {*.first_stage*}
 
 # placement density, well above the share that the cells fill
 set placement_density 0.60
