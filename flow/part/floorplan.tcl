@@ -109,14 +109,15 @@ foreach bank $banks index {0 1 2 3 4 5 6 7} {
   }
 }
 
-# Value macros face each other across the align channel at the south-west
-# corner, and the header macro stands on the west one, facing the walker.
-set align_channel 15.12
+# Both value macros and the header macro are mirrored, so their pins face the
+# align and walker logic in the middle. The channel behind the south value
+# macro leaves room for the west one's wires and hold buffers.
+set value_channel 6.48
 set value_west [lindex $values 0]
 set value_south [lindex $values 1]
 put_macro $value_west $margin $margin MY
 put_macro [lindex $headers 0] $margin [expr {$margin + $value_height}] MY
-put_macro $value_south [snap_up [expr {$margin + $value_width + $align_channel}] $x_step] $margin R0
+put_macro $value_south [snap_up [expr {$margin + $value_width + $value_channel}] $x_step] $margin MY
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
