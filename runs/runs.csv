@@ -1,3 +1,5 @@
 run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 part-01,554d6d6 without f7b7345,spmm_part,place,-49.5,-214.2,-5.9,-,-,8436,18264
 part-02,1142cc2,spmm_part,place,7.4,0.0,-5.6,0,-,8429,18287
+part-03,bc973e7,spmm_part,place,1.6,0.0,-5.3,0,-,8426,18248
+part-03-effort,bc973e7 with synthesis at high effort,spmm_part,place,-14.3,-36.0,-5.6,-,-,8409,-
