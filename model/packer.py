@@ -20,10 +20,7 @@ class Block:
 
 
 def rotate(blocks, start):
-    """Order a row's blocks so that its k-th block lies in partition (start + k) mod 4 where it can.
-
-    Returns the ordered blocks and the number of places where no remaining block had the owner due.
-    """
+    # block k goes to partition (start + k) mod 4 where the row allows, and each place where it can't is a miss
     waiting = list(blocks)
     ordered = []
     misses = 0
@@ -37,8 +34,6 @@ def rotate(blocks, start):
 
 
 class Packer:
-    """Lays rows out in the owners' header and value memories and writes the register loads."""
-
     def __init__(self, header_base=(0, 0, 0, 0), value_base=(0, 0, 0, 0)):
         self.next_header = list(header_base)
         self.next_byte = list(value_base)
@@ -50,7 +45,6 @@ class Packer:
         self.spans = [[] for _ in range(PARTS)]
 
     def add_row(self, row, owner, blocks, rotated=True):
-        """Store `row` in partition `owner`. With `rotated`, the row's blocks carry on the owner's rotation."""
         assert row not in self.entries
         if rotated:
             blocks, misses = rotate(blocks, self.held[owner])
@@ -73,15 +67,11 @@ class Packer:
         return blocks
 
     def alias(self, row, like):
-        """Point `row` at the block list of `like`."""
         assert row not in self.entries
         self.entries[row] = self.entries[like]
 
     def loads(self):
-        """Register writes (address, data) that load the image, each wide word written whole in ascending order.
-
-        Parts of a touched word that hold no block are written as zero, since the memories have no write mask.
-        """
+        # each wide word is written whole, in ascending order, because the memories have no write mask
         writes = []
         for part in range(PARTS):
             base = PART_BASE + PART_SPAN * part
@@ -104,7 +94,6 @@ class Packer:
         return writes
 
     def straddles(self, part, first_word, second_word):
-        """Whether some block of `part` takes bytes of both 16-byte value words."""
         for start, length in self.spans[part]:
             words = {(start + i) % VALUE_BYTES // 16 for i in range(length)}
             if {first_word, second_word} <= words:
@@ -112,7 +101,6 @@ class Packer:
         return False
 
     def wraps_headers(self, part):
-        """Whether some row of `part` runs from header 511 on to header 0."""
         for entry in self.entries.values():
             if entry & 3 == part and (entry >> 2 & 0x1FF) + (entry >> 11 & 0x1FF) > HEADERS:
                 return True

@@ -58,13 +58,11 @@ def header_fields(word):
 
 
 def acc_address(column):
-    """Register address of the accumulator that holds sum `column`."""
     cblk, lane = divmod(column, LANES)
     return PART_BASE + PART_SPAN * (cblk % PARTS) + PREG_ACC + LANES * (cblk // PARTS) + lane
 
 
 def column_of(part, offset):
-    """Column of the sum at accumulator offset `offset` (0 to 1023) of partition `part`."""
     word, lane = divmod(offset, LANES)
     return LANES * (PARTS * word + part) + lane
 
@@ -113,7 +111,7 @@ class Tile:
     # resets
 
     def core_reset(self):
-        """Core reset: counters and colors return, sums are cleared, memories and staging keep."""
+        # memories and staging registers keep their contents
         self.act, self.drain_color, self.out = COLORS_RESET
         self.act_count = 0
         self.drop_count = 0
@@ -124,7 +122,6 @@ class Tile:
     # function
 
     def blocks_of(self, row):
-        """The (column block, bitmap, lane weights) of every block of `row`, in header order."""
         entry = self.directory[row]
         if entry is None:
             raise UnknownContents(f"directory entry {row} was never written")
@@ -160,7 +157,6 @@ class Tile:
         return self.parts[cblk % PARTS].sums[LANES * (cblk // PARTS) + lane]
 
     def drain(self):
-        """Every sum in ascending column order, each cleared as it is read."""
         sums = [self.sum(column) for column in range(COLUMNS)]
         for part in self.parts:
             part.sums = [0] * LOCAL_SUMS
@@ -168,7 +164,7 @@ class Tile:
         return sums
 
     def wavelet(self, color, data):
-        """Decode one accepted input wavelet. Returns the drained sums for a drain, else None."""
+        # returns the drained sums for a drain wavelet
         if color == self.act:
             self.activation(data >> 8 & 0xFFF, data & 0xFF)
         elif color == self.drain_color:

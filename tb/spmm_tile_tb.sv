@@ -34,7 +34,7 @@ module spmm_tile_tb;
   localparam int RNG_CFG = 2;
   localparam int RNG_RUN = 3;
 
-  // fout_ready patterns
+  // fab_out_ready patterns
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_STALLS = 2;
@@ -803,6 +803,7 @@ module spmm_tile_tb;
   int acts_total;
   int accesses_in_traffic;
   int accesses_queue_full;
+  int first_category;
   bit traffic_done;
   bit hot_written;
   int hot_column;
@@ -858,7 +859,7 @@ module spmm_tile_tb;
     hot_written = 1;
   endtask
 
-  task automatic random_access();
+  task automatic random_access(input int category);
     logic [31:0] value;
     logic [31:0] word;
     int i;
@@ -866,7 +867,7 @@ module spmm_tile_tb;
     int index;
     int row;
     int column;
-    case (random_below(RNG_CFG, 14))
+    case (category)
       0: begin
         i = used_load(0, 0, 1);
         cfg_expect(load_address(i), load_data(i), 32'hFFFF_FFFF);
@@ -981,6 +982,7 @@ module spmm_tile_tb;
     neighbour_step = sums_mem[meta + 3];
     hot_total = int'(sums_mem[meta + 4]);
     drain_entry = find_drain(0);
+    first_category = random_below(RNG_CFG, 14);
     acts_total = 0;
     for (int i = 0; i < drain_entry; i++) if (stream_mem[1 + i][23:20] == KIND_ACT) acts_total++;
     load_image();
@@ -990,11 +992,13 @@ module spmm_tile_tb;
         play(0, drain_entry);
         traffic_done = 1;
       end
+      // every kind of access in turn, each after a random gap
       while (!traffic_done) begin
         accesses_in_traffic++;
         if (mark_seen[2] && !mark_seen[3]) accesses_queue_full++;
         if (mark_seen[3] && !hot_written && hot_accepted >= 16) hot_write();
-        else random_access();
+        else random_access((first_category + 5 * accesses_in_traffic) % 14);
+        repeat (random_below(RNG_CFG, 4)) cfg_tick();
       end
     join
     if (!hot_written) error("the stream ended before the accumulator write into its burst");
@@ -1323,6 +1327,7 @@ module spmm_tile_tb;
     acts_total = 0;
     accesses_in_traffic = 0;
     accesses_queue_full = 0;
+    first_category = 0;
 
     if (!$value$plusargs("test=%s", test)) test = "workload";
     seed = 1;

@@ -1,6 +1,10 @@
+import filecmp
 import random
+import tempfile
 import unittest
+from pathlib import Path
 
+from model import gen_cases
 from model.packer import Block, Packer, rotate
 from model.spmm_model import (COLUMNS, DIR_BASE, ID_VALUE, PART_BASE, PART_SPAN, PREG_ACC, PREG_HDR,
                               PREG_STAGE, PREG_VAL, REG_COLORS, REG_DIR_HIGH, REG_ID, Tile,
@@ -173,6 +177,17 @@ class Registers(unittest.TestCase):
         self.assertEqual((tile.sum(100), tile.sum(101)), (11, 22))
         self.assertEqual(acc_address(101), PART_BASE + 2 * PART_SPAN + PREG_ACC + 16 + 5)
         self.assertEqual(column_of(2, 16 + 5), 101)
+
+
+class Cases(unittest.TestCase):
+    def test_committed_cases_are_current(self):
+        committed = Path(__file__).parent / "cases"
+        with tempfile.TemporaryDirectory() as folder:
+            gen_cases.main(["--out", folder])
+            names = sorted(path.name for path in Path(folder).iterdir())
+            self.assertTrue(names)
+            same, differ, missing = filecmp.cmpfiles(folder, committed, names, shallow=False)
+            self.assertEqual((differ, missing), ([], []))
 
 
 if __name__ == "__main__":

@@ -1,0 +1,177 @@
+Verification
+============
+
+The tile is verified by one self-checking testbench, ``tb/spmm_tile_tb.sv``,
+written from the interface specification, and by a reference model in Python.
+The model computes every expected sum and register value. The bench drives the
+tile's ports alone and judges it from the outside. It never looks inside the
+design.
+
+Reference model and cases
+-------------------------
+
+``model/spmm_model.py`` models the tile's function. It looks a row up in the
+directory, walks its headers with a running value offset and the wrap of
+headers at 512 and of bytes at 8,192, places each block's packed bytes in its
+lanes by the bitmap, forms exact INT16 products and accumulates them in INT32
+with wrap. A drain returns sums 0 to 4,095 and clears them. The model also holds
+the register map, with the staging registers, ``DIR_HIGH``, the colors and the
+counters. Memories start unknown, and the model refuses to read a word that was
+never written.
+
+``model/packer.py`` lays rows out in the owners' memories and writes the
+register loads. With rotation on, it orders each row's blocks so that the
+``j``-th block that a partition holds lies in partition ``j mod 4``, and the
+count carries on from one row of a partition to its next.
+
+``model/gen_cases.py`` writes every input of the bench into ``tests/cases/``
+as hex files that the bench reads with ``$readmemh``. Each file names its
+generator in its first line, and ``tests/cases/README.rst`` gives the formats.
+The model and packer have their own unit tests, which also check that the
+committed cases are those the generator writes::
+
+   python3 -m unittest discover tests
+   python3 -m model.gen_cases
+
+Runs
+----
+
+Each run loads its weight image through the register port, so every run also
+checks the register path's response bound on each load. Runs are chosen with
+``+test=NAME`` and ``+seed=N``. The seed changes the bench's timing choices and
+never the data. ``clk`` runs at ``+period_ns`` (0.909 ns) and ``cfg_clk`` at
+5 ns.
+
+================ ======================================================= ========== ==================================
+Run              What it checks                                          Review     Figures
+================ ======================================================= ========== ==================================
+``workload``     Rows of four blocks in rotating owner order, row ``r``  R6, R8     ``macs_per_cycle``,
+                 owned by ``r mod 4``, 8,192 activations offered one a              ``macs_per_cycle_vector``,
+                 cycle. The rate over the middle half must reach 64                 ``middle_start_ns``,
+                 MACs per cycle. All 4,096 sums are checked. This run               ``middle_end_ns``
+                 gives the activity for power.
+``rows8``        Rows of eight rotated blocks, held to 64 MACs per       R6         ``macs_per_cycle_rows8``
+                 cycle.
+``rows5``        Rows of five blocks, the rotation carried across rows,  R6         ``macs_per_cycle_rows5``
+                 held to 64 MACs per cycle.
+``random``       Rows of 0 to 9 blocks at random owners and columns,     R6         ``macs_per_cycle_random``
+                 rows that share a block list, zero and full bitmaps,
+                 headers that wrap at 511 and a block across value
+                 words 511 and 0. ``fab_out_ready`` is random.
+``contention``   Two and then three sources whose blocks all lie in      R1         ``bundles_per_cycle_two_sources``,
+                 partition 2, for about 2,000 and 1,500 cycles. The                 ``bundles_per_cycle_three_sources``
+                 destination must take one bundle per cycle (at least
+                 0.98, measured as acceptance rate times four bundles).
+``regs``         Register reads and writes of the directory, headers,    R7, R9     (none)
+                 values, accumulators, tile registers and unmapped
+                 space at random cycles during traffic, including a
+                 phase in which one partition's queue is full, each
+                 within 8 or 10 ``cfg_clk`` cycles. An accumulator
+                 write into a burst of updates to its word, and reads
+                 and registers during a drain held by ``fab_out_ready``.
+``core_reset``   Core reset alone in mid-traffic three times: with a     R10, R11,  (none)
+                 read pending, with a write pending, and with a read     R12
+                 raised in the first ``cfg_clk`` cycle after it. Each
+                 is answered once and only after the clear. Memories
+                 survive, the last accumulator word reads 0, and the
+                 next vector's sums are exact.
+``cfg_reset``    Config reset alone in mid-traffic, cutting five         R10, R12   (none)
+                 writes (value words, a header pair, a directory
+                 entry) 0 to 4 cycles after the request, then a read in
+                 the first ``cfg_clk`` cycle after it. Each write took
+                 effect whole or not at all, no other word changed, and
+                 the sums are exact.
+``drain``        A drain held 400 cycles and then stalled for long       R11        (none)
+                 stretches, and rows that update one sum in
+                 consecutive cycles and one cycle apart, from one and
+                 from several sources. An activation waits through the
+                 drain and opens the next vector.
+``regmap``       The register map at rest from a script that the model   (spec)     (none)
+                 writes: ID, colors, status, counters, unmapped and
+                 read-only addresses, staging, ``DIR_HIGH``,
+                 accumulator halves and INT32 wrap, a row of 256 blocks,
+                 wavelets of other colors, equal activation and drain
+                 colors, and weights rewritten between two vectors.
+================ ======================================================= ========== ==================================
+
+Every run prints ``FIGURE cycles``. These checks are made in every cycle of
+every run, once the reset of their domain has acted:
+
+* No transfer completes on ``fab_in`` or ``fab_out`` while the core reset is
+  asserted, and ``cfg_ack`` is low while the config reset is asserted (R12).
+  A reset counts as asserted from the third edge of its clock after the pin
+  falls, which allows for the two-flop synchronizer.
+* ``fab_in_ready`` stays low for 64 cycles after the core reset ends and
+  throughout a drain.
+* ``fab_out_valid`` is high only during a drain, and ``fab_out_valid``,
+  ``fab_out_data`` and ``fab_out_color`` hold while ``fab_out_ready`` is low.
+* ``cfg_ack`` rises only while ``cfg_req`` is high, once for each request, and
+  falls only after ``cfg_req`` has fallen. ``cfg_rdata`` of a read holds while
+  ``cfg_ack`` is high.
+* ``fab_in_ready``, ``fab_out_valid`` and ``cfg_ack`` are never unknown, and
+  the data outputs are known whenever they are valid.
+
+The bench drives every input a fifth of a period after the clock edge and
+judges transfers on the values before the edge, so both simulators agree on
+every cycle.
+
+Results
+-------
+
+All ten runs pass in Verilator and in the four-state simulator, and also from
+random and all-ones start states of the design. Together they take about 7 s
+of processor time in Verilator.
+
+================ ======== ================================= ========
+Run              Cycles   Figure                            Result
+================ ======== ================================= ========
+``workload``     44,650   ``macs_per_cycle`` 64.000,        pass
+                          ``macs_per_cycle_vector`` 42.525
+``rows8``        70,783   ``macs_per_cycle_rows8`` 64.000   pass
+``rows5``        47,555   ``macs_per_cycle_rows5`` 64.000   pass
+``random``       83,550   ``macs_per_cycle_random`` 35.282  pass
+``contention``   47,786   1.000 bundles per cycle with two  pass
+                          and with three sources
+``regs``         47,720   slowest response 6 cycles, 7 for  pass
+                          an accumulator
+``core_reset``   49,441   pending requests answered 105 to  pass
+                          131 cycles after the reset ends
+``cfg_reset``    47,511   every cut write took effect whole pass
+``drain``        25,090                                     pass
+``regmap``       32,137                                     pass
+================ ======== ================================= ========
+
+Each check was seen to fail once. A sum changed by one in a case file, a
+wrong expected ``ID`` and a missing case file each fail their run. So do the
+rate, bundle, response-bound and clear-window checks when their limits are
+moved past the measured values. With the reset allowance taken away, the
+reset checks fail in the first two cycles of each reset, which shows that
+they watch the ports. The hold, drain-window, handshake, whole-or-none and
+accumulator-series checks failed when their input was corrupted.
+
+Limits
+------
+
+* The specification gives no synchronizer depth for the resets. The bench
+  allows two cycles of the domain's clock, as a two-flop synchronizer needs.
+* The response bounds hold at the stated clocks. At a slower core clock
+  (2.5 ns) the register port exceeds 8 ``cfg_clk`` cycles, which the
+  specification does not forbid.
+* Where the specification leaves the order free, the bench checks the set of
+  allowed results. An accumulator read during its updates must be a whole
+  number of those updates, and a write into a burst must be followed by at
+  least every update accepted after its ``cfg_ack``.
+* The bus is changed three cycles after a request only when the tile was
+  idle at the request. For a request pending across a core reset, or raised
+  just after one, it is held until ``cfg_ack``, so the capture of those
+  requests is not tested.
+* No write cut by a config reset failed to take effect, even with the reset
+  in the same cycle as the request, because the config half takes a request
+  within the synchronizer's two cycles. The "not at all" outcome is accepted
+  but was never seen.
+* Directory, header and value writes during traffic go to unused words or
+  rewrite used words with the same data. Writes that change the weights are
+  checked at rest in ``regmap``.
+* Reads of ``STAGE`` are acknowledged but their value is not checked, since
+  the specification makes these registers write-only. ``scan_out`` is not
+  checked.
