@@ -200,3 +200,24 @@ delay, and the partition's own path covers it. ``scan_en`` is held by case
 analysis in both modes and has no budget. The estimates use RVT cells
 throughout, and LVT repeaters on the long routes would give the top about
 another 40 ps.
+
+The first placed partition bears these needs out. Its slow timing view, written
+from the placement with ideal clocks and so an estimate, gives the worst figures
+over the view's slew and load range below. Each lies within the partition's
+share less the 30 ps of setup uncertainty.
+
+======================================= ============ ============== =========
+Ports                                   Figure       View (ps)      Share less
+                                                                    uncertainty
+                                                                    (ps)
+======================================= ============ ============== =========
+ordinary inputs                         setup        137            379
+``prod_ready``                          setup        349            470
+``drain_ready``                         setup        398            470
+ordinary outputs                        clock to     211            379
+                                        output
+======================================= ============ ============== =========
+
+``drain_ready`` needs up to 180 ps more than estimated above, because it
+reaches more than the drain port register. With the 30 ps of skew it keeps
+about 40 ps in the partition at the view's worst slew, the least of any port.
