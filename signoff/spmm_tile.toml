@@ -86,4 +86,4 @@ reason = "asynchronous pins, each through a two-flop synchronizer in its own dom
 scheme = "other"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
-reason = "in shift the synchronizer flops are links of their scan chains, and the chain flush tests them"
+reason = "in shift the synchronizer flops are links of their scan chains, which the scan shift simulation tests"
