@@ -1,0 +1,110 @@
+# tile flow: spmm_tile around four placements of the partition's abstract
+
+TILE := $(BUILD)/spmm_tile
+TILE_THREADS := 4
+export TILE_DIR := $(CURDIR)/$(TILE)
+export TILE_SDC := $(CURDIR)/constraints/spmm_tile.sdc
+
+TILE_RTL_FILES := rtl/spmm_pkg.sv $(filter-out rtl/spmm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TILE_SDC_FILES := constraints/spmm_tile.sdc constraints/mode.sdc
+TILE_FLOW := flow/tile/common.tcl flow/tile/config.tcl $(sort $(wildcard flow/common/*.tcl))
+
+# The tile reads the partition's abstract. TILE_PART_VIEWS=standin reads views
+# written from the RTL's port list instead, with the pin plan of
+# TILE_STANDIN_PLAN, so that the tile can be laid out before the partition.
+TILE_PART_VIEWS ?= abstract
+TILE_STANDIN_PLAN ?= edges
+TILE_STANDIN_SIZE ?= 133.92
+ifeq ($(TILE_PART_VIEWS),standin)
+TILE_VIEW_DIR := $(TILE)/standin
+TILE_PART_LIB_FILE := $(TILE_VIEW_DIR)/spmm_part.lib
+else
+TILE_VIEW_DIR := $(PART)/abstract
+TILE_PART_LIB_FILE := $(TILE_VIEW_DIR)/spmm_part_SS.lib
+endif
+export TILE_PART_LEF := $(CURDIR)/$(TILE_VIEW_DIR)/spmm_part.lef
+export TILE_PART_LIB := $(CURDIR)/$(TILE_PART_LIB_FILE)
+
+TILE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $(TILE_PART_LEF)
+
+.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-route tile-check tile-clean
+
+tile-synth: $(TILE)/synth/spmm_tile.v
+tile-floorplan: $(TILE)/floorplan.odb
+tile-pdn: $(TILE)/pdn.odb
+tile-place: $(TILE)/place.odb $(TILE)/place.check
+tile-route: $(TILE)/route.odb
+tile-check: $(TILE)/place.check
+
+# every tool run of the tile takes four threads, and so do its stamps
+$(TILE)/%: private THREADS := $(TILE_THREADS)
+
+# partition views
+
+$(TILE)/standin/spmm_part.lef: flow/tile/part_standin.py rtl/spmm_part.sv rtl/spmm_pkg.sv FORCE
+	python3 flow/tile/part_standin.py --rtl rtl --out $(TILE)/standin.next --plan $(TILE_STANDIN_PLAN) \
+		--size $(TILE_STANDIN_SIZE)
+	for file in spmm_part.lef spmm_part.lib; do \
+		mkdir -p $(@D); cmp -s $(TILE)/standin.next/$$file $(@D)/$$file || mv $(TILE)/standin.next/$$file $(@D)/$$file; \
+	done
+	rm -rf $(TILE)/standin.next
+
+$(TILE)/standin/spmm_part.lib: $(TILE)/standin/spmm_part.lef
+
+# synthesis, with the partition as one instance of its view
+
+$(TILE)/synth.stamp: $(TILE_VIEW_DIR)/spmm_part.lef FORCE
+	$(call input_stamp,$(THREADS) $(SDC_MODE) $(TILE_RTL_FILES),$(TILE_RTL_FILES) $(TILE_SDC_FILES) \
+		$(TILE_PART_LEF) $(TILE_PART_LIB) tools/tile_synth.tcl tools/tools.mk flow/common/libraries.tcl flow/common/cells.tcl)
+
+$(TILE)/synth/spmm_tile.v: $(TILE)/synth.stamp
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	SYNTH_DIR=$(@D) THREADS=$(THREADS) RTL_FILES="$(TILE_RTL_FILES)" SDC_FILE=$(TILE_SDC) \
+		$(call run_synthesis,tools/tile_synth.tcl,$(@D)/synth.log)
+	cat $(@D)/summary.txt
+
+# layout stages, each from the database of the one before
+
+$(TILE)/floorplan.stamp: $(TILE)/synth.stamp FORCE
+	$(call input_stamp,$(THREADS),$< flow/tile/floorplan.tcl $(TILE_FLOW) $(TILE_SDC_FILES) tools/tile_floorplan.tcl)
+
+$(TILE)/floorplan.odb: $(TILE)/floorplan.stamp | $(TILE)/synth/spmm_tile.v
+	$(call run_layout,flow/tile/floorplan.tcl,$(TILE)/floorplan.log)
+
+$(TILE)/pdn.stamp: $(TILE)/floorplan.stamp FORCE
+	$(call input_stamp,$(THREADS),$< flow/tile/pdn.tcl $(TILE_FLOW) tools/tile_pdn.tcl)
+
+$(TILE)/pdn.odb: $(TILE)/pdn.stamp | $(TILE)/floorplan.odb
+	$(call run_layout,flow/tile/pdn.tcl,$(TILE)/pdn.log)
+
+$(TILE)/place.stamp: $(TILE)/pdn.stamp FORCE
+	$(call input_stamp,$(THREADS),$< flow/tile/place.tcl flow/tile/picture.tcl $(TILE_FLOW) tools/tile_place.tcl)
+
+$(TILE)/place.odb: $(TILE)/place.stamp | $(TILE)/pdn.odb
+	$(call run_layout,flow/tile/place.tcl,$(TILE)/place.log)
+	cat $(TILE)/reports/place_summary.txt
+	PICTURE_DEF=$(TILE_DIR)/place.def PICTURE=$(TILE_DIR)/place.png \
+		$(call run_picture,flow/tile/picture.tcl,$(TILE)/picture.log)
+
+$(TILE)/route.stamp: $(TILE)/place.stamp FORCE
+	$(call input_stamp,$(THREADS),$< flow/tile/route.tcl flow/tile/congestion_map.py $(TILE_FLOW) tools/tile_route.tcl)
+
+$(TILE)/route.odb: $(TILE)/route.stamp | $(TILE)/place.odb
+	$(call run_layout,flow/tile/route.tcl,$(TILE)/route.log)
+	python3 flow/tile/congestion_map.py --report $(TILE)/reports/congestion.rpt --def $(TILE)/place.def \
+		$(addprefix --lef ,$(TILE_LEFS)) --out $(TILE)/congestion.png
+	grep -h '^arm\|peak' $(TILE)/reports/arms.rpt
+
+# floorplan targets, held on the placed design
+
+$(TILE)/%.check: $(TILE)/%.odb checks/floorplan_tile.tcl
+	CHECK_DEF=$(TILE_DIR)/$*.def $(call run_layout,checks/floorplan_tile.tcl,$(TILE)/$*.check.log)
+	grep -h '^check' $(TILE)/$*.check.log
+	touch $@
+
+tile-clean:
+	rm -rf $(TILE)
+
+# the partition's targets that follow keep the default goal
+.DEFAULT_GOAL :=

@@ -1,0 +1,15 @@
+# outline
+set west_column 50.0
+set channel 12.0
+set south_strip 15.0
+set keepout 35.0
+set keepout_clearance 2.0
+set core_margin 1.08
+
+# the partitions' port corners face the crossing in this order of their numbers
+set orientations {R0 MY MX R180}
+
+# signals route up to M7 and supplies alone use M8 and M9
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set router_reserve 0.25

@@ -1,0 +1,236 @@
+source [file join [file dirname [info script]] common.tcl]
+tile_hook floorplan
+
+read_verilog $tile_dir/synth/spmm_tile.v
+link_design spmm_tile
+read_sdc $::env(TILE_SDC)
+
+# outline
+set block [ord::get_db_block]
+set partitions [instances_of spmm_part]
+set strips [instances_of fakeram7_2048x39]
+if {[llength $partitions] != 4 || [llength $strips] != 2} {
+  error "expected four partitions and two directory strips, found [llength $partitions] and [llength $strips]"
+}
+set part_master [[lindex $partitions 0] getMaster]
+set part_width [microns [$part_master getWidth]]
+set part_height [microns [$part_master getHeight]]
+set strip_master [[lindex $strips 0] getMaster]
+set strip_width [microns [$strip_master getWidth]]
+set strip_height [microns [$strip_master getHeight]]
+
+set array_width [expr {2 * $part_width + $channel}]
+set array_height [expr {2 * $part_height + $channel}]
+
+# 2.16 um holds whole rows, sites and M1 to M5 tracks
+set grid 2.16
+set needed [expr {max($west_column + $array_width, $south_strip + $array_height + $keepout_clearance + $keepout)}]
+set side [expr {ceil($needed / $grid - 1e-6) * $grid}]
+puts "tile side $side um for a partition of $part_width x $part_height um"
+
+# rows stop inside the die, so the outermost rails and their vias do too
+set core_top [expr {$side - $core_margin}]
+initialize_floorplan -die_area "0 0 $side $side" -core_area "$core_margin $core_margin $core_top $core_top" \
+  -site $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+set dbu [$block getDbUnitsPerMicron]
+
+# partitions, port corners to the tile center
+# The east column and the north row aim half an M5 pitch inside the channel,
+# because placing snaps each copy onto the tracks and may widen the channel.
+set array_x $west_column
+set array_y $south_strip
+set aim [expr {$channel - 0.024}]
+foreach inst $partitions {
+  set index [instance_index $inst]
+  set column [expr {$index % 2}]
+  set row [expr {$index / 2}]
+  set x [expr {$array_x + $column * ($part_width + $aim)}]
+  set y [expr {$array_y + $row * ($part_height + $aim)}]
+  place_macro -macro_name [$inst getName] -location "$x $y" -orientation [lindex $orientations $index]
+  $inst setPlacementStatus FIRM
+}
+
+# the crossing, between the partitions' port corners
+lassign [crossing_box] inner_west inner_south inner_east inner_north
+set vertical_channel [microns [expr {$inner_east - $inner_west}]]
+set horizontal_channel [microns [expr {$inner_north - $inner_south}]]
+puts [format "channels: vertical %.3f um, horizontal %.3f um" $vertical_channel $horizontal_channel]
+if {$vertical_channel > $channel || $horizontal_channel > $channel} {
+  error "a channel is wider than $channel um"
+}
+
+# directory strips, pins facing each other across the lookup channel
+set strip_gap 1.08
+set strip_top [expr {$array_y + $array_height}]
+set strip_y [expr {$strip_top - $strip_height}]
+set west_strip_x $strip_gap
+set east_strip_x [expr {$west_column - $strip_gap - $strip_width}]
+place_macro -macro_name [[lindex $strips 0] getName] -location "$west_strip_x $strip_y" -orientation MY
+place_macro -macro_name [[lindex $strips 1] getName] -location "$east_strip_x $strip_y" -orientation R0
+foreach inst $strips {
+  $inst setPlacementStatus FIRM
+}
+
+# keep-out for the thermal diode and process monitor
+set keepout_box [list [expr {$side - $keepout}] [expr {$side - $keepout}] $side $side]
+create_blockage -region $keepout_box
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  create_obstruction -region $keepout_box -layer $layer
+}
+
+# The crossing carries the buses between the four arms and takes no cell, or
+# repair buffers gather there and add their wires to every arm's mouth.
+set crossing_box [list [microns $inner_west] [microns $inner_south] [microns $inner_east] [microns $inner_north]]
+create_blockage -region $crossing_box
+
+# Rows are cut out of the keep-out and the crossing here, because the row
+# cutter below only knows macros and would leave end caps in both.
+proc cut_rows_out {box} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap value $box {expr {round($value * $dbu)}}] left bottom right top
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $bottom || [$row_box yMin] >= $top || [$row_box xMax] <= $left || [$row_box xMin] >= $right} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set step [$site getWidth]
+    set orient [$row getOrient]
+    set x [$row_box xMin]
+    set end [$row_box xMax]
+    set y [$row_box yMin]
+    odb::dbRow_destroy $row
+    set before [expr {($left - $x) / $step}]
+    if {$before > 0} {
+      odb::dbRow_create $block ${name}_a $site $x $y $orient HORIZONTAL $before $step
+    }
+    set start [expr {$x + int(ceil(double($right - $x) / $step)) * $step}]
+    set after [expr {($end - $start) / $step}]
+    if {$after > 0} {
+      odb::dbRow_create $block ${name}_b $site $start $y $orient HORIZONTAL $after $step
+    }
+  }
+}
+cut_rows_out $keepout_box
+cut_rows_out $crossing_box
+
+# rows, taps and end caps
+set halo 0.54
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $halo -halo_width_y $halo
+
+# crossbar regions
+# Each partition's source skid and destination stand in one region at its port
+# corner, made of its own halves of the two channels that meet there. The
+# partition's north edge faces a horizontal channel and its east edge a
+# vertical one in every placement, so each group's area goes to the two halves
+# as its bus pins go to those edges, and a half runs out from the crossing as
+# far as its cells need at the density below.
+set region_density 0.4
+set middle_x [expr {($inner_west + $inner_east) / 2}]
+set middle_y [expr {($inner_south + $inner_north) / 2}]
+set halo_dbu [expr {round($halo * $dbu)}]
+set half_width [expr {$middle_y - $inner_south - $halo_dbu}]
+
+proc north_share {master bus} {
+  set north 0
+  set east 0
+  foreach mterm [$master getMTerms] {
+    if {![string match "${bus}\\\[*" [$mterm getName]]} {
+      continue
+    }
+    set box [$mterm getBBox]
+    if {[$box yMax] == [$master getHeight]} {
+      incr north
+    } elseif {[$box xMax] == [$master getWidth]} {
+      incr east
+    }
+  }
+  if {$north + $east == 0} {
+    error "partition view has no $bus pins on its north or east edge"
+  }
+  expr {double($north) / ($north + $east)}
+}
+
+proc group_area {pattern} {
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  return $area
+}
+
+proc make_region {name patterns boxes} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]
+  }
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $region addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    error "region $name: no instance matches $patterns"
+  }
+  puts "region $name: $members cells in [llength $boxes] boxes"
+}
+
+set source_share [north_share $part_master prod_data]
+set dest_share [north_share $part_master acc_data]
+puts [format "bus pins on the north edge: products %.0f%%, bundles %.0f%%" \
+  [expr {100 * $source_share}] [expr {100 * $dest_share}]]
+
+foreach index {0 1 2 3} {
+  set east [expr {$index % 2}]
+  set north [expr {$index / 2}]
+  set corner_x [expr {$east ? $inner_east : $inner_west}]
+  set corner_y [expr {$north ? $inner_north : $inner_south}]
+  set outward_x [expr {$east ? 1 : -1}]
+  set outward_y [expr {$north ? 1 : -1}]
+
+  set source "u_crossbar?u_source_${index}?*"
+  set dest "u_crossbar?u_dest_${index}?*"
+  set source_area [group_area $source]
+  set dest_area [group_area $dest]
+  set horizontal_area [expr {$source_share * $source_area + $dest_share * $dest_area}]
+  set vertical_area [expr {$source_area + $dest_area - $horizontal_area}]
+
+  set boxes {}
+  set along [expr {round($horizontal_area / $region_density / $half_width)}]
+  if {$along > 0} {
+    set y1 [expr {$corner_y - $outward_y * $halo_dbu}]
+    lappend boxes [list $corner_x $y1 [expr {$corner_x + $outward_x * $along}] $middle_y]
+  }
+  set along [expr {round($vertical_area / $region_density / $half_width)}]
+  if {$along > 0} {
+    set x1 [expr {$corner_x - $outward_x * $halo_dbu}]
+    lappend boxes [list $x1 $corner_y $middle_x [expr {$corner_y + $outward_y * $along}]]
+  }
+  make_region corner_$index [list $source $dest] $boxes
+}
+
+# pins
+set fabric_low $south_strip
+set fabric_high [expr {$strip_y - 2.0}]
+set register_low 10.0
+set register_high [expr {$array_x + $part_width - 10.0}]
+set_io_pin_constraint -pin_names [get_ports {clk rst_n fab_*}] -region left:$fabric_low-$fabric_high
+set_io_pin_constraint -pin_names [get_ports {cfg_* scan_*}] -region bottom:$register_low-$register_high
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+write_db $tile_dir/floorplan.odb
+write_def $tile_dir/floorplan.def

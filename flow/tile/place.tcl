@@ -1,0 +1,55 @@
+source [file join [file dirname [info script]] common.tcl]
+source flow/common/rc.tcl
+tile_hook place
+
+read_db $tile_dir/pdn.odb
+read_sdc $::env(TILE_SDC)
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# The crossbar fills the channels, so placement keeps a site free on either
+# side of each cell for the pin access of the wires that run past.
+global_placement -timing_driven -routability_driven -density 0.65 -pad_left 1 -pad_right 1
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+write_db $tile_dir/place.odb
+write_def $tile_dir/place.def
+write_verilog $tile_dir/place.v
+
+# placed timing at the slow corner
+set reports $tile_dir/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap input_pins} -digits 1 \
+  > $reports/place_timing.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $reports/place_timing.rpt
+report_wns -digits 1 >> $reports/place_timing.rpt
+report_tns -digits 1 >> $reports/place_timing.rpt
+
+set summary [open $reports/place_summary.txt w]
+set logic 0
+set taps 0
+set area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[$master getType] ne "CORE"} {
+    incr taps
+    continue
+  }
+  incr logic
+  set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+puts $summary [format "own cells %d" $logic]
+puts $summary [format "own cell area um2 %.1f" $area]
+puts $summary [format "taps and end caps %d" $taps]
+puts $summary [format "wns ps %.1f" [sta::worst_slack -max]]
+puts $summary [format "tns ps %.1f" [sta::total_negative_slack -max]]
+close $summary
