@@ -92,7 +92,7 @@ $(PART)/place.odb: $(PART)/place.stamp | $(PART)/gpl.odb
 
 # floorplan and scan targets, held on the placed design
 
-$(PART)/%.check: $(PART)/%.odb checks/floorplan_part.tcl
+$(PART)/%.check: $(PART)/%.stamp checks/floorplan_part.tcl flow/part/estimates.tcl | $(PART)/%.odb
 	CHECK_DEF=$(PART_DIR)/$*.def CHECK_STAGE=$* $(call run_layout,checks/floorplan_part.tcl,$(PART)/$*.check.log)
 	grep -h '^check' $(PART)/$*.check.log
 	touch $@
@@ -114,7 +114,7 @@ $(PART)/abstract/spmm_part.lef: $(PART)/abstract.stamp | $(PART)/place.odb
 
 # equivalence of the netlist that CI places against the RTL
 
-$(PART)/eqcheck/proved: $(PART)/gpl.odb tools/equivalence.tcl
+$(PART)/eqcheck/proved: $(PART)/gpl.stamp tools/equivalence.tcl | $(PART)/gpl.odb
 	$(call run_equivalence,$(PART)/eqcheck,$(PART)/gpl.v,$(PART)/synth/stages,$(RTL_FILES))
 	touch $@
 

@@ -78,10 +78,12 @@ The eleven macros are found by their kit names. The eight accumulator banks
 the south edge up, so that the north-east corner is left to the product and
 bundle port registers. The west column is mirrored (MY), so the pins of both
 columns face a channel of 13.8 um that holds the adders, the forwarding
-registers and the hold buffers of the bank inputs. The value macros
-(fakeram_256x128) face each other across a 15.1 um channel at the south-west
-corner, the west one mirrored, and the header macro (fakeram_256x64) stands on
-the west one, mirrored, facing the walker. Every macro is R0 or MY, because
+registers and the hold buffers of the bank inputs. The two value macros
+(fakeram_256x128) stand on the south edge at the south-west corner, and the
+header macro (fakeram_256x64) stands on the west one. All three are mirrored,
+so their pins face the walker, align and lane logic in the middle. The 6.5 um
+channel behind the south value macro leaves room for the wires and hold
+buffers of the west one. Every macro is R0 or MY, because
 its pins are on one vertical edge in M4. Macro origins are on a 0.432 um step
 in x and a 2.16 um step in y, so every macro pin lies on an M4 track, and rows
 are cut 1.08 um around each macro.
