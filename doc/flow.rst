@@ -69,15 +69,34 @@ synthesized netlist:
 * taps and end caps, 0.5% of the core.
 
 The core side is the square root of that area plus the 5,384 um2 of macros
-over 0.54, rounded up to 2.16 um, the step that rows (0.27 um) and M4 tracks
-(0.048 um) share. The die adds a margin of 2.16 um on each side. The west
-edge must also hold a value macro and the header macro stacked, 126.24 um.
+over 0.54 less the taps' share, rounded up to 2.16 um, the step that rows
+(0.27 um) and M4 tracks (0.048 um) share. The die adds a margin of 2.16 um on
+each side. The west edge must also hold a value macro and the header macro
+stacked, 126.24 um.
+
+For the RTL of ``ae38d21`` that gives:
+
+=============================== ============
+Part                            Area (um2)
+=============================== ============
+synthesized cells               2,575.1
+scan                            279.8
+hold, 977 driven macro inputs   356.1
+repair and clock tree, 13%      334.8
+final cells                     3,545.8
+macros                          5,383.8
+=============================== ============
+
+(3,545.8 + 5,383.8) / (0.54 - 0.005) = 16,691 um2 is a square of 129.2 um,
+so the core is 129.6 um a side and the die 133.92 um. The placed design
+fills 50.2% of that core, and 53.9% once the allowances still to come are
+added.
 
 The eleven macros are found by their kit names. The eight accumulator banks
 (fakeregfile_64x64) stand in two columns of four along the east edge, from
 the south edge up, so that the north-east corner is left to the product and
 bundle port registers. The west column is mirrored (MY), so the pins of both
-columns face a channel of 13.8 um that holds the adders, the forwarding
+columns face a channel of about 14 um that holds the adders, the forwarding
 registers and the hold buffers of the bank inputs. The two value macros
 (fakeram_256x128) stand on the south edge at the south-west corner, and the
 header macro (fakeram_256x64) stands on the west one. All three are mirrored,
