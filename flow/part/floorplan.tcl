@@ -137,4 +137,3 @@ foreach group {act_* drain_* reg_* scan_* {clk rst_n}} {
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 1 -min_distance_in_tracks
 
 write_db $::env(PART_DIR)/floorplan.odb
-write_def $::env(PART_DIR)/floorplan.def

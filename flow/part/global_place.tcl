@@ -20,10 +20,12 @@ global_connect
 # scan ports now drive and load flops, so every endpoint is checked again
 check_setup -unconstrained_endpoints
 
+set reports $::env(PART_DIR)/reports
+file mkdir $reports
 estimate_parasitics -placement
-report_worst_slack -max > $::env(PART_DIR)/gpl.timing.rpt
-report_tns >> $::env(PART_DIR)/gpl.timing.rpt
-report_design_area >> $::env(PART_DIR)/gpl.timing.rpt
+report_worst_slack -max -digits 1 > $reports/gpl_timing.rpt
+report_tns -digits 1 >> $reports/gpl_timing.rpt
+report_design_area >> $reports/gpl_timing.rpt
 
 write_db $::env(PART_DIR)/gpl.odb
 write_def $::env(PART_DIR)/gpl.def

@@ -7,7 +7,7 @@ read_sdc $::env(SDC_FILE)
 source flow/common/rc.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# slew, load and fanout, which also builds the buffer tree of scan_en
+# slew, load and fanout, the buffer tree of scan_en included
 estimate_parasitics -placement
 repair_design
 
@@ -17,7 +17,6 @@ global_connect
 
 # timing at the slow corner with the derates and uncertainty of the constraints
 set reports $::env(PART_DIR)/reports
-file mkdir $reports
 estimate_parasitics -placement
 report_worst_slack -max -digits 1 > $reports/place_timing.rpt
 report_tns -digits 1 >> $reports/place_timing.rpt

@@ -6,7 +6,12 @@ read_db $::env(PART_DIR)/pdn.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_port [$block findBTerm scan_en]
+set scan_enable [$scan_port getNet]
+if {$scan_enable eq "NULL"} {
+  set scan_enable [odb::dbNet_create $block scan_en]
+  $scan_port connect $scan_enable
+}
 
 # serial inputs stay at 0 until the chains are stitched after global placement
 set tie_master [$db findMaster [lindex $tie_low_cell 0]]
