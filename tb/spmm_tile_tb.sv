@@ -241,6 +241,14 @@ module spmm_tile_tb;
     return address >= 18'h20000 && address < 18'h30000 && address[13:9] == 5'b00100;
   endfunction
 
+  function automatic bit is_directory(input logic [17:0] address);
+    return address >= DIR_BASE && address < DIR_BASE + 18'(ROWS);
+  endfunction
+
+  function automatic int row_of(input logic [17:0] address);
+    return int'(address) - int'(DIR_BASE);
+  endfunction
+
   function automatic logic [31:0] colors_word(input logic [4:0] act, input logic [4:0] drain, input logic [4:0] out);
     return {11'b0, out, 3'b0, drain, 3'b0, act};
   endfunction
@@ -518,9 +526,9 @@ module spmm_tile_tb;
       logic [17:0] address;
       address = load_address(i);
       if (address == REG_DIR_HIGH) high = load_data(i)[6:0];
-      if (address >= DIR_BASE && address < DIR_BASE + ROWS) begin
-        blocks_of_row[address - DIR_BASE] = int'(load_data(i)[19:11]);
-        high_of_row[address - DIR_BASE] = high;
+      if (is_directory(address)) begin
+        blocks_of_row[row_of(address)] = int'(load_data(i)[19:11]);
+        high_of_row[row_of(address)] = high;
       end
       cfg_write(address, load_data(i));
     end
@@ -828,7 +836,7 @@ module spmm_tile_tb;
     forever begin
       i = random_below(RNG_CFG, load_count);
       address = load_address(i);
-      if (want_dir && address >= DIR_BASE && address < DIR_BASE + ROWS) return i;
+      if (want_dir && is_directory(address)) return i;
       if (want_header && is_header(address)) return i;
       if (want_value && address >= 18'h20000 && address[13:12] == 2'b01) return i;
     end
@@ -871,7 +879,7 @@ module spmm_tile_tb;
       0: begin
         i = used_load(0, 0, 1);
         cfg_expect(load_address(i), load_data(i), 32'hFFFF_FFFF);
-        cfg_expect(REG_DIR_HIGH, high_of_row[load_address(i) - DIR_BASE], 32'hFFFF_FFFF);
+        cfg_expect(REG_DIR_HIGH, 32'(high_of_row[row_of(load_address(i))]), 32'hFFFF_FFFF);
       end
       1: begin
         row = 64 + random_below(RNG_CFG, 4000);
@@ -885,7 +893,7 @@ module spmm_tile_tb;
       end
       2: begin
         i = used_load(0, 0, 1);
-        cfg_write(REG_DIR_HIGH, high_of_row[load_address(i) - DIR_BASE]);
+        cfg_write(REG_DIR_HIGH, 32'(high_of_row[row_of(load_address(i))]));
         cfg_write(load_address(i), load_data(i));
       end
       3: begin
@@ -984,7 +992,7 @@ module spmm_tile_tb;
     drain_entry = find_drain(0);
     first_category = random_below(RNG_CFG, 14);
     acts_total = 0;
-    for (int i = 0; i < drain_entry; i++) if (stream_mem[1 + i][23:20] == KIND_ACT) acts_total++;
+    for (int i = 0; i < drain_entry; i++) if (int'(stream_mem[1 + i][23:20]) == KIND_ACT) acts_total++;
     load_image();
 
     fork
@@ -1195,7 +1203,7 @@ module spmm_tile_tb;
       end
     end
     for (int index = 296; index < 306; index++) know(part_address(2, 'h800 + index), 32'h0022_0000 + 32'(index));
-    cfg_write(REG_DIR_HIGH, 7'h11);
+    cfg_write(REG_DIR_HIGH, 32'h11);
     for (int row = 2998; row <= 3002; row++) know(DIR_BASE + 18'(row), 32'hD100_0000 + 32'(row));
 
     fork
