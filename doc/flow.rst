@@ -64,7 +64,8 @@ synthesized netlist:
 * the area that scan adds, which is the difference between each flop and its
   scan twin,
 * five BUFx2 for hold on every macro input that logic drives,
-* 4% of the cell area for repair at placement, measured on the placed runs,
+* 4% of the cell area for repair at placement, measured on the placed runs
+  (4.2% in part-03),
   6% for timing repair after the clock tree and 3% for the tree itself,
 * taps and end caps, 0.5% of the core.
 
@@ -102,10 +103,10 @@ registers and the hold buffers of the bank inputs. The two value macros
 header macro (fakeram_256x64) stands on the west one. All three are mirrored,
 so their pins face the walker, align and lane logic in the middle. The 6.5 um
 channel behind the south value macro leaves room for the wires and hold
-buffers of the west one. Every macro is R0 or MY, because
-its pins are on one vertical edge in M4. Macro origins are on a 0.432 um step
-in x and a 2.16 um step in y, so every macro pin lies on an M4 track, and rows
-are cut 1.08 um around each macro.
+buffers of the west one. Every macro is R0 or MY, because its pins are on one
+vertical edge in M4. Macro origins are on a 0.432 um step in x and a 2.16 um
+step in y, so every macro pin lies on an M4 track, and rows are cut 1.08 um
+around each macro.
 
 Pins are placed on the north and east edges only, in groups by interface.
 Product output (``prod_``) takes the east end of the north edge and bundle
@@ -127,7 +128,9 @@ stand every 25 um in each row and at both ends of every row piece. The stage
 fails if ``check_power_grid`` finds an unconnected shape on VDD or VSS.
 
 The grid ends on M6, so it has none of the M6 to M7 and M8 to M9 via arrays
-whose cut pitch the kit's spacing rules bound. Those are the top's.
+whose cut pitch the kit's spacing rules bound (0.078 um on V6 and 0.114 um on
+V8). Those are the top's. The V5 arrays between M5 and M6 keep the technology
+LEF's 34 nm between cuts, which the kit's 33 nm rule allows.
 
 Scan
 ----
