@@ -293,7 +293,10 @@ asynchronous at its pin and is synchronized in its own domain; every register
 then uses the synchronized reset synchronously. No port accepts a transfer
 while the logic behind it is in reset: ``fab_in_ready``, ``fab_out_valid`` and
 ``cfg_ack`` are forced low while their domain's synchronized reset is
-asserted.
+asserted. The synchronized reset asserts on the second or third rising edge of
+its clock after the pin falls and releases on the second or third edge after
+the pin rises, so a port may still complete a transfer in the two cycles after
+its reset pin falls.
 
 Core reset alone (``rst_n`` low, ``cfg_rst_n`` high):
 
