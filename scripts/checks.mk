@@ -1,0 +1,38 @@
+include tools/checks.mk
+
+CHECK_DIR := $(BUILD)/checks
+CHECK_THREADS := 4
+CHECK_TILE := $(BUILD)/spmm_tile
+LEVEL ?= spmm_part
+MACRO_MODELS := $(sort $(wildcard sim/macros/*.v))
+
+# the routed netlist of each level once it exists, the placed one until then
+PART_NETLIST = $(firstword $(wildcard $(PART)/final.v) $(PART)/place.v)
+TILE_NETLIST = $(firstword $(wildcard $(CHECK_TILE)/final.v) $(CHECK_TILE)/place.v)
+
+# NETLIST replaces the level's own netlist, and a tile's partition stays the flow's
+ifeq ($(LEVEL),spmm_tile)
+LEVEL_NETLISTS = $(or $(NETLIST),$(TILE_NETLIST)) $(PART_NETLIST)
+else ifeq ($(LEVEL),spmm_part)
+LEVEL_NETLISTS = $(or $(NETLIST),$(PART_NETLIST))
+else
+LEVEL_NETLISTS = $(error LEVEL is spmm_part or spmm_tile, not $(LEVEL))
+endif
+
+.PHONY: check-scan check-vt check-xreset flat-timing
+
+# scan shift through every chain
+
+SCAN_DIR = $(CHECK_DIR)/scan_$(LEVEL)
+
+check-scan:
+	@rm -rf $(SCAN_DIR)
+	@python3 scripts/scan_chains.py trace --level $(LEVEL) $(addprefix --netlist ,$(LEVEL_NETLISTS)) \
+		--out $(SCAN_DIR) --bench scripts/scan_shift_tb.sv --macro-models $(MACRO_MODELS)
+	@status=0; $(call run_check_simulation,$(SCAN_DIR)/files.f,scan_shift_tb,$(SCAN_DIR)/shift.log) || status=$$?; \
+		python3 scripts/scan_chains.py judge --level $(LEVEL) --out $(SCAN_DIR) --log $(SCAN_DIR)/shift.log --status $$status
+
+# Vt mix
+
+check-vt:
+	@python3 scripts/vt_mix.py --level $(LEVEL) $(addprefix --netlist ,$(LEVEL_NETLISTS))
