@@ -21,8 +21,8 @@ export SDC_MODE := build
 export SDC_HELPER_DIR := /opt/signoff
 COMMON_FLOW := $(sort $(wildcard flow/common/*.tcl)) flow/part/config.tcl
 
-.PHONY: part-synth part-floorplan part-pdn part-scan part-gpl part-place part-abstract part-eqcheck \
-	part-check part-early clean FORCE
+.PHONY: part-synth part-floorplan part-pdn part-scan part-gpl part-place part-cts part-abstract \
+	part-eqcheck part-check part-early clean FORCE
 
 part-synth: $(PART)/synth/spmm_part.v
 part-floorplan: $(PART)/floorplan.odb
@@ -30,6 +30,7 @@ part-pdn: $(PART)/pdn.odb
 part-scan: $(PART)/scan.odb
 part-gpl: $(PART)/gpl.odb $(PART)/gpl.check
 part-place: $(PART)/place.odb $(PART)/place.check
+part-cts: $(PART)/cts.odb
 part-abstract: $(PART)/abstract/spmm_part.lef
 part-eqcheck: $(PART)/eqcheck/proved
 
@@ -90,6 +91,16 @@ $(PART)/place.stamp: $(PART)/gpl.stamp FORCE
 $(PART)/place.odb: $(PART)/place.stamp | $(PART)/gpl.odb
 	$(call run_layout,flow/part/place.tcl,$(PART)/place.log)
 	PICTURE=$(PART_DIR)/place.png $(call run_picture,flow/part/picture.tcl,$(PART)/picture.log)
+
+# Stages from the clock tree on repair setup at the slow corner and hold at the
+# fast one, so they load both.
+REPAIR_CORNERS := SS FF
+
+$(PART)/cts.stamp: $(PART)/place.stamp FORCE
+	$(call input_stamp,$(THREADS) $(REPAIR_CORNERS),$< flow/part/cts.tcl $(COMMON_FLOW) $(SDC_FILES) tools/hooks/cts.tcl)
+
+$(PART)/cts.odb: $(PART)/cts.stamp | $(PART)/place.odb
+	CORNERS="$(REPAIR_CORNERS)" $(call run_layout,flow/part/cts.tcl,$(PART)/cts.log)
 
 # floorplan and scan targets, held on the placed design
 
