@@ -36,3 +36,20 @@ check-scan:
 
 check-vt:
 	@python3 scripts/vt_mix.py --level $(LEVEL) $(addprefix --netlist ,$(LEVEL_NETLISTS))
+
+# unknown control outputs after reset, in the RTL and with the partition's netlist
+
+XRESET_DIR := $(CHECK_DIR)/xreset
+KIT_SEQUENTIAL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+XRESET_NETLIST = $(or $(NETLIST),$(PART_NETLIST))
+
+check-xreset:
+	@rm -rf $(XRESET_DIR)
+	@python3 scripts/xreset.py files --out $(XRESET_DIR)/rtl --rtl $(RTL_FILES) --macro-models $(MACRO_MODELS) \
+		--clock-gate-model $(KIT_SEQUENTIAL) --bench scripts/xreset_tb.sv
+	@python3 scripts/xreset.py files --out $(XRESET_DIR)/netlist --rtl $(RTL_FILES) --macro-models $(MACRO_MODELS) \
+		--clock-gate-model $(KIT_SEQUENTIAL) --part-netlist $(XRESET_NETLIST) --bench scripts/xreset_tb.sv
+	@rtl=0; $(call run_check_simulation,$(XRESET_DIR)/rtl/files.f,xreset_tb,$(XRESET_DIR)/rtl/run.log) || rtl=$$?; \
+		gates=0; $(call run_check_simulation,$(XRESET_DIR)/netlist/files.f,xreset_tb,$(XRESET_DIR)/netlist/run.log) || gates=$$?; \
+		python3 scripts/xreset.py judge --run "RTL,$(XRESET_DIR)/rtl/run.log,$$rtl" \
+			--run "netlist,$(XRESET_DIR)/netlist/run.log,$$gates" --netlist $(XRESET_NETLIST)
