@@ -19,9 +19,11 @@ set_design_rules -same_polarity
 # one instance per placement.
 read_rtl -top spmm_tile -blackbox spmm_part {*}$::env(RTL_FILES)
 
-# Source skids and destination arbiters stay modules, so that every cell of
-# theirs carries the instance path that the floorplan's regions look for.
-set_keep_hierarchy crossbar_skid crossbar_dest
+# The crossbar's skids and destinations and the units of the west column and
+# the south strip stay modules, so that every cell of theirs carries the
+# instance path by which the floorplan's regions find it.
+set_keep_hierarchy crossbar_skid crossbar_dest fabric_in directory dispatch drain_merge \
+  cfg_bridge_cfg cfg_bridge_core tile_regs
 
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)
 
