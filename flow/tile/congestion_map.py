@@ -26,7 +26,8 @@ def read_report(path):
 def read_blocks(def_path, lef_paths):
     sizes = {}
     for lef in lef_paths:
-        for name, width, height in re.findall(r"MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", Path(lef).read_text(), re.S):
+        pattern = r"^MACRO (\S+)\s*$.*?SIZE ([\d.]+) BY ([\d.]+)"
+        for name, width, height in re.findall(pattern, Path(lef).read_text(), re.S | re.M):
             sizes[name] = (float(width), float(height))
     text = Path(def_path).read_text()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))

@@ -175,6 +175,9 @@ proc make_region {name patterns boxes} {
   }
   set members 0
   foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getRegion] ne "NULL"} {
+      continue
+    }
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
         $region addInst $inst
@@ -222,6 +225,26 @@ foreach index {0 1 2 3} {
   }
   make_region corner_$index [list $source $dest] $boxes
 }
+
+# west column and south strip
+# The input, lookup and dispatch logic stays below the directory strips and in
+# the lookup channel between them, next to the fabric ports. Left free, its
+# link registers are drawn toward the partitions' far pins and stretch the
+# dispatch credit loop across the tile. The drain merge stays free: its inputs
+# come from the far ends of the vertical channel, and the output ready reaches
+# its skids in the same cycle, so neither end can hold it. The register bridge
+# and the tile registers stay in the south strip under the south-west
+# partition, next to the register port.
+set region_halo [expr {$halo + $strip_gap}]
+set lookup_west [expr {$west_strip_x + $strip_width + $halo}]
+set lookup_east [expr {$east_strip_x - $halo}]
+make_region fabric {u_fabric_in?* u_directory?* u_dispatch?*} [list \
+  [lmap value [list $core_margin $core_margin [expr {$west_column - $region_halo}] [expr {$strip_y - $halo}]] \
+    {expr {round($value * $dbu)}}] \
+  [lmap value [list $lookup_west $strip_y $lookup_east $strip_top] {expr {round($value * $dbu)}}]]
+make_region register {u_bridge_cfg?* u_bridge_core?* u_tile_regs?*} [list \
+  [lmap value [list $west_column $core_margin [expr {$array_x + $part_width}] [expr {$south_strip - $halo}]] \
+    {expr {round($value * $dbu)}}]]
 
 # pins
 set fabric_low $south_strip
