@@ -53,3 +53,32 @@ check-xreset:
 		gates=0; $(call run_check_simulation,$(XRESET_DIR)/netlist/files.f,xreset_tb,$(XRESET_DIR)/netlist/run.log) || gates=$$?; \
 		python3 scripts/xreset.py judge --run "RTL,$(XRESET_DIR)/rtl/run.log,$$rtl" \
 			--run "netlist,$(XRESET_DIR)/netlist/run.log,$$gates" --netlist $(XRESET_NETLIST)
+
+# flat timing of the tile across both levels
+
+FLAT_DIR := $(CHECK_DIR)/flat_timing
+SIGNOFF_DIR := $(BUILD)/signoff
+
+# each level's netlist and parasitics from its sign-off run, or the flow's netlist without parasitics
+level_spef = $(wildcard $(SIGNOFF_DIR)/$(1)/parasitics/$(2).spef)
+FLAT_TILE_NETLIST = $(if $(call level_spef,spmm_tile,SS),$(SIGNOFF_DIR)/spmm_tile/layout/final.v,$(TILE_NETLIST))
+FLAT_PART_NETLIST = $(if $(call level_spef,spmm_part,SS),$(SIGNOFF_DIR)/spmm_part/layout/final.v,$(PART_NETLIST))
+TILE_SPEF_SS ?= $(call level_spef,spmm_tile,SS)
+TILE_SPEF_FF ?= $(call level_spef,spmm_tile,FF)
+PART_SPEF_SS ?= $(call level_spef,spmm_part,SS)
+PART_SPEF_FF ?= $(call level_spef,spmm_part,FF)
+
+# $(call flat_run,MODE,CORNER)
+define flat_run
+	@status=0; SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT_DIR=$(FLAT_DIR) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+		FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_TILE_SPEF="$(TILE_SPEF_$(2))" FLAT_PART_SPEF="$(PART_SPEF_$(2))" \
+		$(call run_check_layout,scripts/flat_timing.tcl,$(FLAT_DIR)/$(1)_$(2).log) || status=$$?; \
+		echo $$status > $(FLAT_DIR)/$(1)_$(2).status
+
+endef
+
+flat-timing:
+	@rm -rf $(FLAT_DIR)
+	@mkdir -p $(FLAT_DIR)
+	$(foreach mode,func shift,$(foreach corner,SS FF,$(call flat_run,$(mode),$(corner))))
+	@python3 scripts/flat_timing.py --dir $(FLAT_DIR) --tile-netlist $(FLAT_TILE_NETLIST) --part-netlist $(FLAT_PART_NETLIST)
