@@ -3,3 +3,6 @@ part-01,554d6d6 without f7b7345,spmm_part,place,-49.5,-214.2,-5.9,-,-,8436,18264
 part-02,1142cc2,spmm_part,place,7.4,0.0,-5.6,0,-,8429,18287
 part-03,bc973e7,spmm_part,place,1.6,0.0,-5.3,0,-,8426,18248
 part-03-effort,bc973e7 with synthesis at high effort,spmm_part,place,-14.3,-36.0,-5.6,-,-,8409,-
+tile-01,8910b55,spmm_tile,global route,-185.9,-15915.6,-,112932,-,9734,22153
+tile-02,d94a442,spmm_tile,global route,-108.1,-726.2,-,154395,-,9885,23698
+tile-03,d94a442 sliced,spmm_tile,global route,-406.8,-8356.8,-,100356,-,9822,23048
