@@ -21,7 +21,7 @@ export SDC_MODE := build
 export SDC_HELPER_DIR := /opt/signoff
 COMMON_FLOW := $(sort $(wildcard flow/common/*.tcl)) flow/part/config.tcl
 
-.PHONY: part-synth part-floorplan part-pdn part-scan part-gpl part-place part-cts part-abstract \
+.PHONY: part-synth part-floorplan part-pdn part-scan part-gpl part-place part-cts part-route part-abstract \
 	part-eqcheck part-check part-early clean FORCE
 
 part-synth: $(PART)/synth/spmm_part.v
@@ -31,6 +31,7 @@ part-scan: $(PART)/scan.odb
 part-gpl: $(PART)/gpl.odb $(PART)/gpl.check
 part-place: $(PART)/place.odb $(PART)/place.check
 part-cts: $(PART)/cts.odb
+part-route: $(PART)/final.odb
 part-abstract: $(PART)/abstract/spmm_part.lef
 part-eqcheck: $(PART)/eqcheck/proved
 
@@ -101,6 +102,14 @@ $(PART)/cts.stamp: $(PART)/place.stamp FORCE
 
 $(PART)/cts.odb: $(PART)/cts.stamp | $(PART)/place.odb
 	CORNERS="$(REPAIR_CORNERS)" $(call run_layout,flow/part/cts.tcl,$(PART)/cts.log)
+
+$(PART)/route.stamp: $(PART)/cts.stamp FORCE
+	$(call input_stamp,$(THREADS) $(REPAIR_CORNERS),$< flow/part/route.tcl $(COMMON_FLOW) $(SDC_FILES) \
+		tools/hooks/route.tcl tools/hooks/route_repair.tcl)
+
+$(PART)/final.odb: $(PART)/route.stamp | $(PART)/cts.odb
+	CORNERS="$(REPAIR_CORNERS)" $(call run_layout,flow/part/route.tcl,$(PART)/route.log)
+	cat $(PART)/reports/route_timing.rpt
 
 # floorplan and scan targets, held on the placed design
 

@@ -34,13 +34,7 @@ set synchronizer_first_stage {*.first_stage*}
 # placement density, well above the share that the cells fill
 set placement_density 0.60
 
-# clock tree
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_cluster_size 20
-set clock_cluster_diameter 30
-set clock_max_skew 15
 
-# timing repair after the tree, in ps
+# timing repair from the clock tree on, in ps
 set setup_margin 5
 set hold_margin 6

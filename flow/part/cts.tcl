@@ -29,13 +29,13 @@ puts "cts: [llength $macro_clock_pins] macro clock pins taken off $scan_clock"
 # register tree
 # Clock wires are estimated on M5 (rc.tcl), where the tree is routed. The
 # buffers are LVT, which keeps the insertion delay short without the leakage
-# of SLVT.
+# of SLVT. Skew is bounded at 15 ps, half the port registers' 30 ps window.
 clock_tree_synthesis \
-  -root_buf $clock_root_buffer \
-  -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter \
-  -max_skew $clock_max_skew \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 30 \
+  -max_skew 15 \
   -apply_ndr root_only
 
 # the leaf nets of the free branches and their drivers
