@@ -1,0 +1,199 @@
+Project checks
+==============
+
+The sign-off command does not measure four of the design's targets: the scan
+shift through every chain, the control outputs after a four-state reset, the
+Vt mix and flat timing of the tile across both levels. Each of them has a make
+target of its own in ``scripts/checks.mk``, which prints one verdict line and
+exits with a non-zero status on a failure. A check that cannot run, because a
+tool, a netlist, a parasitics file or a line of its own output is missing,
+fails in the same way. The targets write into ``build/checks/``.
+
+=================== =========================================== ==========================================
+Target              Holds                                       Runs on
+=================== =========================================== ==========================================
+``check-scan``      every flop on a chain, and each chain       the stitched netlist of ``LEVEL``
+                    shifting in exactly its length in cycles
+``check-xreset``    no control output unknown after reset       the tile's RTL, and the RTL with the
+                                                                partition's netlist
+``check-vt``        SLVT at most 32% of the cells               the netlist or DEF of ``LEVEL``
+``flat-timing``     no negative setup or hold slack, flat,      both levels' netlists and parasitics
+                    in both modes at both corners
+=================== =========================================== ==========================================
+
+``LEVEL`` is ``spmm_part`` (the default) or ``spmm_tile``. Each level's
+netlist is ``final.v`` once the routed database exists and ``place.v`` until
+then, and ``NETLIST=FILE`` replaces it. For the tile the partition's netlist is
+read as well, because the tile's netlist holds the partition as four instances.
+
+Scan shift
+----------
+
+``scripts/scan_chains.py`` reads the structural Verilog and traces each chain
+backwards from every serial input, through buffers and inverters, to the flop
+output, scan input or partition scan output that drives it. A chain runs from
+``scan_in[k]`` and must end at ``scan_out[k]``. Inside the tile a chain passes
+through the partition's chain of the same number in each of the four
+instances, so its length there is the sum of both levels. Every inverter and
+every SDFH flop, whose only output is ``QN``, inverts the shifted bit, and the
+parity of their count is the inversion that ``scan_out[k]`` shows. A flop is
+any cell named ``DFF*``, ``SDF*``, ``DHL*`` or ``DLL*``. The trace fails when a
+flop has no serial input or is fed from a constant or from logic, when a chain
+stops or branches, or when it ends at another output.
+
+The simulator then runs ``scripts/scan_shift_tb.sv`` on the netlist with the
+kit's cell models and the memory models of ``sim/macros``, in four states and
+without cell timing. The kit models only the regular Vt cells, so renamed
+copies of them for the LVT and SLVT cells are written into ``build/checks`` at
+run time. ``scan_en`` is held at 1, both clocks run at 10 ns and every other
+input is held at 0. Each chain shifts a walking one followed by an alternating
+pattern, each eight bits longer than the longest chain, and the bench compares
+``scan_out[k]`` in every cycle against the bit that entered ``LENGTH[k]``
+cycles earlier. The walking one must appear exactly once, so a chain that is
+one flop longer or shorter than traced fails, and so does a flop whose scan
+enable does not select its serial input.
+
+Reset
+-----
+
+``scripts/xreset_tb.sv`` starts every register and every memory word unknown.
+It holds both resets low for six cfg_clk cycles (30 ns) with ``clk`` at 909 ps
+and ``cfg_clk`` at 5 ns, and every other input at 0, ``scan_en`` included. The
+control outputs are sampled at every falling edge of their clock from the
+fourth cfg_clk edge after the reset pins fall, by which time both synchronized
+resets are asserted, until 400 core cycles after the release:
+
+* of the tile: ``fab_in_ready``, ``fab_out_valid`` and ``cfg_ack``,
+* of each partition: ``act_credit``, ``prod_valid``, ``acc_slot_req``,
+  ``drain_valid``, ``drain_idle`` and ``reg_ack``.
+
+The check fails on any unknown sample. It also fails unless ``fab_in_ready``
+rises and all four ``drain_idle`` outputs are high at the end, which shows that
+the run passed the accumulator clear. The data outputs are not judged.
+``check-xreset`` runs the bench twice, once on the RTL and once with
+``rtl/spmm_part.sv`` replaced by the partition's netlist and the kit's cell
+models. There ``NETLIST=FILE`` names the partition's netlist.
+
+Vt mix
+------
+
+``scripts/vt_mix.py`` counts every instance of a kit standard cell by its
+suffix (``_R``, ``_L``, ``_SL``) in a Verilog netlist or in the ``COMPONENTS``
+section of a DEF. Tap, fill and decap cells (``TAPCELL*``, ``FILLER*``,
+``DECAP*``) are always left out, because they have no logic and appear in
+some netlists and not in others. Tie cells, clock gates, flops and buffers are
+counted, and macros are not. A cell that is neither a kit cell, a kit macro
+nor a module of the netlists read fails the check, and so does a DEF whose
+component count disagrees with its header. For the tile the check counts the
+top's own cells and the whole tile with four copies of the partition, and
+both must be at most 32%.
+
+The floorplan check of the partition flow counts only cells of type ``CORE``,
+so it leaves out the tie cells. On ``build/spmm_part/place.v`` that gives
+1,881 SLVT of 18,248 cells, against 1,881 of 18,776 here.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` runs in the layout tool, one session for each mode
+(``func``, ``shift``) and corner (``SS``, ``FF``). It reads the corner's
+standard-cell Liberty and the memories' typical Liberty, the partition's and
+the tile's netlists, and links the tile with its hierarchy kept, from Liberty
+alone. Copies of the netlists without tap, fill and decap cells are read,
+because those cells have no Liberty view. The tile's parasitics are read for
+the top, and the partition's under each of ``u_part_0`` to ``u_part_3`` with
+``read_spef -path``. The constraints are ``constraints/spmm_tile.sdc`` with
+``SIGNOFF_MODE`` set to the mode, read after the clock tree is declared built,
+and every clock is propagated. They give the 5% derates and the doubled derate
+of the directory memories. The script adds the doubled derate of the
+partition's memories, which only the partition's own constraints give, and no
+other constraint.
+
+The parasitics come from each level's sign-off run, in
+``build/signoff/NAME/parasitics/CORNER.spef``, together with that run's
+``layout/final.v``. ``TILE_SPEF_SS``, ``TILE_SPEF_FF``, ``PART_SPEF_SS`` and
+``PART_SPEF_FF`` name other files. The run counts the drivers whose nets have
+loads and no parasitics. ``scripts/flat_timing.py`` reports the worst setup and
+hold slack of each run, and fails when a level's parasitics are missing, when
+a loaded net has none, when a run gives no result, and on a negative slack.
+The worst paths of each run are written to ``build/checks/flat_timing/``.
+Without parasitics the figures are still printed, but the target fails.
+
+The tile's constraints hold no multicycle path and no false path within one
+clock, so no exception needs a proof here. The timing of the memories rests
+on their typical-only Liberty, so every slack on a path through a memory is an
+estimate.
+
+Seen to fail
+------------
+
+Each check was run on inputs with one fault, most of them edited copies under
+``build/checks/faults/``, and each run ended with a non-zero status.
+
+================ ============================================ =================================================
+Check            Input                                        Verdict
+================ ============================================ =================================================
+``check-scan``   ``place.v`` with the scan enable of one flop ``chain 2 of 959 flops: 485 mismatches of 1936
+                 of chain 2 tied to 0                         bits, the walking one seen 0 times``
+``check-scan``   ``place.v`` with the serial input of the     ``36 other faults, the first:
+                 same flop tied to 0                          bundle_data[100]$_DFF_P_ takes its serial input
+                                                              from constant const0``
+``check-scan``   the tile's ``place.v``, not yet stitched     ``4247 flops without a serial input and 1 other
+                                                              fault``
+``check-scan``   a netlist that does not exist                ``netlist ... is missing``
+``check-scan``   the simulator named wrongly                  ``no result for chain 0, the simulation ended
+                                                              with status 127``
+``check-xreset`` the RTL with the reset of ``prod_valid``     ``RTL: 430 of 3371 samples unknown``, with
+                 removed in ``prod_out.sv``                   ``prod_valid is xxxx at 18.200 ns``
+``check-xreset`` ``place.v`` with the data input of           ``netlist: 741 of 3371 samples unknown``
+                 ``u_prod_out.prod_valid`` left open
+``check-xreset`` the simulator named wrongly                  ``the RTL run did not finish (status 127)``
+``check-vt``     ``place.v`` with every second RVT cell       ``SLVT 8785 of 18776 (46.8%)``
+                 made SLVT
+``check-vt``     ``place.def`` with the component count       ``declares 121824 components and lists 21824``
+                 raised
+``check-vt``     ``place.v`` with a cell of an unknown name   ``cell INVx1_UNKNOWN is neither a kit cell, a kit
+                                                              macro nor a module``
+``flat-timing``  placed netlists without parasitics           ``parasitics missing for the tile and the
+                                                              partition, so no figure counts``
+``flat-timing``  parasitics estimated from the placement,     ``2114 loaded nets without parasitics``
+                 which leave out the nets of the tie cells
+``flat-timing``  parasitics estimated from global routes of   ``FAIL, func SS setup -89496.2 ps hold -77414.9
+                 the placed levels, with no clock tree        ps; ...``
+================ ============================================ =================================================
+
+The estimated parasitics of the last two rows were written only to test the
+script. They are no result of the design.
+
+Latest results
+--------------
+
+The checks ran at ``1729027``. The netlists are named with the first twelve
+digits of their SHA-256.
+
+================ ============================================== ==========================================
+Check            Netlist                                        Result
+================ ============================================== ==========================================
+``check-scan``   ``build/spmm_part/final.v`` (``5a3e164828a5``) pass, 4 chains of 959, 960, 959 and 960
+                                                                flops
+``check-scan``   ``build/spmm_part/place.v`` (``911c354d45c5``) pass, the same chains
+``check-scan``   ``build/spmm_tile/place.v`` (``9668b0d82173``) fail, 4,247 flops of the top have no
+                 with the partition's ``final.v``               serial input and chain 4 is empty, as the
+                                                                tile is not yet stitched
+``check-xreset`` RTL, and RTL with ``build/spmm_part/final.v``  pass, 3,371 samples in each run,
+                                                                ``fab_in_ready`` high 91 core cycles after
+                                                                the release
+``check-vt``     ``build/spmm_part/final.v`` and ``final.def``  pass, SLVT 1,943 of 20,935 cells (9.3%)
+``check-vt``     ``build/spmm_part/place.v``                    pass, SLVT 1,881 of 18,776 cells (10.0%)
+``check-vt``     ``build/spmm_tile/place.v`` with the           pass, SLVT 4.4% of the top's 23,699 cells
+                 partition's ``final.v``                        and 5.4% of the tile's 108,239
+``flat-timing``  ``build/spmm_tile/place.v`` with the           fail, no parasitics of either level
+                 partition's ``final.v``
+================ ============================================== ==========================================
+
+Flat timing has not yet run with extracted parasitics. Neither level has had a
+whole sign-off run, and the flows write no parasitics file of their own. The
+tile's netlist is placed and has no clock tree, so the slacks that its run
+prints (worst setup -1,838 ps and hold -1,733 ps in func at SS) come from the
+unbuffered clock nets of the top and are not figures of the design. The scan
+check of the tile waits for the tile's scan stitch.
