@@ -11,7 +11,6 @@ TOKEN = re.compile(
 COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/|\(\*.*?\*\)", re.S)
 CELL = re.compile(r"^(?P<base>\w+?)_ASAP7_75t_(?P<vt>R|L|SL)$")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-STATE_ELEMENT = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)")
 
 
