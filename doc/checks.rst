@@ -168,7 +168,7 @@ script. They are no result of the design.
 Latest results
 --------------
 
-The checks ran at ``1729027``. The netlists are named with the first twelve
+The checks ran at ``c2834e9``. The netlists are named with the first twelve
 digits of their SHA-256.
 
 ================ ============================================== ==========================================
@@ -183,7 +183,7 @@ Check            Netlist                                        Result
 ``check-xreset`` RTL, and RTL with ``build/spmm_part/final.v``  pass, 3,371 samples in each run,
                                                                 ``fab_in_ready`` high 91 core cycles after
                                                                 the release
-``check-vt``     ``build/spmm_part/final.v`` and ``final.def``  pass, SLVT 1,943 of 20,935 cells (9.3%)
+``check-vt``     ``build/spmm_part/final.v`` and ``final.def``  pass, SLVT 1,206 of 21,135 cells (5.7%)
 ``check-vt``     ``build/spmm_part/place.v``                    pass, SLVT 1,881 of 18,776 cells (10.0%)
 ``check-vt``     ``build/spmm_tile/place.v`` with the           pass, SLVT 4.4% of the top's 23,699 cells
                  partition's ``final.v``                        and 5.4% of the tile's 108,239
