@@ -10,10 +10,47 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # side of each cell for the pin access of the wires that run past.
 global_placement -timing_driven -routability_driven -density 0.65 -pad_left 1 -pad_right 1
 
+# Repair buffers join the region of the cell that drives them. Left free,
+# those on a skid's output, whose Steiner points fall in the blocked crossing,
+# land in whichever arm is nearest and cross a mouth again for each branch.
+proc adopt_buffers {} {
+  set block [ord::get_db_block]
+  set adopted 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend inputs [$iterm getNet]
+        }
+      }
+      if {[llength $inputs] != 1} {
+        continue
+      }
+      foreach driver [[lindex $inputs 0] getITerms] {
+        if {[$driver isOutputSignal] && [[$driver getInst] getRegion] ne "NULL"} {
+          [[$driver getInst] getRegion] addInst $inst
+          incr adopted
+          set changed 1
+          break
+        }
+      }
+    }
+  }
+  puts "buffers joined to their drivers' regions: $adopted"
+}
+
 estimate_parasitics -placement
 repair_design
+adopt_buffers
 detailed_placement
 repair_timing -setup
+adopt_buffers
 detailed_placement
 check_placement
 
