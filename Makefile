@@ -21,7 +21,7 @@ export SDC_MODE := build
 export SDC_HELPER_DIR := /opt/signoff
 COMMON_FLOW := $(sort $(wildcard flow/common/*.tcl)) flow/part/config.tcl
 
-.PHONY: part-synth part-floorplan part-pdn part-scan part-gpl part-place part-cts part-route part-abstract \
+.PHONY: part-synth part-floorplan part-pdn part-scan part-gpl part-place part-cts part-route part-gds part-abstract \
 	part-eqcheck part-check part-early clean FORCE
 
 part-synth: $(PART)/synth/spmm_part.v
@@ -32,6 +32,7 @@ part-gpl: $(PART)/gpl.odb $(PART)/gpl.check
 part-place: $(PART)/place.odb $(PART)/place.check
 part-cts: $(PART)/cts.odb
 part-route: $(PART)/final.odb
+part-gds: $(PART)/final.gds doc/images/spmm_part.png
 part-abstract: $(PART)/abstract/spmm_part.lef
 part-eqcheck: $(PART)/eqcheck/proved
 
@@ -91,7 +92,7 @@ $(PART)/place.stamp: $(PART)/gpl.stamp FORCE
 
 $(PART)/place.odb: $(PART)/place.stamp | $(PART)/gpl.odb
 	$(call run_layout,flow/part/place.tcl,$(PART)/place.log)
-	PICTURE=$(PART_DIR)/place.png $(call run_picture,flow/part/picture.tcl,$(PART)/picture.log)
+	LAYOUT_DEF=$(PART_DIR)/place.def PICTURE=$(PART_DIR)/place.png PICTURE_WIDTH=1400 $(call run_picture,flow/part/picture.tcl,$(PART)/picture.log)
 
 # Stages from the clock tree on repair setup at the slow corner and hold at the
 # fast one, so they load both.
@@ -111,6 +112,32 @@ $(PART)/final.odb: $(PART)/route.stamp | $(PART)/cts.odb
 	CORNERS="$(REPAIR_CORNERS)" $(call run_layout,flow/part/route.tcl,$(PART)/route.log)
 	cat $(PART)/reports/route_timing.rpt
 
+# GDS, merged by KLayout from the routed DEF and the kit's cell layouts
+
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_64x64,$(KIT)/lef/$(macro).lef)
+KIT_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The kit ships no layout of its memories, so their cells stay empty in the
+# GDS and the merge is told to let them.
+$(PART)/final.gds: $(PART)/final.odb
+	mkdir -p $(PART)/gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+		--output $(PART)/gds/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(PART)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=spmm_part -rd in_def=$(PART)/final.def \
+		-rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$(PART)/merged.gds \
+		-rd tech_file=$(PART)/gds/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(PART)/gds/merge.log 2>&1 || { tail -n 30 $(PART)/gds/merge.log; exit 1; }
+	grep -E 'WARNING|ERROR' $(PART)/gds/merge.log | sort | uniq -c
+	mv $(PART)/merged.gds $@
+
+doc/images/spmm_part.png: $(PART)/final.odb flow/part/picture.tcl
+	mkdir -p $(@D)
+	LAYOUT_DEF=$(PART_DIR)/final.def PICTURE=$(CURDIR)/$@ PICTURE_WIDTH=640 \
+		$(call run_picture,flow/part/picture.tcl,$(PART)/final_picture.log)
+	convert $@ -colors 64 $@
+
 # floorplan and scan targets, held on the placed design
 
 $(PART)/%.check: $(PART)/%.stamp checks/floorplan_part.tcl flow/part/estimates.tcl | $(PART)/%.odb
@@ -124,10 +151,10 @@ part-check: $(PART)/place.check
 
 ABSTRACT_CORNERS := SS TT FF
 
-$(PART)/abstract.stamp: $(PART)/place.stamp FORCE
+$(PART)/abstract.stamp: $(PART)/route.stamp FORCE
 	$(call input_stamp,$(THREADS) $(ABSTRACT_CORNERS),$< flow/part/abstract.tcl $(COMMON_FLOW) $(SDC_FILES) tools/hooks/abstract.tcl)
 
-$(PART)/abstract/spmm_part.lef: $(PART)/abstract.stamp | $(PART)/place.odb
+$(PART)/abstract/spmm_part.lef: $(PART)/abstract.stamp | $(PART)/final.odb
 	mkdir -p $(@D)
 	for corner in $(ABSTRACT_CORNERS); do \
 		CORNER=$$corner SDC_NO_DRIVERS=1 $(call run_layout,flow/part/abstract.tcl,$(@D)/abstract_$$corner.log); \

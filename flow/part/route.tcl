@@ -71,7 +71,7 @@ write_def $::env(PART_DIR)/final.def
 write_verilog $::env(PART_DIR)/final.v
 
 # routed timing at each corner on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set summary [open $reports/route_timing.rpt w]
 foreach name $corners {
   puts $summary [format "%s setup %.1f tns %.1f hold %.1f" $name \
