@@ -6,3 +6,5 @@ part-03-effort,bc973e7 with synthesis at high effort,spmm_part,place,-14.3,-36.0
 tile-01,8910b55,spmm_tile,global route,-185.9,-15915.6,-,112932,-,9734,22153
 tile-02,d94a442,spmm_tile,global route,-108.1,-726.2,-,154395,-,9885,23698
 tile-03,d94a442 sliced,spmm_tile,global route,-406.8,-8356.8,-,100356,-,9822,23048
+tile-04,cdc4ab0,spmm_tile,global route,-117.5,-878.3,-,141101,-,9909,24470
+tile-04-sliced,cdc4ab0 sliced,spmm_tile,global route,-202.3,-2391.9,-,91465,-,9891,24345
