@@ -81,8 +81,17 @@ The west strip is placed MY and the east strip R0, so that the pins of both
 face a lookup channel of 7.18 um between them, which holds the address and
 read-data registers of ``directory``. The strips keep 1.08 um from the die's
 west edge and from the partitions. Below them, 113 um of the column hold
-``fabric_in``, ``dispatch`` and ``drain_merge`` next to the fabric ports. The
-strips' read data leave at their south end, next to that logic.
+``fabric_in`` and ``dispatch`` next to the fabric ports. The strips' read data
+leave at their south end, next to that logic.
+
+A region holds ``fabric_in``, ``directory`` and ``dispatch`` below the strips and
+in the lookup channel, because their link registers otherwise follow the
+partitions' control pins and stretch the dispatch credit loop over the tile.
+``drain_merge`` is left free: its inputs come from the far ends of the
+vertical channel, and the output ready reaches its skids in the same cycle,
+so it settles between the two. A second region holds both halves of the
+register bridge and ``tile_regs`` in the south strip under the south-west
+partition, next to the register port.
 
 Pins
 ----
@@ -124,6 +133,12 @@ wide after a 0.54 um halo from the partition. A group's area goes to the two
 halves as its bus pins go to the two edges, product pins for the skid and
 bundle pins for the destination, and each half runs out from the crossing for
 as long as its cells need at a density of 40%.
+
+Repair buffers belong to no region when they are made. After each repair,
+every cell outside the regions that has one input joins the region of the cell
+that drives it. Otherwise the buffers on a skid's output, whose Steiner points
+fall in the crossing, are legalized into whichever arm is nearest, and their
+trees cross the mouths again for each branch.
 
 Channel tracks
 --------------
@@ -171,9 +186,29 @@ all four destinations, so an orthogonal destination behind the same mouth
 keeps the net there.
 
 The global router keeps 25% of each layer for detailed routing, which leaves
-568 tracks in a vertical arm and 530 in a horizontal one. The measured demand
-of each arm, the routed use and the overflow are in the run records in
-``runs/``, and ``flow/tile/route.tcl`` writes them for every run.
+568 tracks in a vertical arm and 530 in a horizontal one. ``flow/tile/route.tcl``
+measures every arm on each run: the wires across cuts every 5 um from the
+crossing, in the real route and in a route without track limits, which gives
+the demand. The first global routes, on stand-in partition pins and the
+abstract's timing view, gave at the mouths (estimates):
+
+=========================================== ======= ======= ======= =======
+Pin plan                                    South   North   West    East
+=========================================== ======= ======= ======= =======
+free tracks                                 758     758     706     706
+products north, bundles east                1,272   1,209   806     793
+bit halves split between the edges          944     819     669     649
+=========================================== ======= ======= ======= =======
+
+With either plan every arm overflows in the global route, so the channel
+check that the design review asked for fails. With the partition's present
+pins the vertical arms need 60% to 70% more tracks than they have. Splitting
+the buses by bit halves brings the mouths close to the 512 wires that the
+buses need, and the rest is repair buffers, arbitration and the dispatch,
+drain and register wires, which enter the vertical arms from the strips. Even
+512 wires are 90% and 97% of the tracks that the global router leaves in a
+vertical and a horizontal arm. The run records ``runs/tile-01.rst`` to
+``runs/tile-04.rst`` give the figures by layer and the congestion pictures.
 
 Power grid
 ----------
