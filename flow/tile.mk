@@ -27,13 +27,14 @@ export TILE_PART_LIB := $(CURDIR)/$(TILE_PART_LIB_FILE)
 
 TILE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $(TILE_PART_LEF)
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-route tile-check tile-clean
+.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-route tile-ir tile-check tile-clean
 
 tile-synth: $(TILE)/synth/spmm_tile.v
 tile-floorplan: $(TILE)/floorplan.odb
 tile-pdn: $(TILE)/pdn.odb
 tile-place: $(TILE)/place.odb $(TILE)/place.check
 tile-route: $(TILE)/route.odb
+tile-ir: $(TILE)/reports/ir_estimate.rpt
 tile-check: $(TILE)/place.check
 
 # every tool run of the tile takes four threads, and so do its stamps
@@ -95,6 +96,12 @@ $(TILE)/route.odb: $(TILE)/route.stamp | $(TILE)/place.odb
 	python3 flow/tile/congestion_map.py --report $(TILE)/reports/congestion.rpt --def $(TILE)/place.def \
 		$(addprefix --lef ,$(TILE_LEFS)) --out $(TILE)/congestion.png
 	grep -h '^arm\|peak' $(TILE)/reports/arms.rpt
+
+# static drop of the placed tile on the plan's power estimates
+
+$(TILE)/reports/ir_estimate.rpt: $(TILE)/place.odb flow/tile/ir.tcl tools/tile_ir.tcl
+	$(call run_layout,flow/tile/ir.tcl,$(TILE)/ir.log)
+	cat $@
 
 # floorplan targets, held on the placed design
 

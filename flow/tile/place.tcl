@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
-source flow/common/rc.tcl
 tile_hook place
 
 read_db $tile_dir/pdn.odb
+source flow/common/rc.tcl
 read_sdc $::env(TILE_SDC)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 

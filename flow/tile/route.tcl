@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
-source flow/common/rc.tcl
 tile_hook route
 
 read_db $tile_dir/place.odb
+source flow/common/rc.tcl
 read_sdc $::env(TILE_SDC)
 
 set reports $tile_dir/reports
@@ -21,7 +21,7 @@ write_global_route_segments $tile_dir/route.segments
 write_db $tile_dir/route.odb
 
 estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
   > $reports/route_timing.rpt
 report_wns >> $reports/route_timing.rpt
 report_tns >> $reports/route_timing.rpt
