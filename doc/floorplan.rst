@@ -237,3 +237,7 @@ are the bump sites on M9, 1.6 um squares on the straps, VDD from (5, 5) um and
 VSS from (15, 15) um, each net every 20 um in x and y: 289 for VDD and 256 for
 VSS. The drop analysis feeds the mesh at these sites only, not along whole
 straps.
+
+On the plan's power estimates, 245 mW in all, the placed tile drops 0.91% on
+VDD and 1.27% on VSS (``make tile-ir``, an estimate before routing), within
+the top's share of 1.5%. The worst VSS drop is at the west directory strip.

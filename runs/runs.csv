@@ -8,3 +8,4 @@ tile-02,d94a442,spmm_tile,global route,-108.1,-726.2,-,154395,-,9885,23698
 tile-03,d94a442 sliced,spmm_tile,global route,-406.8,-8356.8,-,100356,-,9822,23048
 tile-04,cdc4ab0,spmm_tile,global route,-117.5,-878.3,-,141101,-,9909,24470
 tile-04-sliced,cdc4ab0 sliced,spmm_tile,global route,-202.3,-2391.9,-,91465,-,9891,24345
+tile-05,fd29742,spmm_tile,global route,-117.5,-878.3,-,153324,-,9909,24470

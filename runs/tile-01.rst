@@ -77,9 +77,8 @@ with one inverter (``_07297_``) moved to 310.014, 310.050 um failed::
   check keepout_cells: FAIL, 1 instances inside, such as _07297_ (INVx1_ASAP7_75t_R)
   Error: floorplan_tile.tcl, 281 floorplan check: 1 check(s) failed on .../place_keepout.def
 
-On the wires of the congested global route, whose detours the router took
-to shed overflow, the worst slack reads -454.5 ps and the total -65.8 ns. The
-row in ``runs.csv`` gives placed slack, and its area is the top's own cells
-and the two directory strips.
+The row in ``runs.csv`` gives placed slack, and its area is the top's own
+cells and the two directory strips. Slack on the global route's wires was read
+without the platform's layer resistances (see tile-05) and is not given.
 
 Not run: clock tree, detailed routing and any sign-off.

@@ -79,10 +79,9 @@ The build mode times ``scan_en`` and the scan ports with the fabric ports'
 merge's output registers stand away from the west edge because the same-cycle
 ready path holds them toward the drain skids.
 
-On the wires of the congested global route, whose detours the router took
-to shed overflow, the worst slack reads -330.4 ps and the total -19.1 ns. The
-row in ``runs.csv`` gives placed slack, and its area is the top's own cells
-and the two directory strips.
+The row in ``runs.csv`` gives placed slack, and its area is the top's own
+cells and the two directory strips. Slack on the global route's wires was read
+without the platform's layer resistances (see tile-05) and is not given.
 
 ``make tile-check`` passed all nine checks. Not run: clock tree, detailed
 routing and any sign-off.

@@ -44,9 +44,8 @@ need, which is 68% of a vertical arm's free tracks and 73% of a horizontal
 arm's, but no arrangement tried here routes: the global router keeps a quarter
 of the tracks for detailed routing, which leaves 568 and 530.
 
-On the wires of the congested global route, whose detours the router took
-to shed overflow, the worst slack reads -619.8 ps and the total -19.1 ns. The
-row in ``runs.csv`` gives placed slack, and its area is the top's own cells
-and the two directory strips.
+The row in ``runs.csv`` gives placed slack, and its area is the top's own
+cells and the two directory strips. Slack on the global route's wires was read
+without the platform's layer resistances (see tile-05) and is not given.
 
 Not run: clock tree, detailed routing and any sign-off.

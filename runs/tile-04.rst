@@ -42,8 +42,8 @@ what detailed routing can fill, at worst 446% at 196.1, 137.9 um, beside the
 south-east partition's port corner. With split pins the south arm carries
 about 890 wires over its whole length, 118% of its tracks.
 
-On the global route's wires the worst slack reads -726.9 ps (total -22.1 ns)
-with the present pins, and -382.7 ps (-24.9 ns) with split pins.
+Slack on the global route's wires was read without the platform's layer
+resistances (see tile-05) and is not given.
 
 Placed timing with the present pins
 -----------------------------------
