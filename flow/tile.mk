@@ -113,5 +113,5 @@ $(TILE)/%.check: $(TILE)/%.odb checks/floorplan_tile.tcl
 tile-clean:
 	rm -rf $(TILE)
 
-# the partition's targets that follow keep the default goal
+# none of the tile's targets becomes the default goal
 .DEFAULT_GOAL :=
