@@ -80,6 +80,16 @@ set_input_delay {*}$config -min 0 $config_inputs
 set_output_delay {*}$config -max $config_budget $config_outputs
 set_output_delay {*}$config -min 0 $config_outputs
 
+# scan ports in the build mode
+# The build mode runs shift paths at the func period only so that placement and
+# hold repair see them. Their setup is judged in the shift mode at 10 ns, so the
+# flow drops setup from the scan ports here and keeps their hold.
+if {$mode eq "build"} {
+  set scan_ports [get_ports {scan_en scan_in[*]}]
+  set_false_path -setup -from $scan_ports
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
+
 # reset pins
 # rst_n and cfg_rst_n are asynchronous and reach only the first flops of their
 # synchronizers. Bound them to one core period and leave out hold.
