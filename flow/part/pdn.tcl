@@ -16,13 +16,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Cell rails on M1 and M2, M5 straps across the rows and over the memories,
 # and M6 straps as the partition's supply pins, where the top drops its vias.
-# M5 repeats every 4.32 um, so each 8.36 um accumulator bank has two straps of
-# each net over its M4 supply pins.
+# The accumulator banks draw their current through their thin M4 supply pins,
+# which dropped 1.8% with M5 every 4.32 um and M6 every 8.64 um. M5 now repeats
+# every 2.16 um, so each 8.36 um bank has four straps of each net over its
+# pins, and M6 every 4.32 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
