@@ -26,6 +26,12 @@ Target              Script                         Result
 ``part-gpl``        ``flow/part/global_place.tcl`` ``gpl.odb``, ``gpl.def``, ``gpl.v``
 ``part-place``      ``flow/part/place.tcl``        ``place.odb``, ``place.def``,
                                                    ``place.png``, ``reports/``
+``part-cts``        ``flow/part/cts.tcl``          ``cts.odb``, ``cts.def``,
+                                                   ``reports/cts_clock.rpt``
+``part-route``      ``flow/part/route.tcl``        ``grt.odb``, ``final.odb``,
+                                                   ``final.def``, ``final.v``
+``part-gds``        ``Makefile``                   ``final.gds``,
+                                                   ``doc/images/spmm_part.png``
 ``part-abstract``   ``flow/part/abstract.tcl``     ``abstract/spmm_part.lef`` and one
                                                    Liberty view a corner
 ``part-eqcheck``    ``tools/equivalence.tcl``      ``eqcheck/proved``
@@ -121,9 +127,12 @@ Power grid
 
 The grid has M1 and M2 rails on the rows, M5 straps and M6 straps, and the M6
 straps are the partition's supply pins, onto which the top drops vias from its
-M7 to M9 mesh. The M5 straps (0.12 um) repeat every 4.32 um, so each 8.36 um
-accumulator bank has two straps of each net over its M4 supply pins, which a
-macro grid joins to M5. The M6 straps (0.288 um) repeat every 8.64 um. Taps
+M7 to M9 mesh. The M5 straps (0.12 um) repeat every 2.16 um, so each 8.36 um
+accumulator bank has four straps of each net over its M4 supply pins, which a
+macro grid joins to M5. The M6 straps (0.288 um) repeat every 4.32 um. The
+banks draw their current through M4 pins 0.096 um wide, and with half as many
+straps of each kind their static drop was 1.8% against the partition's 1.0%
+(``runs/part-04.rst``). Taps
 stand every 25 um in each row and at both ends of every row piece. The stage
 fails if ``check_power_grid`` finds an unconnected shape on VDD or VSS.
 
@@ -153,7 +162,10 @@ Placement
 ---------
 
 Placement is timing driven with the platform's wire values, and clock wires
-are estimated on M5. ``repair_design`` fixes slew, load and fanout and builds
+are estimated on M5. Every port that meets a gate or a flop directly gets a
+BUFx4 between them, held with ``set_dont_touch`` so that later repair keeps
+it, because sign-off wants a buffer at each port. ``repair_design`` fixes
+slew, load and fanout and builds
 the buffer tree of ``scan_en``, and the cells are then legalized and checked.
 The stage reports the worst and total slack at the slow corner with the
 constraints' derates and uncertainty, the 20 worst endpoints, the limits and
@@ -161,15 +173,95 @@ the utilization under ``build/spmm_part/reports/``, and draws
 ``build/spmm_part/place.png``. A trial global route then reports the
 congestion of the placement, and its guides are not kept.
 
+Clock tree
+----------
+
+The clock tree is built from the placed design with the slow and fast corners
+loaded together. Each corner reads its own run-time copy of the memories'
+single Liberty view under ``build/kit/``, because a library name can be read
+only once in a session.
+
+The memories' 19 clock pins (``rclk`` and ``wclk`` of each accumulator bank,
+``clk`` of the value and header macros) are taken off ``clk`` before the tree
+is built. Left on it, the tree builder gives them a macro tree of their own,
+which clocks them well ahead of the registers. The register tree is then built
+from a BUFx16f root with BUFx8 and BUFx12f LVT buffers, at most 20 sinks and
+30 um a cluster, skew bounded at 15 ps, and a non-default rule on the root
+net. Its wires are estimated on M5 (``flow/common/rc.tcl``), where the tree is
+routed. The builder balances the 16 lane clock gates' branches against the
+free ones, so the gated product registers sit within a few picoseconds of the
+mean. Each macro clock pin then gets a buffer of the leaf type, fed from the
+net that feeds the nearest leaf buffer and placed beside it, so the memory is
+clocked at the depth of the registers around it and adds its 25 fF to no
+register's leaf.
+
+The constraints are then read again with ``::clock_tree_built`` set, which
+propagates the clock and moves every port budget to the mean arrival at the
+registers through its reference pin. Setup is repaired with a 5 ps margin and
+hold with a 6 ps margin, the one at the slow corner and the other at the fast
+one, and the cells are legalized again. The ``scan_en`` buffer tree that
+repair built at placement is counted in the log.
+
+``reports/cts_clock.rpt`` holds the clock arrival at the input and output
+port registers, the free and the lane gated registers and the macro clock
+pins at each corner, with the skew report of each corner. For ``1c269be``:
+
+====== ====================== ======== ============ ========
+Corner Group                  Mean     Early, late  Spread
+====== ====================== ======== ============ ========
+SS     port registers         171.6 ps 168.8, 176.6 7.7 ps
+SS     lane gated registers   170.3 ps 168.2, 175.1 7.0 ps
+SS     macro clock pins       187.0 ps 181.7, 204.5 22.8 ps
+FF     port registers         99.8 ps  97.2, 103.4  6.2 ps
+FF     lane gated registers   99.3 ps  97.6, 101.9  4.4 ps
+FF     macro clock pins       109.9 ps 105.1, 130.4 25.3 ps
+====== ====================== ======== ============ ========
+
+The macro clock pins come about 15 ps after the registers, because each
+macro buffer drives a 25 fF pin. The header macro's pin is the latest.
+
+Routing
+-------
+
+Signals route on M2 to M6 and the clock on M4 to M6, and global routing keeps
+15% of each layer's tracks in reserve. Global routing stops the stage where a
+gcell edge has no free track. Edges that only use part of the reserve are
+listed in ``reports/route_congestion.rpt`` and pass. Timing is repaired on
+the global routes at both corners with the margins of the clock tree stage,
+and the stage stops before detailed routing if setup still misses by more
+than 20 ps there.
+
+Detailed routing is followed by a repair round on extracted wires that
+routes its changes again (``tools/hooks/route_repair.tcl``). The kit states
+no antenna rules, so the antenna check finds nothing and the stage stops if
+it ever does. Gaps in the rows are filled with FILLER and FILLERxp5 cells of
+each threshold flavour, since each flavour has its own implant layer. The
+database, the DEF and the netlist are written before extraction, which would
+drop the router's patches. The stage then reports setup, total negative slack
+and hold at each corner on extracted wires in ``reports/route_timing.rpt``.
+
+GDS
+---
+
+``part-gds`` merges ``final.def`` with the kit's cell layouts in KLayout,
+through the flow's ``def2stream.py`` and a technology file generated under
+``build/spmm_part/gds/`` whose LEF paths count from the DEF's folder. The kit
+ships no layout of the memories, so their cells stay empty
+(``GDS_ALLOW_EMPTY``) and sign-off treats them as black boxes. Pins stay on
+the kit's pin datatype (251) with their labels on datatype 2. The layout
+picture ``doc/images/spmm_part.png`` is drawn by OpenROAD from the same DEF
+and reduced to 64 colours.
+
 Abstract
 --------
 
-``part-abstract`` writes a LEF abstract of the placed partition and one
-Liberty timing view for each of the slow, typical and fast corners. Each view
-is written in a session with that corner alone and from the constraints
-without port drivers, because a driver on the clock port would be counted into
-every arc. These views are for the tile's trial placement. They rest on a
-placement with ideal clocks and estimated wires.
+``part-abstract`` writes a LEF abstract of the routed partition and one
+Liberty timing view for each of the slow, typical and fast corners, from
+``final.odb`` with extracted wires and the built clock tree. Each view is
+written in a session with that corner alone and from the constraints without
+port drivers, because a driver on the clock port would be counted into every
+arc. Paths through the memories rest on their typical-only views, so the
+views' figures on those paths are estimates.
 
 Floorplan check
 ---------------
