@@ -78,7 +78,8 @@
       "+test=core_reset +seed=7",
       "+test=cfg_reset +seed=8",
       "+test=drain +seed=9",
-      "+test=regmap"
+      "+test=regmap",
+      "+test=queue"
     ]
   },
   "spec": "doc/interface.rst",

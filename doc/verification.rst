@@ -74,7 +74,12 @@ Run              What it checks                                          Review 
                  raised in the first ``cfg_clk`` cycle after it. Each
                  is answered once and only after the clear. Memories
                  survive, the last accumulator word reads 0, and the
-                 next vector's sums are exact.
+                 next vector's sums are exact. Then four of the
+                 shortest resets, the pin low across two ``clk``
+                 edges, while products and credits are in flight, with
+                 the first activation offered as the tile opens. The
+                 input must open again and the vector after them must
+                 have exact sums.
 ``cfg_reset``    Config reset alone in mid-traffic, cutting five         R10, R12   (none)
                  writes (value words, a header pair, a directory
                  entry) 0 to 4 cycles after the request, then a read in
@@ -92,6 +97,13 @@ Run              What it checks                                          Review 
                  accumulator halves and INT32 wrap, a row of 256 blocks,
                  wavelets of other colors, equal activation and drain
                  colors, and weights rewritten between two vectors.
+``queue``        Each partition in turn walks a row of 128 blocks while  (spec)     (none)
+                 four short rows wait in its queue and 60 short rows of
+                 the other partitions follow. All 65 must be accepted
+                 before the long row could have ended, so no activation
+                 waits for it. Then each partition's queue is kept full
+                 by 24 rows of 16 blocks offered back to back, and the
+                 sums are checked.
 ================ ======================================================= ========== ==================================
 
 Every run prints ``FIGURE cycles``. These checks are made in every cycle of
@@ -118,9 +130,10 @@ every cycle.
 Results
 -------
 
-All ten runs pass in Verilator and in the four-state simulator, and also from
-random and all-ones start states of the design. Together they take about 7 s
-of processor time in Verilator.
+All eleven runs pass in Verilator, and together they take about 8 s of
+processor time. The four-state simulator and the random and all-ones start
+states were run on the ten earlier runs, before the ``queue`` run and the short
+resets of ``core_reset`` were added, and have not been repeated since.
 
 ================ ======== ================================= ========
 Run              Cycles   Figure                            Result
@@ -134,11 +147,15 @@ Run              Cycles   Figure                            Result
                           and with three sources
 ``regs``         47,720   slowest response 6 cycles, 7 for  pass
                           an accumulator
-``core_reset``   49,441   pending requests answered 105 to  pass
-                          131 cycles after the reset ends
+``core_reset``   63,517   pending requests answered 105 to  pass
+                          131 cycles after the reset ends,
+                          first activation after a short
+                          reset 90 cycles after it ends
 ``cfg_reset``    47,511   every cut write took effect whole pass
 ``drain``        25,090                                     pass
 ``regmap``       32,137                                     pass
+``queue``        47,654   65 activations in 66 cycles       pass
+                          behind each long row
 ================ ======== ================================= ========
 
 Each check was seen to fail once. A sum changed by one in a case file, a
@@ -148,6 +165,49 @@ moved past the measured values. With the reset allowance taken away, the
 reset checks fail in the first two cycles of each reset, which shows that
 they watch the ports. The hold, drain-window, handshake, whole-or-none and
 accumulator-series checks failed when their input was corrupted.
+
+The two newest checks failed on a scratch copy of the RTL with one line
+changed. With the credit test of one partition's link reading two credits as
+none, ``queue`` failed because that partition's third short row waited about
+195 cycles for the long row. With the partition links released from reset
+before the accumulator clear had ended, the first short reset in
+``core_reset`` left the input closed until the stall limit, because a credit
+returned in the cycle of the reset was counted twice and the clear never saw
+all credits home. The unit test of the ``queue`` case failed when the run of
+empty rows after a long row was made shorter than that row.
+
+Mutants
+-------
+
+For the committed RTL, the sign-off's mutant check catches 30 of its 30 drawn
+mutants and 19 of the 20 drawn in control logic. Two earlier survivors are now caught, and one
+cannot be seen at the ports.
+
+=============================== ================================================ ==============
+Mutant                          What the ports see                               Caught by
+=============================== ================================================ ==============
+``dispatch.sv`` line 46, bit 1  Two credits read as none and none as some. A     ``queue``
+of a credit count inverted in   link loses a credit only by sending, so its
+the credit test                 count never falls below two and no queue
+                                overflows. The sums stay exact, but a
+                                partition takes two activations behind a busy
+                                row instead of four and the input waits for
+                                that row.
+``spmm_tile.sv`` line 126,      The partition links leave reset before the       ``core_reset``
+``!clearing`` stuck at 1        accumulator clear. After a reset whose pin is
+                                low for two edges the partitions are still
+                                running when the links restart, so a credit
+                                returned then is counted twice and the input
+                                never opens again.
+``value_store.sv`` line 69,     Nothing. The odd value macro is also read in     none
+``access_odd`` stuck at 1       cycles in which it was idle before. Every cycle
+                                whose read data is used already enabled the
+                                macro at the same address, and writes are
+                                unchanged. The extra reads only change the
+                                window of a block that is not valid, whose
+                                product lanes stay clock gated and masked.
+                                Only power changes.
+=============================== ================================================ ==============
 
 Limits
 ------
@@ -175,3 +235,9 @@ Limits
 * Reads of ``STAGE`` are acknowledged but their value is not checked, since
   the specification makes these registers write-only. ``scan_out`` is not
   checked.
+* After a short reset the bench waits for the input to open only up to its
+  stall limit of 50,000 cycles. The specification gives the clear's 64 cycles
+  but no bound on when the input opens, so a credit counted twice shows as a
+  stalled run and not as a named error.
+* The ``queue`` check shows that a partition holds at least four activations
+  behind a busy row. A deeper queue would also pass.

@@ -390,6 +390,44 @@ def register_map(folder):
     case.write(folder)
 
 
+def queue_depth(folder):
+    rng = random.Random(70)
+    packer = Packer()
+    long_rows = [100 + part for part in range(4)]
+    short_rows = [[200 + 8 * part + k for k in range(8)] for part in range(4)]
+    full_rows = [[300 + 2 * part + k for k in range(2)] for part in range(4)]
+    empty_row = 400
+    for part in range(4):
+        long_row = [random_block(rng, rng.randrange(256), bitmap=1 << rng.randrange(16)) for _ in range(128)]
+        packer.add_row(long_rows[part], part, long_row, rotated=False)
+        for row in short_rows[part]:
+            packer.add_row(row, part, [random_block(rng, rng.randrange(256))], rotated=False)
+        for row in full_rows[part]:
+            packer.add_row(row, part, [random_block(rng, rng.randrange(256), 0.3) for _ in range(16)], rotated=False)
+    packer.add_row(empty_row, 0, [], rotated=False)
+    case = Case("queue", packer)
+
+    # a long row, four short rows behind it in its queue, then short rows of the other partitions
+    for part in range(4):
+        case.mark(part)
+        case.act(long_rows[part], rng.randrange(256))
+        for k in range(4):
+            case.act(short_rows[part][k], rng.randrange(256))
+        others = [(part + step) % 4 for step in (1, 2, 3)]
+        for i in range(60):
+            case.act(rng.choice(short_rows[others[i % 3]]), rng.randrange(256))
+        case.mark(part + 4)
+        for _ in range(140):
+            case.act(empty_row, rng.randrange(256))
+
+    # one partition's queue full for a long stretch while the input keeps offering to it
+    for part in range(4):
+        for _ in range(24):
+            case.act(rng.choice(full_rows[part]), rng.randrange(256))
+    case.drain()
+    case.write(folder)
+
+
 def main(arguments=None):
     parser = argparse.ArgumentParser(description="Write the bench's case files.")
     parser.add_argument("--out", default="tests/cases", type=Path)
@@ -403,6 +441,7 @@ def main(arguments=None):
     contention(folder)
     drain_runs(folder)
     register_map(folder)
+    queue_depth(folder)
 
 
 if __name__ == "__main__":

@@ -12,6 +12,8 @@ module spmm_tile_tb;
   localparam int STALL_LIMIT = 50000;
   localparam int CLEAR_CYCLES = 64;
   localparam int RESET_ALLOWANCE = 2;
+  localparam int SHORT_RESET_EDGES = 2;
+  localparam int SHORT_PULSES = 4;
   localparam real WATCHDOG_NS = 3.0e6;
   localparam real CFG_PERIOD_NS = 5.0;
   localparam real CFG_DRIVE_NS = 1.0;
@@ -679,6 +681,14 @@ module spmm_tile_tb;
     set_colors(COLORS_DEFAULT);
   endtask
 
+  // the pin low across two clk edges, the least that the synchronizer is sure to take as a reset
+  task automatic short_core_reset();
+    rst_n = 0;
+    ticks(SHORT_RESET_EDGES);
+    rst_n = 1;
+    set_colors(COLORS_DEFAULT);
+  endtask
+
   // stops the stream that runs beside and holds the first activation of the next vector
   task automatic hold_first_activation();
     stop_stream = 1;
@@ -796,6 +806,29 @@ module spmm_tile_tb;
     join
     wait_drains();
     check_counters(acts_accepted, 0, 2);
+  endtask
+
+  // the queue takes four activations behind a long row, so the input never waits for that row
+  task automatic run_queue();
+    read_case("queue", "queue");
+    load_image();
+    play(0, stream_count);
+    wait_drains();
+    for (int part = 0; part < PARTS; part++) begin
+      int first;
+      int last;
+      int span;
+      int blocks;
+      first = mark_acts[part];
+      last = mark_acts[part + 4] - 1;
+      span = act_cycle[last] - act_cycle[first];
+      blocks = blocks_of_row[act_row[first]];
+      $display("partition %0d walking a row of %0d blocks: %0d activations accepted in %0d cycles", part, blocks,
+               last - first + 1, span);
+      if (span >= blocks)
+        error($sformatf("partition %0d: an activation waited for its row of %0d blocks (%0d cycles)", part, blocks, span));
+    end
+    check_counters(acts_accepted, 0, 1);
   endtask
 
   task automatic run_regmap();
@@ -1128,6 +1161,23 @@ module spmm_tile_tb;
     wait_drains();
     cfg_expect(REG_COLORS, COLORS_DEFAULT, 32'hFFFF_FFFF);
     check_counters(acts_accepted, 0, 1);
+
+    // the shortest pulses in mid-traffic, with products and credits in flight, then a vector from cleared sums
+    next_vector = 0;
+    restart_stream(stream_count - 1);
+    for (int pulse = 0; pulse < SHORT_PULSES; pulse++) begin
+      wait_acts(200 + random_below(RNG_RUN, 200));
+      short_core_reset();
+      hold_first_activation();
+      restart_stream(pulse == SHORT_PULSES - 1 ? stream_count : stream_count - 1);
+      wait_acts(1);
+      $display("first activation after a reset pin low for %0d edges accepted %0.1f cycles after its release",
+               SHORT_RESET_EDGES, cycles_since_release(act_time[0]));
+    end
+    while (playing) tick();
+    wait_drains();
+    cfg_expect(REG_COLORS, COLORS_DEFAULT, 32'hFFFF_FFFF);
+    check_counters(acts_accepted, 0, 1);
   endtask
 
   // config reset alone
@@ -1353,6 +1403,7 @@ module spmm_tile_tb;
     else if (test == "cfg_reset") run_cfg_reset();
     else if (test == "drain") run_drain();
     else if (test == "regmap") run_regmap();
+    else if (test == "queue") run_queue();
     else stop($sformatf("unknown test %s", test));
 
     ticks(8);

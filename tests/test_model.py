@@ -189,6 +189,35 @@ class Cases(unittest.TestCase):
             same, differ, missing = filecmp.cmpfiles(folder, committed, names, shallow=False)
             self.assertEqual((differ, missing), ([], []))
 
+    def test_queue_phases_leave_only_the_long_row_to_wait_for(self):
+        committed = Path(__file__).parent / "cases"
+        loads = [int(line, 16) for line in (committed / "queue_load.hex").read_text().splitlines()[1:]][1:]
+        stream = [int(line, 16) for line in (committed / "queue_stream.hex").read_text().splitlines()[1:]][1:]
+        entries = {address - DIR_BASE: data for address, data in ((word >> 32, word & 0xFFFF_FFFF) for word in loads)
+                   if DIR_BASE <= address < DIR_BASE + 4096}
+        marks = {}
+        rows = []
+        for word in stream:
+            if word >> 20 == gen_cases.MARK:
+                marks[word & 7] = len(rows)
+            elif word >> 20 == gen_cases.ACT:
+                rows.append(word >> 8 & 0xFFF)
+        self.assertEqual(sorted(marks), list(range(8)))
+        owner = [entries[row] & 3 for row in rows]
+        count = [entries[row] >> 11 & 0x1FF for row in rows]
+        for part in range(4):
+            first, last = marks[part], marks[part + 4]
+            spacer = last
+            while count[spacer] == 0:
+                spacer += 1
+            self.assertEqual((owner[first], count[first]), (part, 128))
+            self.assertEqual(owner[first + 1:first + 5], [part] * 4)
+            self.assertNotIn(part, owner[first + 5:last])
+            self.assertLess(last - first, count[first])
+            self.assertGreaterEqual(spacer - last, count[first])
+            if part < 3:
+                self.assertEqual(spacer, marks[part + 1])
+
 
 if __name__ == "__main__":
     unittest.main()
