@@ -54,7 +54,17 @@ module drain_merge
   logic [1:0]                         source;
   logic                               all_moved;
   logic                               out_valid;
+  logic [SUM_W-1:0]                   out_data;
+  logic [4:0]                         out_color;
   logic                               out_free;
+  logic                               port_valid;
+  logic                               port_free;
+  logic                               port_ready;
+  logic                               port_push;
+  logic                               spare_valid;
+  logic                               spare_valid_next;
+  logic [SUM_W-1:0]                   spare_data;
+  logic [4:0]                         spare_color;
   logic                               pop;
   logic                               stream_end;
   logic [PARTS-1:0]                   skid_push;
@@ -94,9 +104,11 @@ module drain_merge
   assign settled = quiet_run >= DRAIN_RUN;
   assign source = moved[5:4];
   assign all_moved = moved[COUNT_W-1];
-  assign out_free = !out_valid | fab_out_ready;
+  assign out_free = !out_valid | port_ready;
   assign pop = (state == STREAM) & !all_moved & (skid_count[source] != 2'd0) & out_free;
-  assign stream_end = all_moved & out_free;
+
+  // the drain ends once the last sum has left the port stage
+  assign stream_end = all_moved & !out_valid & !port_valid & !spare_valid;
 
   always_ff @(posedge clk) begin
     if (!link_rst_n) begin
@@ -108,7 +120,7 @@ module drain_merge
     end else begin
       drain_start <= (state == SETTLE) & settled;
       drain_done <= (state == STREAM) & stream_end;
-      out_valid <= pop | (out_valid & !fab_out_ready);
+      out_valid <= pop | (out_valid & !port_ready);
       case (state)
         IDLE: begin
           if (drain_request) begin
@@ -168,13 +180,59 @@ module drain_merge
   end
 
   // output register
+  // it loads whenever it is free, so that its enable does not wait for the pop
   always_ff @(posedge clk) begin
-    if (pop) begin
-      fab_out_data <= skid_head[source];
-      fab_out_color <= color_out;
+    if (out_free) begin
+      out_data <= skid_head[source];
+      out_color <= color_out;
     end
   end
 
-  assign fab_out_valid = out_valid & rst_n;
+  // port stage
+  // only these registers see fab_out_ready, so that they can stand by the west-edge
+  // port; the drain side moves a sum on the registered port_ready, and the spare entry
+  // keeps the one sum that can arrive in the cycle after the port is held
+  assign port_push = out_valid & !spare_valid;
+  assign port_free = !port_valid | fab_out_ready;
+
+  always_comb begin
+    spare_valid_next = spare_valid;
+    if (port_free) begin
+      spare_valid_next = 1'b0;
+    end else if (port_push) begin
+      spare_valid_next = 1'b1;
+    end
+  end
+
+  // port_ready is always the inverse of spare_valid; it is a flop of its own so that
+  // the wire to the drain side starts from one load instead of the port's muxes
+  always_ff @(posedge clk) begin
+    if (!link_rst_n) begin
+      port_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      port_ready <= 1'b1;
+    end else begin
+      if (port_free) begin
+        port_valid <= spare_valid | port_push;
+      end
+      spare_valid <= spare_valid_next;
+      port_ready <= !spare_valid_next;
+    end
+  end
+
+  // the spare entry takes every sum that moves, so that its load does not wait for
+  // fab_out_ready; spare_valid alone says whether it holds one
+  always_ff @(posedge clk) begin
+    if (port_push) begin
+      spare_data <= out_data;
+      spare_color <= out_color;
+    end
+    if (port_free) begin
+      fab_out_data <= spare_valid ? spare_data : out_data;
+      fab_out_color <= spare_valid ? spare_color : out_color;
+    end
+  end
+
+  assign fab_out_valid = port_valid & rst_n;
 
 endmodule

@@ -109,6 +109,12 @@ module spmm_tile
   logic [PARTS-1:0]                 reg_req;
   logic [PARTS-1:0]                 reg_ack;
   logic [PARTS-1:0][31:0]           reg_rdata;
+  logic [PARTS-1:0]                 link_req;
+  logic [PARTS-1:0]                 link_we;
+  logic [PARTS-1:0][PADDR_W-1:0]    link_addr;
+  logic [PARTS-1:0][31:0]           link_wdata;
+  logic [PARTS-1:0]                 part_ack;
+  logic [PARTS-1:0][31:0]           part_rdata;
   logic [PARTS:0][PART_CHAINS-1:0]  scan_chain;
 
   // resets
@@ -294,6 +300,43 @@ module spmm_tile
     .drain_done      (drain_done)
   );
 
+  // register links
+  // each partition has a register stage on its register bus both ways, so that the
+  // bus from the south strip does not cross the tile in one cycle; an access then
+  // takes two more core cycles, inside the response bounds
+  for (genvar p = 0; p < PARTS; p++) begin : reg_link
+    logic               req;
+    logic               we;
+    logic [PADDR_W-1:0] addr;
+    logic [31:0]        wdata;
+    logic               ack;
+    logic [31:0]        rdata;
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        req <= 1'b0;
+        ack <= 1'b0;
+      end else begin
+        req <= reg_req[p];
+        ack <= part_ack[p];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      we <= access_we;
+      addr <= access_addr[PADDR_W-1:0];
+      wdata <= access_wdata;
+      rdata <= part_rdata[p];
+    end
+
+    assign link_req[p] = req;
+    assign link_we[p] = we;
+    assign link_addr[p] = addr;
+    assign link_wdata[p] = wdata;
+    assign reg_ack[p] = ack;
+    assign reg_rdata[p] = rdata;
+  end
+
   // scan chains 0 to 3 pass the partitions in order, chain 4 is stitched in layout
   assign scan_chain[0] = scan_in[PART_CHAINS-1:0];
   assign scan_out = {1'b0, scan_chain[PARTS]};
@@ -322,12 +365,12 @@ module spmm_tile
     .drain_data     (drain_data[0]),
     .drain_ready    (drain_ready[0]),
     .drain_idle     (drain_idle[0]),
-    .reg_req        (reg_req[0]),
-    .reg_we         (access_we),
-    .reg_addr       (access_addr[PADDR_W-1:0]),
-    .reg_wdata      (access_wdata),
-    .reg_ack        (reg_ack[0]),
-    .reg_rdata      (reg_rdata[0]),
+    .reg_req        (link_req[0]),
+    .reg_we         (link_we[0]),
+    .reg_addr       (link_addr[0]),
+    .reg_wdata      (link_wdata[0]),
+    .reg_ack        (part_ack[0]),
+    .reg_rdata      (part_rdata[0]),
     .scan_en        (scan_en),
     .scan_in        (scan_chain[0]),
     .scan_out       (scan_chain[1])
@@ -357,12 +400,12 @@ module spmm_tile
     .drain_data     (drain_data[1]),
     .drain_ready    (drain_ready[1]),
     .drain_idle     (drain_idle[1]),
-    .reg_req        (reg_req[1]),
-    .reg_we         (access_we),
-    .reg_addr       (access_addr[PADDR_W-1:0]),
-    .reg_wdata      (access_wdata),
-    .reg_ack        (reg_ack[1]),
-    .reg_rdata      (reg_rdata[1]),
+    .reg_req        (link_req[1]),
+    .reg_we         (link_we[1]),
+    .reg_addr       (link_addr[1]),
+    .reg_wdata      (link_wdata[1]),
+    .reg_ack        (part_ack[1]),
+    .reg_rdata      (part_rdata[1]),
     .scan_en        (scan_en),
     .scan_in        (scan_chain[1]),
     .scan_out       (scan_chain[2])
@@ -392,12 +435,12 @@ module spmm_tile
     .drain_data     (drain_data[2]),
     .drain_ready    (drain_ready[2]),
     .drain_idle     (drain_idle[2]),
-    .reg_req        (reg_req[2]),
-    .reg_we         (access_we),
-    .reg_addr       (access_addr[PADDR_W-1:0]),
-    .reg_wdata      (access_wdata),
-    .reg_ack        (reg_ack[2]),
-    .reg_rdata      (reg_rdata[2]),
+    .reg_req        (link_req[2]),
+    .reg_we         (link_we[2]),
+    .reg_addr       (link_addr[2]),
+    .reg_wdata      (link_wdata[2]),
+    .reg_ack        (part_ack[2]),
+    .reg_rdata      (part_rdata[2]),
     .scan_en        (scan_en),
     .scan_in        (scan_chain[2]),
     .scan_out       (scan_chain[3])
@@ -427,12 +470,12 @@ module spmm_tile
     .drain_data     (drain_data[3]),
     .drain_ready    (drain_ready[3]),
     .drain_idle     (drain_idle[3]),
-    .reg_req        (reg_req[3]),
-    .reg_we         (access_we),
-    .reg_addr       (access_addr[PADDR_W-1:0]),
-    .reg_wdata      (access_wdata),
-    .reg_ack        (reg_ack[3]),
-    .reg_rdata      (reg_rdata[3]),
+    .reg_req        (link_req[3]),
+    .reg_we         (link_we[3]),
+    .reg_addr       (link_addr[3]),
+    .reg_wdata      (link_wdata[3]),
+    .reg_ack        (part_ack[3]),
+    .reg_rdata      (part_rdata[3]),
     .scan_en        (scan_en),
     .scan_in        (scan_chain[3]),
     .scan_out       (scan_chain[4])
