@@ -57,8 +57,8 @@ The register protocol allows one access at a time, so the stages add two core
 cycles to an access and change nothing else. Counted from the RTL for an
 access with the core idle, the request flop of the config half goes high on
 the first ``cfg_clk`` edge and the synchronized request reaches the core
-within 1.8 ns. The core acknowledge follows 9 core cycles later for a header,
-value or status access (7 before) and at most 18 for an accumulator, whose
+within 1.8 ns. The core acknowledge follows 9 core cycles later for a header or
+value access (7 before) and at most 18 for an accumulator, whose
 slot waits for at most four bundles (16 before). That is 10.0 ns and 18.2 ns.
 The acknowledge then takes at most three ``cfg_clk`` edges through its
 synchronizer and ``cfg_ack``'s register, which gives at most 6 and 7
