@@ -10,3 +10,4 @@ tile-04,cdc4ab0,spmm_tile,global route,-117.5,-878.3,-,141101,-,9909,24470
 tile-04-sliced,cdc4ab0 sliced,spmm_tile,global route,-202.3,-2391.9,-,91465,-,9891,24345
 tile-05,fd29742,spmm_tile,global route,-117.5,-878.3,-,153324,-,9909,24470
 part-04,7b7d7ad,spmm_part,route,25.7,0.0,8.8,0,0,8693,21135
+part-05,6331273,spmm_part,route,10.1,0.0,6.3,0,0,8673,20899

@@ -1,0 +1,23 @@
+name,figure,value
+spmm_part,bench_bundles_per_cycle_three_sources,1
+spmm_part,bench_bundles_per_cycle_two_sources,1
+spmm_part,bench_cycles,44650
+spmm_part,bench_macs_per_cycle,64
+spmm_part,bench_macs_per_cycle_random,35.282
+spmm_part,bench_macs_per_cycle_rows5,64
+spmm_part,bench_macs_per_cycle_rows8,64
+spmm_part,bench_macs_per_cycle_vector,42.521
+spmm_part,bench_middle_end_ns,34836.2
+spmm_part,bench_middle_start_ns,31113
+spmm_part,cell_area_um2,3200.22
+spmm_part,core_area_um2,16796.2
+spmm_part,die_area_um2,17934.6
+spmm_part,excepted_endpoints,0
+spmm_part,exceptions,1
+spmm_part,hold_slack_ns,0.006206
+spmm_part,period_ns,0.909
+spmm_part,power_mw,107.602
+spmm_part,setup_slack_ns,0.01374
+spmm_part,synth_cells,17424
+spmm_part,timed_endpoints,17976
+spmm_part,wire_length_um,232699
