@@ -136,7 +136,7 @@ doc/images/spmm_part.png: $(PART)/final.odb flow/part/picture.tcl
 	mkdir -p $(@D)
 	LAYOUT_DEF=$(PART_DIR)/final.def PICTURE=$(CURDIR)/$@ PICTURE_WIDTH=640 \
 		$(call run_picture,flow/part/picture.tcl,$(PART)/final_picture.log)
-	convert $@ -colors 64 $@
+	convert $@ -strip -colors 64 $@
 
 # floorplan and scan targets, held on the placed design
 

@@ -32,8 +32,9 @@ Target              Script                         Result
                                                    ``final.def``, ``final.v``
 ``part-gds``        ``Makefile``                   ``final.gds``,
                                                    ``doc/images/spmm_part.png``
-``part-abstract``   ``flow/part/abstract.tcl``     ``abstract/spmm_part.lef`` and one
-                                                   Liberty view a corner
+``part-abstract``   ``flow/part/abstract.tcl``     ``abstract/spmm_part.lef``, one
+                                                   Liberty view a corner and
+                                                   ``abstract/spmm_part.spef``
 ``part-eqcheck``    ``tools/equivalence.tcl``      ``eqcheck/proved``
 =================== ============================== ====================================
 
@@ -250,7 +251,8 @@ ships no layout of the memories, so their cells stay empty
 (``GDS_ALLOW_EMPTY``) and sign-off treats them as black boxes. Pins stay on
 the kit's pin datatype (251) with their labels on datatype 2. The layout
 picture ``doc/images/spmm_part.png`` is drawn by OpenROAD from the same DEF
-and reduced to 64 colours.
+and reduced to 64 colours without metadata, so that it is the same file
+for the same layout.
 
 Abstract
 --------
@@ -260,8 +262,10 @@ Liberty timing view for each of the slow, typical and fast corners, from
 ``final.odb`` with extracted wires and the built clock tree. Each view is
 written in a session with that corner alone and from the constraints without
 port drivers, because a driver on the clock port would be counted into every
-arc. Paths through the memories rest on their typical-only views, so the
-views' figures on those paths are estimates.
+arc. The slow session also writes the LEF and the extracted wires as SPEF,
+for flat timing of the tile. The kit has one set of RC rules, so one SPEF
+serves every corner. Paths through the memories rest on their typical-only
+views, so the views' figures on those paths are estimates.
 
 Floorplan check
 ---------------
