@@ -9,18 +9,27 @@ TILE_RTL_FILES := rtl/spmm_pkg.sv $(filter-out rtl/spmm_pkg.sv,$(sort $(wildcard
 TILE_SDC_FILES := constraints/spmm_tile.sdc constraints/mode.sdc
 TILE_FLOW := flow/tile/common.tcl flow/tile/config.tcl $(sort $(wildcard flow/common/*.tcl))
 
-# The tile reads the partition's abstract. TILE_PART_VIEWS=standin reads views
-# written from the RTL's port list instead, with the pin plan of
-# TILE_STANDIN_PLAN, so that the tile can be laid out before the partition.
-TILE_PART_VIEWS ?= abstract
-TILE_STANDIN_PLAN ?= edges
-TILE_STANDIN_SIZE ?= 133.92
-ifeq ($(TILE_PART_VIEWS),standin)
+# The tile reads the partition's abstract, and its floorplan stops where the
+# abstract's pins cannot be placed. Only the command line chooses a stand-in,
+# never the environment: TILE_PART_VIEWS=standin reads a LEF written from the
+# RTL's port list with the pin plan of TILE_STANDIN_PLAN, and the abstract's
+# slow Liberty view, or with TILE_STANDIN_TIMING=standin a Liberty view of
+# fixed delays, so that the tile can be laid out before the partition.
+TILE_PART_VIEWS := abstract
+TILE_STANDIN_PLAN := edges
+TILE_STANDIN_SIZE := 133.92
+TILE_STANDIN_TIMING := abstract
+ifeq ($(TILE_PART_VIEWS),abstract)
+TILE_VIEW_DIR := $(PART)/abstract
+TILE_PART_LIB_FILE := $(TILE_VIEW_DIR)/spmm_part_SS.lib
+else ifeq ($(TILE_PART_VIEWS)-$(TILE_STANDIN_TIMING),standin-abstract)
+TILE_VIEW_DIR := $(TILE)/standin
+TILE_PART_LIB_FILE := $(PART)/abstract/spmm_part_SS.lib
+else ifeq ($(TILE_PART_VIEWS)-$(TILE_STANDIN_TIMING),standin-standin)
 TILE_VIEW_DIR := $(TILE)/standin
 TILE_PART_LIB_FILE := $(TILE_VIEW_DIR)/spmm_part.lib
 else
-TILE_VIEW_DIR := $(PART)/abstract
-TILE_PART_LIB_FILE := $(TILE_VIEW_DIR)/spmm_part_SS.lib
+$(error TILE_PART_VIEWS is abstract or standin and TILE_STANDIN_TIMING abstract or standin)
 endif
 export TILE_PART_LEF := $(CURDIR)/$(TILE_VIEW_DIR)/spmm_part.lef
 export TILE_PART_LIB := $(CURDIR)/$(TILE_PART_LIB_FILE)

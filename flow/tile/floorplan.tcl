@@ -19,6 +19,37 @@ set strip_master [[lindex $strips 0] getMaster]
 set strip_width [microns [$strip_master getWidth]]
 set strip_height [microns [$strip_master getHeight]]
 
+# A mirror moves a pin off its track when the layers of one edge have different
+# offsets in their shared pitch, so each edge of the partition must use one layer.
+proc edge_layers {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box xMax] == [$master getWidth]} {
+          dict set layers east [[$box getTechLayer] getName] 1
+        } elseif {[$box yMax] == [$master getHeight]} {
+          dict set layers north [[$box getTechLayer] getName] 1
+        } elseif {[$box xMin] == 0} {
+          dict set layers west [[$box getTechLayer] getName] 1
+        } elseif {[$box yMin] == 0} {
+          dict set layers south [[$box getTechLayer] getName] 1
+        }
+      }
+    }
+  }
+  return $layers
+}
+dict for {edge layers} [edge_layers $part_master] {
+  set names [lsort [dict keys $layers]]
+  puts "partition pins on the $edge edge: [join $names {, }]"
+  if {[llength $names] > 1} {
+    error "partition view has pins on [join $names { and }] on its $edge edge, and its mirrored copies can hold only one layer on track"
+  }
+}
+
 set array_width [expr {2 * $part_width + $channel}]
 set array_height [expr {2 * $part_height + $channel}]
 
