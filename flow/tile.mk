@@ -36,11 +36,12 @@ export TILE_PART_LIB := $(CURDIR)/$(TILE_PART_LIB_FILE)
 
 TILE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $(TILE_PART_LEF)
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-route tile-ir tile-check tile-clean
+.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-route tile-ir tile-check tile-clean
 
 tile-synth: $(TILE)/synth/spmm_tile.v
 tile-floorplan: $(TILE)/floorplan.odb
 tile-pdn: $(TILE)/pdn.odb
+tile-scan: $(TILE)/scan.odb
 tile-place: $(TILE)/place.odb $(TILE)/place.check
 tile-route: $(TILE)/route.odb
 tile-ir: $(TILE)/reports/ir_estimate.rpt
@@ -88,10 +89,17 @@ $(TILE)/pdn.stamp: $(TILE)/floorplan.stamp FORCE
 $(TILE)/pdn.odb: $(TILE)/pdn.stamp | $(TILE)/floorplan.odb
 	$(call run_layout,flow/tile/pdn.tcl,$(TILE)/pdn.log)
 
-$(TILE)/place.stamp: $(TILE)/pdn.stamp FORCE
-	$(call input_stamp,$(THREADS),$< flow/tile/place.tcl flow/tile/picture.tcl $(TILE_FLOW) tools/tile_place.tcl)
+$(TILE)/scan.stamp: $(TILE)/pdn.stamp FORCE
+	$(call input_stamp,$(THREADS),$< flow/tile/scan_swap.tcl $(TILE_FLOW) tools/tile_scan.tcl)
 
-$(TILE)/place.odb: $(TILE)/place.stamp | $(TILE)/pdn.odb
+$(TILE)/scan.odb: $(TILE)/scan.stamp | $(TILE)/pdn.odb
+	$(call run_layout,flow/tile/scan_swap.tcl,$(TILE)/scan.log)
+
+$(TILE)/place.stamp: $(TILE)/scan.stamp FORCE
+	$(call input_stamp,$(THREADS),$< flow/tile/place.tcl flow/tile/scan_stitch.tcl flow/tile/picture.tcl $(TILE_FLOW) \
+		tools/tile_place.tcl)
+
+$(TILE)/place.odb: $(TILE)/place.stamp | $(TILE)/scan.odb
 	$(call run_layout,flow/tile/place.tcl,$(TILE)/place.log)
 	cat $(TILE)/reports/place_summary.txt
 	PICTURE_DEF=$(TILE_DIR)/place.def PICTURE=$(TILE_DIR)/place.png \

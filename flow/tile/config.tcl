@@ -13,3 +13,9 @@ set orientations {R0 MY MX R180}
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set router_reserve 0.25
+
+# scan chain k shifts on the clock at index k of the list
+set scan_clocks {clk clk clk clk cfg_clk}
+
+# first stages of the sync_2ff synchronizers, on which no chain may end
+set synchronizer_first_stage {*.first_stage*}

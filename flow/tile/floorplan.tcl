@@ -186,12 +186,26 @@ proc north_share {master bus} {
   expr {double($north) / ($north + $east)}
 }
 
-proc group_area {pattern} {
+# flops count at the size of the scan twins that replace them after the floorplan
+proc cell_area {inst} {
+  global scan_twin
+  set master [$inst getMaster]
+  if {[regexp {^(DFFHQNx[123])_(ASAP7_75t_\w+)$} [$master getName] -> flop suffix]} {
+    set master [[ord::get_db] findMaster $scan_twin($flop)_$suffix]
+  }
+  expr {double([$master getWidth]) * [$master getHeight]}
+}
+
+# names are matched without the escapes of their brackets
+proc group_area {patterns} {
   set area 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      set master [$inst getMaster]
-      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set area [expr {$area + [cell_area $inst]}]
+        break
+      }
     }
   }
   return $area

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 tile_hook place
 
-read_db $tile_dir/pdn.odb
+read_db $tile_dir/scan.odb
 source flow/common/rc.tcl
 read_sdc $::env(TILE_SDC)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -9,6 +9,11 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # The crossbar fills the channels, so placement keeps a site free on either
 # side of each cell for the pin access of the wires that run past.
 global_placement -timing_driven -routability_driven -density 0.65 -pad_left 1 -pad_right 1
+
+source flow/tile/scan_stitch.tcl
+
+# the chains' nets are short, so the final pass starts from the first placement
+global_placement -incremental -timing_driven -routability_driven -density 0.65 -pad_left 1 -pad_right 1
 
 # Repair buffers join the region of the cell that drives them. Left free,
 # those on a skid's output, whose Steiner points fall in the blocked crossing,
@@ -54,6 +59,24 @@ adopt_buffers
 detailed_placement
 check_placement
 
+# scan_en buffer tree, built by repair
+set block [ord::get_db_block]
+set scan_buffers 0
+set widest 0
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set widest [expr {max($widest, [llength [$net getITerms]])}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      incr scan_buffers
+      lappend nets [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+}
+puts "place: scan_en reaches its loads through $scan_buffers buffers and inverters, at most $widest pins a net"
+
 write_db $tile_dir/place.odb
 write_def $tile_dir/place.def
 write_verilog $tile_dir/place.v
@@ -87,6 +110,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts $summary [format "own cells %d" $logic]
 puts $summary [format "own cell area um2 %.1f" $area]
 puts $summary [format "taps and end caps %d" $taps]
+puts $summary [format "scan_en buffers %d, widest net %d pins" $scan_buffers $widest]
 puts $summary [format "wns ps %.1f" [sta::worst_slack -max]]
 puts $summary [format "tns ps %.1f" [sta::total_negative_slack -max]]
 close $summary
