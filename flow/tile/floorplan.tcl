@@ -223,8 +223,9 @@ proc make_region {name patterns boxes} {
     if {[[$inst getMaster] isBlock] || [$inst getRegion] ne "NULL"} {
       continue
     }
+    set inst_name [string map {\\ {}} [$inst getName]]
     foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
+      if {[string match $pattern $inst_name]} {
         $region addInst $inst
         incr members
         break
@@ -264,27 +265,158 @@ foreach index {0 1 2 3} {
     lappend boxes [list $corner_x $y1 [expr {$corner_x + $outward_x * $along}] $middle_y]
   }
   set along [expr {round($vertical_area / $region_density / $half_width)}]
+  set corner_reach($index) [expr {$corner_y + $outward_y * $along}]
   if {$along > 0} {
     set x1 [expr {$corner_x - $outward_x * $halo_dbu}]
-    lappend boxes [list $x1 $corner_y $middle_x [expr {$corner_y + $outward_y * $along}]]
+    lappend boxes [list $x1 $corner_y $middle_x $corner_reach($index)]
   }
   make_region corner_$index [list $source $dest] $boxes
+}
+
+# register links
+# Each partition's register stage stands in its own half of the vertical arm
+# beside its register pins. Where the crossbar region already holds that stretch
+# of the arm, the link moves outward past it.
+foreach inst $partitions {
+  set index [instance_index $inst]
+  set box [$inst getBBox]
+  set low ""
+  set high ""
+  set edges {}
+  foreach iterm [$inst getITerms] {
+    if {![string match reg_* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set low [expr {$low eq "" ? [$pin yMin] : min($low, [$pin yMin])}]
+    set high [expr {$high eq "" ? [$pin yMax] : max($high, [$pin yMax])}]
+    if {[$pin xMax] == [$box xMax]} {
+      dict set edges east 1
+    } elseif {[$pin xMin] == [$box xMin]} {
+      dict set edges west 1
+    } else {
+      dict set edges other 1
+    }
+  }
+  set facing [expr {$index % 2 ? "west" : "east"}]
+  if {[dict keys $edges] ne [list $facing]} {
+    error "[$inst getName]: register pins on [join [dict keys $edges] { and }] edges, expected the $facing edge that faces the vertical channel"
+  }
+  set pattern "reg_link?${index}?.*"
+  set along [expr {round([group_area $pattern] / $region_density / $half_width)}]
+  set outward [expr {$index / 2 ? 1 : -1}]
+  set y1 [expr {($low + $high - $along) / 2}]
+  if {$outward < 0} {
+    set y1 [expr {min($y1, $corner_reach($index) - $halo_dbu - $along)}]
+  } else {
+    set y1 [expr {max($y1, $corner_reach($index) + $halo_dbu)}]
+  }
+  set y2 [expr {$y1 + $along}]
+  if {$y1 < [$box yMin] || $y2 > [$box yMax]} {
+    error "[$inst getName]: the register link does not fit beside the partition"
+  }
+  set x1 [expr {$facing eq "east" ? [$box xMax] + $halo_dbu : [$box xMin] - $halo_dbu}]
+  make_region link_$index [list $pattern] [list [list $x1 $y1 $middle_x $y2]]
 }
 
 # west column and south strip
 # The input, lookup and dispatch logic stays below the directory strips and in
 # the lookup channel between them, next to the fabric ports. Left free, its
 # link registers are drawn toward the partitions' far pins and stretch the
-# dispatch credit loop across the tile. The drain merge stays free: its inputs
-# come from the far ends of the vertical channel, and the output ready reaches
-# its skids in the same cycle, so neither end can hold it. The register bridge
-# and the tile registers stay in the south strip under the south-west
-# partition, next to the register port.
+# dispatch credit loop across the tile. The drain merge but for its port stage
+# stays free, because its inputs come from both far ends of the vertical
+# channel. The register bridge and the tile registers stay in the south strip
+# under the south-west partition, next to the register port.
 set region_halo [expr {$halo + $strip_gap}]
 set lookup_west [expr {$west_strip_x + $strip_width + $halo}]
 set lookup_east [expr {$east_strip_x - $halo}]
+set fabric_east [expr {$west_column - $region_halo}]
+
+# fabric output
+# The port stage of the drain merge stands at the west edge beside the fabric
+# output pins, which take the north end of the fabric pins' span. Its
+# port_ready flop stays free with the rest of the drain merge: it feeds the pop
+# decision and the sum counter in the same cycle, and held at the edge it
+# missed by 356 ps, where its own input from the port stage is a few gates.
+set fabric_low $south_strip
+set fabric_high [expr {$strip_y - 2.0}]
+set output_span 20.0
+set output_low [expr {$fabric_high - $output_span}]
+set port_stage {u_drain_merge?fab_out_* u_drain_merge?spare_* u_drain_merge?port_valid*}
+
+# The logic that feeds the port stage alone, its muxes and enables, and the
+# gates between it and the output pins join it too. Left free, they stayed
+# with the drain side, and each sum crossed the tile twice in one cycle.
+proc feeds_only {members port_pattern} {
+  set block [ord::get_db_block]
+  set inside [dict create]
+  foreach inst $members {
+    dict set inside $inst 1
+  }
+  set added {}
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[dict exists $inside $inst] || [$master isBlock] || [$master isSequential] || [$inst getRegion] ne "NULL"} {
+        continue
+      }
+      set loads 0
+      set only 1
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach bterm [[$output getNet] getBTerms] {
+          incr loads
+          set only [expr {$only && [string match $port_pattern [$bterm getName]]}]
+        }
+        foreach load [[$output getNet] getITerms] {
+          if {$load ne $output} {
+            incr loads
+            set only [expr {$only && [dict exists $inside [$load getInst]]}]
+          }
+        }
+      }
+      if {$loads > 0 && $only} {
+        dict set inside $inst 1
+        lappend added $inst
+        set changed 1
+      }
+    }
+  }
+  return $added
+}
+
+set port_registers {}
+foreach inst [$block getInsts] {
+  set inst_name [string map {\\ {}} [$inst getName]]
+  foreach pattern $port_stage {
+    if {[string match $pattern $inst_name]} {
+      lappend port_registers $inst
+      break
+    }
+  }
+}
+set port_cells [concat $port_registers [feeds_only $port_registers fab_out_*]]
+set port_area 0.0
+foreach inst $port_cells {
+  set port_area [expr {$port_area + [cell_area $inst] / $dbu / $dbu}]
+}
+set port_depth [expr {max(2.0, $port_area / $region_density / $output_span)}]
+set port_east [expr {$core_margin + $port_depth}]
+set port_region [odb::dbRegion_create $block port]
+odb::dbBox_create $port_region {*}[lmap value [list $core_margin $output_low $port_east $fabric_high] \
+  {expr {round($value * $dbu)}}]
+foreach inst $port_cells {
+  $port_region addInst $inst
+}
+puts "region port: [llength $port_registers] registers and [expr {[llength $port_cells] - [llength $port_registers]}] cells of their own logic"
+
 make_region fabric {u_fabric_in?* u_directory?* u_dispatch?*} [list \
-  [lmap value [list $core_margin $core_margin [expr {$west_column - $region_halo}] [expr {$strip_y - $halo}]] \
+  [lmap value [list $core_margin $core_margin $fabric_east [expr {$output_low - $halo}]] {expr {round($value * $dbu)}}] \
+  [lmap value [list [expr {$port_east + $halo}] [expr {$output_low - $halo}] $fabric_east [expr {$strip_y - $halo}]] \
     {expr {round($value * $dbu)}}] \
   [lmap value [list $lookup_west $strip_y $lookup_east $strip_top] {expr {round($value * $dbu)}}]]
 make_region register {u_bridge_cfg?* u_bridge_core?* u_tile_regs?*} [list \
@@ -292,11 +424,10 @@ make_region register {u_bridge_cfg?* u_bridge_core?* u_tile_regs?*} [list \
     {expr {round($value * $dbu)}}]]
 
 # pins
-set fabric_low $south_strip
-set fabric_high [expr {$strip_y - 2.0}]
 set register_low 10.0
 set register_high [expr {$array_x + $part_width - 10.0}]
-set_io_pin_constraint -pin_names [get_ports {clk rst_n fab_*}] -region left:$fabric_low-$fabric_high
+set_io_pin_constraint -pin_names [get_ports {clk rst_n fab_in_*}] -region left:$fabric_low-[expr {$output_low - 1.0}]
+set_io_pin_constraint -pin_names [get_ports {fab_out_*}] -region left:$output_low-$fabric_high
 set_io_pin_constraint -pin_names [get_ports {cfg_* scan_*}] -region bottom:$register_low-$register_high
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 

@@ -18,6 +18,8 @@ global_placement -incremental -timing_driven -routability_driven -density 0.65 -
 # Repair buffers join the region of the cell that drives them. Left free,
 # those on a skid's output, whose Steiner points fall in the blocked crossing,
 # land in whichever arm is nearest and cross a mouth again for each branch.
+# The register stages' regions take none, because the wires that leave them
+# run across the tile and their buffers belong along the way.
 proc adopt_buffers {} {
   set block [ord::get_db_block]
   set adopted 0
@@ -38,8 +40,9 @@ proc adopt_buffers {} {
         continue
       }
       foreach driver [[lindex $inputs 0] getITerms] {
-        if {[$driver isOutputSignal] && [[$driver getInst] getRegion] ne "NULL"} {
-          [[$driver getInst] getRegion] addInst $inst
+        set region [[$driver getInst] getRegion]
+        if {[$driver isOutputSignal] && $region ne "NULL" && ![regexp {^(link_\d+|port)$} [$region getName]]} {
+          $region addInst $inst
           incr adopted
           set changed 1
           break
