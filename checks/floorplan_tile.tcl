@@ -276,6 +276,92 @@ foreach net [$block getNets] {
 report routing_layers [expr {[llength $bad] == 0}] \
   [expr {[llength $bad] ? [join [lrange $bad 0 9] {; }] : "signals [join $signal_layers { to }], clocks [join $clock_layers { to }], within M1 to M7"}]
 
+# register stages beside the pins they were added for
+# Each link's registers stand within 30 um of their partition's register pins,
+# and the port stage's within 15 um of the fabric output pins.
+proc center {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc farthest {registers pins} {
+  set worst 0
+  set where ""
+  foreach inst $registers {
+    lassign [center [$inst getBBox]] x y
+    set nearest ""
+    foreach pin $pins {
+      lassign $pin px py
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest ne "" && $nearest >= $worst} {
+      set worst $nearest
+      set where [$inst getName]
+    }
+  }
+  list [um $worst] $where
+}
+
+set bad {}
+set checked 0
+set farthest_link {0 ""}
+foreach entry $placed_partitions {
+  lassign $entry index inst
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[string match reg_* [[$iterm getMTerm] getName]]} {
+      lappend pins [center [$iterm getBBox]]
+    }
+  }
+  set registers {}
+  foreach cell [$block getInsts] {
+    if {[string match "reg_link?${index}?.*" [string map {\\ {}} [$cell getName]]]} {
+      lappend registers $cell
+    }
+  }
+  if {[llength $registers] == 0 || [llength $pins] == 0} {
+    lappend bad "link $index has [llength $registers] registers and [llength $pins] register pins"
+    continue
+  }
+  incr checked [llength $registers]
+  lassign [farthest $registers $pins] distance where
+  if {$distance > 30.0} {
+    lappend bad [format "%s is %.1f um from the register pins of partition %d" $where $distance $index]
+  }
+  if {$distance >= [lindex $farthest_link 0]} {
+    set farthest_link [list $distance $where]
+  }
+}
+report link_registers [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join [lrange $bad 0 3] {; }] : \
+  [format "%d registers, the farthest %s at %.1f um from its partition's register pins, at most 30 um" \
+    $checked [lindex $farthest_link 1] [lindex $farthest_link 0]]}]
+
+set pins {}
+foreach bterm [$block getBTerms] {
+  if {[string match fab_out_* [$bterm getName]]} {
+    lappend pins [center [$bterm getBBox]]
+  }
+}
+set registers {}
+foreach cell [$block getInsts] {
+  set name [string map {\\ {}} [$cell getName]]
+  foreach pattern {u_drain_merge?fab_out_* u_drain_merge?spare_* u_drain_merge?port_valid*} {
+    if {[string match $pattern $name]} {
+      lappend registers $cell
+      break
+    }
+  }
+}
+if {[llength $registers] == 0 || [llength $pins] == 0} {
+  report port_stage 0 "[llength $registers] port stage registers and [llength $pins] fabric output pins"
+} else {
+  lassign [farthest $registers $pins] distance where
+  report port_stage [expr {$distance <= 15.0}] \
+    [format "%d registers, the farthest %s at %.1f um from a fabric output pin, at most 15 um" [llength $registers] $where $distance]
+}
+
 if {$failures > 0} {
   error "floorplan check: $failures check(s) failed on $::env(CHECK_DEF)"
 }
