@@ -36,13 +36,14 @@ export TILE_PART_LIB := $(CURDIR)/$(TILE_PART_LIB_FILE)
 
 TILE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $(TILE_PART_LEF)
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-route tile-ir tile-check tile-clean
+.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-route tile-ir tile-check tile-clean
 
 tile-synth: $(TILE)/synth/spmm_tile.v
 tile-floorplan: $(TILE)/floorplan.odb
 tile-pdn: $(TILE)/pdn.odb
 tile-scan: $(TILE)/scan.odb
 tile-place: $(TILE)/place.odb $(TILE)/place.check
+tile-cts: $(TILE)/cts.odb
 tile-route: $(TILE)/route.odb
 tile-ir: $(TILE)/reports/ir_estimate.rpt
 tile-check: $(TILE)/place.check
@@ -104,6 +105,15 @@ $(TILE)/place.odb: $(TILE)/place.stamp | $(TILE)/scan.odb
 	cat $(TILE)/reports/place_summary.txt
 	PICTURE_DEF=$(TILE_DIR)/place.def PICTURE=$(TILE_DIR)/place.png \
 		$(call run_picture,flow/tile/picture.tcl,$(TILE)/picture.log)
+
+# The clock tree is built and measured. The global route still starts from
+# placement until the tree has its own timing repair.
+$(TILE)/cts.stamp: $(TILE)/place.stamp FORCE
+	$(call input_stamp,$(THREADS),$< flow/tile/cts.tcl $(TILE_FLOW) tools/tile_cts.tcl)
+
+$(TILE)/cts.odb: $(TILE)/cts.stamp | $(TILE)/place.odb
+	$(call run_layout,flow/tile/cts.tcl,$(TILE)/cts.log)
+	cat $(TILE)/reports/cts_clocks.rpt
 
 $(TILE)/route.stamp: $(TILE)/place.stamp FORCE
 	$(call input_stamp,$(THREADS),$< flow/tile/route.tcl flow/tile/congestion_map.py $(TILE_FLOW) tools/tile_route.tcl)
