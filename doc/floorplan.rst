@@ -70,7 +70,10 @@ track only when every horizontal pin layer has the same offset in the pitch
 that both share. The platform's M4 tracks start at 0.012 um in a pitch of
 0.048 um and its M6 tracks at 0.016 um in a pitch of 0.064 um, so MX and R180
 copies cannot put both layers on track at once. The partition's east-edge pins
-must therefore use one horizontal layer, M4.
+must therefore use one horizontal layer, M4. The floorplan stops with a
+message when any edge of the partition's view carries pins on two layers, so
+that no run places an abstract whose mirrored copies cannot hold their pins on
+track.
 
 West column
 -----------
@@ -87,11 +90,38 @@ leave at their south end, next to that logic.
 A region holds ``fabric_in``, ``directory`` and ``dispatch`` below the strips and
 in the lookup channel, because their link registers otherwise follow the
 partitions' control pins and stretch the dispatch credit loop over the tile.
-``drain_merge`` is left free: its inputs come from the far ends of the
-vertical channel, and the output ready reaches its skids in the same cycle,
-so it settles between the two. A second region holds both halves of the
-register bridge and ``tile_regs`` in the south strip under the south-west
-partition, next to the register port.
+The drain merge is left free but for its port stage, because its inputs come
+from both far ends of the vertical channel. A second region holds both halves
+of the register bridge and ``tile_regs`` in the south strip under the
+south-west partition, next to the register port.
+
+Register stages
+---------------
+
+Each partition has a register stage on its register bus (``reg_link[0]`` to
+``reg_link[3]``), and the fabric output has a port stage in the drain merge.
+Each stage has a region beside the pins that it serves:
+
+============== ================================= ===================================
+Region         Cells                             Place
+============== ================================= ===================================
+``link_N``     the 81 registers of               the partition's half of the
+               ``reg_link[N]``                   vertical arm at its register pins,
+                                                 moved outward past the crossbar
+                                                 region where that holds the stretch
+``port``       76 registers of the port stage    the west edge beside the fabric
+               and the 192 cells that feed       output pins, 20 um along the edge
+               only them or the output pins
+============== ================================= ===================================
+
+Neither kind of region takes repair buffers from the cells inside it, because
+the wires that leave a stage run across the tile and their buffers belong
+along the way. The port stage's own logic is found by query: every cell whose
+outputs reach only the stage's registers or the fabric output pins. Left free,
+the multiplexers stayed with the drain side, and each sum crossed the tile
+twice in one cycle. ``port_ready`` stays free with the rest of the drain
+merge, because it feeds the pop decision and the sum counter in the same
+cycle.
 
 Pins
 ----
@@ -99,13 +129,46 @@ Pins
 =========================== ======= ================================================
 Ports                       Edge    Span
 =========================== ======= ================================================
-``clk``, ``rst_n``,         west    15.00 to 126.24 um, below the directory strips
-``fab_in_*``, ``fab_out_*``
+``clk``, ``rst_n``,         west    15.00 to 105.24 um, below the fabric output
+``fab_in_*``
+``fab_out_*``               west    106.24 to 126.24 um, below the directory strips
 ``cfg_*``, ``scan_*``       south   10.00 to 173.92 um, under the south-west
                                     partition
 =========================== ======= ================================================
 
 Pins are placed on M4 on the west edge and on M5 on the south edge.
+
+Scan chains
+-----------
+
+The top's own flops are swapped for their scan twins after the floorplan and
+keep their regions. After the first global placement, the flops of each clock
+are ordered along a Hilbert curve over the die and cut into equal shares:
+
+======= =========== ====================================================
+Chain   Clock       Path
+======= =========== ====================================================
+0 to 3  ``clk``     ``scan_in[k]``, the four partitions' chain k in
+                    order of their numbers, a quarter of the top's
+                    ``clk`` flops ahead of them or behind them,
+                    ``scan_out[k]``
+4       ``cfg_clk`` ``scan_in[4]``, every ``cfg_clk`` flop, ``scan_out[4]``
+======= =========== ====================================================
+
+For each of chains 0 to 3 the stitch compares the top wire of the share ahead
+of ``u_part_0`` and behind ``u_part_3``, in both directions, and takes the
+shortest. No chain ends on the first stage of a synchronizer. Repair builds the
+buffer tree of ``scan_en``.
+
+Clock trees
+-----------
+
+``make tile-cts`` builds the trees of ``clk`` and ``cfg_clk`` on the placed
+tile, with each partition's clock pin as a sink that carries the latency of the
+partition's own tree from its timing view. The first tree of ``clk`` spread its
+latency over 608 ps, most of it inside the crossbar regions, where it ran from
+425 to 1,058 ps (``runs/tile-06.rst``). The global route still starts from
+placement.
 
 Keep-out
 --------
@@ -198,6 +261,8 @@ Pin plan                                    South   North   West    East
 free tracks                                 758     758     706     706
 products north, bundles east                1,272   1,209   806     793
 bit halves split between the edges          944     819     669     649
+the same as the first, with scan and        1,240   1,195   909     861
+the register stages
 =========================================== ======= ======= ======= =======
 
 With either plan every arm overflows in the global route, so the channel
@@ -208,7 +273,7 @@ buses need, and the rest is repair buffers, arbitration and the dispatch,
 drain and register wires, which enter the vertical arms from the strips. Even
 512 wires are 90% and 97% of the tracks that the global router leaves in a
 vertical and a horizontal arm. The run records ``runs/tile-01.rst`` to
-``runs/tile-04.rst`` give the figures by layer and the congestion pictures.
+``runs/tile-06.rst`` give the figures by layer and the congestion pictures.
 
 Power grid
 ----------
