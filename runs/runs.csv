@@ -11,3 +11,4 @@ tile-04-sliced,cdc4ab0 sliced,spmm_tile,global route,-202.3,-2391.9,-,91465,-,98
 tile-05,fd29742,spmm_tile,global route,-117.5,-878.3,-,153324,-,9909,24470
 part-04,7b7d7ad,spmm_part,route,25.7,0.0,8.8,0,0,8693,21135
 part-05,6331273,spmm_part,route,10.1,0.0,6.3,0,0,8673,20899
+tile-06,2fa8e4d,spmm_tile,global route,-142.2,-6129.0,-,192132,-,10614,27221
