@@ -10,8 +10,8 @@ found later by reading the plan and the requirements. Nothing was run to find
 them.
 
 The column "Covered by" names the bench run or flow run that exercises each
-row. The results are entered from those runs, and a row stays open until
-then.
+row. The bench results are those of the sign-off runs recorded in
+``runs/signoff.csv``, and the flow results name their run in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +35,7 @@ then.
        port register takes it directly. The round trip is two cycles, and two
        entries carry full rate. The drain link follows the same rule.
      - bench run contention
-     - open
+     - passed, 1.000 bundles a cycle with two and with three sources
    * - R2
      - high
      - With every port corner at the channel crossing, the four diagonal
@@ -50,7 +50,7 @@ then.
        south strips. If an arm overflows, the diagonals move to the strips
        with one more stage for every pair.
      - flow run tile global route
-     - open
+     - failed, arm demand 122% to 164% of the free tracks (run tile-06)
    * - R3
      - medium
      - The tile draws about 250 mW in 0.11 mm2, and about 120 mW of it
@@ -60,7 +60,7 @@ then.
      - Bumps start at a 20 um pitch per rail. The first drop analysis sets the
        pitch and the M8/M9 width over the band.
      - flow run power and drop analysis
-     - open
+     - partition passed, 0.67% (part-05, estimate); top open
    * - R4
      - medium
      - An outline sized for 54% on the synthesis netlist reaches 57% to 61%
@@ -70,7 +70,7 @@ then.
        sized from a placed scan netlist with an allowance for hold and repair
        (about 130 um partition, about 330 um tile).
      - flow run floorplan check
-     - open
+     - passed, 51.6% on the final placement (part-05)
    * - R5
      - medium
      - ``macs_per_cycle`` computed as acceptance rate x 4 x ``LANES`` reports
@@ -79,7 +79,7 @@ then.
      - The figure counts 16 MACs per block at either lane count. An 8-lane
        build offers its workload at one activation every two cycles.
      - bench run workload
-     - open
+     - passed at 16 lanes, 64.0; no 8-lane build
    * - R6
      - medium
      - Full rate needs each row's blocks to rotate over the owners. With rows
@@ -89,7 +89,7 @@ then.
        the reference model's packer and stated in the *Interface
        specification* (see also S5).
      - bench run workload
-     - open
+     - passed, 64.0 for rows of four, five and eight blocks
    * - R7
      - low
      - Under the full-rate workload no crossbar slot is ever empty, so a
@@ -98,7 +98,7 @@ then.
      - The access is a fifth requester in the destination's round-robin
        arbiter and is served within five cycles.
      - bench run regs
-     - open
+     - passed, slowest accumulator access 7 cfg_clk cycles
    * - R8
      - low
      - The middle-half window leaves out the 4,096-cycle drain, so vectors
@@ -106,7 +106,7 @@ then.
      - The figure is stated as the rate while a vector is computed, and the
        whole-vector rate is reported beside it as no target.
      - bench run drain
-     - open
+     - passed, 42.5 MACs a cycle over the whole vector
    * - R9
      - high
      - A one-cycle stall for a register access to a single-port macro lets
@@ -117,7 +117,7 @@ then.
      - A register access takes two cycles of the reading unit, the access and
        a re-read of the held address.
      - bench run regs
-     - open
+     - passed
    * - R10
      - high
      - A core reset alone with a register read in flight clears the core's
@@ -128,7 +128,7 @@ then.
        synchronized acknowledge and the core's busy flag are low. The
        handling of a core reset was changed again by S1.
      - bench run core_reset, bench run cfg_reset
-     - open
+     - passed
    * - R11
      - medium
      - With the accumulators kept through reset, a core reset during a drain
@@ -137,7 +137,7 @@ then.
      - After a core reset the tile writes zero to every accumulator word
        (64 cycles) with ``fab_in_ready`` low.
      - bench run core_reset
-     - open
+     - passed
    * - R12
      - low
      - ``fab_in_ready`` is a register, so it is still high in the cycle in
@@ -146,20 +146,20 @@ then.
      - The ready, valid and acknowledge of each port are gated by the
        synchronized reset of their domain.
      - bench run core_reset, bench run cfg_reset
-     - open
+     - passed
    * - S1
      - high
      - A core reset alone while the master holds ``cfg_req`` for a read
        leaves the master waiting for an acknowledge that the cleared bridge
        never sends. Or the cleared config half takes the held request as a
        new one and performs a write twice.
-     - The config half keeps its handshake state through a core reset. The
-       held request is performed after the reset and the accumulator clear
-       and is acknowledged exactly once. A read returns the value after the
-       reset, and a write completed before the reset is performed again with
-       the same data.
+     - The config half keeps its handshake state through a core reset, and
+       the held request is acknowledged exactly once. An access that the
+       core had not finished is performed after the reset and the
+       accumulator clear. One that it had finished is completed by the
+       acknowledge already crossing, with the result from before the reset.
      - bench run core_reset
-     - open
+     - passed
    * - S2
      - high
      - A config reset between the synchronized request reaching the core and
@@ -170,7 +170,7 @@ then.
        registers without reset, loaded only when a request is taken. They
        stay stable until the core half is idle.
      - bench run cfg_reset (a set of words read back)
-     - open
+     - passed, every cut write whole, no other word changed
    * - S3
      - medium
      - After a core reset the 64-cycle accumulator clear owns the write
@@ -180,7 +180,7 @@ then.
      - The core's busy flag stays high from the reset until the clear has
        finished, and the register port takes no request before then.
      - bench run core_reset (access to the last word cleared)
-     - open
+     - passed
    * - S4
      - high
      - A register write to a sum followed in the next slot by an update to
@@ -189,7 +189,7 @@ then.
        updates. A write replaces only the addressed half, loads the
        forwarding register and uses the same address comparison.
      - bench run regs (write and update to one sum in adjacent slots)
-     - open
+     - passed
    * - S5
      - medium
      - With rows of five blocks the header order of the plan (block ``k`` of
@@ -200,7 +200,7 @@ then.
        next, and rows of five, six and seven blocks are held to the same
        target.
      - bench run rows5
-     - open
+     - passed, 64.0 MACs a cycle
 
 Cases worked through in the first review without a fault:
 
