@@ -11,6 +11,7 @@ PART := $(BUILD)/spmm_part
 include tools/tools.mk
 -include flow/tile.mk
 -include scripts/checks.mk
+include ci.mk
 
 RTL_FILES := rtl/spmm_pkg.sv $(filter-out rtl/spmm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 PART_SDC := constraints/spmm_part.sdc

@@ -1,0 +1,35 @@
+SIGNOFF_JOBS := 8
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: test ci signoff
+
+# unit tests of the model and the latency of every pair
+test:
+	python3 -m unittest discover -s tests -t . -v
+
+# what every landing runs: function, placement of the partition through global
+# placement with its checks and equivalence, and the early sign-off of both
+# levels. The tile is synthesized against the partition's stand-in views here,
+# because its abstract needs the routed partition.
+ci: test
+	signoff run signoff/spmm_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
+	$(MAKE) part-gpl part-eqcheck
+	signoff run signoff/spmm_part.toml -j $(SIGNOFF_JOBS) --early $(PART)/gpl.def --out $(SIGNOFF_OUT)/ci_early_part
+	$(MAKE) tile-synth TILE_PART_VIEWS=standin TILE_STANDIN_TIMING=standin
+	signoff run signoff/spmm_tile.toml -j $(SIGNOFF_JOBS) --early $(TILE)/synth/spmm_tile.v --out $(SIGNOFF_OUT)/ci_early_tile
+
+# every level from a clean checkout to GDS, the sign-off of each, and the
+# project's own checks; a miss here is the next piece of work
+signoff:
+	$(MAKE) part-gds part-abstract
+	signoff run signoff/spmm_part.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) tile-route
+	signoff run signoff/spmm_tile.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) check-scan LEVEL=spmm_part
+	$(MAKE) check-scan LEVEL=spmm_tile
+	$(MAKE) check-vt LEVEL=spmm_part
+	$(MAKE) check-vt LEVEL=spmm_tile
+	$(MAKE) check-xreset
+	$(MAKE) flat-timing
+	$(MAKE) part-check tile-check
+	python3 -m unittest tests.test_latency
