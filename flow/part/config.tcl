@@ -3,14 +3,14 @@ set target_utilization 0.54
 set utilization_band 0.02
 
 # Growth from the synthesized netlist to the final placement. Scan adds the
-# difference to each flop's twin, which the floorplan counts exactly. Hold
-# buffers take about five BUFx2 on every macro input that logic drives. Repair
-# at placement, the clock tree and timing repair after it take shares of the
-# synthesized cell area, the first measured on the placed runs.
-set placement_repair_share 0.04
-set timing_repair_share 0.06
-set clock_tree_share 0.03
-set hold_buffers_per_pin 5
+# difference to each flop's twin, which the floorplan counts exactly. The other
+# allowances are those measured on the routed partition of part-05: 1,363 hold
+# buffers on 977 driven macro inputs, and 9.6% of the synthesized cell area for
+# repair at placement, the clock tree and repair after it.
+set placement_repair_share 0.042
+set timing_repair_share 0.039
+set clock_tree_share 0.015
+set hold_buffers_per_pin 1.4
 
 # taps and end caps, as a share of the core
 set tap_share 0.005

@@ -134,6 +134,8 @@ foreach group {act_* drain_* reg_* scan_* {clk rst_n}} {
   set_io_pin_constraint -pin_names [get_ports $group] -region $control_region
   set_io_pin_constraint -pin_names [get_ports $group] -group
 }
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 1 -min_distance_in_tracks
+# One layer an edge: a mirrored copy shifts the M4 and M6 track offsets
+# differently, so no placement of the copy keeps pins of both layers on track.
+place_pins -hor_layers {M4} -ver_layers {M5} -min_distance 1 -min_distance_in_tracks
 
 write_db $::env(PART_DIR)/floorplan.odb
