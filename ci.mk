@@ -5,7 +5,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 # unit tests of the model and the latency of every pair
 test:
-	python3 -m unittest discover -s tests -t . -v
+	python3 -m unittest discover -s tests -v
 
 # what every landing runs: function, placement of the partition through global
 # placement with its checks and equivalence, and the early sign-off of both
