@@ -42,14 +42,6 @@ clock_tree_synthesis \
 proc is_flop_clock {iterm} {
   expr {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"}
 }
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
 set leaf_drivers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
