@@ -70,11 +70,16 @@ synthesized netlist:
 * the standard-cell area of the netlist,
 * the area that scan adds, which is the difference between each flop and its
   scan twin,
-* five BUFx2 for hold on every macro input that logic drives,
-* 4% of the cell area for repair at placement, measured on the placed runs
-  (4.2% in part-03),
-  6% for timing repair after the clock tree and 3% for the tree itself,
+* 1.4 BUFx2 for hold on every macro input that logic drives,
+* 4.2% of the cell area for repair at placement, 3.9% for timing repair after
+  the clock tree and 1.5% for the tree itself,
 * taps and end caps, 0.5% of the core.
+
+The hold and repair allowances are those measured on the routed partition of
+``runs/part-04.rst`` and ``runs/part-05.rst``: 1,363 hold buffers on 977
+driven macro inputs, and 9.6% of the synthesized cell area for repair and the
+tree together. The first outline allowed five hold buffers an input and 13%,
+and the routed partition then filled 51.6% of its core.
 
 The core side is the square root of that area plus the 5,384 um2 of macros
 over 0.54 less the taps' share, rounded up to 2.16 um, the step that rows
@@ -89,15 +94,15 @@ Part                            Area (um2)
 =============================== ============
 synthesized cells               2,575.1
 scan                            279.8
-hold, 977 driven macro inputs   356.1
-repair and clock tree, 13%      334.8
-final cells                     3,545.8
+hold, 977 driven macro inputs   99.7
+repair and clock tree, 9.6%     246.9
+final cells                     3,201.8
 macros                          5,383.8
 =============================== ============
 
-(3,545.8 + 5,383.8) / (0.54 - 0.005) = 16,691 um2 is a square of 129.2 um,
-so the core is 129.6 um a side and the die 133.92 um. The placed design
-fills 50.2% of that core, and 53.9% once the allowances still to come are
+(3,201.8 + 5,383.8) / (0.54 - 0.005) = 16,048 um2 is a square of 126.7 um,
+so the core is 127.44 um a side and the die 131.76 um. The placed design
+fills 52.1% of that core, and 53.7% once the allowances still to come are
 added.
 
 The eleven macros are found by their kit names. The eight accumulator banks
@@ -121,7 +126,10 @@ input (``acc_``) the north end of the east edge, the corner that faces the
 crossbar in every placement. The activation, drain, register, scan, clock and
 reset pins share the south half of the east edge, which lies next to the
 strips that carry dispatch, drain and register wires in all four placements.
-North pins are on M5, east pins on M4 and M6.
+North pins are on M5 and east pins on M4. A mirrored copy in the tile moves
+the M4 and M6 track offsets differently, so no placement of the copy could
+keep pins on both layers on track, and the east edge therefore uses M4
+alone.
 
 Power grid
 ----------
@@ -205,17 +213,18 @@ repair built at placement is counted in the log.
 
 ``reports/cts_clock.rpt`` holds the clock arrival at the input and output
 port registers, the free and the lane gated registers and the macro clock
-pins at each corner, with the skew report of each corner. For ``1c269be``:
+pins at each corner, with the skew report of each corner. For the outline of
+``runs/part-06.rst``:
 
 ====== ====================== ======== ============ ========
 Corner Group                  Mean     Early, late  Spread
 ====== ====================== ======== ============ ========
-SS     port registers         171.6 ps 168.8, 176.6 7.7 ps
-SS     lane gated registers   170.3 ps 168.2, 175.1 7.0 ps
-SS     macro clock pins       187.0 ps 181.7, 204.5 22.8 ps
-FF     port registers         99.8 ps  97.2, 103.4  6.2 ps
-FF     lane gated registers   99.3 ps  97.6, 101.9  4.4 ps
-FF     macro clock pins       109.9 ps 105.1, 130.4 25.3 ps
+SS     port registers         166.5 ps 164.1, 172.2 8.1 ps
+SS     lane gated registers   164.9 ps 162.5, 170.4 7.9 ps
+SS     macro clock pins       181.8 ps 178.1, 197.4 19.3 ps
+FF     port registers         96.7 ps  93.6, 100.6  7.0 ps
+FF     lane gated registers   96.4 ps  94.5, 99.8   5.3 ps
+FF     macro clock pins       106.6 ps 102.7, 126.4 23.7 ps
 ====== ====================== ======== ============ ========
 
 The macro clock pins come about 15 ps after the registers, because each
@@ -266,6 +275,34 @@ arc. The slow session also writes the LEF and the extracted wires as SPEF,
 for flat timing of the tile. The kit has one set of RC rules, so one SPEF
 serves every corner. Paths through the memories rest on their typical-only
 views, so the views' figures on those paths are estimates.
+
+Sign-off
+--------
+
+``signoff run signoff/spmm_part.toml -j 8`` judges the partition in both
+modes from ``synth/spmm_part.v``, ``final.def`` and ``final.gds``, after
+``make part-gds``. A whole run takes about 20 minutes on eight cores. It
+passed on the outline of ``runs/part-06.rst`` with these figures:
+
+=========================== ============
+Figure                      Sign-off
+=========================== ============
+setup slack, func SS        +29.0 ps
+hold slack, func FF         +9.7 ps
+setup slack, shift SS       +4,218 ps
+clock latency               159.1 ps
+clock skew                  19.8 ps
+port skew                   9.3 ps
+static drop                 0.67%
+router violations           0
+placed cells                20,910
+=========================== ============
+
+Sign-off measures the core by its rows, which the west column of macros cuts
+short, so its utilization (62.1%) is not the floorplan's (53%).
+
+Slack on paths through the memories, the power and the drop rest on the
+memories' typical-only views, so they are estimates.
 
 Floorplan check
 ---------------

@@ -12,3 +12,4 @@ tile-05,fd29742,spmm_tile,global route,-117.5,-878.3,-,153324,-,9909,24470
 part-04,7b7d7ad,spmm_part,route,25.7,0.0,8.8,0,0,8693,21135
 part-05,6331273,spmm_part,route,10.1,0.0,6.3,0,0,8673,20899
 tile-06,2fa8e4d,spmm_tile,global route,-142.2,-6129.0,-,192132,-,10614,27221
+part-06,5329fbb,spmm_part,route,26.6,0.0,9.7,0,0,8671,20910
