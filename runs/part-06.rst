@@ -1,8 +1,9 @@
 part-06: outline from the measured allowances, east pins on M4
 ===============================================================
 
-At ``5329fbb``, after ``fdbd5ab``. The routed partition of part-05 filled 51.6% of its core, against the target
-of 54% on the final placement. The outline had allowed five hold buffers on
+The partition built at ``5329fbb``, whose outline and pins changed in
+``fdbd5ab``. The routed partition of part-05 filled 51.6% of its core,
+against the target of 54% on the final placement. The outline had allowed five hold buffers on
 each of the 977 driven macro inputs and 13% of the synthesized cell area for
 repair and the clock tree, where the routed runs used 1.4 a pin and 9.6%. The
 floorplan now takes the measured allowances, which shrinks the core from
