@@ -86,6 +86,11 @@ module spmm_tile
   logic                             dir_high_load;
 
   // partition links
+  logic [PARTS-1:0]                 sent_valid;
+  logic [PARTS-1:0][7:0]            sent_value;
+  logic [PARTS-1:0][HIDX_W-1:0]     sent_hdr_start;
+  logic [PARTS-1:0][HCNT_W-1:0]     sent_hdr_count;
+  logic [PARTS-1:0][VOFF_W-1:0]     sent_val_offset;
   logic [PARTS-1:0]                 act_valid;
   logic [PARTS-1:0][7:0]            act_value;
   logic [PARTS-1:0][HIDX_W-1:0]     act_hdr_start;
@@ -101,11 +106,16 @@ module spmm_tile
   logic [PARTS-1:0][BUNDLE_W-1:0]   acc_data;
   logic [PARTS-1:0]                 acc_slot;
   logic [PARTS-1:0]                 acc_slot_req;
-  logic                             drain_start;
+  logic [PARTS-1:0]                 drain_start;
   logic [PARTS-1:0]                 drain_valid;
   logic [PARTS-1:0][SUM_W-1:0]      drain_data;
   logic [PARTS-1:0]                 drain_ready;
   logic [PARTS-1:0]                 drain_idle;
+  logic                             merge_start;
+  logic [PARTS-1:0]                 merge_idle;
+  logic [PARTS-1:0]                 merge_valid;
+  logic [PARTS-1:0][SUM_W-1:0]      merge_data;
+  logic [PARTS-1:0]                 merge_ready;
   logic [PARTS-1:0]                 reg_req;
   logic [PARTS-1:0]                 reg_ack;
   logic [PARTS-1:0][31:0]           reg_rdata;
@@ -182,11 +192,11 @@ module spmm_tile
     .entry          (entry),
     .entry_value    (entry_value),
     .entry_take     (entry_take),
-    .act_valid      (act_valid),
-    .act_value      (act_value),
-    .act_hdr_start  (act_hdr_start),
-    .act_hdr_count  (act_hdr_count),
-    .act_val_offset (act_val_offset),
+    .act_valid      (sent_valid),
+    .act_value      (sent_value),
+    .act_hdr_start  (sent_hdr_start),
+    .act_hdr_count  (sent_hdr_count),
+    .act_val_offset (sent_val_offset),
     .act_credit     (act_credit),
     .credits_full   (credits_full)
   );
@@ -211,11 +221,11 @@ module spmm_tile
   drain_merge u_drain_merge (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .drain_start    (drain_start),
-    .drain_valid    (drain_valid),
-    .drain_data     (drain_data),
-    .drain_ready    (drain_ready),
-    .drain_idle     (drain_idle),
+    .drain_start    (merge_start),
+    .drain_valid    (merge_valid),
+    .drain_data     (merge_data),
+    .drain_ready    (merge_ready),
+    .drain_idle     (merge_idle),
     .drain_request  (drain_request),
     .front_empty    (front_empty),
     .credits_full   (credits_full),
@@ -337,6 +347,97 @@ module spmm_tile
     assign reg_rdata[p] = rdata;
   end
 
+  // activation links
+  // a stage by each partition's control pins gives the crossing from the dispatch
+  // registers in the west column a cycle of its own; credits return a cycle later,
+  // which four credits still cover at one activation every four cycles
+  for (genvar p = 0; p < PARTS; p++) begin : act_link
+    logic               valid;
+    logic [7:0]         value;
+    logic [HIDX_W-1:0]  hdr_start;
+    logic [HCNT_W-1:0]  hdr_count;
+    logic [VOFF_W-1:0]  val_offset;
+
+    always_ff @(posedge clk) begin
+      if (!link_rst_n) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= sent_valid[p];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      value <= sent_value[p];
+      hdr_start <= sent_hdr_start[p];
+      hdr_count <= sent_hdr_count[p];
+      val_offset <= sent_val_offset[p];
+    end
+
+    assign act_valid[p] = valid;
+    assign act_value[p] = value;
+    assign act_hdr_start[p] = hdr_start;
+    assign act_hdr_count[p] = hdr_count;
+    assign act_val_offset[p] = val_offset;
+  end
+
+  // drain links
+  // the sums enter a two-entry skid by the partition's drain pins and cross to the
+  // drain merge's skid by the port in a cycle of their own; both skids register
+  // their ready, so the link still carries one sum a cycle; the drain start and
+  // the idle flag take a register here too, which the quiet run's length covers
+  for (genvar p = 0; p < PARTS; p++) begin : drain_link
+    logic                  start;
+    logic                  idle;
+    logic                  push;
+    logic                  pop;
+    logic [1:0]            count;
+    logic [1:0]            count_next;
+    logic                  write_ptr;
+    logic                  read_ptr;
+    logic                  ready;
+    logic [1:0][SUM_W-1:0] data;
+
+    assign push = drain_valid[p] & ready;
+    assign pop = (count != 2'd0) & merge_ready[p];
+    assign count_next = count + {1'b0, push} - {1'b0, pop};
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        start <= 1'b0;
+        idle <= 1'b0;
+      end else begin
+        start <= merge_start;
+        idle <= drain_idle[p];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!link_rst_n) begin
+        count <= '0;
+        write_ptr <= 1'b0;
+        read_ptr <= 1'b0;
+        ready <= 1'b0;
+      end else begin
+        count <= count_next;
+        write_ptr <= write_ptr ^ push;
+        read_ptr <= read_ptr ^ pop;
+        ready <= count_next != 2'd2;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push) begin
+        data[write_ptr] <= drain_data[p];
+      end
+    end
+
+    assign drain_start[p] = start;
+    assign merge_idle[p] = idle;
+    assign drain_ready[p] = ready;
+    assign merge_valid[p] = count != 2'd0;
+    assign merge_data[p] = data[read_ptr];
+  end
+
   // scan chains 0 to 3 pass the partitions in order, chain 4 is stitched in layout
   assign scan_chain[0] = scan_in[PART_CHAINS-1:0];
   assign scan_out = {1'b0, scan_chain[PARTS]};
@@ -360,7 +461,7 @@ module spmm_tile
     .acc_data       (acc_data[0]),
     .acc_slot       (acc_slot[0]),
     .acc_slot_req   (acc_slot_req[0]),
-    .drain_start    (drain_start),
+    .drain_start    (drain_start[0]),
     .drain_valid    (drain_valid[0]),
     .drain_data     (drain_data[0]),
     .drain_ready    (drain_ready[0]),
@@ -395,7 +496,7 @@ module spmm_tile
     .acc_data       (acc_data[1]),
     .acc_slot       (acc_slot[1]),
     .acc_slot_req   (acc_slot_req[1]),
-    .drain_start    (drain_start),
+    .drain_start    (drain_start[1]),
     .drain_valid    (drain_valid[1]),
     .drain_data     (drain_data[1]),
     .drain_ready    (drain_ready[1]),
@@ -430,7 +531,7 @@ module spmm_tile
     .acc_data       (acc_data[2]),
     .acc_slot       (acc_slot[2]),
     .acc_slot_req   (acc_slot_req[2]),
-    .drain_start    (drain_start),
+    .drain_start    (drain_start[2]),
     .drain_valid    (drain_valid[2]),
     .drain_data     (drain_data[2]),
     .drain_ready    (drain_ready[2]),
@@ -465,7 +566,7 @@ module spmm_tile
     .acc_data       (acc_data[3]),
     .acc_slot       (acc_slot[3]),
     .acc_slot_req   (acc_slot_req[3]),
-    .drain_start    (drain_start),
+    .drain_start    (drain_start[3]),
     .drain_valid    (drain_valid[3]),
     .drain_data     (drain_data[3]),
     .drain_ready    (drain_ready[3]),
