@@ -77,8 +77,10 @@ A drain sends the 4,096 sums in ascending column order, sum 0 first, one
 wavelet each, with ``fab_out_data`` the sum as a two's complement INT32 and
 ``fab_out_color`` equal to ``COLORS.OUT``. Each sum is cleared to zero as it is
 read, so the next vector starts from zero. ``fab_out_ready`` may be held low for
-any number of cycles, and ``fab_out_valid`` and ``fab_out_data`` then hold. The
-tile never sends a wavelet outside a drain.
+any number of cycles, and ``fab_out_valid``, ``fab_out_data`` and
+``fab_out_color`` then hold. A write of ``COLORS.OUT`` during a drain takes
+effect from one sum of that drain onward, and which sum is free. The tile never
+sends a wavelet outside a drain.
 
 Weight format
 -------------
