@@ -33,3 +33,22 @@ signoff:
 	$(MAKE) flat-timing
 	$(MAKE) part-check tile-check
 	python3 -m unittest tests.test_latency
+
+# hand-off views of the partition: abstract, GDS, Liberty by corner, netlist,
+# parasitics, constraints by mode and the pin order
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff-part
+
+handoff-part: $(PART)/abstract/spmm_part.lef
+	rm -rf $(HANDOFF)/spmm_part
+	mkdir -p $(HANDOFF)/spmm_part
+	cp $(PART)/abstract/spmm_part.lef $(PART)/abstract/spmm_part.spef $(PART)/abstract/spmm_part_*.lib $(HANDOFF)/spmm_part/
+	cp $(PART)/final.gds $(HANDOFF)/spmm_part/spmm_part.gds
+	cp $(PART)/final.v $(HANDOFF)/spmm_part/spmm_part.v
+	for mode in func shift; do \
+		SIGNOFF_MODE=$$mode HANDOFF_SDC=$(CURDIR)/$(HANDOFF)/spmm_part/spmm_part.$$mode.sdc \
+			$(call run_layout,flow/part/handoff_sdc.tcl,$(HANDOFF)/spmm_part/sdc_$$mode.log); \
+	done
+	python3 scripts/pin_order.py --lef $(PART)/abstract/spmm_part.lef --macro spmm_part --out $(HANDOFF)/spmm_part/pin_order.csv
+	ls $(HANDOFF)/spmm_part
