@@ -91,6 +91,7 @@ module spmm_tile
   logic [PARTS-1:0][HIDX_W-1:0]     sent_hdr_start;
   logic [PARTS-1:0][HCNT_W-1:0]     sent_hdr_count;
   logic [PARTS-1:0][VOFF_W-1:0]     sent_val_offset;
+  logic [PARTS-1:0]                 sent_credit;
   logic [PARTS-1:0]                 act_valid;
   logic [PARTS-1:0][7:0]            act_value;
   logic [PARTS-1:0][HIDX_W-1:0]     act_hdr_start;
@@ -197,7 +198,7 @@ module spmm_tile
     .act_hdr_start  (sent_hdr_start),
     .act_hdr_count  (sent_hdr_count),
     .act_val_offset (sent_val_offset),
-    .act_credit     (act_credit),
+    .act_credit     (sent_credit),
     .credits_full   (credits_full)
   );
 
@@ -348,11 +349,13 @@ module spmm_tile
   end
 
   // activation links
-  // a stage by each partition's control pins gives the crossing from the dispatch
-  // registers in the west column a cycle of its own; credits return a cycle later,
-  // which four credits still cover at one activation every four cycles
+  // a stage by each partition's control pins gives the crossing between the
+  // dispatch registers in the west column and the partition a cycle of its own
+  // both ways; credits return two cycles later, which four credits still cover at
+  // one activation every four cycles
   for (genvar p = 0; p < PARTS; p++) begin : act_link
     logic               valid;
+    logic               credit;
     logic [7:0]         value;
     logic [HIDX_W-1:0]  hdr_start;
     logic [HCNT_W-1:0]  hdr_count;
@@ -361,8 +364,10 @@ module spmm_tile
     always_ff @(posedge clk) begin
       if (!link_rst_n) begin
         valid <= 1'b0;
+        credit <= 1'b0;
       end else begin
         valid <= sent_valid[p];
+        credit <= act_credit[p];
       end
     end
 
@@ -378,6 +383,7 @@ module spmm_tile
     assign act_hdr_start[p] = hdr_start;
     assign act_hdr_count[p] = hdr_count;
     assign act_val_offset[p] = val_offset;
+    assign sent_credit[p] = credit;
   end
 
   // drain links
