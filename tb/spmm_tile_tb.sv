@@ -21,6 +21,7 @@ module spmm_tile_tb;
   localparam real MACS_TOLERANCE = 0.1;
   localparam real BUNDLES_TARGET = 0.98;
   localparam logic [31:0] COLORS_DEFAULT = 32'h0001_1F00;
+  localparam int RECOLOR_MARGIN = 256;
 
   // stream entry kinds
   localparam int KIND_ACT = 0;
@@ -121,6 +122,14 @@ module spmm_tile_tb;
   logic [4:0] colors_act;
   logic [4:0] colors_drain;
   logic [4:0] colors_out;
+
+  // a write of COLORS.OUT from its request until a sum carries it
+  bit recolor_open;
+  int recolors;
+  bit recolor_acked;
+  bit recolor_binding;
+  logic [4:0] recolor_before;
+  logic [4:0] recolor_after;
 
   // stream driver
   bit stop_stream;
@@ -317,11 +326,20 @@ module spmm_tile_tb;
       if (out_held && rst_n && (!fab_out_valid || fab_out_data !== held_data || fab_out_color !== held_color))
         error("fab_out_valid or fab_out_data changed while fab_out_ready was low");
       if (fab_out_valid && $isunknown({fab_out_data, fab_out_color})) error("fab_out_data or fab_out_color unknown");
-      if (fab_out_valid && fab_out_color !== colors_out) error($sformatf("fab_out_color %0d, COLORS.OUT is %0d", fab_out_color, colors_out));
+      if (fab_out_valid && fab_out_color !== colors_out
+          && !(recolor_open && (fab_out_color === recolor_before || fab_out_color === recolor_after)))
+        error($sformatf("fab_out_color %0d, COLORS.OUT is %0d", fab_out_color, colors_out));
       if (fab_out_valid && fab_out_ready && drain_open) begin
         check_sum(out_vector, out_index, fab_out_data);
+        // once a sum has left with the new color, every later sum carries it
+        if (recolor_open && fab_out_color === recolor_after) begin
+          recolor_open = 0;
+          colors_out = recolor_after;
+        end
         out_index <= out_index + 1;
         if (out_index == COLUMNS - 1) begin
+          if (recolor_open && recolor_binding) error("a write of COLORS.OUT during the drain reached none of its sums");
+          if (recolor_acked) recolor_open = 0;
           drain_open <= 0;
           drains_done <= drains_done + 1;
           last_sum_cycle <= cycle;
@@ -439,6 +457,13 @@ module spmm_tile_tb;
     cfg_req = 1;
     cfg_reading = !we;
     acts_at_req = acts_accepted;
+    if (we && address == REG_COLORS && data[20:16] != colors_out) begin
+      recolor_before = colors_out;
+      recolor_after = data[20:16];
+      recolor_acked = 0;
+      recolor_binding = drain_open && out_index < COLUMNS - RECOLOR_MARGIN;
+      recolor_open = 1;
+    end
     waited = 0;
     do begin
       cfg_tick();
@@ -455,7 +480,11 @@ module spmm_tile_tb;
       error($sformatf("cfg_ack for %h after %0d cfg_clk cycles, bound %0d", address, waited, bound));
     if (bound > 0 && is_acc(address) && waited > acc_wait_max) acc_wait_max = waited;
     if (bound > 0 && !is_acc(address) && waited > cfg_wait_max) cfg_wait_max = waited;
-    if (we && address == REG_COLORS) set_colors(data);
+    if (we && address == REG_COLORS) begin
+      set_colors(data);
+      recolor_acked = 1;
+      if (!drain_open) recolor_open = 0;
+    end
     cfg_req = 0;
     scramble_bus();
     waited = 0;
@@ -679,6 +708,7 @@ module spmm_tile_tb;
     rst_n = 0;
     ticks(RESET_ALLOWANCE + 1);
     set_colors(COLORS_DEFAULT);
+    recolor_open = 0;
   endtask
 
   // the pin low across two clk edges, the least that the synchronizer is sure to take as a reset
@@ -687,6 +717,7 @@ module spmm_tile_tb;
     ticks(SHORT_RESET_EDGES);
     rst_n = 1;
     set_colors(COLORS_DEFAULT);
+    recolor_open = 0;
   endtask
 
   // stops the stream that runs beside and holds the first activation of the next vector
@@ -786,6 +817,13 @@ module spmm_tile_tb;
     check_counters(acts_accepted, 0, 1);
   endtask
 
+  task automatic recolor();
+    logic [4:0] out;
+    do out = 5'(random_below(RNG_RUN, 32)); while (out == colors_out);
+    cfg_write(REG_COLORS, colors_word(colors_act, colors_drain, out));
+    recolors++;
+  endtask
+
   task automatic run_drain();
     read_case("drain", "drain");
     load_image();
@@ -799,12 +837,26 @@ module spmm_tile_tb;
         if (drains_done != 0) error("a drain ended while fab_out_ready was held low");
         cfg_expect(REG_STATUS, 32'h2, 32'h3);
         for (int part = 0; part < PARTS; part++) cfg_expect(part_address(part, 0), 32'h4, 32'h7);
+        recolor();
+        ticks(random_below(RNG_RUN, 8));
         ready_hold = 0;
         while (drains_done == 0) tick();
         ready_mode = READY_ALTERNATE;
       end
+      // COLORS.OUT rewritten through both drains, each write once the last has reached a sum
+      begin
+        while (recolors == 0) tick();
+        while (drains_done < 2) begin
+          ticks(random_below(RNG_RUN, 120));
+          while (recolor_open && drain_open) tick();
+          if (drain_open && out_index < COLUMNS - 2 * RECOLOR_MARGIN) recolor();
+        end
+      end
     join
     wait_drains();
+    $display("%0d writes of COLORS.OUT during the drains", recolors);
+    if (recolors < 20) error($sformatf("only %0d writes of COLORS.OUT during the drains", recolors));
+    cfg_expect(REG_COLORS, colors_word(colors_act, colors_drain, colors_out), 32'hFFFF_FFFF);
     check_counters(acts_accepted, 0, 2);
   endtask
 
