@@ -59,6 +59,11 @@ placed cells             20,899       20,910
 die area                 17,935 um2   17,361 um2
 ======================== ============ ============
 
+A plain whole run afterwards held the figures to that record and passed::
+
+  PASS  record       24 of 24 items passed
+  SIGNOFF PASS spmm_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 Sign-off now reads a core of 109.62 by 127.44 um and a utilization of 62.1%,
 because it measures the core by the rows. The west column of macros now
 reaches to within 1.2 um of the core's north edge, so no row spans the full
