@@ -23,7 +23,7 @@ export SDC_HELPER_DIR := /opt/signoff
 COMMON_FLOW := $(sort $(wildcard flow/common/*.tcl)) flow/part/config.tcl
 
 .PHONY: part-synth part-floorplan part-pdn part-scan part-gpl part-place part-cts part-route part-gds part-abstract \
-	part-eqcheck part-check part-early clean FORCE
+	part-equivalence part-check part-early clean FORCE
 
 part-synth: $(PART)/synth/spmm_part.v
 part-floorplan: $(PART)/floorplan.odb
@@ -35,7 +35,7 @@ part-cts: $(PART)/cts.odb
 part-route: $(PART)/final.odb
 part-gds: $(PART)/final.gds doc/images/spmm_part.png
 part-abstract: $(PART)/abstract/spmm_part.lef
-part-eqcheck: $(PART)/eqcheck/proved
+part-equivalence: $(PART)/equivalence/proved
 
 # A stamp holds the hash of a stage's settings and input files. It is rewritten only
 # when that hash changes, so a stage is redone on new content and never on a new date.
@@ -163,8 +163,8 @@ $(PART)/abstract/spmm_part.lef: $(PART)/abstract.stamp | $(PART)/final.odb
 
 # equivalence of the netlist that CI places against the RTL
 
-$(PART)/eqcheck/proved: $(PART)/gpl.stamp tools/equivalence.tcl | $(PART)/gpl.odb
-	$(call run_equivalence,$(PART)/eqcheck,$(PART)/gpl.v,$(PART)/synth/stages,$(RTL_FILES))
+$(PART)/equivalence/proved: $(PART)/gpl.stamp tools/equivalence.tcl | $(PART)/gpl.odb
+	$(call run_equivalence,$(PART)/equivalence,$(PART)/gpl.v,$(PART)/synth/stages,$(RTL_FILES))
 	touch $@
 
 # early sign-off on the DEF that CI places

@@ -35,7 +35,7 @@ Target              Script                         Result
 ``part-abstract``   ``flow/part/abstract.tcl``     ``abstract/spmm_part.lef``, one
                                                    Liberty view a corner and
                                                    ``abstract/spmm_part.spef``
-``part-eqcheck``    ``tools/equivalence.tcl``      ``eqcheck/proved``
+``part-equivalence``    ``tools/equivalence.tcl``      ``equivalence/proved``
 =================== ============================== ====================================
 
 ``part-gpl`` and ``part-place`` also run ``checks/floorplan_part.tcl`` on the
@@ -43,7 +43,7 @@ stage's DEF. ``make clean`` removes ``build/spmm_part``. Settings that several
 stages share are in ``flow/part/config.tcl``, and the platform, the corners
 and the wire values in ``flow/common/``, which the tile's flow reads as well.
 
-CI runs ``make part-gpl``, ``make part-eqcheck`` and ``make part-early``. The
+CI runs ``make part-gpl``, ``make part-equivalence`` and ``make part-early``. The
 first fails on an unconstrained endpoint, a constraint that matches nothing,
 an unconnected supply, an illegal macro or a miss of the floorplan and scan
 targets. The second proves the stitched netlist of ``part-gpl`` equal to the
