@@ -277,8 +277,8 @@ report routing_layers [expr {[llength $bad] == 0}] \
   [expr {[llength $bad] ? [join [lrange $bad 0 9] {; }] : "signals [join $signal_layers { to }], clocks [join $clock_layers { to }], within M1 to M7"}]
 
 # register stages beside the pins they were added for
-# Each link's registers stand within 30 um of their partition's register pins,
-# and the port stage's within 15 um of the fabric output pins.
+# Each link's registers stand within 30 um of the partition pins that they
+# serve, and the port stage's within 15 um of the fabric output pins.
 proc center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -309,33 +309,36 @@ set checked 0
 set farthest_link {0 ""}
 foreach entry $placed_partitions {
   lassign $entry index inst
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    if {[string match reg_* [[$iterm getMTerm] getName]]} {
-      lappend pins [center [$iterm getBBox]]
+  foreach link {reg_link act_link drain_link} {
+    set prefix [lindex [split $link _] 0]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[string match ${prefix}_* [[$iterm getMTerm] getName]]} {
+        lappend pins [center [$iterm getBBox]]
+      }
     }
-  }
-  set registers {}
-  foreach cell [$block getInsts] {
-    if {[string match "reg_link?${index}?.*" [string map {\\ {}} [$cell getName]]]} {
-      lappend registers $cell
+    set registers {}
+    foreach cell [$block getInsts] {
+      if {[[$cell getMaster] isSequential] && [string match "${link}?${index}?.*" [string map {\\ {}} [$cell getName]]]} {
+        lappend registers $cell
+      }
     }
-  }
-  if {[llength $registers] == 0 || [llength $pins] == 0} {
-    lappend bad "link $index has [llength $registers] registers and [llength $pins] register pins"
-    continue
-  }
-  incr checked [llength $registers]
-  lassign [farthest $registers $pins] distance where
-  if {$distance > 30.0} {
-    lappend bad [format "%s is %.1f um from the register pins of partition %d" $where $distance $index]
-  }
-  if {$distance >= [lindex $farthest_link 0]} {
-    set farthest_link [list $distance $where]
+    if {[llength $registers] == 0 || [llength $pins] == 0} {
+      lappend bad "$link $index has [llength $registers] registers and [llength $pins] $prefix pins"
+      continue
+    }
+    incr checked [llength $registers]
+    lassign [farthest $registers $pins] distance where
+    if {$distance > 30.0} {
+      lappend bad [format "%s is %.1f um from the %s pins of partition %d" $where $distance $prefix $index]
+    }
+    if {$distance >= [lindex $farthest_link 0]} {
+      set farthest_link [list $distance $where]
+    }
   }
 }
 report link_registers [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join [lrange $bad 0 3] {; }] : \
-  [format "%d registers, the farthest %s at %.1f um from its partition's register pins, at most 30 um" \
+  [format "%d registers, the farthest %s at %.1f um from the pins that it serves, at most 30 um" \
     $checked [lindex $farthest_link 1] [lindex $farthest_link 0]]}]
 
 set pins {}

@@ -90,38 +90,61 @@ leave at their south end, next to that logic.
 A region holds ``fabric_in``, ``directory`` and ``dispatch`` below the strips and
 in the lookup channel, because their link registers otherwise follow the
 partitions' control pins and stretch the dispatch credit loop over the tile.
-The drain merge is left free but for its port stage, because its inputs come
-from both far ends of the vertical channel. A second region holds both halves
-of the register bridge and ``tile_regs`` in the south strip under the
-south-west partition, next to the register port.
+The drain merge's skids, sum counter, state and output register stand in a
+region under the strips beside the port stage, and its quiet run, clear and
+drain start stay free, because their inputs come from the crossbar and from
+both ends of the vertical channel. A further region holds both halves of the
+register bridge and ``tile_regs`` in the south strip under the south-west
+partition, next to the register port.
 
 Register stages
 ---------------
 
-Each partition has a register stage on its register bus (``reg_link[0]`` to
-``reg_link[3]``), and the fabric output has a port stage in the drain merge.
-Each stage has a region beside the pins that it serves:
+Each partition has three link stages at its control pins: the register stage
+on its register bus (``reg_link[N]``), the activation stage (``act_link[N]``)
+behind the dispatch registers, which also takes the returning credit, and the
+receiving skid of its drain link (``drain_link[N]``) with the drain start and
+idle flag, whose sums go on to a second skid in the drain merge by the port.
+The fabric output has a port stage in the drain merge. Each stage has a region
+beside the pins that it serves:
 
-============== ================================= ===================================
-Region         Cells                             Place
-============== ================================= ===================================
-``link_N``     the 81 registers of               the partition's half of the
-               ``reg_link[N]``                   vertical arm at its register pins,
-                                                 moved outward past the crossbar
-                                                 region where that holds the stretch
-``port``       76 registers of the port stage    the west edge beside the fabric
-               and the 192 cells that feed       output pins, 20 um along the edge
-               only them or the output pins
-============== ================================= ===================================
+===================== ============================== ===================================
+Region                Cells                          Place
+===================== ============================== ===================================
+``reg_link_N``        81 registers and their 84      the partition's half of the
+                      output inverters               vertical arm, in a window
+``act_link_N``        41 registers and 44 gates      centered on its control pins,
+``drain_link_N``      71 registers and 183 gates     each link by its own pins
+``port``              77 registers of the port stage the west edge beside the fabric
+                      with ``port_ready``, and the   output pins, 20 um along the edge
+                      194 cells that feed only them
+                      or the output pins
+``merge``             the drain merge but its clear  under the directory strips, east
+                      flop, 1,207 cells              of the port stage
+===================== ============================== ===================================
 
-Neither kind of region takes repair buffers from the cells inside it, because
-the wires that leave a stage run across the tile and their buffers belong
-along the way. The port stage's own logic is found by query: every cell whose
-outputs reach only the stage's registers or the fabric output pins. Left free,
-the multiplexers stayed with the drain side, and each sum crossed the tile
-twice in one cycle. ``port_ready`` stays free with the rest of the drain
-merge, because it feeds the pop decision and the sum counter in the same
-cycle.
+The abstract has its control pins on the south half of its east edge in its
+own frame. In the tile the drain pins stand about 87 um from the crossing, the
+register pins about 74 um and the activation pins about 68 um, all inside the
+stretch of the vertical arm that the crossbar regions held. The floorplan finds
+the pins by query. Each partition's window holds the area of its three links
+at 40% density, 42 um of the arm, centered on the span of its control pins,
+and each link takes a share of the window by its area, in the order of its
+pins. The gates of the drain link carry no instance path, so they are found
+by query too: every free gate whose loads or whose drivers all lie in the link.
+The crossbar region's arm runs from the crossing to the window and continues
+past the window's far end for the area that it still needs, so that the arm
+holds no free room any more.
+
+Repair buffers join the region of the cell that drives them. In the link and
+port regions a buffer joins only when all its loads are inside too, because
+the wires that leave them run across the tile and the small regions would
+crowd. A buffer on a partition's output joins the region that holds all its
+loads, which stands by the pins: with the arms full, free buffers found room
+only outside the channels. The port stage's own logic is found by query: every
+cell whose outputs reach only the stage's registers or the fabric output pins.
+``port_ready`` joins the port stage now that the pop decision and the sum
+counter that it feeds stand next to the port.
 
 Pins
 ----

@@ -243,6 +243,125 @@ set dest_share [north_share $part_master acc_data]
 puts [format "bus pins on the north edge: products %.0f%%, bundles %.0f%%" \
   [expr {100 * $source_share}] [expr {100 * $dest_share}]]
 
+# control windows
+# Each partition's register, activation and drain links stand in its own half of
+# the vertical arm, in a window centered on its control pins as the abstract
+# places them, each link by its own pins. The drain link's own gates, named by
+# no instance path, join it first, so that the window counts them: those whose
+# loads or whose drivers all lie inside it. Left free, they stood outside the
+# channel, because the regions fill it.
+proc link_logic {region} {
+  set block [ord::get_db_block]
+  set added 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE" || [$inst getRegion] ne "NULL"} {
+        continue
+      }
+      set loads_inside 1
+      set drivers_inside 1
+      set connected 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        if {[llength [$net getBTerms]]} {
+          set loads_inside 0
+          set drivers_inside 0
+        }
+        foreach other [$net getITerms] {
+          if {$other eq $iterm} {
+            continue
+          }
+          set inside [expr {[[$other getInst] getRegion] eq $region}]
+          if {[$iterm isOutputSignal] && [$other isInputSignal]} {
+            incr connected
+            set loads_inside [expr {$loads_inside && $inside}]
+          } elseif {[$iterm isInputSignal] && [$other isOutputSignal]} {
+            incr connected
+            set drivers_inside [expr {$drivers_inside && $inside}]
+          }
+        }
+      }
+      if {$connected > 0 && ($loads_inside || $drivers_inside)} {
+        $region addInst $inst
+        incr added
+        set changed 1
+      }
+    }
+  }
+  return $added
+}
+
+proc region_area {region} {
+  set area 0
+  foreach inst [$region getRegionInsts] {
+    set area [expr {$area + [cell_area $inst]}]
+  }
+  return $area
+}
+
+set control_links {reg_link act_link drain_link}
+foreach inst $partitions {
+  set index [instance_index $inst]
+  set box [$inst getBBox]
+  set facing [expr {$index % 2 ? "west" : "east"}]
+  set low ""
+  set high ""
+  set order {}
+  set total 0
+  foreach link $control_links {
+    set prefix [lindex [split $link _] 0]
+    set sum 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      if {![string match ${prefix}_* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      if {($facing eq "east" && [$pin xMax] != [$box xMax]) || ($facing eq "west" && [$pin xMin] != [$box xMin])} {
+        error "[$inst getName]: $prefix pins off the $facing edge that faces the vertical channel"
+      }
+      set low [expr {$low eq "" ? [$pin yMin] : min($low, [$pin yMin])}]
+      set high [expr {$high eq "" ? [$pin yMax] : max($high, [$pin yMax])}]
+      incr sum [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      incr count
+    }
+    set region [odb::dbRegion_create $block ${link}_$index]
+    set members 0
+    foreach cell [$block getInsts] {
+      if {[$cell getRegion] eq "NULL" && [string match "${link}?${index}?.*" [string map {\\ {}} [$cell getName]]]} {
+        $region addInst $cell
+        incr members
+      }
+    }
+    set logic [link_logic $region]
+    puts "region ${link}_$index: $members registers and $logic gates"
+    set area($link) [region_area $region]
+    set total [expr {$total + $area($link)}]
+    lappend order [list [expr {$sum / $count}] $link]
+  }
+  set along [expr {max(round($total / $region_density / $half_width), $high - $low)}]
+  set window_low($index) [expr {($low + $high - $along) / 2}]
+  set window_high($index) [expr {$window_low($index) + $along}]
+  if {$window_low($index) < [$box yMin] || $window_high($index) > [$box yMax]} {
+    error "[$inst getName]: the control links do not fit beside the partition"
+  }
+  set x1 [expr {$facing eq "east" ? [$box xMax] + $halo_dbu : [$box xMin] - $halo_dbu}]
+  set y $window_low($index)
+  foreach entry [lsort -integer -index 0 $order] {
+    set link [lindex $entry 1]
+    set share [expr {round($along * $area($link) / $total)}]
+    odb::dbBox_create [$block findRegion ${link}_$index] [expr {min($x1, $middle_x)}] $y [expr {max($x1, $middle_x)}] \
+      [expr {$y + $share}]
+    set y [expr {$y + $share}]
+  }
+}
+
 foreach index {0 1 2 3} {
   set east [expr {$index % 2}]
   set north [expr {$index / 2}]
@@ -264,69 +383,32 @@ foreach index {0 1 2 3} {
     set y1 [expr {$corner_y - $outward_y * $halo_dbu}]
     lappend boxes [list $corner_x $y1 [expr {$corner_x + $outward_x * $along}] $middle_y]
   }
+  # the arm runs from the crossing to the control window, and what does not fit
+  # there continues past the window's far end
   set along [expr {round($vertical_area / $region_density / $half_width)}]
-  set corner_reach($index) [expr {$corner_y + $outward_y * $along}]
-  if {$along > 0} {
-    set x1 [expr {$corner_x - $outward_x * $halo_dbu}]
-    lappend boxes [list $x1 $corner_y $middle_x $corner_reach($index)]
+  set x1 [expr {$corner_x - $outward_x * $halo_dbu}]
+  set window_near [expr {$north ? $window_low($index) : $window_high($index)}]
+  set window_far [expr {$north ? $window_high($index) : $window_low($index)}]
+  set before [expr {max(0, min($along, $outward_y * ($window_near - $corner_y) - $halo_dbu))}]
+  if {$before > 0} {
+    lappend boxes [list $x1 $corner_y $middle_x [expr {$corner_y + $outward_y * $before}]]
+  }
+  set after [expr {$along - $before}]
+  if {$after > 0} {
+    set y1 [expr {$window_far + $outward_y * $halo_dbu}]
+    lappend boxes [list $x1 $y1 $middle_x [expr {$y1 + $outward_y * $after}]]
   }
   make_region corner_$index [list $source $dest] $boxes
-}
-
-# register links
-# Each partition's register stage stands in its own half of the vertical arm
-# beside its register pins. Where the crossbar region already holds that stretch
-# of the arm, the link moves outward past it.
-foreach inst $partitions {
-  set index [instance_index $inst]
-  set box [$inst getBBox]
-  set low ""
-  set high ""
-  set edges {}
-  foreach iterm [$inst getITerms] {
-    if {![string match reg_* [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    set pin [$iterm getBBox]
-    set low [expr {$low eq "" ? [$pin yMin] : min($low, [$pin yMin])}]
-    set high [expr {$high eq "" ? [$pin yMax] : max($high, [$pin yMax])}]
-    if {[$pin xMax] == [$box xMax]} {
-      dict set edges east 1
-    } elseif {[$pin xMin] == [$box xMin]} {
-      dict set edges west 1
-    } else {
-      dict set edges other 1
-    }
-  }
-  set facing [expr {$index % 2 ? "west" : "east"}]
-  if {[dict keys $edges] ne [list $facing]} {
-    error "[$inst getName]: register pins on [join [dict keys $edges] { and }] edges, expected the $facing edge that faces the vertical channel"
-  }
-  set pattern "reg_link?${index}?.*"
-  set along [expr {round([group_area $pattern] / $region_density / $half_width)}]
-  set outward [expr {$index / 2 ? 1 : -1}]
-  set y1 [expr {($low + $high - $along) / 2}]
-  if {$outward < 0} {
-    set y1 [expr {min($y1, $corner_reach($index) - $halo_dbu - $along)}]
-  } else {
-    set y1 [expr {max($y1, $corner_reach($index) + $halo_dbu)}]
-  }
-  set y2 [expr {$y1 + $along}]
-  if {$y1 < [$box yMin] || $y2 > [$box yMax]} {
-    error "[$inst getName]: the register link does not fit beside the partition"
-  }
-  set x1 [expr {$facing eq "east" ? [$box xMax] + $halo_dbu : [$box xMin] - $halo_dbu}]
-  make_region link_$index [list $pattern] [list [list $x1 $y1 $middle_x $y2]]
 }
 
 # west column and south strip
 # The input, lookup and dispatch logic stays below the directory strips and in
 # the lookup channel between them, next to the fabric ports. Left free, its
 # link registers are drawn toward the partitions' far pins and stretch the
-# dispatch credit loop across the tile. The drain merge but for its port stage
-# stays free, because its inputs come from both far ends of the vertical
-# channel. The register bridge and the tile registers stay in the south strip
-# under the south-west partition, next to the register port.
+# dispatch credit loop across the tile. The drain merge stands beside the port
+# stage, with its skids, sum order and output register. The register bridge
+# and the tile registers stay in the south strip under the south-west
+# partition, next to the register port.
 set region_halo [expr {$halo + $strip_gap}]
 set lookup_west [expr {$west_strip_x + $strip_width + $halo}]
 set lookup_east [expr {$east_strip_x - $halo}]
@@ -335,14 +417,13 @@ set fabric_east [expr {$west_column - $region_halo}]
 # fabric output
 # The port stage of the drain merge stands at the west edge beside the fabric
 # output pins, which take the north end of the fabric pins' span. Its
-# port_ready flop stays free with the rest of the drain merge: it feeds the pop
-# decision and the sum counter in the same cycle, and held at the edge it
-# missed by 356 ps, where its own input from the port stage is a few gates.
+# port_ready flop joins it, now that the pop decision and the sum counter that
+# it feeds stand next to the port too.
 set fabric_low $south_strip
 set fabric_high [expr {$strip_y - 2.0}]
 set output_span 20.0
 set output_low [expr {$fabric_high - $output_span}]
-set port_stage {u_drain_merge?fab_out_* u_drain_merge?spare_* u_drain_merge?port_valid*}
+set port_stage {u_drain_merge?fab_out_* u_drain_merge?spare_* u_drain_merge?port_valid* u_drain_merge?port_ready*}
 
 # The logic that feeds the port stage alone, its muxes and enables, and the
 # gates between it and the output pins join it too. Left free, they stayed
@@ -414,11 +495,37 @@ foreach inst $port_cells {
 }
 puts "region port: [llength $port_registers] registers and [expr {[llength $port_cells] - [llength $port_registers]}] cells of their own logic"
 
-make_region fabric {u_fabric_in?* u_directory?* u_dispatch?*} [list \
-  [lmap value [list $core_margin $core_margin $fabric_east [expr {$output_low - $halo}]] {expr {round($value * $dbu)}}] \
-  [lmap value [list [expr {$port_east + $halo}] [expr {$output_low - $halo}] $fabric_east [expr {$strip_y - $halo}]] \
-    {expr {round($value * $dbu)}}] \
-  [lmap value [list $lookup_west $strip_y $lookup_east $strip_top] {expr {round($value * $dbu)}}]]
+# drain merge
+# The clear flop stays free, because its reset reaches the links and the
+# crossbar all over the tile.
+set merge_cells {}
+set merge_area 0.0
+foreach inst [$block getInsts] {
+  set inst_name [string map {\\ {}} [$inst getName]]
+  if {[$inst getRegion] eq "NULL" && [string match u_drain_merge?* $inst_name] &&
+      ![string match u_drain_merge?clearing* $inst_name]} {
+    lappend merge_cells $inst
+    set merge_area [expr {$merge_area + [cell_area $inst] / $dbu / $dbu}]
+  }
+}
+set merge_west [expr {$port_east + $halo}]
+set merge_top [expr {$strip_y - $halo}]
+set merge_low [expr {$merge_top - $merge_area / $region_density / ($fabric_east - $merge_west)}]
+set merge_region [odb::dbRegion_create $block merge]
+odb::dbBox_create $merge_region {*}[lmap value [list $merge_west $merge_low $fabric_east $merge_top] \
+  {expr {round($value * $dbu)}}]
+foreach inst $merge_cells {
+  $merge_region addInst $inst
+}
+puts "region merge: [llength $merge_cells] cells"
+
+set fabric_boxes [list [list $core_margin $core_margin $fabric_east [expr {min($output_low, $merge_low) - $halo}]]]
+if {$merge_low > $output_low} {
+  lappend fabric_boxes [list $merge_west [expr {$output_low - $halo}] $fabric_east [expr {$merge_low - $halo}]]
+}
+lappend fabric_boxes [list $lookup_west $strip_y $lookup_east $strip_top]
+make_region fabric {u_fabric_in?* u_directory?* u_dispatch?*} \
+  [lmap box $fabric_boxes {lmap value $box {expr {round($value * $dbu)}}}]
 make_region register {u_bridge_cfg?* u_bridge_core?* u_tile_regs?*} [list \
   [lmap value [list $west_column $core_margin [expr {$array_x + $part_width}] [expr {$south_strip - $halo}]] \
     {expr {round($value * $dbu)}}]]

@@ -18,8 +18,51 @@ global_placement -incremental -timing_driven -routability_driven -density 0.65 -
 # Repair buffers join the region of the cell that drives them. Left free,
 # those on a skid's output, whose Steiner points fall in the blocked crossing,
 # land in whichever arm is nearest and cross a mouth again for each branch.
-# The register stages' regions take none, because the wires that leave them
-# run across the tile and their buffers belong along the way.
+# In the small regions of the link and port stages a buffer joins only when
+# all its loads are inside too, or it crowds them. A buffer on a partition's
+# output joins the region that holds all its loads, which stands by the pins:
+# the regions fill the channels, and free buffers found room only outside them.
+proc loads_inside {inst region} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[llength [[$iterm getNet] getBTerms]]} {
+      return 0
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load ne $iterm && [[$load getInst] getRegion] ne $region} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# the one region that holds every load of the cell, or NULL
+proc loads_region {inst} {
+  set region ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[llength [[$iterm getNet] getBTerms]]} {
+      return NULL
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load eq $iterm} {
+        continue
+      }
+      set other [[$load getInst] getRegion]
+      if {$other eq "NULL" || ($region ne "" && $other ne $region)} {
+        return NULL
+      }
+      set region $other
+    }
+  }
+  expr {$region eq "" ? "NULL" : $region}
+}
+
 proc adopt_buffers {} {
   set block [ord::get_db_block]
   set adopted 0
@@ -41,10 +84,20 @@ proc adopt_buffers {} {
       }
       foreach driver [[lindex $inputs 0] getITerms] {
         set region [[$driver getInst] getRegion]
-        if {[$driver isOutputSignal] && $region ne "NULL" && ![regexp {^(link_\d+|port)$} [$region getName]]} {
+        if {[$driver isOutputSignal] && $region ne "NULL" &&
+            (![regexp {^(\w+_link_\d+|port)$} [$region getName]] || [loads_inside $inst $region])} {
           $region addInst $inst
           incr adopted
           set changed 1
+          break
+        }
+        if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isBlock]} {
+          set region [loads_region $inst]
+          if {$region ne "NULL"} {
+            $region addInst $inst
+            incr adopted
+            set changed 1
+          }
           break
         }
       }
