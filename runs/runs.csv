@@ -13,3 +13,4 @@ part-04,7b7d7ad,spmm_part,route,25.7,0.0,8.8,0,0,8693,21135
 part-05,6331273,spmm_part,route,10.1,0.0,6.3,0,0,8673,20899
 tile-06,2fa8e4d,spmm_tile,global route,-142.2,-6129.0,-,192132,-,10614,27221
 part-06,5329fbb,spmm_part,route,26.6,0.0,9.7,0,0,8671,20910
+tile-07,541b43c,spmm_tile,placement,-588.2,-84386.7,-,196942,-,-,29715
