@@ -50,7 +50,7 @@ row. The bench results are those of the sign-off runs recorded in
        south strips. If an arm overflows, the diagonals move to the strips
        with one more stage for every pair.
      - flow run tile global route
-     - failed, arm demand 122% to 164% of the free tracks (run tile-06)
+     - failed, arm demand 109% to 128% of the free tracks (run tile-07)
    * - R3
      - medium
      - The tile draws about 250 mW in 0.11 mm2, and about 120 mW of it

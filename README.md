@@ -24,7 +24,7 @@ estimates, since the tile is not routed.
 | Core clock, setup at SS with 5% OCV, partition | 909 ps | +29.0 ps slack | part-06 sign-off |
 | Hold at FF, partition | 0 ps | +9.7 ps slack | part-06 sign-off |
 | Scan shift, setup at SS, partition | 10 ns | +4,218 ps slack | part-06 sign-off |
-| Core clock, tile (placed, ideal clocks) | 909 ps | -267 ps slack | tile-07 (start) |
+| Core clock, tile (placed, ideal clocks) | 909 ps | -588 ps slack (-267 ps before the link stages) | tile-07 |
 | Config clock, tile | 5 ns | not routed | open |
 | Sustained rate, rows of four blocks | 64 MACs/cycle | 64.0 | bench `workload` |
 | Sustained rate, rows of five and eight blocks | 64 MACs/cycle | 64.0 and 64.0 | bench `rows5`, `rows8` |
@@ -35,9 +35,9 @@ estimates, since the tile is not routed.
 | Channel width | at most 12 um | 11.976 um | `make tile-check` |
 | Static IR drop, partition share | 1.0% | 0.67% (estimate) | part-06 sign-off |
 | Static IR drop, top share | 1.5% | 1.27% (estimate, placed tile) | tile-05 |
-| Tile global route, channel arms | no overflow | 177,759 overflowing edges, arms at 107% to 155% of their tracks | tile-07 (start) |
+| Tile global route, channel arms | no overflow | 196,942 overflowing edges, arms at 109% to 128% of their tracks | tile-07 |
 | Partition cells (estimate 26,000) | none | 17,424 synthesized, 20,910 placed | part-06 |
-| Top cells (estimate 15,000) | none | 17,778 synthesized, 27,756 placed | tile-07 (start) |
+| Top cells (estimate 15,000) | none | 17,778 synthesized, 29,715 placed with repair | tile-07 |
 
 Power and drop rest on the memories' typical-only views and the power that the
 specification gives for them, so they are estimates. So is every slack on a
@@ -64,8 +64,11 @@ Open:
   The plan's fallback does not cure it, because each crossbar source drives
   one bus to all four destinations. A change of the crossbar's structure is
   needed and has to be reviewed before it is built.
-* The tile's placed timing misses by up to 267 ps on links that cross the
-  tile, and its clock tree skew is far over its bound (runs tile-06, tile-07).
+* The tile's placed timing misses by up to 588 ps. Register stages now give
+  every link between the west column and a partition's control pins a cycle
+  of its own, but the reset broadcast and the crossbar arbitration still cross
+  the tile in one cycle, and the regions leave no free room in the arms (run
+  tile-07). The first clock tree's skew is far over its bound (run tile-06).
 * Because the tile is not routed, the tile's sign-off, its GDS, the flat
   timing across both levels (`make flat-timing` fails for want of parasitics)
   and the tile's hand-off views are open, and `make signoff` stops at the
