@@ -202,6 +202,17 @@ row. The bench results are those of the sign-off runs recorded in
      - bench run rows5
      - passed, 64.0 MACs a cycle
 
+R2 stays open. The plan's fallback of moving the diagonal buses to the strips
+does not empty the arms' mouths, because each skid drives one bus to all four
+destinations (the floorplan note, section on channel arms). The next step is a
+change of the crossbar's structure, which has to pass the same review before
+it is built. One candidate gives each source a separate launch register for
+its diagonal destination, whose bus crosses the two partitions beside it on M7
+and turns in a strip, with one more stage for every pair (eight cycles, within
+the nine allowed), so that a mouth carries only the orthogonal hops. Splitting
+the product and bundle pins by bit halves between the two edges would halve
+what is left. Neither has been built or run.
+
 Cases worked through in the first review without a fault:
 
 * the directory, header and value field widths,
