@@ -90,7 +90,9 @@ Run              What it checks                                          Review 
                  stretches, and rows that update one sum in
                  consecutive cycles and one cycle apart, from one and
                  from several sources. An activation waits through the
-                 drain and opens the next vector.
+                 drain and opens the next vector. ``COLORS.OUT`` is
+                 written while the drain is held and about 150 times
+                 more through both drains.
 ``regmap``       The register map at rest from a script that the model   (spec)     (none)
                  writes: ID, colors, status, counters, unmapped and
                  read-only addresses, staging, ``DIR_HIGH``,
@@ -117,6 +119,10 @@ every run, once the reset of their domain has acted:
   throughout a drain.
 * ``fab_out_valid`` is high only during a drain, and ``fab_out_valid``,
   ``fab_out_data`` and ``fab_out_color`` hold while ``fab_out_ready`` is low.
+* Every wavelet has the color of ``COLORS.OUT``. From the request of a write
+  that changes it until a sum leaves with the new color, the old color is
+  also accepted, and after that only the new one. A write made with more than
+  256 sums of the drain to go must reach one of them.
 * ``cfg_ack`` rises only while ``cfg_req`` is high, once for each request, and
   falls only after ``cfg_req`` has fallen. ``cfg_rdata`` of a read holds while
   ``cfg_ack`` is high.
@@ -130,7 +136,7 @@ every cycle.
 Results
 -------
 
-All eleven runs pass in Verilator, and together they take about 8 s of
+All eleven runs pass in Verilator, and together they take about 9 s of
 processor time. The four-state simulator and the random and all-ones start
 states were run on the ten earlier runs, before the ``queue`` run and the short
 resets of ``core_reset`` were added, and have not been repeated since.
@@ -139,22 +145,22 @@ resets of ``core_reset`` were added, and have not been repeated since.
 Run              Cycles   Figure                            Result
 ================ ======== ================================= ========
 ``workload``     44,650   ``macs_per_cycle`` 64.000,        pass
-                          ``macs_per_cycle_vector`` 42.525
+                          ``macs_per_cycle_vector`` 42.508
 ``rows8``        70,783   ``macs_per_cycle_rows8`` 64.000   pass
-``rows5``        47,555   ``macs_per_cycle_rows5`` 64.000   pass
-``random``       83,550   ``macs_per_cycle_random`` 35.282  pass
+``rows5``        47,566   ``macs_per_cycle_rows5`` 64.000   pass
+``random``       83,594   ``macs_per_cycle_random`` 34.956  pass
 ``contention``   47,786   1.000 bundles per cycle with two  pass
                           and with three sources
-``regs``         47,720   slowest response 6 cycles, 7 for  pass
+``regs``         47,973   slowest response 6 cycles, 7 for  pass
                           an accumulator
-``core_reset``   63,517   pending requests answered 105 to  pass
-                          131 cycles after the reset ends,
+``core_reset``   63,594   pending requests answered 105 to  pass
+                          136 cycles after the reset ends,
                           first activation after a short
-                          reset 90 cycles after it ends
-``cfg_reset``    47,511   every cut write took effect whole pass
-``drain``        25,090                                     pass
+                          reset 91 cycles after it ends
+``cfg_reset``    48,017   every cut write took effect whole pass
+``drain``        25,222   152 writes of ``COLORS.OUT``      pass
 ``regmap``       32,137                                     pass
-``queue``        47,654   65 activations in 66 cycles       pass
+``queue``        47,676   65 activations in 68 cycles       pass
                           behind each long row
 ================ ======== ================================= ========
 
@@ -176,12 +182,16 @@ returned in the cycle of the reset was counted twice and the clear never saw
 all credits home. The unit test of the ``queue`` case failed when the run of
 empty rows after a long row was made shorter than that row.
 
+The color check failed on a scratch copy of the drain merge whose output
+register took ``COLORS.OUT`` only between drains: ``drain`` reported that the
+writes during each of its two drains reached none of their sums.
+
 Mutants
 -------
 
 For the committed RTL, the sign-off's mutant check catches 30 of its 30 drawn
-mutants and 19 of the 20 drawn in control logic. Two earlier survivors are now caught, and one
-cannot be seen at the ports.
+mutants and 18 of the 20 drawn in control logic. Two earlier survivors are now
+caught, and the two that remain cannot be seen at the ports.
 
 =============================== ================================================ ==============
 Mutant                          What the ports see                               Caught by
@@ -207,6 +217,20 @@ the credit test                 count never falls below two and no queue
                                 window of a block that is not valid, whose
                                 product lanes stay clock gated and masked.
                                 Only power changes.
+``drain_merge.sv`` line 185,    Nothing that the specification forbids. The      none
+``out_free`` stuck at 1 for     output register takes ``COLORS.OUT`` in every
+``out_color``                   cycle, also while its sum waits behind a full
+                                port stage, so a write of ``COLORS.OUT`` then
+                                reaches that sum, one sum earlier than in the
+                                design. The port still holds every wavelet and
+                                the color still changes once, from old to new,
+                                and the specification leaves free which sum
+                                takes it. In ``drain`` 61 of the 152 writes
+                                reach a sum one earlier, and the run passes.
+                                In the cycle after a core reset acts during
+                                such a hold, ``fab_out_color`` shows the new
+                                color with ``fab_out_valid`` low, where no
+                                color is promised.
 =============================== ================================================ ==============
 
 Limits
