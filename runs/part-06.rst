@@ -71,3 +71,11 @@ width. By the core of the floorplan the routed partition fills 53%.
 
 Slack on paths through the memories, the power and the drop rest on their
 typical-only views, so they are estimates.
+
+The partition was rebuilt from a clean stamp at ``720b322``, after the top's
+link stages had changed ``rtl/spmm_tile.sv``. The layout came out the same, and
+the whole sign-off, run again without ``--record``, held every figure to the
+record and ended::
+
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF PASS spmm_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults

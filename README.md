@@ -15,7 +15,7 @@ two directory SRAMs.
 
 Figures come from the runs named beside them, recorded in `runs/`. The
 partition's sign-off figures are from the whole run of part-06 (layout of
-`5329fbb`, recorded at `91a7946`). The bench figures are from the sign-off
+`5329fbb`, recorded at `91a7946`), which passed again unchanged at `720b322`. The bench figures are from the sign-off
 command's bench at `88a332b`. Tile figures are placement and global-route
 estimates, since the tile is not routed.
 
