@@ -72,9 +72,9 @@ width. By the core of the floorplan the routed partition fills 53%.
 Slack on paths through the memories, the power and the drop rest on their
 typical-only views, so they are estimates.
 
-The partition was rebuilt from a clean stamp at ``720b322``, after the top's
-link stages had changed ``rtl/spmm_tile.sv``. The layout came out the same, and
-the whole sign-off, run again without ``--record``, held every figure to the
+The partition was rebuilt at ``720b322``, because the top's link stages had
+changed ``rtl/spmm_tile.sv``, which every stage's stamp includes. The layout
+came out the same, and the whole sign-off, run again without ``--record``, held every figure to the
 record and ended::
 
   PASS  record       24 of 24 items passed, 0 s
