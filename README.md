@@ -15,9 +15,9 @@ two directory SRAMs.
 
 Figures come from the runs named beside them, recorded in `runs/`. The
 partition's sign-off figures are from the whole run of part-06 (layout of
-`5329fbb`, recorded at `91a7946`), which passed again unchanged at `720b322`. The bench figures are from the sign-off
-command's bench at `88a332b`. Tile figures are placement and global-route
-estimates, since the tile is not routed.
+`5329fbb`, recorded at `91a7946`), which passed again unchanged at `720b322`.
+The bench figures are from that run's bench. Tile figures are placement and
+global-route estimates, since the tile is not routed.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -29,8 +29,9 @@ estimates, since the tile is not routed.
 | Sustained rate, rows of four blocks | 64 MACs/cycle | 64.0 | bench `workload` |
 | Sustained rate, rows of five and eight blocks | 64 MACs/cycle | 64.0 and 64.0 | bench `rows5`, `rows8` |
 | Whole-vector rate with the drain (no target) | none | 42.5 MACs/cycle | bench `workload` |
+| Randomly spread rows (no target) | none | 35.0 MACs/cycle | bench `random` |
 | Product to accumulator latency, all 16 pairs and 8 banks | at most 9, equal | 7 cycles, equal | `tests/test_latency.py` |
-| SLVT share | at most 32% of cells | 5.7% partition, 4.4% top | `make check-vt`, part-05, tile-06 |
+| SLVT share | at most 32% of cells | 7.9% partition (routed), 13.3% top's own cells and 9.3% whole tile (placed) | `make check-vt` at `720b322`, part-06 and tile-07 |
 | Partition utilization, near-square | 54% | 53% by the floorplan's core, 127.44 um square (sign-off reads 62.1% by its rows) | part-06 |
 | Channel width | at most 12 um | 11.976 um | `make tile-check` |
 | Static IR drop, partition share | 1.0% | 0.67% (estimate) | part-06 sign-off |
@@ -54,8 +55,8 @@ Closed:
   whole, in both modes (run part-06). Its hand-off views build with
   `make handoff-part`.
 * The latency of all 16 pairs, the throughput on rotated rows, the scan shift
-  through the partition's chains and the placed tile's chains, the four-state reset
-  check and the Vt mix pass their own checks (`doc/checks.rst`).
+  through the partition's chains and the placed tile's chains, the four-state
+  reset check and the Vt mix pass their own checks (`doc/checks.rst`).
 
 Open:
 
