@@ -213,6 +213,56 @@ the nine allowed), so that a mouth carries only the orthogonal hops. Splitting
 the product and bundle pins by bit halves between the two edges would halve
 what is left. Neither has been built or run.
 
+That candidate was reviewed on paper before any work on it, with the measured
+track and demand figures, and the review rejected it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 44 43
+
+   * - ID
+     - Severity
+     - Failing case
+     - Consequence
+   * - C1
+     - high
+     - A skid's head is one net that feeds four destinations, and a mouth
+       carries every net with a sink beyond it. The arm that holds a source's
+       diagonal destination always holds one of its orthogonal destinations,
+       so the net still crosses that mouth when the diagonal sink leaves it.
+     - No mouth loses a wire. With bit halves a perfect route needs 518 to
+       534 wires at a horizontal mouth against 530 usable, and the measured
+       demand (944, 819, 669, 649) stands.
+   * - C2
+     - high
+     - Only M7, which is vertical, may cross a partition, so the high halves
+       in the vertical arms can reach the strips only along their own arm.
+       The four high-half diagonals add 528 wires to the outer part of each
+       vertical arm, where the east partitions' control wires also run.
+     - At least 603 wires against 568 usable in the south and north arms
+       near the strips.
+   * - C3
+     - medium
+     - A diagonal stage placed before the multiplexer and the other pairs'
+       stage after it make a diagonal bundle and the next source's bundle meet
+       at the multiplexer once every four cycles on the rotated workload.
+     - 51.2 MACs per cycle instead of 64, unless every multiplexer input is
+       registered one cycle after the grant (2,112 more flops).
+   * - C4
+     - medium
+     - The pin zone of an arm (36 x 11.976 um) already holds 792 flops, and
+       the launch registers add 528.
+     - The cells fill 89% of the zone before any multiplexer and spill into
+       the mouths.
+
+The review found two directions that the numbers favour, and neither is built:
+routing each north-edge half-net's far branch as one loop over the neighbour
+partition and through a strip, which empties the horizontal mouths, with more
+of the bus pins moved to the north edge (at least 185 of 264 bits); or 8 lanes
+a partition, which halves every bus and brings each mouth under its tracks,
+but halves the throughput target, which the specification ties to the lane
+count and the locked goal holds at 64.
+
 Cases worked through in the first review without a fault:
 
 * the directory, header and value field widths,
