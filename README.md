@@ -64,7 +64,10 @@ Open:
   tracks than its 12 um hold (review finding R2 fails, `doc/design_review.rst`).
   The plan's fallback does not cure it, because each crossbar source drives
   one bus to all four destinations. A change of the crossbar's structure is
-  needed and has to be reviewed before it is built.
+  needed and has to be reviewed before it is built. A first candidate, a
+  diagonal stage through the strips, was reviewed on paper and rejected; the
+  review's findings and the two directions it favours are in
+  `doc/design_review.rst`.
 * The tile's placed timing misses by up to 588 ps. Register stages now give
   every link between the west column and a partition's control pins a cycle
   of its own, but the reset broadcast and the crossbar arbitration still cross
