@@ -19,20 +19,30 @@ ci: test
 	signoff run signoff/spmm_tile.toml -j $(SIGNOFF_JOBS) --early $(TILE)/synth/spmm_tile.v --out $(SIGNOFF_OUT)/ci_early_tile
 
 # every level from a clean checkout to GDS, the sign-off of each, and the
-# project's own checks; a miss here is the next piece of work
+# project's own checks. Every step runs even after one has failed, so that one
+# run lists every miss, and the target fails if any step did.
+SIGNOFF_STEPS := \
+	"$(MAKE) part-gds part-abstract" \
+	"signoff run signoff/spmm_part.toml -j $(SIGNOFF_JOBS)" \
+	"$(MAKE) tile-route" \
+	"signoff run signoff/spmm_tile.toml -j $(SIGNOFF_JOBS)" \
+	"$(MAKE) check-scan LEVEL=spmm_part" \
+	"$(MAKE) check-scan LEVEL=spmm_tile" \
+	"$(MAKE) check-vt LEVEL=spmm_part" \
+	"$(MAKE) check-vt LEVEL=spmm_tile" \
+	"$(MAKE) check-xreset" \
+	"$(MAKE) flat-timing" \
+	"$(MAKE) part-check tile-check" \
+	"python3 -m unittest tests.test_latency"
+
 signoff:
-	$(MAKE) part-gds part-abstract
-	signoff run signoff/spmm_part.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) tile-route
-	signoff run signoff/spmm_tile.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) check-scan LEVEL=spmm_part
-	$(MAKE) check-scan LEVEL=spmm_tile
-	$(MAKE) check-vt LEVEL=spmm_part
-	$(MAKE) check-vt LEVEL=spmm_tile
-	$(MAKE) check-xreset
-	$(MAKE) flat-timing
-	$(MAKE) part-check tile-check
-	python3 -m unittest tests.test_latency
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "== $$step"; \
+		if ! $$step; then echo "== failed: $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "== $$failed step(s) failed"; \
+	test $$failed -eq 0
 
 # hand-off views of the partition: abstract, GDS, Liberty by corner, netlist,
 # parasitics, constraints by mode and the pin order
