@@ -74,12 +74,14 @@ Open:
   the tile in one cycle, and the regions leave no free room in the arms (run
   tile-07). The first clock tree's skew is far over its bound (run tile-06).
 * Because the tile is not routed, the tile's sign-off, its GDS, the flat
-  timing across both levels (`make flat-timing` fails for want of parasitics)
-  and the tile's hand-off views are open, and `make signoff` stops at the
-  tile's route.
+  timing across both levels and the tile's hand-off views are open. The first
+  `make signoff` (run signoff-01) passed every step but those two: the tile's
+  sign-off, whose checks after the function group cannot run without a routed
+  database, and the flat timing, which has no tile parasitics and whose port
+  query through a partition still has to be mended.
 * RTL freeze is not declared, since the crossbar change above is still to come.
-* The tile is **not signed off**. `signoff/pending` lists the tile and the flat
-  timing as open, with their figures.
+* The tile is **not signed off**. `signoff/pending` lists each of the tile's
+  open checks and the flat timing, with their causes.
 
 ## Building and testing
 
