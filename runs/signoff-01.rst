@@ -42,3 +42,7 @@ for the tile, and on the placed tile netlist it stopped before timing::
 The script's port query runs through a partition instance, which the layout
 tool refuses on a netlist linked from Liberty alone. It stays failed and
 listed until the tile is routed, when the query has to be mended.
+
+With those rows in place, a second whole run of the tile at ``89e0ece`` ended::
+
+  SIGNOFF OPEN spmm_tile (not signed off): 7 passed; open: gatesim, equiv, rtl, structure, ...
