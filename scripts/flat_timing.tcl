@@ -31,54 +31,85 @@ read_verilog [logic_only $::env(FLAT_TILE_NETLIST) spmm_tile]
 link_design -hier spmm_tile
 
 foreach instance $partitions {
-  if {[get_cells $instance] eq ""} {
+  if {[get_cells -quiet $instance] eq ""} {
     error "flat timing: the tile has no instance $instance"
   }
 }
 
-# parasitics of each level
-set parasitics {}
+# parasitics of each level, the partition's once for every instance
+set spef_files {}
 if {$::env(FLAT_TILE_SPEF) ne ""} {
-  read_spef $::env(FLAT_TILE_SPEF)
-  lappend parasitics tile
+  dict set spef_files spmm_tile $::env(FLAT_TILE_SPEF)
+} else {
+  puts "flat timing: the tile has no parasitics file, so its wires are unannotated"
 }
 if {$::env(FLAT_PART_SPEF) ne ""} {
   foreach instance $partitions {
-    read_spef -path $instance $::env(FLAT_PART_SPEF)
+    dict set spef_files $instance $::env(FLAT_PART_SPEF)
   }
-  lappend parasitics partition
+} else {
+  puts "flat timing: the partition has no parasitics file, so the wires of [join $partitions {, }] are unannotated"
 }
 
-# drivers whose nets have loads and no parasitics
-set drivers [unannotated_drivers]
-set unannotated [llength $drivers]
-if {[llength $parasitics] > 0} {
-  set unannotated 0
-  foreach name $drivers {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
-    }
-    if {$pin eq ""} {
-      error "flat timing: the annotation report names $name, which is no pin or port"
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
-      continue
-    }
-    set loads [concat [get_pins -quiet -of_objects $net -filter "direction==input"] \
-      [get_ports -quiet -of_objects $net -filter "direction==output"]]
-    if {[llength $loads] > 0} {
-      incr unannotated
-    }
+proc read_level {level path} {
+  if {$level eq "spmm_tile"} {
+    read_spef $path
+  } else {
+    read_spef -path $level $path
   }
 }
-puts "flat-timing $mode $corner parasitics [expr {[llength $parasitics] ? [join $parasitics +] : {none}}] unannotated $unannotated"
+
+dict for {level path} $spef_files {
+  read_level $level $path
+}
+
+# drivers with loads and no parasitics or with them in part, by level
+# The annotation report judges partial parasitics only on the nets of the file
+# read last, and counts the other nets as whole. Each file is therefore read
+# once more, and the partial drivers are collected after each read.
+set partly {}
+set annotation [annotation_report]
+dict for {level path} $spef_files {
+  read_level $level $path
+  set annotation [annotation_report]
+  foreach name [dict get $annotation partial] {
+    dict set partly $name 1
+  }
+}
+dict set annotation partial [dict keys $partly]
+
+set counts {}
+foreach level [concat spmm_tile $partitions] {
+  dict set counts $level {unannotated 0 partial 0}
+}
+foreach kind {unannotated partial} {
+  foreach name [dict get $annotation $kind] {
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+      set driver [get_ports -quiet $name]
+    }
+    if {$driver eq ""} {
+      error "flat timing: the annotation report names $name, which is no pin or port"
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net eq "" || [net_load_count $net] == 0} {
+      continue
+    }
+    set level spmm_tile
+    regexp {^(u_part_\d+)/} $name -> level
+    dict set counts $level $kind [expr {[dict get $counts $level $kind] + 1}]
+  }
+}
+
+foreach level [concat spmm_tile $partitions] {
+  set spef [expr {[dict exists $spef_files $level] ? [dict get $spef_files $level] : "none"}]
+  puts [format "flat-timing %s %s level %s spef %s unannotated %d partial %d" $mode $corner $level $spef \
+    [dict get $counts $level unannotated] [dict get $counts $level partial]]
+}
 
 # constraints of the tile in this mode, with the clock trees propagated
 set ::clock_tree_built 1
 read_sdc constraints/spmm_tile.sdc
-set_propagated_clock [all_clocks]
 
 # The partition's memories have a typical view only, and inside a flat tile
 # they get the doubled derate that the partition's own constraints give them.
@@ -86,7 +117,7 @@ set typical_only [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfil
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 
-# worst setup and hold
+# worst and total negative slack
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set setup_total [total_negative_slack -max]
@@ -94,5 +125,5 @@ set hold_total [total_negative_slack -min]
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report_dir/setup_${mode}_${corner}.rpt
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report_dir/hold_${mode}_${corner}.rpt
 
-puts [format "flat-timing %s %s setup %.1f hold %.1f setup_total %.1f hold_total %.1f" \
-  $mode $corner $setup $hold $setup_total $hold_total]
+puts [format "flat-timing %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f" \
+  $mode $corner $setup $setup_total $hold $hold_total]
