@@ -81,4 +81,6 @@ flat-timing:
 	@rm -rf $(FLAT_DIR)
 	@mkdir -p $(FLAT_DIR)
 	$(foreach mode,func shift,$(foreach corner,SS FF,$(call flat_run,$(mode),$(corner))))
-	@python3 scripts/flat_timing.py --dir $(FLAT_DIR) --tile-netlist $(FLAT_TILE_NETLIST) --part-netlist $(FLAT_PART_NETLIST)
+	@python3 scripts/flat_timing.py --dir $(FLAT_DIR) --tile-netlist $(FLAT_TILE_NETLIST) --part-netlist $(FLAT_PART_NETLIST) \
+		$(foreach corner,SS FF,--layout spmm_tile=$(CHECK_TILE)/final.def,$(TILE_SPEF_$(corner)) \
+		--layout spmm_part=$(PART)/final.def,$(PART_SPEF_$(corner)))
