@@ -95,34 +95,64 @@ so it leaves out the tie cells. On ``build/spmm_part/place.v`` that gives
 Flat timing
 -----------
 
-``scripts/flat_timing.tcl`` runs in the layout tool, one session for each mode
-(``func``, ``shift``) and corner (``SS``, ``FF``). It reads the corner's
-standard-cell Liberty and the memories' typical Liberty, the partition's and
-the tile's netlists, and links the tile with its hierarchy kept, from Liberty
-alone. Copies of the netlists without tap, fill and decap cells are read,
-because those cells have no Liberty view. The tile's parasitics are read for
-the top, and the partition's under each of ``u_part_0`` to ``u_part_3`` with
+``scripts/flat_timing.tcl`` runs in the layout tool on 4 threads, one session
+for each mode (``func``, ``shift``) and corner (``SS``, ``FF``). It reads the
+corner's standard-cell Liberty and the memories' typical Liberty, the
+partition's and the tile's netlists, and links the tile with its hierarchy
+kept, from Liberty alone. Copies of the netlists without tap, fill and decap
+cells are read, because those cells have no Liberty view. The run stops if the
+tile lacks any of ``u_part_0`` to ``u_part_3``. The tile's parasitics are read
+for the top, and the partition's under each of the four instances with
 ``read_spef -path``. The constraints are ``constraints/spmm_tile.sdc`` with
 ``SIGNOFF_MODE`` set to the mode, read after the clock tree is declared built,
-and every clock is propagated. They give the 5% derates and the doubled derate
-of the directory memories. The script adds the doubled derate of the
-partition's memories, which only the partition's own constraints give, and no
-other constraint.
+so that every clock is propagated. They give the port drivers, the 5% derates
+and the doubled derate of the directory memories. The script adds the doubled
+derate of the partition's memories, which only the partition's own
+constraints give, and no other constraint. Each run takes about 15 s on the
+placed tile, and the whole target about a minute.
 
 The parasitics come from each level's sign-off run, in
 ``build/signoff/NAME/parasitics/CORNER.spef``, together with that run's
-``layout/final.v``. ``TILE_SPEF_SS``, ``TILE_SPEF_FF``, ``PART_SPEF_SS`` and
-``PART_SPEF_FF`` name other files. The run counts the drivers whose nets have
-loads and no parasitics. ``scripts/flat_timing.py`` reports the worst setup and
-hold slack of each run, and fails when a level's parasitics are missing, when
-a loaded net has none, when a run gives no result, and on a negative slack.
+``layout/final.v``, whose names the file follows. The kit has one set of
+extraction rules, so both corners read the same parasitics. ``TILE_SPEF_SS``,
+``TILE_SPEF_FF``, ``PART_SPEF_SS`` and ``PART_SPEF_FF`` name other files.
+Where a level has no sign-off run, the flow's netlist of that level is read and
+its wires stay unannotated. The run then says so, and goes on to print its
+figures, although the timer would otherwise stop at the nets across the
+partitions' edges that are annotated on one side only.
+
+A net that crosses a partition's edge is annotated in two parts, inside the
+partition from the partition's file and outside from the tile's, and the timer
+joins them at the partition's pin. Each run counts, for the top and for each
+instance, the drivers whose nets have loads and no parasitics, or parasitics on
+part of the net only. The loads are those of the whole net across the edges,
+output ports included, so that drivers of unused outputs are not counted. The
+timer's annotation report judges partial parasitics only among the nets of the
+file read last, and counts every other annotated net as whole. On the tile, a
+net missing from the tile's file at the edge of ``u_part_0`` was not seen after
+``u_part_1`` had been read. Each file is therefore read a second time, and the
+partial drivers are collected after each of these reads.
+
+``scripts/flat_timing.py`` prints one line for each mode and corner with the
+worst (WNS) and total (TNS) negative slack of setup and hold and the counts of
+unannotated and partial drivers. It passes only when
+
+* all four runs ended and each reported a setup and a hold path,
+* the tile's parasitics and the partition's were read, the partition's under
+  every instance,
+* no driver with loads lacks parasitics in whole or in part,
+* neither level's parasitics file is older than the ``final.def`` from which
+  its sign-off run extracts it,
+* setup and hold slack are at least 0 in every run.
+
 The worst paths of each run are written to ``build/checks/flat_timing/``.
-Without parasitics the figures are still printed, but the target fails.
 
 The tile's constraints hold no multicycle path and no false path within one
 clock, so no exception needs a proof here. The timing of the memories rests
 on their typical-only Liberty, so every slack on a path through a memory is an
-estimate.
+estimate. The age of the parasitics is judged by file times only, so a layout
+copied without its times can pass that condition with parasitics of an older
+layout.
 
 Seen to fail
 ------------
@@ -154,16 +184,31 @@ Check            Input                                        Verdict
                  raised
 ``check-vt``     ``place.v`` with a cell of an unknown name   ``cell INVx1_UNKNOWN is neither a kit cell, a kit
                                                               macro nor a module``
-``flat-timing``  placed netlists without parasitics           ``parasitics missing for the tile and the
-                                                              partition, so no figure counts``
-``flat-timing``  parasitics estimated from the placement,     ``2114 loaded nets without parasitics``
-                 which leave out the nets of the tie cells
-``flat-timing``  parasitics estimated from global routes of   ``FAIL, func SS setup -89496.2 ps hold -77414.9
-                 the placed levels, with no clock tree        ps; ...``
+``flat-timing``  the placed tile without parasitics, with the ``the tile's wires are unannotated, for want of
+                 partition's                                  its parasitics``
+``flat-timing``  the tile's netlist with ``u_part_2`` removed every run stops at the link, on 338 undriven nets
+``flat-timing``  the same netlist with ``u_part_2`` renamed   ``the tile has no instance u_part_2``
+``flat-timing``  ``PART_SPEF_SS`` and ``PART_SPEF_FF`` naming every run stops, as the file cannot be read
+                 a file that does not exist
+``flat-timing``  ``PART_SPEF_SS`` and ``PART_SPEF_FF`` empty  ``the wires of u_part_0, u_part_1, u_part_2,
+                                                              u_part_3 are unannotated, for want of the
+                                                              partition's parasitics``
+``flat-timing``  the tile's parasitics estimated from the     ``loaded nets without parasitics or with them in
+                 placement, without the top's part of         part``, with 1 partial driver in ``u_part_0`` and
+                 ``u_part_0/act_credit`` and without one net  1 unannotated driver in the top
+                 of the top
+``flat-timing``  the partition's sign-off parasitics, with    ``the parasitics of spmm_part (...) are older
+                 its ``final.def`` rebuilt since              than its layout``
+``flat-timing``  the whole estimated parasitics of the tile   ``negative slack in func SS, func FF, shift SS,
+                                                              shift FF``, with no unannotated or partial driver
 ================ ============================================ =================================================
 
-The estimated parasitics of the last two rows were written only to test the
-script. They are no result of the design.
+The tile's estimated parasitics were written from its placed DEF only to test
+the script, and the tile's clock is one unbuffered net there. They and their
+slacks are no result of the design. Before each file was read a second time,
+the partial net at the edge of ``u_part_0`` went unseen.
+The faulty netlists and parasitics are kept under
+``build/checks/faults/flat_timing/``.
 
 Latest results
 --------------
@@ -187,13 +232,28 @@ Check            Netlist                                        Result
 ``check-vt``     ``build/spmm_part/place.v``                    pass, SLVT 1,881 of 18,776 cells (10.0%)
 ``check-vt``     ``build/spmm_tile/place.v`` with the           pass, SLVT 4.4% of the top's 23,699 cells
                  partition's ``final.v``                        and 5.4% of the tile's 108,239
-``flat-timing``  ``build/spmm_tile/place.v`` with the           fail, no parasitics of either level
-                 partition's ``final.v``
+``flat-timing``  ``build/spmm_tile/place.v`` (``36e13f72bef2``) fail, no parasitics of the tile, and the
+                 with the partition's sign-off ``final.v``      partition's older than its rebuilt
+                 (``6e745ab0a96d``) and parasitics              ``final.def``
 ================ ============================================== ==========================================
 
-Flat timing has not yet run with extracted parasitics. Neither level has had a
-whole sign-off run, and the flows write no parasitics file of their own. The
-tile's netlist is placed and has no clock tree, so the slacks that its run
-prints (worst setup -1,838 ps and hold -1,733 ps in func at SS) come from the
-unbuffered clock nets of the top and are not figures of the design. The scan
-check of the tile waits for the tile's scan stitch.
+Flat timing ran at ``56a6bae`` with the partition's extracted parasitics under
+all four instances and none for the tile, which is not yet routed. The tile's
+netlist is placed and has no clock tree, so each of its clocks is one
+unbuffered net with about 8.4 ns of slew at the flops. The slacks below come
+from that and are no figures of the design.
+
+===== ====== =========== ============ =========== ============ =========== =======
+Mode  Corner Setup WNS   Setup TNS    Hold WNS    Hold TNS     Unannotated Partial
+===== ====== =========== ============ =========== ============ =========== =======
+func  SS     -2,335.6 ps -17,595.9 ns -2,144.8 ps -19,993.4 ns 26,990      2,787
+func  FF     -455.7 ps   -463.3 ns    -665.3 ps   -6,541.5 ns  26,990      2,787
+shift SS     -483.8 ps   -16.3 ns     -2,144.8 ps -19,964.6 ns 26,990      2,787
+shift FF     571.6 ps    0.0 ns       -665.3 ps   -6,491.5 ns  26,990      2,787
+===== ====== =========== ============ =========== ============ =========== =======
+
+Every unannotated driver is in the top. The partial ones are the 1,435 top
+drivers into the partitions and the 338 output drivers of each instance, and
+no driver inside a partition lacks parasitics.
+
+The scan check of the tile waits for the tile's scan stitch.
