@@ -122,13 +122,46 @@ put_macro $value_south [snap_up [expr {$margin + $value_width + $value_channel}]
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # pins
-# Product output and bundle input take the north-east corner, which faces the
-# crossbar in every placement. The other interfaces go to the south part of the
-# east edge, next to the strips that carry dispatch, drain and register wires.
-set_io_pin_constraint -pin_names [get_ports prod_*] -region [format "top:%.2f-%.2f" [expr {$die - 36}] [expr {$die - 1}]]
-set_io_pin_constraint -pin_names [get_ports prod_*] -group -order
-set_io_pin_constraint -pin_names [get_ports acc_*] -region [format "right:%.2f-%.2f" [expr {$die - 36}] [expr {$die - 1}]]
-set_io_pin_constraint -pin_names [get_ports acc_*] -group -order
+# The bus pins take the north-east corner, which faces the crossbar in every
+# placement. Lanes 0 to 10 of both buses stand on the north edge and lanes 11
+# to 15 on the east edge, so that each channel of the tile holds a crossbar
+# for its own bits. Bit i of the product and of the bundle stand side by side,
+# so the crossbar's cells for one bit gather at one place along the channel.
+set north_pins [list prod_ready prod_valid]
+for {set bit 0} {$bit < 8} {incr bit} {
+  lappend north_pins "prod_cblk\[$bit\]"
+}
+set east_pins [list acc_valid]
+for {set bit 0} {$bit < 6} {incr bit} {
+  lappend east_pins "acc_cblk\[$bit\]"
+}
+lappend east_pins acc_slot acc_slot_req
+set north_bits 176
+for {set bit 0} {$bit < 256} {incr bit} {
+  set pair [list "prod_data\[$bit\]" "acc_data\[$bit\]"]
+  if {$bit < $north_bits} {
+    lappend north_pins {*}$pair
+  } else {
+    lappend east_pins {*}$pair
+  }
+}
+
+# Seven tracks a pin, from the corner outward, spread the bits over the length
+# of the channel halves that hold their crossbar cells in the tile.
+set corner_offset 1.2
+set position [expr {$die - $corner_offset}]
+foreach pin $north_pins {
+  place_pin -pin_name $pin -layer M5 -location [list $position $die] -force_to_die_boundary
+  set position [expr {$position - 7 * 0.048}]
+}
+set position [expr {$die - $corner_offset}]
+foreach pin $east_pins {
+  place_pin -pin_name $pin -layer M4 -location [list $die $position] -force_to_die_boundary
+  set position [expr {$position - 7 * 0.048}]
+}
+
+# The other interfaces go to the south part of the east edge, next to the
+# strips that carry dispatch, drain and register wires.
 set control_region [format "right:1-%.2f" [expr {$die / 2}]]
 foreach group {act_* drain_* reg_* scan_* {clk rst_n}} {
   set_io_pin_constraint -pin_names [get_ports $group] -region $control_region
