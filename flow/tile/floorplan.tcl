@@ -84,6 +84,7 @@ foreach inst $partitions {
 
 # the crossing, between the partitions' port corners
 lassign [crossing_box] inner_west inner_south inner_east inner_north
+lassign [array_box] array_west array_south array_east array_north
 set vertical_channel [microns [expr {$inner_east - $inner_west}]]
 set horizontal_channel [microns [expr {$inner_north - $inner_south}]]
 puts [format "channels: vertical %.3f um, horizontal %.3f um" $vertical_channel $horizontal_channel]
@@ -209,6 +210,10 @@ proc group_area {patterns} {
     }
   }
   return $area
+}
+
+proc box_of {x1 y1 x2 y2} {
+  list [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]
 }
 
 proc make_region {name patterns boxes} {
@@ -362,6 +367,65 @@ foreach inst $partitions {
   }
 }
 
+# Each bit of the buses stands on the edge that its pins take, so the cells of
+# a bit go to the half on that edge. Registers carry their bit in their names,
+# and the gates between them take the half of the nearest register on their
+# data nets. Control cells, on nets of many pins, stay in the horizontal half,
+# which starts at the crossing too.
+set east_bits {}
+foreach mterm [$part_master getMTerms] {
+  if {[regexp {^prod_data\[(\d+)\]$} [$mterm getName] -> bit] && [[$mterm getBBox] yMax] != [$part_master getHeight]} {
+    lappend east_bits $bit
+  }
+}
+set bus_width 256
+set data_net_pins 6
+
+proc bus_bit {name} {
+  global bus_width
+  if {[regexp {u_source_\d\.entry_data\[(\d+)\]} $name -> index]} {
+    return [expr {$index % $bus_width}]
+  }
+  if {[regexp {u_dest_\d\.acc_data\[(\d+)\]} $name -> index]} {
+    return $index
+  }
+  return ""
+}
+
+array set bus_bit_of {}
+set front {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![string match u_crossbar.u_* $name]} {
+    continue
+  }
+  set bit [bus_bit $name]
+  if {$bit ne ""} {
+    set bus_bit_of($inst) $bit
+    lappend front $inst
+  }
+}
+while {[llength $front]} {
+  set next {}
+  foreach inst $front {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $data_net_pins} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {[info exists bus_bit_of($cell)] || ![string match u_crossbar?u_* [$cell getName]] || [[$cell getMaster] isSequential]} {
+          continue
+        }
+        set bus_bit_of($cell) $bus_bit_of($inst)
+        lappend next $cell
+      }
+    }
+  }
+  set front $next
+}
+
 foreach index {0 1 2 3} {
   set east [expr {$index % 2}]
   set north [expr {$index / 2}]
@@ -370,35 +434,51 @@ foreach index {0 1 2 3} {
   set outward_x [expr {$east ? 1 : -1}]
   set outward_y [expr {$north ? 1 : -1}]
 
-  set source "u_crossbar?u_source_${index}?*"
-  set dest "u_crossbar?u_dest_${index}?*"
-  set source_area [group_area $source]
-  set dest_area [group_area $dest]
-  set horizontal_area [expr {$source_share * $source_area + $dest_share * $dest_area}]
-  set vertical_area [expr {$source_area + $dest_area - $horizontal_area}]
-
-  set boxes {}
-  set along [expr {round($horizontal_area / $region_density / $half_width)}]
-  if {$along > 0} {
-    set y1 [expr {$corner_y - $outward_y * $halo_dbu}]
-    lappend boxes [list $corner_x $y1 [expr {$corner_x + $outward_x * $along}] $middle_y]
+  set bus_members(horizontal) {}
+  set bus_members(vertical) {}
+  set bus_area(horizontal) 0.0
+  set bus_area(vertical) 0.0
+  foreach inst [$block getInsts] {
+    if {![string match "u_crossbar?u_source_${index}?*" [$inst getName]] && ![string match "u_crossbar?u_dest_${index}?*" [$inst getName]]} {
+      continue
+    }
+    set side [expr {[info exists bus_bit_of($inst)] && $bus_bit_of($inst) in $east_bits ? "vertical" : "horizontal"}]
+    lappend bus_members($side) $inst
+    set bus_area($side) [expr {$bus_area($side) + [cell_area $inst]}]
   }
-  # the arm runs from the crossing to the control window, and what does not fit
-  # there continues past the window's far end
-  set along [expr {round($vertical_area / $region_density / $half_width)}]
+
+  # the horizontal half may take the whole arm, at a higher density if it must
+  set arm_length [expr {$east ? $array_east - $inner_east : $inner_west - $array_west}]
+  set along [expr {min($arm_length, round($bus_area(horizontal) / $region_density / $half_width))}]
+  puts [format "region corner_%d: %d cells, horizontal half %.1f um long at %.0f%% density" $index \
+    [llength $bus_members(horizontal)] [microns $along] [expr {100.0 * $bus_area(horizontal) / $along / $half_width}]]
+  set y1 [expr {$corner_y - $outward_y * $halo_dbu}]
+  set region [odb::dbRegion_create $block corner_$index]
+  odb::dbBox_create $region {*}[box_of $corner_x $y1 [expr {$corner_x + $outward_x * $along}] $middle_y]
+  foreach inst $bus_members(horizontal) {
+    $region addInst $inst
+  }
+
+  # the vertical half runs from the crossing to the control window, and what
+  # does not fit there continues past the window's far end
+  set along [expr {round($bus_area(vertical) / $region_density / $half_width)}]
   set x1 [expr {$corner_x - $outward_x * $halo_dbu}]
   set window_near [expr {$north ? $window_low($index) : $window_high($index)}]
   set window_far [expr {$north ? $window_high($index) : $window_low($index)}]
   set before [expr {max(0, min($along, $outward_y * ($window_near - $corner_y) - $halo_dbu))}]
+  set region [odb::dbRegion_create $block corner_${index}_vertical]
   if {$before > 0} {
-    lappend boxes [list $x1 $corner_y $middle_x [expr {$corner_y + $outward_y * $before}]]
+    odb::dbBox_create $region {*}[box_of $x1 $corner_y $middle_x [expr {$corner_y + $outward_y * $before}]]
   }
   set after [expr {$along - $before}]
   if {$after > 0} {
     set y1 [expr {$window_far + $outward_y * $halo_dbu}]
-    lappend boxes [list $x1 $y1 $middle_x [expr {$y1 + $outward_y * $after}]]
+    odb::dbBox_create $region {*}[box_of $x1 $y1 $middle_x [expr {$y1 + $outward_y * $after}]]
   }
-  make_region corner_$index [list $source $dest] $boxes
+  foreach inst $bus_members(vertical) {
+    $region addInst $inst
+  }
+  puts [format "region corner_%d_vertical: %d cells, %.1f um of the vertical arm" $index [llength $bus_members(vertical)] [microns $along]]
 }
 
 # west column and south strip
@@ -537,6 +617,8 @@ set_io_pin_constraint -pin_names [get_ports {clk rst_n fab_in_*}] -region left:$
 set_io_pin_constraint -pin_names [get_ports {fab_out_*}] -region left:$output_low-$fabric_high
 set_io_pin_constraint -pin_names [get_ports {cfg_* scan_*}] -region bottom:$register_low-$register_high
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+source flow/tile/loops.tcl
 
 write_db $tile_dir/floorplan.odb
 write_def $tile_dir/floorplan.def

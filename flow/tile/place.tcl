@@ -8,12 +8,12 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # The crossbar fills the channels, so placement keeps a site free on either
 # side of each cell for the pin access of the wires that run past.
-global_placement -timing_driven -routability_driven -density 0.65 -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density 0.72 -pad_left 1 -pad_right 1
 
 source flow/tile/scan_stitch.tcl
 
 # the chains' nets are short, so the final pass starts from the first placement
-global_placement -incremental -timing_driven -routability_driven -density 0.65 -pad_left 1 -pad_right 1
+global_placement -incremental -timing_driven -routability_driven -density 0.72 -pad_left 1 -pad_right 1
 
 # Repair buffers join the region of the cell that drives them. Left free,
 # those on a skid's output, whose Steiner points fall in the blocked crossing,
@@ -70,7 +70,7 @@ proc adopt_buffers {} {
   while {$changed} {
     set changed 0
     foreach inst [$block getInsts] {
-      if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} {
+      if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM"} {
         continue
       }
       set inputs {}
