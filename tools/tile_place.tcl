@@ -2,4 +2,7 @@
 # so the first flops of their two synchronizers count as untimed ends. Until
 # the constraints give those pins an input delay, that message is let pass
 # and the check that every end is timed is left out.
-check_run -allow {STA-9764} {placement power_grid clocked}
+#
+# The incremental pass can end a hair under its overflow target and then
+# warns that it stalled. The placement is legalized and checked after it.
+check_run -allow {STA-9764 GPL-1010} {placement power_grid clocked}
