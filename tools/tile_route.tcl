@@ -4,4 +4,7 @@
 # and the check that every end is timed is left out.
 # The global route measures the channels' overflow, so a route that ends
 # congested is reported by the stage and does not stop it.
-check_run -allow {STA-9764 GRT-0115 GRT-9012} {placement power_grid clocked}
+# With the slow and fast corners loaded, the fast RVT library lacks one arc
+# group of the XOR and XNOR cells (STA-1122), and a command naming no corner
+# takes the first (STA-1556).
+check_run -allow {STA-9764 GRT-0115 GRT-9012 STA-1122 STA-1556} {placement power_grid clocked}
