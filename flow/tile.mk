@@ -106,14 +106,19 @@ $(TILE)/place.odb: $(TILE)/place.stamp | $(TILE)/scan.odb
 	PICTURE_DEF=$(TILE_DIR)/place.def PICTURE=$(TILE_DIR)/place.png \
 		$(call run_picture,flow/tile/picture.tcl,$(TILE)/picture.log)
 
-# The clock tree is built and measured. The global route still starts from
-# placement until the tree has its own timing repair.
+# From the clock tree on, the stages repair setup at the slow corner and hold
+# at the fast one, so they load both, each with the partition's view of that
+# corner.
+TILE_PART_LIBS = $(foreach corner,$(REPAIR_CORNERS),$(CURDIR)/$(subst _SS.lib,_$(corner).lib,$(TILE_PART_LIB_FILE)))
+
 $(TILE)/cts.stamp: $(TILE)/place.stamp FORCE
-	$(call input_stamp,$(THREADS),$< flow/tile/cts.tcl $(TILE_FLOW) tools/tile_cts.tcl)
+	$(call input_stamp,$(THREADS) $(REPAIR_CORNERS),$< flow/tile/cts.tcl $(TILE_FLOW) $(TILE_SDC_FILES) $(TILE_PART_LIBS) \
+		tools/tile_cts.tcl)
 
 $(TILE)/cts.odb: $(TILE)/cts.stamp | $(TILE)/place.odb
-	$(call run_layout,flow/tile/cts.tcl,$(TILE)/cts.log)
-	cat $(TILE)/reports/cts_clocks.rpt
+	CORNERS="$(REPAIR_CORNERS)" TILE_PART_LIBS="$(TILE_PART_LIBS)" $(call run_layout,flow/tile/cts.tcl,$(TILE)/cts.log)
+	cat $(TILE)/reports/cts_timing.rpt
+	head -n 21 $(TILE)/reports/cts_clocks.rpt
 
 $(TILE)/route.stamp: $(TILE)/place.stamp FORCE
 	$(call input_stamp,$(THREADS),$< flow/tile/route.tcl flow/tile/congestion_map.py $(TILE_FLOW) tools/tile_route.tcl)

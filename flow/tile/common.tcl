@@ -3,7 +3,18 @@ source flow/tile/config.tcl
 set_thread_count 4
 
 read_lef $::env(TILE_PART_LEF)
-read_liberty $::env(TILE_PART_LIB)
+
+# the partition's timing view, one a corner where several are loaded
+if {[llength $corners] > 1} {
+  if {[llength $::env(TILE_PART_LIBS)] != [llength $corners]} {
+    error "partition views $::env(TILE_PART_LIBS) do not match the corners $corners"
+  }
+  foreach name $corners lib $::env(TILE_PART_LIBS) {
+    read_liberty -corner $name $lib
+  }
+} else {
+  read_liberty $::env(TILE_PART_LIB)
+}
 
 set tile_dir $::env(TILE_DIR)
 

@@ -19,3 +19,7 @@ set scan_clocks {clk clk clk clk cfg_clk}
 
 # first stages of the sync_2ff synchronizers, on which no chain may end
 set synchronizer_first_stage {*.first_stage*}
+
+# timing repair from the clock tree on, in ps, as in the partition
+set setup_margin 5
+set hold_margin 6
