@@ -120,12 +120,14 @@ $(TILE)/cts.odb: $(TILE)/cts.stamp | $(TILE)/place.odb
 	cat $(TILE)/reports/cts_timing.rpt
 	head -n 21 $(TILE)/reports/cts_clocks.rpt
 
-$(TILE)/route.stamp: $(TILE)/place.stamp FORCE
-	$(call input_stamp,$(THREADS),$< flow/tile/route.tcl flow/tile/congestion_map.py $(TILE_FLOW) tools/tile_route.tcl)
+$(TILE)/route.stamp: $(TILE)/cts.stamp FORCE
+	$(call input_stamp,$(THREADS) $(REPAIR_CORNERS),$< flow/tile/route.tcl flow/tile/congestion_map.py $(TILE_FLOW) \
+		$(TILE_SDC_FILES) tools/tile_route.tcl)
 
-$(TILE)/route.odb: $(TILE)/route.stamp | $(TILE)/place.odb
-	$(call run_layout,flow/tile/route.tcl,$(TILE)/route.log)
-	python3 flow/tile/congestion_map.py --report $(TILE)/reports/congestion.rpt --def $(TILE)/place.def \
+$(TILE)/route.odb: $(TILE)/route.stamp | $(TILE)/cts.odb
+	CORNERS="$(REPAIR_CORNERS)" TILE_PART_LIBS="$(TILE_PART_LIBS)" $(call run_layout,flow/tile/route.tcl,$(TILE)/route.log)
+	cat $(TILE)/reports/grt_timing.rpt
+	python3 flow/tile/congestion_map.py --report $(TILE)/reports/congestion.rpt --def $(TILE)/cts.def \
 		$(addprefix --lef ,$(TILE_LEFS)) --out $(TILE)/congestion.png
 	grep -h '^arm\|peak' $(TILE)/reports/arms.rpt
 
