@@ -36,7 +36,7 @@ export TILE_PART_LIB := $(CURDIR)/$(TILE_PART_LIB_FILE)
 
 TILE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $(TILE_PART_LEF)
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-route tile-ir tile-check tile-clean
+.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-route tile-final tile-gds tile-ir tile-check tile-clean
 
 tile-synth: $(TILE)/synth/spmm_tile.v
 tile-floorplan: $(TILE)/floorplan.odb
@@ -45,6 +45,8 @@ tile-scan: $(TILE)/scan.odb
 tile-place: $(TILE)/place.odb $(TILE)/place.check
 tile-cts: $(TILE)/cts.odb
 tile-route: $(TILE)/route.odb
+tile-final: $(TILE)/final.odb
+tile-gds: $(TILE)/final.gds doc/images/spmm_tile.png
 tile-ir: $(TILE)/reports/ir_estimate.rpt
 tile-check: $(TILE)/place.check
 
@@ -130,6 +132,54 @@ $(TILE)/route.odb: $(TILE)/route.stamp | $(TILE)/cts.odb
 	python3 flow/tile/congestion_map.py --report $(TILE)/reports/congestion.rpt --def $(TILE)/cts.def \
 		$(addprefix --lef ,$(TILE_LEFS)) --out $(TILE)/congestion.png
 	grep -h '^arm\|peak' $(TILE)/reports/arms.rpt
+
+# The tile still overflows its channels, so the detailed route is written
+# however many violations it leaves, and sign-off judges it. With
+# TILE_CLEAN_ROUTE=1 the stage stops instead when any are left.
+# TILE_ROUTE_ITERATIONS cuts the route short, to try the stages behind it.
+TILE_CLEAN_ROUTE := 0
+TILE_ROUTE_ITERATIONS :=
+
+$(TILE)/final.stamp: $(TILE)/route.stamp FORCE
+	$(call input_stamp,$(THREADS) $(REPAIR_CORNERS) clean=$(TILE_CLEAN_ROUTE) iterations=$(TILE_ROUTE_ITERATIONS), \
+		$< flow/tile/final.tcl $(TILE_FLOW) $(TILE_SDC_FILES) tools/tile_final.tcl)
+
+$(TILE)/final.odb: $(TILE)/final.stamp | $(TILE)/route.odb
+	rm -f $(TILE)/final.def $(TILE)/final.v
+	CORNERS="$(REPAIR_CORNERS)" TILE_PART_LIBS="$(TILE_PART_LIBS)" TILE_CLEAN_ROUTE=$(TILE_CLEAN_ROUTE) \
+		TILE_ROUTE_ITERATIONS=$(TILE_ROUTE_ITERATIONS) $(call run_layout,flow/tile/final.tcl,$(TILE)/final.log)
+	cat $(TILE)/reports/route_timing.rpt
+
+# GDS, merged by KLayout from the routed DEF, the kit's cell layouts and the
+# partition's own GDS, which stands in each of its placements. The memories
+# have no layout in the kit and stay empty. The check compares the merged
+# placements of the partition and its count of every via with the DEF.
+TILE_GDS_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(TILE_LEFS)
+
+$(TILE)/final.gds: $(TILE)/final.odb $(PART)/final.gds flow/tile/gds.py flow/tile/config.tcl
+	rm -rf $(TILE)/gds
+	mkdir -p $(TILE)/gds
+	python3 flow/tile/gds.py part --gds $(PART)/final.gds --top spmm_part --kit $(KIT_GDS) --out $(TILE)/gds/spmm_part.gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+		--output $(TILE)/gds/klayout.lyt --lef-files $(TILE_GDS_LEFS) --reference-dir $(TILE)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=spmm_tile -rd in_def=$(TILE)/final.def \
+		-rd in_files="$(KIT_GDS) $(TILE)/gds/spmm_part.gds" -rd seal_file= -rd out_file=$(TILE)/merged.gds \
+		-rd tech_file=$(TILE)/gds/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(TILE)/gds/merge.log 2>&1 || { tail -n 30 $(TILE)/gds/merge.log; exit 1; }
+	grep -iE 'warning|error' $(TILE)/gds/merge.log | sed 's/ (line=.*//' | sort | uniq -c
+	python3 flow/tile/gds.py check --gds $(TILE)/merged.gds --def $(TILE)/final.def --top spmm_tile --part spmm_part \
+		--lef $(TILE_PART_LEF) --tech-lef $(KIT)/lef/asap7_tech_1x_201209.lef \
+		--orientations $(shell sed -n 's/^set orientations {\(.*\)}/\1/p' flow/tile/config.tcl)
+	mv $(TILE)/merged.gds $@
+
+# OpenROAD draws no cells in a picture of the tile below about 1,300 pixels,
+# so the picture is drawn at 1,400 and reduced.
+doc/images/spmm_tile.png: $(TILE)/final.odb flow/tile/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$(TILE_DIR)/final.def PICTURE=$(TILE_DIR)/final.png \
+		$(call run_picture,flow/tile/picture.tcl,$(TILE)/final_picture.log)
+	convert $(TILE)/final.png -resize 640x -strip -colors 64 $@
 
 # static drop of the placed tile on the plan's power estimates
 
