@@ -316,3 +316,162 @@ to M6 (M2 to M6, as M1 is left to the cells' pins), every supply pin on VDD
 or VSS, the SLVT share of at most 32%, and four scan chains on ``clk`` that
 hold every flop exactly once and differ in length by at most one flop. The
 check was seen to fail on edited copies of a DEF (``runs/part-ci-faults.rst``).
+
+Tile flow
+=========
+
+The tile ``spmm_tile`` is built by the rules of ``flow/tile.mk`` under
+``build/spmm_tile/``, with stamps as in the partition's flow. Each layout
+stage takes four threads. The floorplan, the power grid, the scan chains and
+the placement are described in the note *Tile floorplan*, and the stages from
+the clock tree on are described below.
+
+Stages
+------
+
+=================== ================================ ====================================
+Target              Script                           Result
+=================== ================================ ====================================
+``tile-synth``      ``tools/tile_synth.tcl``         ``synth/spmm_tile.v``
+``tile-floorplan``  ``flow/tile/floorplan.tcl``      ``floorplan.odb``
+``tile-pdn``        ``flow/tile/pdn.tcl``            ``pdn.odb``
+``tile-scan``       ``flow/tile/scan_swap.tcl``      ``scan.odb``
+``tile-place``      ``flow/tile/place.tcl``          ``place.odb``, ``place.def``,
+                                                     ``place.png``
+``tile-cts``        ``flow/tile/cts.tcl``            ``cts.odb``, ``cts.def``,
+                                                     ``reports/cts_clocks.rpt``
+``tile-route``      ``flow/tile/route.tcl``          ``route.odb``, ``reports/arms.rpt``,
+                                                     ``congestion.png``
+``tile-final``      ``flow/tile/final.tcl``          ``final.odb``, ``final.def``,
+                                                     ``final.v``,
+                                                     ``reports/route_timing.rpt``
+``tile-gds``        ``flow/tile.mk``,                ``final.gds``,
+                    ``flow/tile/gds.py``             ``doc/images/spmm_tile.png``
+``tile-ir``         ``flow/tile/ir.tcl``             ``reports/ir_estimate.rpt``
+``tile-check``      ``checks/floorplan_tile.tcl``    ``place.check``
+=================== ================================ ====================================
+
+From the clock tree on, every stage loads the slow and fast corners
+(``REPAIR_CORNERS``), each with the partition's timing view of that corner
+(``spmm_part_SS.lib`` and ``spmm_part_FF.lib`` of the abstract). The
+stand-in's view of fixed delays has no fast corner, so these stages need
+``TILE_STANDIN_TIMING=abstract``. Setup is repaired at the slow corner with a
+5 ps margin and hold at the fast one with a 6 ps margin, as in the partition.
+
+Clock trees
+-----------
+
+The clock trees of ``clk`` and ``cfg_clk`` are built on the placed tile with
+the partition's settings: a BUFx16f root, BUFx8 and BUFx12f LVT buffers, at
+most 20 sinks and 30 um a cluster, skew bounded at 15 ps, a non-default rule
+on the root net and wires estimated on M5. Each partition's clock pin is a
+sink that carries the latency of the partition's own tree from its timing
+view, so the builder clocks it that much earlier than the top's registers.
+
+The clock pins of the two directory memories are taken off ``clk`` before the
+tree is built, because the builder would otherwise put them on one macro tree
+with the partitions and clock them far ahead of the registers beside them.
+Once the tree stands, each gets a buffer of the leaf type, fed from the net
+that feeds the nearest leaf buffer of ``clk`` and placed beside it.
+
+The constraints are then read again with ``::clock_tree_built`` set, which
+propagates the clocks and moves the port budgets to the mean arrival at the
+port registers. Setup and hold are repaired and the cells legalized.
+``reports/cts_clocks.rpt`` holds the clock arrival at each corner and for each
+clock at these groups, with their mean, earliest, latest and spread:
+
+* the four partitions' clock pins, and each pin alone,
+* the registers behind the input ports and ahead of the output ports, apart
+  and together, without the clock, reset and ``scan_en`` pins,
+* the directory memories' clock pins.
+
+It ends with the latency and skew reports of each corner, in which the
+partitions' own trees are added to their pins. The slack before and after
+repair, the worst paths and the limits are in ``reports/cts_*.rpt``.
+
+Global route
+------------
+
+The global route starts from the clock tree's database, on M2 to M7 with 25%
+of each layer's tracks in reserve. The channels overflow until the crossbar's
+structure changes, so the route is kept with its overflow.
+``reports/congestion.rpt`` lists the overflowing edges and ``congestion.png``
+draws them over the partitions. Timing is repaired on the global routes at
+both corners with the margins above, and the nets that the repair and the
+legalization touched are routed again. The slack before and after repair is in
+``reports/grt_timing_before.rpt`` and ``reports/grt_timing.rpt``.
+
+Once ``route.odb`` is written, a second route without track limits gives the
+demand that each channel arm must carry, and ``reports/arms.rpt`` sets the
+wires across every 5 um of each arm against its free tracks, for the routed
+and the unlimited route. Neither the second route nor the measurement changes
+the database.
+
+Detailed route and fill
+-----------------------
+
+``tile-final`` routes ``route.odb`` in detail and counts the violations that
+the router leaves in ``reports/route_drc.rpt``. The count is printed
+(``final: N routing violations left``) and heads
+``reports/route_timing.rpt``. While the tile does not route, the stage writes
+its outputs however many violations are left, so that sign-off can run on
+them. ``make tile-final TILE_CLEAN_ROUTE=1`` stops the stage with an error
+instead, before the database is written, when any violation is left, and the
+run is then also judged on open nets. The switch is off by default while the
+tile is open. ``TILE_ROUTE_ITERATIONS`` limits the router's iterations, so
+that the stages behind it can be tried in minutes on a route that is far from
+clean. It is left empty for a real run.
+
+The kit states no antenna rules, so the antenna check finds nothing and the
+stage stops if it ever does. Gaps in the rows are filled with FILLER and
+FILLERxp5 cells of each threshold flavour. The database, the DEF and the
+netlist are written before extraction, which would drop the router's
+patches. Setup, total negative slack and hold at each corner on extracted
+wires are then written to ``reports/route_timing.rpt``, with the worst paths in
+``reports/route_paths.rpt`` and ``reports/route_hold_paths.rpt`` and the slew,
+capacitance and fanout violations in ``reports/route_limits.rpt``. On a route
+with violations, extraction reports every open and short net and goes on, so
+these figures show only where timing stands.
+
+The partition's repair round on extracted wires after detailed routing is not
+run on the tile, because each round routes its changes again, which has no
+meaning on a route that does not close.
+
+GDS
+---
+
+``tile-gds`` merges ``final.def`` in KLayout as the partition's rule does,
+with a technology file under ``build/spmm_tile/gds/`` whose LEF paths count
+from the DEF's folder. The directory memories stay empty
+(``GDS_ALLOW_EMPTY``). Each placement of the partition takes the partition's
+own GDS, ``build/spmm_part/final.gds``, through a copy in which every cell of
+the kit is emptied and every via is renamed after the partition
+(``spmm_part_VIA_...``). The merge adds each cell of a file to the cell of the
+same name, so without the copy every kit cell that the partition uses would
+carry its shapes twice, and the partition's vias would be drawn into the
+tile's vias of the same name.
+
+``flow/tile/gds.py check`` then fails the rule unless the merged GDS holds the
+partition exactly as many times as ``flow/tile/config.tcl`` has orientations,
+each placement lies where the DEF places it with its rotation and mirror, the
+DEF orientations are those of the floorplan by number (R0, MY, MX, R180), and
+every via of the DEF's nets and special nets is drawn, counted by kind. The
+check was seen to fail on three bad inputs:
+
+* a merge through a technology file whose LEF paths counted from the
+  repository's root: every via of the technology LEF was lost with only a
+  warning (31,365 of 628,990 vias drawn), and the three mirrored placements
+  were shifted,
+* a copy of the merged GDS with ``u_part_1`` drawn R0,
+* a copy with one placement deleted.
+
+The picture ``doc/images/spmm_tile.png`` is drawn by OpenROAD from
+``final.def`` at 1,400 pixels, since it drew no cells of the tile at 1,300 and
+below, and is reduced to 640 pixels and 64 colours without metadata.
+
+Sign-off
+--------
+
+``signoff run signoff/spmm_tile.toml -j 4`` judges the tile from
+``synth/spmm_tile.v``, ``final.def`` and ``final.gds``, after ``make
+tile-gds``. The tile is not signed off (``signoff/pending``).
