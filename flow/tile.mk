@@ -81,7 +81,7 @@ $(TILE)/synth/spmm_tile.v: $(TILE)/synth.stamp
 # layout stages, each from the database of the one before
 
 $(TILE)/floorplan.stamp: $(TILE)/synth.stamp FORCE
-	$(call input_stamp,$(THREADS),$< flow/tile/floorplan.tcl $(TILE_FLOW) $(TILE_SDC_FILES) tools/tile_floorplan.tcl)
+	$(call input_stamp,$(THREADS),$< flow/tile/floorplan.tcl flow/tile/loops.tcl $(TILE_FLOW) $(TILE_SDC_FILES) tools/tile_floorplan.tcl)
 
 $(TILE)/floorplan.odb: $(TILE)/floorplan.stamp | $(TILE)/synth/spmm_tile.v
 	$(call run_layout,flow/tile/floorplan.tcl,$(TILE)/floorplan.log)
