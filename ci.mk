@@ -24,7 +24,7 @@ ci: test
 SIGNOFF_STEPS := \
 	"$(MAKE) part-gds part-abstract" \
 	"signoff run signoff/spmm_part.toml -j $(SIGNOFF_JOBS)" \
-	"$(MAKE) tile-route" \
+	"$(MAKE) tile-gds" \
 	"signoff run signoff/spmm_tile.toml -j $(SIGNOFF_JOBS)" \
 	"$(MAKE) check-scan LEVEL=spmm_part" \
 	"$(MAKE) check-scan LEVEL=spmm_tile" \

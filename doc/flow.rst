@@ -15,28 +15,28 @@ The programs behind each step, and their versions, are listed in
 Stages
 ------
 
-=================== ============================== ====================================
-Target              Script                         Result
-=================== ============================== ====================================
-``part-synth``      ``tools/synth.tcl``            ``synth/spmm_part.v``,
-                                                   ``synth/summary.txt``
-``part-floorplan``  ``flow/part/floorplan.tcl``    ``floorplan.odb``
-``part-pdn``        ``flow/part/pdn.tcl``          ``pdn.odb``
-``part-scan``       ``flow/part/scan_swap.tcl``    ``scan.odb``
-``part-gpl``        ``flow/part/global_place.tcl`` ``gpl.odb``, ``gpl.def``, ``gpl.v``
-``part-place``      ``flow/part/place.tcl``        ``place.odb``, ``place.def``,
-                                                   ``place.png``, ``reports/``
-``part-cts``        ``flow/part/cts.tcl``          ``cts.odb``, ``cts.def``,
-                                                   ``reports/cts_clock.rpt``
-``part-route``      ``flow/part/route.tcl``        ``grt.odb``, ``final.odb``,
-                                                   ``final.def``, ``final.v``
-``part-gds``        ``Makefile``                   ``final.gds``,
-                                                   ``doc/images/spmm_part.png``
-``part-abstract``   ``flow/part/abstract.tcl``     ``abstract/spmm_part.lef``, one
-                                                   Liberty view a corner and
-                                                   ``abstract/spmm_part.spef``
-``part-equivalence``    ``tools/equivalence.tcl``      ``equivalence/proved``
-=================== ============================== ====================================
+===================== ============================== ====================================
+Target                Script                         Result
+===================== ============================== ====================================
+``part-synth``        ``tools/synth.tcl``            ``synth/spmm_part.v``,
+                                                     ``synth/summary.txt``
+``part-floorplan``    ``flow/part/floorplan.tcl``    ``floorplan.odb``
+``part-pdn``          ``flow/part/pdn.tcl``          ``pdn.odb``
+``part-scan``         ``flow/part/scan_swap.tcl``    ``scan.odb``
+``part-gpl``          ``flow/part/global_place.tcl`` ``gpl.odb``, ``gpl.def``, ``gpl.v``
+``part-place``        ``flow/part/place.tcl``        ``place.odb``, ``place.def``,
+                                                     ``place.png``, ``reports/``
+``part-cts``          ``flow/part/cts.tcl``          ``cts.odb``, ``cts.def``,
+                                                     ``reports/cts_clock.rpt``
+``part-route``        ``flow/part/route.tcl``        ``grt.odb``, ``final.odb``,
+                                                     ``final.def``, ``final.v``
+``part-gds``          ``Makefile``                   ``final.gds``,
+                                                     ``doc/images/spmm_part.png``
+``part-abstract``     ``flow/part/abstract.tcl``     ``abstract/spmm_part.lef``, one
+                                                     Liberty view a corner and
+                                                     ``abstract/spmm_part.spef``
+``part-equivalence``  ``tools/equivalence.tcl``      ``equivalence/proved``
+===================== ============================== ====================================
 
 ``part-gpl`` and ``part-place`` also run ``checks/floorplan_part.tcl`` on the
 stage's DEF. ``make clean`` removes ``build/spmm_part``. Settings that several
