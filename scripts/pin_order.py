@@ -14,7 +14,7 @@ def read_lef(path, macro):
         sys.exit(f"pin_order: no SIZE for {macro} in {path}")
     width, height = float(size.group(1)), float(size.group(2))
     pins = []
-    for match in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1\b", body, re.S | re.M):
+    for match in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1(?=\s)", body, re.S | re.M):
         name, pin = match.groups()
         if re.search(r"USE (POWER|GROUND)", pin):
             continue
