@@ -26,17 +26,87 @@ foreach inst [instances_of fakeram7_2048x39] {
 }
 puts "cts: [llength $macro_clock_pins] directory clock pins taken off their clock"
 
+# clock taps
+# The partitions cover most of the die, so one tree over the whole tile put its
+# upper levels wherever the channels left room and ran them up and down the
+# vertical channel, ten levels deep, with registers clocked up to 1.28 ns
+# after the root. The sinks of clk are split instead by where they stand: the
+# west column, the south strip, each horizontal arm, and each vertical arm with
+# the clock pins of the two partitions beside it. Each group gets a tap buffer
+# at the centre of its sinks and a tree of its own, and the trunk from the
+# port to the taps is built last, balanced on the latency behind each tap.
+lassign [crossing_box] inner_west inner_south inner_east inner_north
+lassign [array_box] array_west array_south array_east array_north
+set margin [expr {round(1.0 * $dbu)}]
+set tap_groups {west south west_arm east_arm south_arm north_arm}
+foreach group $tap_groups {
+  set tap_sinks($group) {}
+}
+set clock_net [[$block findBTerm clk] getNet]
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$x < $array_west - $margin} {
+    set group west
+  } elseif {$y < $array_south - $margin} {
+    set group south
+  } elseif {$y > $array_north + $margin} {
+    set group north_arm
+  } elseif {$y >= $inner_south - $margin && $y <= $inner_north + $margin} {
+    set group [expr {$x < ($inner_west + $inner_east) / 2 ? "west_arm" : "east_arm"}]
+  } elseif {$x >= $inner_west - $margin && $x <= $inner_east + $margin} {
+    set group [expr {$y < $inner_south ? "south_arm" : "north_arm"}]
+  } else {
+    set group [expr {$y < $inner_south ? "south_arm" : "north_arm"}]
+  }
+  lappend tap_sinks($group) [list $iterm $x $y]
+}
+
+set tap_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set tap_nets {}
+foreach group $tap_groups {
+  set count [llength $tap_sinks($group)]
+  if {$count == 0} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach sink $tap_sinks($group) {
+    lassign $sink iterm x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set tap [odb::dbInst_create $block $tap_master clktap_$group]
+  set net [odb::dbNet_create $block clktap_$group]
+  $net setSigType CLOCK
+  [$tap findITerm A] connect $clock_net
+  [$tap findITerm Y] connect $net
+  foreach sink $tap_sinks($group) {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $tap setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $tap setPlacementStatus PLACED
+  lappend tap_nets clktap_$group
+  puts [format "cts: tap %s with %d sinks at %.1f, %.1f um" $group $count \
+    [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]]
+}
+global_connect
+detailed_placement
+
 # clock trees
 # The partitions' clock pins are sinks with the latency of their own trees,
 # which their timing views give, so the builder clocks them that much earlier
 # than the top's registers. Skew is bounded at 15 ps, as in the partition.
-clock_tree_synthesis \
-  -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 30 \
-  -max_skew 15 \
-  -apply_ndr root_only
+set tree_options {-root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  -sink_clustering_size 20 -sink_clustering_max_diameter 30 -max_skew 15 -apply_ndr root_only}
+clock_tree_synthesis -clk_nets [concat $tap_nets [[[$block findBTerm cfg_clk] getNet] getName]] {*}$tree_options
+clock_tree_synthesis -clk_nets [$clock_net getName] {*}$tree_options
 
 # leaf buffers of the register tree
 set leaf_drivers {}
