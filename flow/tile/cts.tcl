@@ -27,20 +27,25 @@ foreach inst [instances_of fakeram7_2048x39] {
 puts "cts: [llength $macro_clock_pins] directory clock pins taken off their clock"
 
 # clock taps
-# The partitions cover most of the die, so one tree over the whole tile put its
+# The partitions cover most of the die. One tree over the whole tile put its
 # upper levels wherever the channels left room and ran them up and down the
-# vertical channel, ten levels deep, with registers clocked up to 1.28 ns
-# after the root. The sinks of clk are split instead by where they stand: the
-# west column, the south strip, each horizontal arm, and each vertical arm with
-# the clock pins of the two partitions beside it. Each group gets a tap buffer
-# at the centre of its sinks and a tree of its own, and the trunk from the
-# port to the taps is built last, balanced on the latency behind each tap.
+# vertical channel, ten levels deep, and legalized its leaf buffers up to
+# 225 um from their registers, so registers were clocked up to 1.28 ns after
+# the root. The sinks of clk are split instead by where they stand: the west
+# column, the south strip, each horizontal arm, and each vertical arm. Each
+# group gets a tree of three levels built here: leaf buffers of 16 sinks in
+# order along the group's long side, middle buffers of 8 leaves, and a tap at
+# the centre of the sinks. The partitions' clock pins hang on the tap of their
+# vertical arm, because their own trees take about as long as the two levels
+# below a tap. The trunk from the port to the taps is built last, balanced on
+# the latency behind each tap.
 lassign [crossing_box] inner_west inner_south inner_east inner_north
 lassign [array_box] array_west array_south array_east array_north
 set margin [expr {round(1.0 * $dbu)}]
 set tap_groups {west south west_arm east_arm south_arm north_arm}
 foreach group $tap_groups {
   set tap_sinks($group) {}
+  set tap_blocks($group) {}
 }
 set clock_net [[$block findBTerm clk] getNet]
 foreach iterm [$clock_net getITerms] {
@@ -58,54 +63,94 @@ foreach iterm [$clock_net getITerms] {
     set group north_arm
   } elseif {$y >= $inner_south - $margin && $y <= $inner_north + $margin} {
     set group [expr {$x < ($inner_west + $inner_east) / 2 ? "west_arm" : "east_arm"}]
-  } elseif {$x >= $inner_west - $margin && $x <= $inner_east + $margin} {
-    set group [expr {$y < $inner_south ? "south_arm" : "north_arm"}]
   } else {
     set group [expr {$y < $inner_south ? "south_arm" : "north_arm"}]
   }
-  lappend tap_sinks($group) [list $iterm $x $y]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend tap_blocks($group) $iterm
+  } else {
+    lappend tap_sinks($group) [list $iterm $x $y]
+  }
 }
 
-set tap_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set tap_nets {}
-foreach group $tap_groups {
-  set count [llength $tap_sinks($group)]
-  if {$count == 0} {
-    continue
+# the region whose box holds a point, or NULL
+proc region_at {x y} {
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return $region
+      }
+    }
   }
+  return NULL
+}
+
+# Regions fence the channels, so a clock buffer joins the region in which it
+# stands, or it is legalized outside the channel far from its loads.
+proc clock_buffer {name master loads} {
+  global block
   set sum_x 0
   set sum_y 0
-  foreach sink $tap_sinks($group) {
-    lassign $sink iterm x y
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
-  set tap [odb::dbInst_create $block $tap_master clktap_$group]
-  set net [odb::dbNet_create $block clktap_$group]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
-  [$tap findITerm A] connect $clock_net
-  [$tap findITerm Y] connect $net
-  foreach sink $tap_sinks($group) {
-    set iterm [lindex $sink 0]
-    $iterm disconnect
-    $iterm connect $net
+  [$inst findITerm Y] connect $net
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
   }
-  $tap setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-  $tap setPlacementStatus PLACED
-  lappend tap_nets clktap_$group
-  puts [format "cts: tap %s with %d sinks at %.1f, %.1f um" $group $count \
-    [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]]
+  set x [expr {$sum_x / [llength $loads]}]
+  set y [expr {$sum_y / [llength $loads]}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set region [region_at $x $y]
+  if {$region ne "NULL"} {
+    $region addInst $inst
+  }
+  return [$inst findITerm A]
+}
+
+set leaf_size 16
+set middle_size 8
+foreach group $tap_groups {
+  set sinks $tap_sinks($group)
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sinks [lsort -integer -index [expr {$wide ? 1 : 2}] $sinks]
+
+  set leaves {}
+  for {set first 0} {$first < [llength $sinks]} {incr first $leaf_size} {
+    set loads [lmap sink [lrange $sinks $first [expr {$first + $leaf_size - 1}]] {lindex $sink 0}]
+    lappend leaves [clock_buffer clkleaf_${group}_[llength $leaves] BUFx4f_ASAP7_75t_L $loads]
+  }
+  set middles {}
+  for {set first 0} {$first < [llength $leaves]} {incr first $middle_size} {
+    set loads [lrange $leaves $first [expr {$first + $middle_size - 1}]]
+    lappend middles [clock_buffer clkmid_${group}_[llength $middles] BUFx8_ASAP7_75t_L $loads]
+  }
+  set tap [clock_buffer clktap_$group BUFx16f_ASAP7_75t_L [concat $middles $tap_blocks($group)]]
+  $tap connect $clock_net
+  puts [format "cts: tap %s drives %d middle buffers, %d leaf buffers and %d partition clock pins for %d sinks" \
+    $group [llength $middles] [llength $leaves] [llength $tap_blocks($group)] [llength $sinks]]
 }
 global_connect
 detailed_placement
 
-# clock trees
-# The partitions' clock pins are sinks with the latency of their own trees,
-# which their timing views give, so the builder clocks them that much earlier
-# than the top's registers. Skew is bounded at 15 ps, as in the partition.
+# trunks
+# The builder clocks the taps on the latency behind each, and the
+# configuration clock gets a tree of its own.
 set tree_options {-root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
   -sink_clustering_size 20 -sink_clustering_max_diameter 30 -max_skew 15 -apply_ndr root_only}
-clock_tree_synthesis -clk_nets [concat $tap_nets [[[$block findBTerm cfg_clk] getNet] getName]] {*}$tree_options
+clock_tree_synthesis -clk_nets [[[$block findBTerm cfg_clk] getNet] getName] {*}$tree_options
 clock_tree_synthesis -clk_nets [$clock_net getName] {*}$tree_options
 
 # leaf buffers of the register tree
