@@ -14,6 +14,11 @@ include tools/tools.mk
 include ci.mk
 
 RTL_FILES := rtl/spmm_pkg.sv $(filter-out rtl/spmm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# the partition's own modules, so that a change of the top's RTL leaves it alone
+PART_MODULES := acc_bank act_queue block_walker clock_gate drain_ctrl header_store lane_expand mac_lanes part_regs \
+	prod_out rf_64x64 spmm_part sram_256x128 sram_256x64 value_align value_store
+PART_RTL_FILES := rtl/spmm_pkg.sv $(foreach module,$(PART_MODULES),rtl/$(module).sv)
 PART_SDC := constraints/spmm_part.sdc
 SDC_FILES := $(PART_SDC) constraints/mode.sdc
 
@@ -49,13 +54,13 @@ endef
 # synthesis
 
 $(PART)/synth.stamp: FORCE
-	$(call input_stamp,$(THREADS) $(SDC_MODE) $(RTL_FILES) $(PART_SDC),$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk \
+	$(call input_stamp,$(THREADS) $(SDC_MODE) $(PART_RTL_FILES) $(PART_SDC),$(PART_RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk \
 		flow/common/libraries.tcl flow/common/cells.tcl)
 
 $(PART)/synth/spmm_part.v: $(PART)/synth.stamp
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	DESIGN_TOP=spmm_part SYNTH_DIR=$(@D) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(PART_SDC) \
+	DESIGN_TOP=spmm_part SYNTH_DIR=$(@D) THREADS=$(THREADS) RTL_FILES="$(PART_RTL_FILES)" SDC_FILE=$(PART_SDC) \
 		$(call run_synthesis,tools/synth.tcl,$(@D)/synth.log)
 	cat $(@D)/summary.txt
 

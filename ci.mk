@@ -33,7 +33,8 @@ SIGNOFF_STEPS := \
 	"$(MAKE) check-xreset" \
 	"$(MAKE) flat-timing" \
 	"$(MAKE) part-check tile-check" \
-	"python3 -m unittest tests.test_latency"
+	"python3 -m unittest tests.test_latency" \
+	"$(MAKE) handoff-part handoff-tile"
 
 signoff:
 	@failed=0; \
@@ -48,7 +49,7 @@ signoff:
 # parasitics, constraints by mode and the pin order
 HANDOFF := $(BUILD)/handoff
 
-.PHONY: handoff-part
+.PHONY: handoff-part handoff-tile
 
 handoff-part: $(PART)/abstract/spmm_part.lef
 	rm -rf $(HANDOFF)/spmm_part
@@ -62,3 +63,23 @@ handoff-part: $(PART)/abstract/spmm_part.lef
 	done
 	python3 scripts/pin_order.py --lef $(PART)/abstract/spmm_part.lef --macro spmm_part --out $(HANDOFF)/spmm_part/pin_order.csv
 	ls $(HANDOFF)/spmm_part
+
+# hand-off views of the tile: assembled GDS, netlist, parasitics of each
+# corner from its sign-off run, constraints by mode and the pin order
+TILE_SIGNOFF_PARASITICS := $(SIGNOFF_OUT)/spmm_tile/parasitics
+
+handoff-tile: $(TILE)/final.gds
+	rm -rf $(HANDOFF)/spmm_tile
+	mkdir -p $(HANDOFF)/spmm_tile
+	cp $(TILE)/final.gds $(HANDOFF)/spmm_tile/spmm_tile.gds
+	cp $(TILE)/final.v $(HANDOFF)/spmm_tile/spmm_tile.v
+	for corner in SS TT FF; do \
+		test -f $(TILE_SIGNOFF_PARASITICS)/$$corner.spef || { echo "no $$corner parasitics of the tile: run its sign-off first"; exit 1; }; \
+		cp $(TILE_SIGNOFF_PARASITICS)/$$corner.spef $(HANDOFF)/spmm_tile/spmm_tile_$$corner.spef; \
+	done
+	for mode in func shift; do \
+		SIGNOFF_MODE=$$mode HANDOFF_SDC=$(CURDIR)/$(HANDOFF)/spmm_tile/spmm_tile.$$mode.sdc \
+			$(call run_layout,flow/tile/handoff_sdc.tcl,$(HANDOFF)/spmm_tile/sdc_$$mode.log); \
+	done
+	python3 scripts/pin_order.py --def $(TILE)/final.def --out $(HANDOFF)/spmm_tile/pin_order.csv
+	ls $(HANDOFF)/spmm_tile
