@@ -263,6 +263,60 @@ a partition, which halves every bus and brings each mouth under its tracks,
 but halves the throughput target, which the specification ties to the lane
 count and the locked goal holds at 64.
 
+A second candidate keeps the RTL, the seven stages and the crossbar's
+structure, and changes only the partition's pins and the tile's layout. Lanes
+0 to 10 of the product and bundle buses stand on the partition's north edge
+and lanes 11 to 15 on its east edge, bit ``i`` of both side by side, so that
+each channel holds a full crossbar for its own bits. Bits on the east edge
+cross the vertical channel directly. In the horizontal channel, the far branch
+of each outer bit runs through the crossing, and that of each inner bit is
+buffered in the south or north strip straight below or above its column, runs
+on M7 over the partition, along the strip and over the far partition into the
+far arm. The review of this candidate, on paper and before any work on it,
+found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 44 43
+
+   * - ID
+     - Severity
+     - Failing case
+     - Consequence and what was done
+   * - D1
+     - medium
+     - The mouth count held bus wires only. The horizontal arms of the first
+       plan carried 230 to 300 wires beyond their buses.
+     - With that load a horizontal mouth needs 575 to 645 wires against 530
+       usable. The first global route of the candidate measured the arms
+       before anything else was settled (run tile-08).
+   * - D2
+     - medium
+     - The place step moved every one-input cell into its driver's region,
+       the loop buffers too, and the south strip under ``u_part_0`` is the
+       register region.
+     - The loop buffers are placed on free sites of the strips' rows
+       nearest the partitions, firm and do-not-touch, and the place step
+       leaves firm cells where they are (``flow/tile/loops.tcl``).
+   * - D3
+     - medium
+     - A loop path has about 175 ps of margin at SS on ideal clocks, and the
+       first tile clock tree spread its latency by 633 ps in the crossbar
+       regions.
+     - The skew across the corner regions must be held to about 150 ps for
+       the loop paths to close. Open (run tile-08).
+   * - D4
+     - low
+     - The region densities left out the scan swap and the drivers.
+     - The horizontal half takes the whole arm, at 52% of its area on the
+       scan netlist, and placement runs at a density of 0.72.
+
+The review found the pin counts, the mirror placements, the vertical mouths
+(about 365 of 568 usable tracks), M7 over the partitions, the strips, the
+keep-out, the arbitration loop (about 500 ps with the skid control and
+arbiters at the corners), latency and hold without a fault. The candidate was
+built, and its results stand in run tile-08 and under R2 above.
+
 Cases worked through in the first review without a fault:
 
 * the directory, header and value field widths,

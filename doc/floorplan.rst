@@ -187,11 +187,15 @@ Clock trees
 -----------
 
 ``make tile-cts`` builds the trees of ``clk`` and ``cfg_clk`` on the placed
-tile, with each partition's clock pin as a sink that carries the latency of the
-partition's own tree from its timing view. The first tree of ``clk`` spread its
-latency over 608 ps, most of it inside the crossbar regions, where it ran from
-425 to 1,058 ps (``runs/tile-06.rst``). The global route still starts from
-placement.
+tile. The tree of ``clk`` has six taps, one for the west column, the south
+strip and each arm of the channels, with three levels below each tap that
+follow the long side of its group (``doc/flow.rst``). The partitions' clock
+pins hang on the taps of the vertical arms. The first tree, built by the tree
+builder over the whole tile, spread its latency over 608 ps, most of it inside
+the crossbar regions, where it ran from 425 to 1,058 ps (``runs/tile-06.rst``).
+The tree with taps holds the port registers within 63 ps and the partitions'
+clock pins within 3 ps at SS before repair (run tile-08). The global route
+starts from the tree and its repair.
 
 Keep-out
 --------
@@ -210,21 +214,40 @@ partition's port corner, and the crossing carries only wires. The crossing is
 a placement blockage, and its rows are cut out with those of the keep-out,
 because repair buffers placed there would add their wires to every arm's mouth.
 
-Each partition's skid (``u_crossbar.u_source_N``) and destination
-(``u_crossbar.u_dest_N``) are kept together in one region at its port corner.
-Synthesis keeps both modules whole, so that all of their cells carry the
-instance path by which the floorplan finds them. The region is made of the
-partition's own halves of the two arms that meet at its corner, each 5.45 um
-wide after a 0.54 um halo from the partition. A group's area goes to the two
-halves as its bus pins go to the two edges, product pins for the skid and
-bundle pins for the destination, and each half runs out from the crossing for
-as long as its cells need at a density of 40%.
+The partition's bus pins are split by lane. Lanes 0 to 10 of the product and
+bundle buses stand on its north edge and lanes 11 to 15 on its east edge, with
+bit ``i`` of both side by side and seven tracks between pins, spread from the
+port corner over 122 um of the north edge and 57 um of the east edge. Each
+channel therefore holds a complete 4 x 4 crossbar for its own bits. The
+partitions that face one arm are mirror images across it, so bit ``i`` of both
+stands at the same place along the arm.
 
-Repair buffers belong to no region when they are made. After each repair,
-every cell outside the regions that has one input joins the region of the cell
-that drives it. Otherwise the buffers on a skid's output, whose Steiner points
-fall in the crossing, are legalized into whichever arm is nearest, and their
-trees cross the mouths again for each branch.
+Each partition's skid (``u_crossbar.u_source_N``) and destination
+(``u_crossbar.u_dest_N``) stand in two regions. ``corner_N`` is the
+partition's half of the horizontal arm, the whole arm long, and
+``corner_N_vertical`` its half of the vertical arm, from the crossing to the
+control window and past it for the area still needed. A cell goes to the half
+on whose edge its bit stands. Registers carry their bit in their names
+(``entry_data``, ``acc_data``), and the gates between them take the bit of the
+nearest register along the data nets of at most six pins. Control cells, on
+nets of more pins, stay in the horizontal half, which starts at the crossing
+too. On the scan netlist the horizontal half is filled to 52%, so placement
+runs at a density of 0.72.
+
+Bits on the east edge cross the vertical channel directly. In the horizontal
+channel each skid output feeds the two destinations in its own arm and the two
+in the other arm. The far branch of the 64 outer bits of each source, and of
+the few bits within 6 um of the corner, runs along the arm and through the
+crossing. The far branch of every other bit is buffered twice by
+``flow/tile/loops.tcl``: in the south or north strip straight below or above
+the bit's pin, and again below or above the same bit's pins on the far side.
+Each piece then has one short route, on M7 over a partition, along the strip,
+and on M7 over the far partition into the far arm, and the horizontal mouths
+carry only the outer bits. Three bits in eight go through the south strip and
+the others through the north strip, and a bit whose loop would end under the
+keep-out uses the south strip. The loop buffers (BUFx12f, LVT) are placed on free
+sites of the strip rows nearest the partitions, firm and do-not-touch, so that
+neither the place step nor repair moves them.
 
 Channel tracks
 --------------

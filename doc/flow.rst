@@ -361,12 +361,21 @@ stand-in's view of fixed delays has no fast corner, so these stages need
 Clock trees
 -----------
 
-The clock trees of ``clk`` and ``cfg_clk`` are built on the placed tile with
-the partition's settings: a BUFx16f root, BUFx8 and BUFx12f LVT buffers, at
-most 20 sinks and 30 um a cluster, skew bounded at 15 ps, a non-default rule
-on the root net and wires estimated on M5. Each partition's clock pin is a
-sink that carries the latency of the partition's own tree from its timing
-view, so the builder clocks it that much earlier than the top's registers.
+The tree of ``clk`` is built in two parts. Its sinks are split by where they
+stand into six groups: the west column, the south strip, each horizontal arm
+and each vertical arm. Below each group's tap the script builds three levels
+itself: a BUFx4f leaf for every 16 sinks in order along the group's long side,
+a BUFx8 middle buffer for every 8 leaves, and a BUFx16f tap, each at the centre
+of its loads and each joined to the region in which it stands, since the
+regions fence the channels. The partitions' clock pins hang on the tap of
+their vertical arm, because their own trees (about 130 ps at SS in their
+views) take about as long as the two levels below a tap. The trunk from the
+port to the six taps, and the whole tree of ``cfg_clk``, are then left to the
+tree builder with a BUFx16f root, BUFx8 and BUFx12f LVT buffers, at most 20
+sinks and 30 um a cluster, skew bounded at 15 ps and a non-default rule on the
+root net. One tree over the whole tile had put its upper levels wherever the
+channels left room, run them up and down the vertical channel ten levels
+deep, and legalized leaf buffers up to 225 um from their registers.
 
 The clock pins of the two directory memories are taken off ``clk`` before the
 tree is built, because the builder would otherwise put them on one macro tree
