@@ -30,6 +30,7 @@ module crossbar_skid
   logic [1:0][1:0]          entry_destination;
   logic [1:0][LBLK_W-1:0]   entry_block;
   logic [1:0][BUNDLE_W-1:0] entry_data;
+  logic [LANES-1:0]         lane_read_ptr;
 
   assign push = prod_valid & prod_ready;
   assign count_next = count + {1'b0, push} - {1'b0, pop};
@@ -51,12 +52,14 @@ module crossbar_skid
       count <= '0;
       write_ptr <= 1'b0;
       read_ptr <= 1'b0;
+      lane_read_ptr <= '0;
       prod_ready <= 1'b0;
       request <= '0;
     end else begin
       count <= count_next;
       write_ptr <= write_ptr ^ push;
       read_ptr <= read_ptr ^ pop;
+      lane_read_ptr <= lane_read_ptr ^ {LANES{pop}};
       prod_ready <= count_next != 2'd2;
       request <= request_next;
     end
@@ -71,8 +74,18 @@ module crossbar_skid
     end
   end
 
+  // head
+  // Each lane reads through a copy of the read pointer of its own. The lanes
+  // lie along the tile's channels, and one pointer spanning all of them set
+  // the slowest path of the crossbar.
   assign head_block = entry_block[read_ptr];
-  assign head_data = entry_data[read_ptr];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      head_data[lane*PROD_W +: PROD_W] = entry_data[lane_read_ptr[lane]][lane*PROD_W +: PROD_W];
+    end
+  end
+
   assign empty = count == 2'd0;
 
 endmodule

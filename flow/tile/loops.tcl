@@ -13,7 +13,7 @@ lassign [crossing_box] inner_west inner_south inner_east inner_north
 lassign [array_box] array_west array_south array_east array_north
 set middle_x [expr {($inner_west + $inner_east) / 2}]
 
-set loop_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set loop_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set center_bits 64
 set corner_reach [expr {round(6.0 * $dbu)}]
 set keepout_west [expr {[[$block getDieArea] xMax] - round(($keepout + 1.0) * $dbu)}]
