@@ -295,10 +295,12 @@ asynchronous at its pin and is synchronized in its own domain; every register
 then uses the synchronized reset synchronously. No port accepts a transfer
 while the logic behind it is in reset: ``fab_in_ready``, ``fab_out_valid`` and
 ``cfg_ack`` are forced low while their domain's synchronized reset is
-asserted. The synchronized reset asserts on the second or third rising edge of
-its clock after the pin falls and releases on the second or third edge after
-the pin rises, so a port may still complete a transfer in the two cycles after
-its reset pin falls.
+asserted. The config domain's synchronized reset asserts on the second or
+third rising edge of ``cfg_clk`` after its pin falls and releases on the second
+or third edge after the pin rises. The core domain's reset passes one more
+register beside each unit, so it asserts and releases on the third or fourth
+rising edge of ``clk``. A port may still complete a transfer in the two cycles
+after ``cfg_rst_n`` falls, and in the three cycles after ``rst_n`` falls.
 
 Core reset alone (``rst_n`` low, ``cfg_rst_n`` high):
 

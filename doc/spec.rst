@@ -331,8 +331,12 @@ domain. All registers then use the synchronized reset synchronously, because
 ASAP7's scan flops have no asynchronous reset. Each port's ready, valid and
 acknowledge are gated by the synchronized reset of their domain, so a
 registered ready that is still high in the first cycle of a reset cannot
-complete a transfer. The partition registers the tile's synchronized core
-reset once more. After a core reset ``drain_ctrl`` writes zero to words 0 to
+complete a transfer. In the core domain every unit of the tile takes the
+synchronized reset through a register of its own beside it, so the reset
+never crosses the tile in the cycle in which it is used, and every unit leaves
+reset in the same cycle. The end of the accumulator clear reaches the units
+through such registers too. The tile registers the reset twice on the way to
+each partition, and the partition once more. After a core reset ``drain_ctrl`` writes zero to words 0 to
 63 of all eight banks in parallel, which takes 64 cycles.
 
 Clocks, modes and test

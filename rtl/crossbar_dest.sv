@@ -28,6 +28,7 @@ module crossbar_dest
   logic [REQUESTERS-1:0] pick;
   logic [LBLK_W-1:0]     selected_block;
   logic [BUNDLE_W-1:0]   selected_data;
+  logic                  local_rst_n;
 
   // round-robin pick, the register slot as fifth requester
   assign candidate = {slot_pending, request};
@@ -54,9 +55,14 @@ module crossbar_dest
     end
   end
 
+  // reset copy beside the destination, as every unit of the tile has one
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // arbiter state and output valid
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       slot_pending <= 1'b0;
       above_last <= '0;
       acc_valid <= 1'b0;

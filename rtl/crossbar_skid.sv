@@ -31,6 +31,7 @@ module crossbar_skid
   logic [1:0][LBLK_W-1:0]   entry_block;
   logic [1:0][BUNDLE_W-1:0] entry_data;
   logic [LANES-1:0]         lane_read_ptr;
+  logic                     local_rst_n;
 
   assign push = prod_valid & prod_ready;
   assign count_next = count + {1'b0, push} - {1'b0, pop};
@@ -47,8 +48,13 @@ module crossbar_skid
     end
   end
 
+  // reset copy beside the skid, as every unit of the tile has one
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    local_rst_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
       count <= '0;
       write_ptr <= 1'b0;
       read_ptr <= 1'b0;

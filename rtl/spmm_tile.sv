@@ -38,6 +38,16 @@ module spmm_tile
   logic                             config_rst_n;
   logic                             part_rst_n;
   logic                             link_rst_n;
+  logic                             fabric_rst_n;
+  logic                             directory_rst_n;
+  logic                             dispatch_rst_n;
+  logic                             merge_rst_n;
+  logic                             bridge_rst_n;
+  logic                             regs_rst_n;
+  logic                             clearing_seen;
+  logic [PARTS-1:0]                 part_link_rst_n;
+  logic [PARTS-1:0]                 part_core_rst_n;
+  logic [PARTS-1:0]                 part_copy_rst_n;
 
   // settings and status
   logic [4:0]                       color_act;
@@ -142,17 +152,36 @@ module spmm_tile
   // the partition links stay in reset until the accumulator clear has finished
   assign link_rst_n = core_rst_n & !clearing;
 
+  // reset copies
+  // Every unit takes the synchronized reset, and the end of the accumulator
+  // clear, through a register of its own that stands beside it. Broadcast from
+  // the synchronizer, the reset crossed the tile in one cycle to every unit and
+  // missed by 350 ps. Every unit, the partitions and the drain merge included,
+  // now leaves reset one cycle later, so their order is unchanged.
+  always_ff @(posedge clk) begin
+    fabric_rst_n <= core_rst_n;
+    directory_rst_n <= core_rst_n;
+    dispatch_rst_n <= link_rst_n;
+    merge_rst_n <= core_rst_n;
+    bridge_rst_n <= core_rst_n;
+    regs_rst_n <= core_rst_n;
+    clearing_seen <= clearing;
+    part_link_rst_n <= {PARTS{link_rst_n}};
+    part_core_rst_n <= {PARTS{core_rst_n}};
+    part_copy_rst_n <= {PARTS{part_rst_n}};
+  end
+
   // input port and lookup
   fabric_in u_fabric_in (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (fabric_rst_n),
     .fab_in_valid    (fab_in_valid),
     .fab_in_ready    (fab_in_ready),
     .fab_in_data     (fab_in_data),
     .fab_in_color    (fab_in_color),
     .color_act       (color_act),
     .color_drain     (color_drain),
-    .clearing        (clearing),
+    .clearing        (clearing_seen),
     .drain_done      (drain_done),
     .drain_request   (drain_request),
     .draining        (draining),
@@ -166,7 +195,7 @@ module spmm_tile
 
   directory u_directory (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (directory_rst_n),
     .head_valid   (head_valid),
     .head_row     (head_row),
     .head_value   (head_value),
@@ -188,7 +217,7 @@ module spmm_tile
 
   dispatch u_dispatch (
     .clk            (clk),
-    .rst_n          (link_rst_n),
+    .rst_n          (dispatch_rst_n),
     .entry_valid    (entry_valid),
     .entry          (entry),
     .entry_value    (entry_value),
@@ -221,7 +250,7 @@ module spmm_tile
   // drain and output port
   drain_merge u_drain_merge (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (merge_rst_n),
     .drain_start    (merge_start),
     .drain_valid    (merge_valid),
     .drain_data     (merge_data),
@@ -262,8 +291,8 @@ module spmm_tile
 
   cfg_bridge_core u_bridge_core (
     .clk          (clk),
-    .rst_n        (core_rst_n),
-    .clearing     (clearing),
+    .rst_n        (bridge_rst_n),
+    .clearing     (clearing_seen),
     .request      (bridge_request),
     .held_we      (held_we),
     .held_addr    (held_addr),
@@ -290,7 +319,7 @@ module spmm_tile
 
   tile_regs u_tile_regs (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (regs_rst_n),
     .access_req      (tile_req),
     .access_we       (access_we),
     .access_index    (access_addr[2:0]),
@@ -303,7 +332,7 @@ module spmm_tile
     .dir_high        (dir_high),
     .dir_high_load   (dir_high_load),
     .dir_high_value  (dir_rdata[DIR_WIDTH-1:32]),
-    .clearing        (clearing),
+    .clearing        (clearing_seen),
     .draining        (draining),
     .quiet           (quiet),
     .act_accepted    (act_accepted),
@@ -324,7 +353,7 @@ module spmm_tile
     logic [31:0]        rdata;
 
     always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
+      if (!part_core_rst_n[p]) begin
         req <= 1'b0;
         ack <= 1'b0;
       end else begin
@@ -362,7 +391,7 @@ module spmm_tile
     logic [VOFF_W-1:0]  val_offset;
 
     always_ff @(posedge clk) begin
-      if (!link_rst_n) begin
+      if (!part_link_rst_n[p]) begin
         valid <= 1'b0;
         credit <= 1'b0;
       end else begin
@@ -408,7 +437,7 @@ module spmm_tile
     assign count_next = count + {1'b0, push} - {1'b0, pop};
 
     always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
+      if (!part_core_rst_n[p]) begin
         start <= 1'b0;
         idle <= 1'b0;
       end else begin
@@ -418,7 +447,7 @@ module spmm_tile
     end
 
     always_ff @(posedge clk) begin
-      if (!link_rst_n) begin
+      if (!part_link_rst_n[p]) begin
         count <= '0;
         write_ptr <= 1'b0;
         read_ptr <= 1'b0;
@@ -451,7 +480,7 @@ module spmm_tile
   // south-west
   spmm_part u_part_0 (
     .clk            (clk),
-    .rst_n          (part_rst_n),
+    .rst_n          (part_copy_rst_n[0]),
     .act_valid      (act_valid[0]),
     .act_value      (act_value[0]),
     .act_hdr_start  (act_hdr_start[0]),
@@ -486,7 +515,7 @@ module spmm_tile
   // south-east
   spmm_part u_part_1 (
     .clk            (clk),
-    .rst_n          (part_rst_n),
+    .rst_n          (part_copy_rst_n[1]),
     .act_valid      (act_valid[1]),
     .act_value      (act_value[1]),
     .act_hdr_start  (act_hdr_start[1]),
@@ -521,7 +550,7 @@ module spmm_tile
   // north-west
   spmm_part u_part_2 (
     .clk            (clk),
-    .rst_n          (part_rst_n),
+    .rst_n          (part_copy_rst_n[2]),
     .act_valid      (act_valid[2]),
     .act_value      (act_value[2]),
     .act_hdr_start  (act_hdr_start[2]),
@@ -556,7 +585,7 @@ module spmm_tile
   // north-east
   spmm_part u_part_3 (
     .clk            (clk),
-    .rst_n          (part_rst_n),
+    .rst_n          (part_copy_rst_n[3]),
     .act_valid      (act_valid[3]),
     .act_value      (act_value[3]),
     .act_hdr_start  (act_hdr_start[3]),

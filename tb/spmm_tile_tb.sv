@@ -11,7 +11,8 @@ module spmm_tile_tb;
   localparam int CFG_LIMIT = 20000;
   localparam int STALL_LIMIT = 50000;
   localparam int CLEAR_CYCLES = 64;
-  localparam int RESET_ALLOWANCE = 2;
+  localparam int CORE_RESET_ALLOWANCE = 3;
+  localparam int CFG_RESET_ALLOWANCE = 2;
   localparam int SHORT_RESET_EDGES = 2;
   localparam int SHORT_PULSES = 4;
   localparam real WATCHDOG_NS = 3.0e6;
@@ -295,7 +296,7 @@ module spmm_tile_tb;
     end
   endfunction
 
-  wire core_in_reset = !rst_n && core_low_edges >= RESET_ALLOWANCE;
+  wire core_in_reset = !rst_n && core_low_edges >= CORE_RESET_ALLOWANCE;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -359,7 +360,7 @@ module spmm_tile_tb;
 
   // config domain monitor, on the values before each cfg_clk edge
 
-  wire cfg_in_reset = !cfg_rst_n && cfg_low_edges >= RESET_ALLOWANCE;
+  wire cfg_in_reset = !cfg_rst_n && cfg_low_edges >= CFG_RESET_ALLOWANCE;
 
   always @(posedge cfg_clk) begin
     cfg_low_edges <= cfg_rst_n ? 0 : cfg_low_edges + 1;
@@ -706,7 +707,7 @@ module spmm_tile_tb;
   // asserts the core reset and returns once it has acted
   task automatic core_reset_assert();
     rst_n = 0;
-    ticks(RESET_ALLOWANCE + 1);
+    ticks(CORE_RESET_ALLOWANCE + 1);
     set_colors(COLORS_DEFAULT);
     recolor_open = 0;
   endtask
@@ -1260,7 +1261,7 @@ module spmm_tile_tb;
     cfg_reading = 0;
     repeat (delay) cfg_tick();
     cfg_rst_n = 0;
-    repeat (RESET_ALLOWANCE + 1) cfg_tick();
+    repeat (CFG_RESET_ALLOWANCE + 1) cfg_tick();
     cfg_req = 0;
     scramble_bus();
     repeat (4) cfg_tick();
