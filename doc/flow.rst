@@ -427,9 +427,10 @@ its outputs however many violations are left, so that sign-off can run on
 them. ``make tile-final TILE_CLEAN_ROUTE=1`` stops the stage with an error
 instead, before the database is written, when any violation is left, and the
 run is then also judged on open nets. The switch is off by default while the
-tile is open. ``TILE_ROUTE_ITERATIONS`` limits the router's iterations, so
-that the stages behind it can be tried in minutes on a route that is far from
-clean. It is left empty for a real run.
+tile is open. ``TILE_ROUTE_ITERATIONS`` limits the router's repair
+iterations. It is 3 while the tile overflows, because on such a route each
+iteration takes over ten minutes and tens of thousands of violations remain
+(run tile-08); an empty value runs them all.
 
 The kit states no antenna rules, so the antenna check finds nothing and the
 stage stops if it ever does. Gaps in the rows are filled with FILLER and

@@ -136,9 +136,11 @@ $(TILE)/route.odb: $(TILE)/route.stamp | $(TILE)/cts.odb
 # The tile still overflows its channels, so the detailed route is written
 # however many violations it leaves, and sign-off judges it. With
 # TILE_CLEAN_ROUTE=1 the stage stops instead when any are left.
-# TILE_ROUTE_ITERATIONS cuts the route short, to try the stages behind it.
+# On a route that overflows, each of the router's repair iterations takes
+# over ten minutes and leaves tens of thousands of violations, so the route
+# stops after the first three while the tile is open. Empty runs them all.
 TILE_CLEAN_ROUTE := 0
-TILE_ROUTE_ITERATIONS :=
+TILE_ROUTE_ITERATIONS := 3
 
 $(TILE)/final.stamp: $(TILE)/route.stamp FORCE
 	$(call input_stamp,$(THREADS) $(REPAIR_CORNERS) clean=$(TILE_CLEAN_ROUTE) iterations=$(TILE_ROUTE_ITERATIONS), \
