@@ -1,7 +1,7 @@
 Tile floorplan
 ==============
 
-The tile ``spmm_tile`` is a square of 332.64 um. Four placements of the
+The tile ``spmm_tile`` is a square of 328.32 um. Four placements of the
 hardened partition ``spmm_part`` form a 2 x 2 array with 12 um channels, and
 each partition turns its port corner to the channel crossing in the middle of
 the array. The two directory strips stand in a column west of the array, next
@@ -12,30 +12,30 @@ the crossing, and only wires pass through the crossing itself.
 
 The floorplan is built by ``flow/tile/floorplan.tcl``, which finds every macro
 and partition by query and derives the positions below from their sizes. The
-figures in this note are those of the partition's abstract of 133.92 um.
+figures in this note are those of the partition's abstract of 131.76 um.
 
 Outline
 -------
 
-The partition's outline is 129.60 um of core and 2.16 um of margin on each
-side, 133.92 um in all. The width and the height of the tile are:
+The partition's outline is 127.44 um of core and 2.16 um of margin on each
+side, 131.76 um in all. The width and the height of the tile are:
 
 =============================== ============ ================================
 Part                            Size (um)    Reason
 =============================== ============ ================================
 west column                     50.00        two strips of 20.33 um and the
                                              lookup channel between them
-two partitions and a channel    279.84       2 x 133.92 + 12
-width needed                    329.84
+two partitions and a channel    275.52       2 x 131.76 + 12
+width needed                    325.52
 south strip                     15.00        register and test logic
-two partitions and a channel    279.84
+two partitions and a channel    275.52
 clearance to the keep-out       2.00         keeps the keep-out clear of the
                                              partition's edge
 north strip                     35.00        the keep-out's height
-height needed                   331.84
+height needed                   327.52
 =============================== ============ ================================
 
-The larger of the two, 331.84 um, is rounded up to 332.64 um, a multiple of
+The larger of the two, 327.52 um, is rounded up to 328.32 um, a multiple of
 2.16 um. That step holds whole rows (0.27 um), sites (0.054 um) and M1 to M5
 tracks. The width left over, 2.80 um, lies between the east partitions and the
 east edge, and the height left over widens the clearance to the keep-out to
@@ -52,9 +52,9 @@ placements mirror that frame so that the port corner faces the crossing:
 Instance     Position    Orientation Origin (um)          Port corner
 ============ =========== =========== ==================== ====================
 ``u_part_0`` south-west  R0          (50.016, 15.024)     north-east
-``u_part_1`` south-east  MY          (195.912, 15.024)    north-west
-``u_part_2`` north-west  MX          (50.016, 160.920)    south-east
-``u_part_3`` north-east  R180        (195.912, 160.920)   south-west
+``u_part_1`` south-east  MY          (193.752, 15.024)    north-west
+``u_part_2`` north-west  MX          (50.016, 158.760)    south-east
+``u_part_3`` north-east  R180        (193.752, 158.760)   south-west
 ============ =========== =========== ==================== ====================
 
 The partition's number is the last number of its instance name, which is also
@@ -79,7 +79,7 @@ West column
 -----------
 
 The two directory strips (fakeram7_2048x39, 20.33 x 166.6 um) stand side by side
-with their tops level with the top of the partition array, at y = 128.24 um.
+with their tops level with the top of the partition array, from y = 123.94 um.
 The west strip is placed MY and the east strip R0, so that the pins of both
 face a lookup channel of 7.18 um between them, which holds the address and
 read-data registers of ``directory``. The strips keep 1.08 um from the die's
@@ -200,7 +200,7 @@ starts from the tree and its repair.
 Keep-out
 --------
 
-The keep-out covers x and y from 297.64 to 332.64 um. It is a placement
+The keep-out covers x and y from 293.32 to 328.32 um. It is a placement
 blockage and a routing obstruction on each of M1 to M7, and the rows are cut
 back from it before the taps are placed, so that no end cap stands inside it.
 The M8 and M9 mesh passes over it. The M7 straps stop at its edge.
