@@ -1,0 +1,132 @@
+tile-08: crossbar split by lane between the channels, loops through the strips
+============================================================================
+
+The partition's bus pins were split by lane (lanes 0 to 10 on the north edge,
+11 to 15 on the east edge, bit ``i`` of products and bundles side by side),
+the partition was hardened again, and the tile was laid out on its new
+abstract with the crossbar loops of ``flow/tile/loops.tcl``. The change was
+reviewed on paper before it was built (``doc/design_review.rst``, rows D1 to
+D4). Slow corner; all tile figures rest on the partition's abstract and timing
+views and the directory's typical-only memory model, and are estimates.
+
+Starting point
+--------------
+
+Run tile-07 on the partition with products on the north edge and bundles on
+the east edge: every arm overflowed in the global route, with 196,942
+overflowing edges, and peak arm demand of south 1,171, north 1,126, west 770
+and east 828 wires against 757, 757, 706 and 706 free tracks. Placed worst
+slack -588.2 ps.
+
+Steps
+-----
+
+Each step was judged at the global route from placement
+(``flow/tile/route.tcl`` of tile-07, 25% of each layer kept back).
+
+1. Pins five tracks apart (86 um of the north edge), one crossbar region per
+   corner, loops inserted after the first global placement. The loop script
+   found only 17 to 31 of the 176 nets of each source: timing-driven global
+   placement had already buffered the rest, and the skids' cells filled the
+   vertical halves too, because one region spanned both.
+2. Regions split by bit (``corner_N`` and ``corner_N_vertical``) and the
+   loops inserted with the floorplan, where each net is found by the bit of
+   its registers and each buffer stands under the partitions' pins of that
+   bit. All 176 nets of each source were found. The cells of the horizontal
+   half spread over the whole arm while the pins spanned 86 um, so bit ``i``'s
+   skid stood up to 40 um from its pins, and the wires ran along the arm.
+3. Pins seven tracks apart (122 um of the north edge, 57 um of the east
+   edge), so that the pins span the regions.
+4. As 3, with 24 instead of 64 outer bits through the crossing. The mouths
+   did not empty, because repair buffers on the loop nets were legalized near
+   the crossing where the full arms had room, and timing was worse. Step 3's
+   setting was kept.
+
+======================= ========= ========= ========= ========= ========= ==========
+Run                     south     north     west      east      overflow  worst slack
+======================= ========= ========= ========= ========= ========= ==========
+free tracks             757       757       706       706
+tile-07                 1,171     1,126     770       828       196,942   -588.2 ps
+step 2                  698       803       965       837       177,067   \-
+step 3                  632       675       688       662       94,939    -202.9 ps
+step 4                  728       763       695       649       98,747    -420.6 ps
+======================= ========= ========= ========= ========= ========= ==========
+
+Arm figures are the peak demand across the arm, from a route without track
+limits. Slack is that of the global route before repair.
+
+In step 3, 268 far branches go through the crossing (64 outer bits of each
+source and those within 6 um of the corner), 164 through the south strip and
+272 through the north strip. The arms' demand is now under their free tracks
+everywhere, but above the 530 and 568 tracks that the router leaves after its
+reserve, so the global route still overflows in every horizontal arm. Of the
+wires across the west arm 60 um from the crossing, 125 were chains of setup
+repair buffers and 46 more led to loop buffers: the arms are too full for
+repair to place its buffers beside their drivers.
+
+Clock tree
+----------
+
+The tree builder over the whole tile, on step 3's placement, ran its upper
+levels up and down the vertical channel ten levels deep and legalized leaf
+buffers up to 225 um from their registers, because the regions fence the
+channels and a new buffer that belongs to none is pushed out of them. A
+register in the south-west arm was clocked 1,283 ps after the root. The tree
+was then split into six taps (west column, south strip, each arm), first with
+the builder's subtrees under them and then with three levels built by the
+flow, each buffer joined to the region where it stands
+(``flow/tile/cts.tcl``). Same placement, before repair, SS:
+
+======================== ============ ============ ============
+Figure                   one tree     six taps,    six taps,
+                                      builder      built
+======================== ============ ============ ============
+worst setup              -511.4 ps    -565.6 ps    -219.5 ps
+total negative setup     -242.8 ns    -105.4 ns    -21.9 ns
+worst hold               -564.4 ps    -239.8 ps    -67.8 ps
+port registers, spread   354.8 ps     164.9 ps     62.6 ps
+partition clock pins,    68.1 ps      41.7 ps      2.8 ps
+spread
+======================== ============ ============ ============
+
+RTL
+---
+
+Two RTL changes followed from the placed and tree timing (``runs/rtl-freeze.rst``):
+a copy of the skid's read pointer for each lane, and a register of the core
+reset beside every unit. The loop buffers became BUFx12f LVT cells, since the
+BUFx4f took 181 ps over a loop's first span. Placement of the new RTL, ideal
+clocks: worst setup -188.7 ps and total -11.4 ns (step 3: -206.7 ps and
+-13.5 ns), and no reset path among the worst; own cells 32,062 (4,646 um2).
+
+Back end
+--------
+
+The final run (``make tile-gds`` at ``8d714ac`` on the RTL of ``003fc66``):
+
+======================== ============ ============ ============
+Figure                   clock tree   global route detailed
+                         and repair   and repair   route
+======================== ============ ============ ============
+worst setup, SS          -154.7 ps    -427.4 ps    see below
+total negative setup     -18.3 ns     -100.8 ns
+worst hold, FF           +1.4 ps      -220.0 ps
+overflow                 \-           122,171
+======================== ============ ============ ============
+
+After the tree and its repair the port registers of ``clk`` lie within 61.7 ps
+at SS (mean 392.6 ps) and the partitions' clock pins within 3.0 ps
+(``reports/cts_clocks.rpt``). The global route's detours around the full
+horizontal arms cost 270 ps of setup, and its repair cannot win them back:
+peak arm demand south 707, north 704, west 951 and east 842 wires against 757,
+757, 706 and 706 free tracks. Horizontal wires were also routed over the east
+partitions, where no horizontal layer is free.
+
+Open
+----
+
+* The horizontal arms overflow the router's reserve over their whole length
+  (congestion picture of step 3).
+* The clock tree of ``clk`` spreads the port registers over 355 ps at SS
+  (design review row D3).
+* The back end of the final step is recorded below once it ends.
