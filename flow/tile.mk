@@ -136,11 +136,11 @@ $(TILE)/route.odb: $(TILE)/route.stamp | $(TILE)/cts.odb
 # The tile still overflows its channels, so the detailed route is written
 # however many violations it leaves, and sign-off judges it. With
 # TILE_CLEAN_ROUTE=1 the stage stops instead when any are left.
-# On a route that overflows, each of the router's repair iterations takes
-# over ten minutes and leaves tens of thousands of violations, so the route
-# stops after the first three while the tile is open. Empty runs them all.
+# On a route that overflows, the router's first pass left 65,862 violations
+# and its next repair iteration 761,217 after 19 minutes, so the route stops
+# after the first pass while the tile is open. Empty runs every iteration.
 TILE_CLEAN_ROUTE := 0
-TILE_ROUTE_ITERATIONS := 3
+TILE_ROUTE_ITERATIONS := 1
 
 $(TILE)/final.stamp: $(TILE)/route.stamp FORCE
 	$(call input_stamp,$(THREADS) $(REPAIR_CORNERS) clean=$(TILE_CLEAN_ROUTE) iterations=$(TILE_ROUTE_ITERATIONS), \
