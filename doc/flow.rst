@@ -427,9 +427,9 @@ its outputs however many violations are left, so that sign-off can run on
 them. ``make tile-final TILE_CLEAN_ROUTE=1`` stops the stage with an error
 instead, before the database is written, when any violation is left, and the
 run is then also judged on open nets. The switch is off by default while the
-tile is open. ``TILE_ROUTE_ITERATIONS`` limits the router's repair
-iterations. It is 1 while the tile overflows: on such a route the first pass
-left 65,862 violations and the next repair iteration 761,217 after 19 minutes
+tile is open. ``TILE_ROUTE_ITERATIONS`` limits the router's iterations. It
+is 0, the first pass alone, while the tile overflows: on such a route that
+pass left 65,862 violations and the next iteration 761,217 after 19 minutes
 (run tile-08). An empty value runs them all.
 
 The kit states no antenna rules, so the antenna check finds nothing and the

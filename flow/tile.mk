@@ -138,9 +138,10 @@ $(TILE)/route.odb: $(TILE)/route.stamp | $(TILE)/cts.odb
 # TILE_CLEAN_ROUTE=1 the stage stops instead when any are left.
 # On a route that overflows, the router's first pass left 65,862 violations
 # and its next repair iteration 761,217 after 19 minutes, so the route stops
-# after the first pass while the tile is open. Empty runs every iteration.
+# after the first pass (iteration 0) while the tile is open. Empty runs every
+# iteration.
 TILE_CLEAN_ROUTE := 0
-TILE_ROUTE_ITERATIONS := 1
+TILE_ROUTE_ITERATIONS := 0
 
 $(TILE)/final.stamp: $(TILE)/route.stamp FORCE
 	$(call input_stamp,$(THREADS) $(REPAIR_CORNERS) clean=$(TILE_CLEAN_ROUTE) iterations=$(TILE_ROUTE_ITERATIONS), \
