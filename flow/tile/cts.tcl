@@ -96,8 +96,9 @@ proc clock_buffer {name master loads} {
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
+  # the net takes its own name, since a netlist cannot hold a cell and a wire of one name
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   foreach load $loads {
