@@ -3,6 +3,11 @@
 # past its message about such nets.
 set allowed STA-3366
 
+# The second read of the tile's file gives the nets across the partitions'
+# edges whole and drops the partitions' parts of them (STA-3387). The
+# partitions' files are read again after it, which restores those parts.
+lappend allowed STA-3387
+
 # Without one level's parasitics the nets across the partitions' edges are
 # annotated on one side only, and the timer stops at loads that no resistor
 # joins to their driver. The check fails then in any case, so the run goes on
