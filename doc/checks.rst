@@ -213,47 +213,37 @@ The faulty netlists and parasitics are kept under
 Latest results
 --------------
 
-The checks ran at ``c2834e9``. The netlists are named with the first twelve
+The checks ran at ``990e9e4`` on the routed partition of run part-07 and the
+routed tile of run tile-08. The netlists are named with the first twelve
 digits of their SHA-256.
 
 ================ ============================================== ==========================================
 Check            Netlist                                        Result
 ================ ============================================== ==========================================
-``check-scan``   ``build/spmm_part/final.v`` (``5a3e164828a5``) pass, 4 chains of 959, 960, 959 and 960
+``check-scan``   ``build/spmm_part/final.v`` (``44470be74e37``) pass, 4 chains of 959, 960, 959 and 960
                                                                 flops
-``check-scan``   ``build/spmm_part/place.v`` (``911c354d45c5``) pass, the same chains
-``check-scan``   ``build/spmm_tile/place.v`` (``9668b0d82173``) fail, 4,247 flops of the top have no
-                 with the partition's ``final.v``               serial input and chain 4 is empty, as the
-                                                                tile is not yet stitched
-``check-xreset`` RTL, and RTL with ``build/spmm_part/final.v``  pass, 3,371 samples in each run,
-                                                                ``fab_in_ready`` high 91 core cycles after
-                                                                the release
-``check-vt``     ``build/spmm_part/final.v`` and ``final.def``  pass, SLVT 1,206 of 21,135 cells (5.7%)
-``check-vt``     ``build/spmm_part/place.v``                    pass, SLVT 1,881 of 18,776 cells (10.0%)
-``check-vt``     ``build/spmm_tile/place.v`` with the           pass, SLVT 4.4% of the top's 23,699 cells
-                 partition's ``final.v``                        and 5.4% of the tile's 108,239
-``flat-timing``  ``build/spmm_tile/place.v`` (``36e13f72bef2``) fail, no parasitics of the tile, and the
-                 with the partition's sign-off ``final.v``      partition's older than its rebuilt
-                 (``6e745ab0a96d``) and parasitics              ``final.def``
+``check-scan``   ``build/spmm_tile/final.v`` (``1d64a96f346e``) pass, 5 chains of 5,109, 5,114, 5,109,
+                 with the partition's ``final.v``               5,114 and 93 flops
+``check-xreset`` RTL, and RTL with ``build/spmm_part/final.v``  pass, 3,371 samples in each run
+``check-vt``     ``build/spmm_part/final.v``                    pass, SLVT 1,715 of 21,328 cells (8.0%)
+``check-vt``     ``build/spmm_tile/final.v`` with the           pass, SLVT 16.2% of the top's 34,235
+                 partition's ``final.v``                        cells and 10.4% of the tile's 119,547
+``flat-timing``  the sign-off netlists of both levels           fail, the timer stops at 34 loads of 21
+                 (``06952a2f748a``, ``46aca60259ce``) and their nets that no resistor joins to their
+                 parasitics                                     drivers, as the tile's route leaves nets
+                                                                open, so no figure is printed
 ================ ============================================== ==========================================
 
-Flat timing ran at ``56a6bae`` with the partition's extracted parasitics under
-all four instances and none for the tile, which is not yet routed. The tile's
-netlist is placed and has no clock tree, so each of its clocks is one
-unbuffered net with about 8.4 ns of slew at the flops. The slacks below come
-from that and are no figures of the design.
+The tile's route is kept after the detailed route's first pass and leaves
+1,325 nets open (run tile-08). Its parasitics, read with the partition's under
+all four instances, leave 46 drivers of the top unannotated (the nets whose
+metal reaches none of their pins among them) and none inside the partitions.
+Reading the tile's file a second time, after the partitions' files, gives the
+nets across the partitions' edges whole and drops the partitions' parts of
+them (STA-3387), which the partitions' files, read again after it, restore.
+The run was also made with each file read once: the timer stops at the same
+34 loads, so the second reading does not cause it.
 
-===== ====== =========== ============ =========== ============ =========== =======
-Mode  Corner Setup WNS   Setup TNS    Hold WNS    Hold TNS     Unannotated Partial
-===== ====== =========== ============ =========== ============ =========== =======
-func  SS     -2,335.6 ps -17,595.9 ns -2,144.8 ps -19,993.4 ns 26,990      2,787
-func  FF     -455.7 ps   -463.3 ns    -665.3 ps   -6,541.5 ns  26,990      2,787
-shift SS     -483.8 ps   -16.3 ns     -2,144.8 ps -19,964.6 ns 26,990      2,787
-shift FF     571.6 ps    0.0 ns       -665.3 ps   -6,491.5 ns  26,990      2,787
-===== ====== =========== ============ =========== ============ =========== =======
-
-Every unannotated driver is in the top. The partial ones are the 1,435 top
-drivers into the partitions and the 338 output drivers of each instance, and
-no driver inside a partition lacks parasitics.
-
-The scan check of the tile waits for the tile's scan stitch.
+Flat timing ran earlier at ``56a6bae`` on the placed tile without a clock tree
+and with the partition's parasitics alone. Those slacks came from clocks of
+about 8.4 ns of slew and were no figures of the design.

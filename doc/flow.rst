@@ -365,7 +365,7 @@ The tree of ``clk`` is built in two parts. Its sinks are split by where they
 stand into six groups: the west column, the south strip, each horizontal arm
 and each vertical arm. Below each group's tap the script builds three levels
 itself: a BUFx4f leaf for every 16 sinks in order along the group's long side,
-a BUFx8 middle buffer for every 8 leaves, and a BUFx16f tap, each at the centre
+a BUFx8 middle buffer for every 8 leaves, and a BUFx16f tap, each at the center
 of its loads and each joined to the region in which it stands, since the
 regions fence the channels. The partitions' clock pins hang on the tap of
 their vertical arm, because their own trees (about 130 ps at SS in their

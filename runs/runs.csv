@@ -14,3 +14,8 @@ part-05,6331273,spmm_part,route,10.1,0.0,6.3,0,0,8673,20899
 tile-06,2fa8e4d,spmm_tile,global route,-142.2,-6129.0,-,192132,-,10614,27221
 part-06,5329fbb,spmm_part,route,26.6,0.0,9.7,0,0,8671,20910
 tile-07,541b43c,spmm_tile,placement,-588.2,-84386.7,-,196942,-,-,29715
+part-07,dd01cbe,spmm_part,route,5.2,0.0,7.6,0,0,8718,21328
+part-09,dd01cbe,spmm_part,sign-off,9.0,0.0,9.1,0,0,8718,21328
+tile-08-step3,d22ade2 with seven-track pins,spmm_tile,global route,-202.9,-25118.3,-,94939,-,-,-
+tile-08-step4,d22ade2 with 24 center bits,spmm_tile,global route,-420.6,-92941.4,-,98747,-,-,-
+tile-08,990e9e4 on the RTL of 003fc66,spmm_tile,route,-130.3,-7055.0,-54.2,122171,91372,-,32062

@@ -122,6 +122,13 @@ peak arm demand south 707, north 704, west 951 and east 842 wires against 757,
 757, 706 and 706 free tracks. Horizontal wires were also routed over the east
 partitions, where no horizontal layer is free.
 
+One more placement was tried on this RTL without the site of padding on
+either side of each cell, to leave room in the arms for repair buffers. It was
+worse at every stage: placed setup -237.2 ps (against -188.7 ps), -245.0 ps
+after the tree (against -154.7 ps), -496.5 ps and 129,597 overflowing tracks
+after the global route (against -427.4 ps and 122,171), with the west arm at
+982 wires. The padding stays.
+
 Open
 ----
 

@@ -81,9 +81,3 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous pins, each through a two-flop synchronizer in its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops are links of their scan chains, which the scan shift simulation tests"

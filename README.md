@@ -14,31 +14,32 @@ two directory SRAMs.
 ## Targets and results
 
 Figures come from the runs named beside them, recorded in `runs/`. The
-partition's sign-off figures are from the whole run of part-06 (layout of
-`5329fbb`, recorded at `91a7946`), which passed again unchanged at `720b322`.
-The bench figures are from that run's bench. Tile figures are placement and
-global-route estimates, since the tile is not routed.
+partition's sign-off figures are from the whole run part-09 (layout of
+`dd01cbe`, the same as at `003fc66`, recorded in `runs/signoff.csv` at
+`8add7d2`). Bench, coverage and mutant figures are from the function run at
+`003fc66`. Tile figures are from run tile-08 at `990e9e4` and later, on the
+partition's abstract and the memories' typical-only views, so they are
+estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV, partition | 909 ps | +29.0 ps slack | part-06 sign-off |
-| Hold at FF, partition | 0 ps | +9.7 ps slack | part-06 sign-off |
-| Scan shift, setup at SS, partition | 10 ns | +4,218 ps slack | part-06 sign-off |
-| Core clock, tile (placed, ideal clocks) | 909 ps | -588 ps slack (-267 ps before the link stages) | tile-07 |
-| Config clock, tile | 5 ns | not routed | open |
+| Core clock, setup at SS with 5% OCV, partition | 909 ps | +9.0 ps slack | part-09 sign-off |
+| Hold at FF, partition | 0 ps | +9.1 ps slack | part-09 sign-off |
+| Scan shift, setup at SS, partition | 10 ns | +4,191 ps slack | part-09 sign-off |
+| Core clock, tile, routed | 909 ps | not judged by sign-off (its extraction of the open route cannot be read back); -130.3 ps setup at SS and -54.2 ps hold at FF on the flow's own extraction (estimate) | tile-08 |
 | Sustained rate, rows of four blocks | 64 MACs/cycle | 64.0 | bench `workload` |
 | Sustained rate, rows of five and eight blocks | 64 MACs/cycle | 64.0 and 64.0 | bench `rows5`, `rows8` |
 | Whole-vector rate with the drain (no target) | none | 42.5 MACs/cycle | bench `workload` |
 | Randomly spread rows (no target) | none | 35.0 MACs/cycle | bench `random` |
 | Product to accumulator latency, all 16 pairs and 8 banks | at most 9, equal | 7 cycles, equal | `tests/test_latency.py` |
-| SLVT share | at most 32% of cells | 7.9% partition (routed), 13.3% top's own cells and 9.3% whole tile (placed) | `make check-vt` at `720b322`, part-06 and tile-07 |
-| Partition utilization, near-square | 54% | 53% by the floorplan's core, 127.44 um square (sign-off reads 62.1% by its rows) | part-06 |
+| Coverage at the tile | 90% lines and branches | 100% lines, 99.7% branches | function run |
+| SLVT share | at most 32% of cells | 8.0% partition, 16.2% of the top's own cells, 10.4% of the whole tile (routed) | `make check-vt` |
+| Partition utilization, near-square | 54% | 54% by the flow on the final placement, 127.44 um square core (sign-off reads 62.4% by its rows) | part-07, part-09 |
 | Channel width | at most 12 um | 11.976 um | `make tile-check` |
-| Static IR drop, partition share | 1.0% | 0.67% (estimate) | part-06 sign-off |
-| Static IR drop, top share | 1.5% | 1.27% (estimate, placed tile) | tile-05 |
-| Tile global route, channel arms | no overflow | 196,942 overflowing edges, arms at 109% to 128% of their tracks | tile-07 |
-| Partition cells (estimate 26,000) | none | 17,424 synthesized, 20,910 placed | part-06 |
-| Top cells (estimate 15,000) | none | 17,778 synthesized, 29,715 placed with repair | tile-07 |
+| Static IR drop, partition share | 1.0% | 0.67% (estimate) | part-09 sign-off |
+| Tile global route, channel arms | no overflow | 122,171 overflowing tracks; peak arm demand 707, 704, 951 and 842 wires against 757, 757, 706 and 706 | tile-08 |
+| Partition cells (estimate 26,000) | none | 17,424 synthesized, 21,328 routed | part-09 |
+| Top cells (estimate 15,000) | none | 32,062 placed with repair and loops | tile-08 |
 
 Power and drop rest on the memories' typical-only views and the power that the
 specification gives for them, so they are estimates. So is every slack on a
@@ -46,42 +47,44 @@ path through a memory.
 
 ## Status
 
+The RTL is frozen at `003fc66` (`runs/rtl-freeze.rst`).
+
 Closed:
 
 * The full-size RTL of both levels (16 lanes, set from the first synthesis
   counts in `runs/lanes.rst`) passes the tile bench in every run, with
   coverage and the mutant bars met.
 * `spmm_part` is placed, routed and signed off: `SIGNOFF PASS spmm_part`,
-  whole, in both modes (run part-06). Its hand-off views build with
+  whole, in both modes (run part-09). Its bus pins are split by lane between
+  its two crossbar edges (run part-07). Its hand-off views build with
   `make handoff-part`.
+* The tile is carried to a merged GDS with the partition's GDS in its four
+  placements (`make tile-gds`), with a clock tree built by the flow under six
+  taps that holds the port registers within 62 ps before routing.
 * The latency of all 16 pairs, the throughput on rotated rows, the scan shift
-  through the partition's chains and the placed tile's chains, the four-state
-  reset check and the Vt mix pass their own checks (`doc/checks.rst`).
+  through every chain of both routed levels, the four-state reset check and
+  the Vt mix pass their own checks (`doc/checks.rst`).
 
 Open:
 
-* The tile does not route. Every channel arm between the partitions needs more
-  tracks than its 12 um hold (review finding R2 fails, `doc/design_review.rst`).
-  The plan's fallback does not cure it, because each crossbar source drives
-  one bus to all four destinations. A change of the crossbar's structure is
-  needed and has to be reviewed before it is built. A first candidate, a
-  diagonal stage through the strips, was reviewed on paper and rejected; the
-  review's findings and the two directions it favours are in
-  `doc/design_review.rst`.
-* The tile's placed timing misses by up to 588 ps. Register stages now give
-  every link between the west column and a partition's control pins a cycle
-  of its own, but the reset broadcast and the crossbar arbitration still cross
-  the tile in one cycle, and the regions leave no free room in the arms (run
-  tile-07). The first clock tree's skew is far over its bound (run tile-06).
-* Because the tile is not routed, the tile's sign-off, its GDS, the flat
-  timing across both levels and the tile's hand-off views are open. The first
-  `make signoff` (run signoff-01) passed every step but those two: the tile's
-  sign-off, whose checks after the function group cannot run without a routed
-  database, and the flat timing, which has no tile parasitics and whose port
-  query through a partition still has to be mended.
-* RTL freeze is not declared, since the crossbar change above is still to come.
-* The tile is **not signed off**. `signoff/pending` lists each of the tile's
-  open checks and the flat timing, with their causes.
+* The tile does not route clean. The crossbar was split by lane between the
+  two channels and the far branches of the inner bits looped over the
+  partitions through the strips (`doc/design_review.rst`, rows D1 to D4, run
+  tile-08). That brought the arms from 109%-128% of their tracks to 86%-109%
+  of them in the global route from placement, but after the clock tree and
+  repair the horizontal arms again need up to 135%, because repair buffers
+  find no room beside their drivers in the full arms. The detailed route is
+  kept after its first pass and leaves 91,372 violations.
+* The tile misses timing: -130 ps of setup at SS and -54 ps of hold at FF on
+  the flow's extraction of that route, most of the setup on the crossbar's
+  loop paths. The sign-off's timing, power and drop checks and the flat
+  timing across both levels could not judge it, because the route leaves nets
+  open.
+* The tile is **not signed off**. Its whole sign-off run (tile-08) passed the
+  function, equivalence, structure, crossings, placement, grid and macro
+  checks, and the gate-level simulation of the routed netlist. Routing, LVS,
+  DRC and every check that reads its parasitics fail; `signoff/pending` lists
+  each with its figure and cause.
 
 ## Building and testing
 
