@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+tile_hook handoff
 
 read_db $tile_dir/final.odb
 set ::clock_tree_built 1
