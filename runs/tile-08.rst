@@ -129,6 +129,52 @@ after the tree (against -154.7 ps), -496.5 ps and 129,597 overflowing tracks
 after the global route (against -427.4 ps and 122,171), with the west arm at
 982 wires. The padding stays.
 
+Static drop
+-----------
+
+The sign-off's drop check could not run on the route (``signoff/pending``), so
+the placed tile was analysed with ``make tile-ir`` (an estimate): the plan's
+power for the partitions and the directory strips, the timing's default
+activity for the top's own cells, 312 mW in all (245 mW in tile-07), fed at
+the M9 bump sites at the slow corner's 0.63 V. The worst drop per 41 um square,
+in mV:
+
+VDD, worst 131.9 mV (20.9%):
+
+=========== ===== ===== ===== ===== ===== ===== ===== =====
+y \ x (um)      0    41    82   123   164   205   246   287
+=========== ===== ===== ===== ===== ===== ===== ===== =====
+287            40    16    24    25    58    25    24     2
+246            24     -     -     -    64     -     -     3
+205             6     -    11     -    26     -    12     2
+164             7     -     -     -    17     -     -     3
+123            12    24    18    49   132    65    19    26
+82             13    24     -     -    23     -     -     1
+41              3    13     8     -    18     -     7     2
+0               7    34    19    21    52    17    17     3
+=========== ===== ===== ===== ===== ===== ===== ===== =====
+
+VSS, worst 85.6 mV (13.6%):
+
+=========== ===== ===== ===== ===== ===== ===== ===== =====
+y \ x (um)      0    41    82   123   164   205   246   287
+=========== ===== ===== ===== ===== ===== ===== ===== =====
+287            53    19    22    23    59    23    24     8
+246            34     -     -     -    67     -     -     3
+205             9     -     6     -    23     -     9     2
+164             8     -     -     -    14     -     -     3
+123            37    24    18    29    86    47    18    37
+82             21    10     -     -    16     -     -     2
+41              3     7    11     -    16     -     9     2
+0               4    38    18    19    53    14    15     1
+=========== ===== ===== ===== ===== ===== ===== ===== =====
+
+The drop was 0.91% and 1.27% on the placement of tile-07. It now peaks at the
+mouth of the east arm (193.8, 153.1 um), where repair buffers that found no
+room beside their drivers pile up at the end of the arm's rows, next to the
+crossing, which has no rows and no rails. Both the drop and the routing
+overflow call for room in the arms.
+
 Open
 ----
 
