@@ -129,6 +129,14 @@ after the tree (against -154.7 ps), -496.5 ps and 129,597 overflowing tracks
 after the global route (against -427.4 ps and 122,171), with the west arm at
 982 wires. The padding stays.
 
+A third try left out the setup repair of the placement stage, which had put
+1,150 of its buffers into the south-west corner's horizontal half alone, so
+that the tree's repair would place fewer with better wires. The placement held
+885 fewer cells, but the tree's repair added them back where the arms had room:
+-333.1 ps and -57.5 ns after the tree, then -621.8 ps and 169,192 overflowing
+tracks after the global route, with the vertical arms at 117% and 130%. The
+placement's setup repair stays.
+
 Static drop
 -----------
 
