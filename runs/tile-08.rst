@@ -106,13 +106,17 @@ The final run (``make tile-gds`` at ``8d714ac`` on the RTL of ``003fc66``):
 
 ======================== ============ ============ ============
 Figure                   clock tree   global route detailed
-                         and repair   and repair   route
+                         and repair   and repair   route, first
+                                                   pass
 ======================== ============ ============ ============
-worst setup, SS          -154.7 ps    -427.4 ps    see below
-total negative setup     -18.3 ns     -100.8 ns
-worst hold, FF           +1.4 ps      -220.0 ps
-overflow                 \-           122,171
+worst setup, SS          -154.7 ps    -427.4 ps    -130.3 ps
+total negative setup     -18.3 ns     -100.8 ns    -7.1 ns
+worst hold, FF           +1.4 ps      -220.0 ps    -54.2 ps
+overflow or violations   \-           122,171      91,372
 ======================== ============ ============ ============
+
+The routed figures are the flow's own, on its extraction of a route with
+opens, and are estimates.
 
 After the tree and its repair the port registers of ``clk`` lie within 61.7 ps
 at SS (mean 392.6 ps) and the partitions' clock pins within 3.0 ps
@@ -183,11 +187,50 @@ room beside their drivers pile up at the end of the arm's rows, next to the
 crossing, which has no rows and no rails. Both the drop and the routing
 overflow call for room in the arms.
 
+Detailed route and sign-off
+---------------------------
+
+The first pass of the detailed route left 65,862 violations, and the next
+iteration raised them to 761,217 in 19 minutes, so the route is kept after the
+first pass (``TILE_ROUTE_ITERATIONS``). The stage wrote 91,372 violations,
+the GDS merge placed the partition in its four orientations with every via of
+the DEF, and the whole sign-off run of the tile (``signoff run
+signoff/spmm_tile.toml``, 70 minutes) gave:
+
+======================== ==========================================================
+Check                    Result
+======================== ==========================================================
+lock, size, design,      pass
+bench, coverage, mutants
+equiv, rtl, structure    pass, the routed netlist proved equal to the RTL
+crossings                failed on a shift-mode entry that matched nothing; with
+                         it taken out of the configuration, a run of the check
+                         alone passed
+gatesim                  pass, the bench on the routed netlist
+placement, grid, macros  pass
+routing                  3 of 49 items, 1,325 open signal nets
+lvs                      253 shorts (VDD to VSS among them) and 1,280 open nets
+drc                      5,125 violations in 12 rule classes, 4,721 of them in the
+                         horizontal channel
+parasitics and timing,   not judged: the extraction writes two nets whose metal
+power, ir                reaches none of their pins with an empty connection
+                         section, and the timer stops there (STA-1670)
+levels                   the partition's run had judged another build of its GDS
+record                   no row of the tile in ``runs/signoff.csv``
+======================== ==========================================================
+
+Every miss stands in ``signoff/pending`` with its figure. The flat timing
+across both levels stops at 34 loads of 21 nets across the partitions' edges
+that the route leaves open.
+
 Open
 ----
 
-* The horizontal arms overflow the router's reserve over their whole length
-  (congestion picture of step 3).
-* The clock tree of ``clk`` spreads the port registers over 355 ps at SS
-  (design review row D3).
-* The back end of the final step is recorded below once it ends.
+* The horizontal arms: the crossbar's cells fill 52% of each half, and the
+  placement's repair added 1,640 buffers to the south-west corner's half
+  (1,150 of them from setup repair), so repair and clock buffers find no room
+  beside their drivers. The arms overflow, the route
+  detours and the drop peaks at their mouths. The next step has to give the
+  arms room, for which the channels' width leaves no margin.
+* The loop paths: about 400 um of wire between the skid and the destination's
+  register in one cycle.
