@@ -50,7 +50,9 @@ row. The bench results are those of the sign-off runs recorded in
        south strips. If an arm overflows, the diagonals move to the strips
        with one more stage for every pair.
      - flow run tile global route
-     - failed, arm demand 109% to 128% of the free tracks (run tile-07)
+     - failed, arm demand 109% to 128% of the free tracks (run tile-07);
+       86% to 109% with the crossbar split by lane and looped (rows D1 to D4),
+       but 93% to 135% after the tree's and the route's repair (run tile-08)
    * - R3
      - medium
      - The tile draws about 250 mW in 0.11 mm2, and about 120 mW of it
@@ -60,7 +62,8 @@ row. The bench results are those of the sign-off runs recorded in
      - Bumps start at a 20 um pitch per rail. The first drop analysis sets the
        pitch and the M8/M9 width over the band.
      - flow run power and drop analysis
-     - partition passed, 0.67% (part-05, estimate); top open
+     - partition passed, 0.67% (part-09, estimate); top failed, 20.9% at the
+       east arm's mouth on the placed tile (run tile-08, estimate)
    * - R4
      - medium
      - An outline sized for 54% on the synthesis netlist reaches 57% to 61%
@@ -202,7 +205,7 @@ row. The bench results are those of the sign-off runs recorded in
      - bench run rows5
      - passed, 64.0 MACs a cycle
 
-R2 stays open. The plan's fallback of moving the diagonal buses to the strips
+R2 stays open, and so does R3 at the top. The plan's fallback of moving the diagonal buses to the strips
 does not empty the arms' mouths, because each skid drives one bus to all four
 destinations (the floorplan note, section on channel arms). The next step is a
 change of the crossbar's structure, which has to pass the same review before

@@ -312,7 +312,11 @@ the register stages
 =========================================== ======= ======= ======= =======
 
 With either plan every arm overflows in the global route, so the channel
-check that the design review asked for fails. With the partition's present
+check that the design review asked for fails. The crossbar split by lane with
+its loops (section Crossbar) brought the peak demand from placement to 632,
+675, 688 and 662 wires against the same tracks, but after the clock tree and
+the repairs of the tree and the route it rose again to 707, 704, 951 and 842
+(run tile-08), because the repairs' buffers find no room in the full arms. With the partition's present
 pins the vertical arms need 60% to 70% more tracks than they have. Splitting
 the buses by bit halves brings the mouths close to the 512 wires that the
 buses need, and the rest is repair buffers, arbitration and the dispatch,
