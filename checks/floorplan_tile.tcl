@@ -187,8 +187,14 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
+  if {$wire ne "NULL" && [overlaps [box_of [$wire getBBox]] $keepout_box]} {
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        continue
+      }
       set layer [$shape getTechLayer]
       if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $highest &&
           [overlaps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $keepout_box]} {
@@ -265,7 +271,13 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      continue
+    }
     set layer [$shape getTechLayer]
     if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $highest} {
       lappend bad "[$net getName] on [$layer getName]"

@@ -184,6 +184,8 @@ Check            Input                                        Verdict
                  raised
 ``check-vt``     ``place.v`` with a cell of an unknown name   ``cell INVx1_UNKNOWN is neither a kit cell, a kit
                                                               macro nor a module``
+``tile-check``   the routed ``final.def`` with an M2 wire     ``keepout_routing: FAIL, signal metal inside:
+                 added to net ``_0001_`` inside the keep-out  _0001_``
 ``flat-timing``  the placed tile without parasitics, with the ``the tile's wires are unannotated, for want of
                  partition's                                  its parasitics``
 ``flat-timing``  the tile's netlist with ``u_part_2`` removed every run stops at the link, on 338 undriven nets
@@ -228,6 +230,8 @@ Check            Netlist                                        Result
 ``check-vt``     ``build/spmm_part/final.v``                    pass, SLVT 1,715 of 21,328 cells (8.0%)
 ``check-vt``     ``build/spmm_tile/final.v`` with the           pass, SLVT 16.2% of the top's 34,235
                  partition's ``final.v``                        cells and 10.4% of the tile's 119,547
+``tile-check``   the routed ``build/spmm_tile/final.def``       pass, all eleven checks, the keep-out and
+                                                                routing layers read from the wires
 ``flat-timing``  the sign-off netlists of both levels           fail, the timer stops at 34 loads of 21
                  (``06952a2f748a``, ``46aca60259ce``) and their nets that no resistor joins to their
                  parasitics                                     drivers, as the tile's route leaves nets
