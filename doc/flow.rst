@@ -348,7 +348,8 @@ Target              Script                           Result
 ``tile-gds``        ``flow/tile.mk``,                ``final.gds``,
                     ``flow/tile/gds.py``             ``doc/images/spmm_tile.png``
 ``tile-ir``         ``flow/tile/ir.tcl``             ``reports/ir_estimate.rpt``
-``tile-check``      ``checks/floorplan_tile.tcl``    ``place.check``
+``tile-check``      ``checks/floorplan_tile.tcl``    ``place.check``, and ``final.check``
+                                                     on the routed tile
 =================== ================================ ====================================
 
 From the clock tree on, every stage loads the slow and fast corners
@@ -402,8 +403,8 @@ Global route
 ------------
 
 The global route starts from the clock tree's database, on M2 to M7 with 25%
-of each layer's tracks in reserve. The channels overflow until the crossbar's
-structure changes, so the route is kept with its overflow.
+of each layer's tracks in reserve. The horizontal arms still overflow (run
+tile-08), so the route is kept with its overflow.
 ``reports/congestion.rpt`` lists the overflowing edges and ``congestion.png``
 draws them over the partitions. Timing is repaired on the global routes at
 both corners with the margins above, and the nets that the repair and the
