@@ -28,3 +28,45 @@ The routed slack is the flow's own. The bundle lanes on the north edge now
 arrive up to 120 um from the bank columns by the east edge, which costs the
 port paths setup slack. The partition was built twice from the same inputs,
 in two folders, and gave the same routed DEF and abstract byte for byte.
+
+Static drop
+-----------
+
+The whole sign-off run part-09 of this layout (``SIGNOFF PASS spmm_part``)
+analysed the drop with the bench's workload activity and the memories' power
+from the limits, fed over the partition's 30 supply pin shapes on M6 at
+0.7 V: 4.68 mV on VDD and 4.62 mV on VSS, 0.67% against the partition's share
+of 1.0% (an estimate, on the memories' typical-only views). The worst drop per
+16.5 um square, in mV:
+
+VDD:
+
+=========== ===== ===== ===== ===== ===== ===== ===== =====
+y \ x (um)      0    16    32    49    65    82    98   115
+=========== ===== ===== ===== ===== ===== ===== ===== =====
+115             -   0.7   0.5   1.0   1.0   1.0   0.4   0.4
+98            1.3   0.0   0.9   0.5   0.8   0.5   4.7   4.7
+82              -   0.1   1.3   1.1   0.4   1.1   0.9   1.2
+65              -   0.0   0.5   0.9   0.9   0.7   4.6   4.6
+49              -   0.0   0.5   0.6   0.7   0.5   1.1   1.4
+32            0.9   0.0   0.9   0.3   0.5   1.1   4.7   4.7
+16              -   0.0   0.1   0.1   0.0   0.5   1.2   0.6
+0               -   0.0   0.0   0.0   0.0   0.0   4.6   4.6
+=========== ===== ===== ===== ===== ===== ===== ===== =====
+
+VSS:
+
+=========== ===== ===== ===== ===== ===== ===== ===== =====
+y \ x (um)      0    16    32    49    65    82    98   115
+=========== ===== ===== ===== ===== ===== ===== ===== =====
+115             -   1.0   0.6   0.8   0.7   0.7   0.5   0.4
+98            1.3   0.0   0.9   0.5   0.9   0.6   4.6   4.3
+82              -   0.1   1.6   0.7   0.4   1.0   1.2   0.9
+65              -   0.0   0.5   0.8   1.0   0.8   4.5   4.3
+49              -   0.0   0.5   0.6   0.7   0.6   1.0   1.5
+32            0.8   0.0   0.9   0.3   0.5   1.2   4.6   4.4
+16              -   0.0   0.2   0.1   0.0   0.5   1.1   0.6
+0               -   0.0   0.0   0.0   0.0   0.0   4.5   4.2
+=========== ===== ===== ===== ===== ===== ===== ===== =====
+
+The peaks lie on the two columns of accumulator banks along the east edge.
