@@ -13,13 +13,14 @@ two directory SRAMs.
 
 ## Targets and results
 
-Figures come from the runs named beside them, recorded in `runs/`. The
-partition's sign-off figures are from the whole run part-09 (layout of
-`dd01cbe`, the same as at `003fc66`, recorded in `runs/signoff.csv` at
-`8add7d2`). Bench, coverage and mutant figures are from the function run at
-`003fc66`. Tile figures are from run tile-08 at `990e9e4` and later, on the
-partition's abstract and the memories' typical-only views, so they are
-estimates.
+Figures come from the runs named beside them, recorded in `runs/`. The last
+`make signoff` (run signoff-02) rebuilt both levels from a clean checkout of
+`95f5bf0` and gave the same routed layouts, byte for byte, as the runs below.
+The partition's sign-off figures are from the whole run part-09 (recorded in
+`runs/signoff.csv` at `8add7d2`), which signoff-02 matched within the record's
+2%. Bench, coverage and mutant figures are from the function run at `003fc66`.
+Tile figures are from run tile-08, on the partition's abstract and the
+memories' typical-only views, so they are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,6 +38,7 @@ estimates.
 | Partition utilization, near-square | 54% | 54% by the flow on the final placement, 127.44 um square core (sign-off reads 62.4% by its rows) | part-07, part-09 |
 | Channel width | at most 12 um | 11.976 um | `make tile-check` |
 | Static IR drop, partition share | 1.0% | 0.67% (estimate) | part-09 sign-off |
+| Static IR drop, top share | 1.5% | 20.9% on VDD at the east arm's mouth (placed tile, default activity, estimate); not judged by sign-off | tile-08 |
 | Tile global route, channel arms | no overflow | 122,171 overflowing tracks; peak arm demand 707, 704, 951 and 842 wires against 757, 757, 706 and 706 | tile-08 |
 | Partition cells (estimate 26,000) | none | 17,424 synthesized, 21,328 routed | part-09 |
 | Top cells (estimate 15,000) | none | 32,062 placed with repair and loops | tile-08 |
@@ -60,7 +62,9 @@ Closed:
   `make handoff-part`.
 * The tile is carried to a merged GDS with the partition's GDS in its four
   placements (`make tile-gds`), with a clock tree built by the flow under six
-  taps that holds the port registers within 62 ps before routing.
+  taps that holds the port registers within 62 ps before routing. Both levels'
+  hand-off views build (`make handoff-part handoff-tile`), and `make signoff`
+  rebuilds both levels from a clean checkout to the same layouts.
 * The latency of all 16 pairs, the throughput on rotated rows, the scan shift
   through every chain of both routed levels, the four-state reset check and
   the Vt mix pass their own checks (`doc/checks.rst`).
@@ -80,11 +84,13 @@ Open:
   loop paths. The sign-off's timing, power and drop checks and the flat
   timing across both levels could not judge it, because the route leaves nets
   open.
-* The tile is **not signed off**. Its whole sign-off run (tile-08) passed the
-  function, equivalence, structure, crossings, placement, grid and macro
-  checks, and the gate-level simulation of the routed netlist. Routing, LVS,
-  DRC and every check that reads its parasitics fail; `signoff/pending` lists
-  each with its figure and cause.
+* The tile is **not signed off**. The last `make signoff` (run signoff-02)
+  ended with `SIGNOFF PASS spmm_part` and `SIGNOFF OPEN spmm_tile`: the tile
+  passed the function, equivalence, structure, crossings, placement, grid,
+  macro and levels checks and the gate-level simulation of the routed
+  netlist, while routing, LVS, DRC and every check that reads its parasitics
+  fail. `signoff/pending` lists each with its figure and cause, and the flat
+  timing, the one project check of that run that failed.
 
 ## Building and testing
 
