@@ -83,7 +83,8 @@ Open:
   the flow's extraction of that route, most of the setup on the crossbar's
   loop paths. The sign-off's timing, power and drop checks and the flat
   timing across both levels could not judge it, because the route leaves nets
-  open.
+  open. The first drop analysis of this layout, on the placed tile, reaches
+  20.9% at the east arm's mouth, where the repair buffers pile up (estimate).
 * The tile is **not signed off**. The last `make signoff` (run signoff-02)
   ended with `SIGNOFF PASS spmm_part` and `SIGNOFF OPEN spmm_tile`: the tile
   passed the function, equivalence, structure, crossings, placement, grid,
@@ -103,8 +104,10 @@ checks on the tile (bench, coverage, mutants), the partition flow through
 global placement with its floorplan check and the equivalence proof of that
 netlist against the RTL, and the early sign-off of both levels. `make signoff`
 rebuilds every level from a clean checkout to GDS, runs the sign-off command on
-each level and then the project's own checks (`doc/checks.rst`). Each stage of
-the flow is a make target (`doc/flow.rst`, `flow/tile.mk`).
+each level and then the project's own checks (`doc/checks.rst`), in about 70
+minutes on 8 threads (run signoff-02). Each stage of the flow is a make target
+(`doc/flow.rst`, `flow/tile.mk`). A picture of the routed tile is in
+`doc/images/spmm_tile.png`.
 
 Tools needed: the sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence tools listed with their versions in
