@@ -205,10 +205,10 @@ row. The bench results are those of the sign-off runs recorded in
      - bench run rows5
      - passed, 64.0 MACs a cycle
 
-R2 stays open, and so does R3 at the top. The plan's fallback of moving the diagonal buses to the strips
-does not empty the arms' mouths, because each skid drives one bus to all four
-destinations (the floorplan note, section on channel arms). The next step is a
-change of the crossbar's structure, which has to pass the same review before
+R2 stays open, and so does R3 at the top. The plan's fallback of moving the
+diagonal buses to the strips does not empty the arms' mouths, because each
+skid drives one bus to all four destinations (row C1 below). The next step is
+a change of the crossbar's structure, which has to pass the same review before
 it is built. One candidate gives each source a separate launch register for
 its diagonal destination, whose bus crosses the two partitions beside it on M7
 and turns in a strip, with one more stage for every pair (eight cycles, within
@@ -334,3 +334,78 @@ Cases worked through in the first review without a fault:
 * the fabric and register port budgets,
 * the partition pin count against 250 um of edge,
 * the top's cell estimate.
+
+Crossbar in the north strip
+---------------------------
+
+After run tile-08 the plan was revised so that the crossbar stands in the
+north strip instead of the channel arms, with its buses on M7 over the north
+partitions (*Engine specification*, section Floorplan, and *Tile floorplan*,
+sections North strip to Track budgets). The revision was reviewed on paper
+from the requirements and the revised plan only, before any run of it, and the
+plan was fixed for each of the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 34 12 7
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - N1
+     - high
+     - Over the north-east partition about 1,060 bus wires, about 530 from
+       each of the two partitions on that side, meet about 1,430 free M7
+       tracks west of the keep-out. The global router uses 75% of them, about
+       1,070, so the demand is 99% of the usable tracks before any detour, via
+       landing or repair.
+     - Every layer is budgeted against 75% of its free tracks, and M7 over
+       the north partitions is relieved as given in N3.
+     - flow run tile-09
+     - not run yet
+   * - N2
+     - high
+     - One layout serves all four placements, so the pin span that the
+       keep-out allows in the north-east placement (about 100 um from the
+       port corner) also holds in the north-west one. Straight columns over
+       the north-west partition then need 101% of the usable M7 tracks, and
+       spreading them over its whole width takes jogs of up to 35 um, about
+       280 wires along a horizontal arm.
+     - The bus pins span about 110 um, and the spread that remains is stated
+       and counted with the relief of N3 (*Tile floorplan*, section Track
+       budgets).
+     - flow run tile-09, the horizontal arms beside M7
+     - not run yet
+   * - N3
+     - medium
+     - The relief through the north arm of the vertical channel cannot be
+       reached, because the bus pins face the horizontal channel and only
+       jogs of a few micrometres were allowed. The keep-out also starts 2.8 um
+       above the north-east partition, so M7 over the partition's far 32 um
+       is open, which the plan did not count.
+     - About 150 wires of each side jog up to 16 um into the crossing and run
+       up the north arm, which keeps about 270 usable tracks for the control
+       links. The columns under the keep-out turn west in the 2.8 um gap
+       (about 120 usable tracks). M7 over each north partition then stands
+       near 75% of its usable tracks. The top's M7 straps can stop at the
+       partitions' edges if the M8 straps land on the partitions' M6 straps
+       through stacked vias.
+     - flow run tile-09 and the floorplan check on the routed tile
+     - not run yet
+
+Run tile-09 is the first global route of the revised floorplan, on a stand-in
+abstract with the new pins. Before the clock tree it measures M7 over each
+north partition, the north arm, the gap, the middle of the strip and every arm
+against 75% of their free tracks. The floorplan check on the routed tile holds
+the keep-out clear on every layer through M7, so no column that turns west
+under it may leave the gap.
+
+The review found no fault in the strip's area (about 3,200 flops, near 25% of
+it), its horizontal tracks (1,056 wires across its middle on about 1,660
+usable), the pins and via landings, every top stage at the slow corner (the
+longest strip wire about 245 um), the arbitration loop and the fan-out of its
+selects, the registered ready, the latency of seven cycles for all 16 pairs,
+hold across the partition boundary and the scan chains.

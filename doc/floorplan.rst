@@ -6,9 +6,10 @@ hardened partition ``spmm_part`` form a 2 x 2 array with 12 um channels, and
 each partition turns its port corner to the channel crossing in the middle of
 the array. The two directory strips stand in a column west of the array, next
 to the fabric ports. A strip of 15 um south of the array holds the register and
-test logic, and a strip north of it holds the 35 x 35 um keep-out of the
-thermal diode and process monitor. The crossbar stands in the channels around
-the crossing, and only wires pass through the crossing itself.
+test logic. The strip north of the array holds the crossbar and, at its east
+end, the 35 x 35 um keep-out of the thermal diode and process monitor. The
+crossbar's buses leave the partitions into the horizontal channel and run on
+M7 over the north partitions into the strip.
 
 The floorplan is built by ``flow/tile/floorplan.tcl``, which finds every macro
 and partition by query and derives the positions below from their sizes. The
@@ -64,8 +65,8 @@ inside the channel, because the snap can move a copy by up to that much, and
 the floorplan stops if either channel then measures more than 12 um. Both
 channels measure 11.976 um.
 
-In every placement the partition's north edge faces a horizontal channel arm
-and its east edge a vertical one. A mirror in y keeps a horizontal pin on its
+In every placement the partition's north edge faces the horizontal channel and
+its east edge the vertical one. A mirror in y keeps a horizontal pin on its
 track only when every horizontal pin layer has the same offset in the pitch
 that both share. The platform's M4 tracks start at 0.012 um in a pitch of
 0.048 um and its M6 tracks at 0.016 um in a pitch of 0.064 um, so MX and R180
@@ -74,6 +75,31 @@ must therefore use one horizontal layer, M4. The floorplan stops with a
 message when any edge of the partition's view carries pins on two layers, so
 that no run places an abstract whose mirrored copies cannot hold their pins on
 track.
+
+Partition pins
+--------------
+
+Every bus pin of the partition stands on its north edge, from the port corner
+outward, and the control pins stand on the south half of its east edge:
+
+========= ====================================== ===== ===== =====================
+Group     Pins                                   Count Edge  Place
+========= ====================================== ===== ===== =====================
+handshake ``prod_ready``, ``prod_valid``,        19    north nearest the port
+          ``prod_cblk[7:0]``, ``acc_valid``,                 corner, in this
+          ``acc_cblk[5:0]``, ``acc_slot``,                   order, on M5
+          ``acc_slot_req``
+bus data  ``prod_data[i]`` and ``acc_data[i]``   512   north after them, on M5
+          side by side, for ``i`` from 0 to 255
+control   ``act_*``, ``drain_*``, ``reg_*``,     169   east  south half, on M4
+          ``scan_*``, ``clk``, ``rst_n``
+========= ====================================== ===== ===== =====================
+
+The 531 bus pins take about 110 um of the north edge, about 0.21 um apart. That
+spacing is an average, because the pins stand on M5 tracks (0.048 um), four or
+five tracks apart. The handshake, block and slot pins come first, next to the
+crossbar's control at the middle of the strip, and both wires of a bit reach
+the strip in one column.
 
 West column
 -----------
@@ -96,6 +122,121 @@ drain start stay free, because their inputs come from the crossbar and from
 both ends of the vertical channel. A further region holds both halves of the
 register bridge and ``tile_regs`` in the south strip under the south-west
 partition, next to the register port.
+
+North strip
+-----------
+
+The crossbar stands in the north strip, 37.8 um tall between the partitions'
+north edges (y = 290.52 um) and the die edge, from the west edge to the
+keep-out. East of the west column the strip has 243.3 x 37.8 = about 9,000 um2.
+It holds the four source skids and the four destinations' arbiters,
+multiplexers and output registers, about 3,200 scan flops (four skids of 2 x
+264 and four output registers of 264) and about 2,200 um2 with their
+multiplexers and buffers. The strip is then near 25% full.
+
+Bit ``i`` of every skid and every destination stands above the columns of bit
+``i``, so the wires of a bit run along the strip only between the west and the
+east pair of columns. The arbiters and the skid control stand at the middle of
+the strip above the vertical channel, within about 110 um of every bit. Each
+top stage is one wire of at most about 250 um: from a partition's port
+register up to the skid, from the skid along the strip to the destination's
+output register, and from there down to the destination partition.
+
+The first layout placed the crossbar in the channel arms at the port corners,
+split by lane between the two channels, with the far branches of the inner
+bits looped through the strips. The arms held about 800 crossbar flops per
+corner at 52% of their area, so repair found no room beside its drivers, and
+after repair the global route needed 93% to 135% of each arm's tracks (run
+tile-08, estimates). The revised floorplan has no loops and no crossbar cell
+in the channels.
+
+Channels
+--------
+
+The horizontal channel carries hops. Each bus wire leaves its pin, climbs to
+M7 within the channel and runs north over the north-west or north-east
+partition into the strip. A wire of a south partition crosses the channel
+first. The vertical channel holds the control links (section Register stages)
+and no crossbar cell.
+
+About 150 wires of each side, those of the pins nearest the port corner, jog
+up to 16 um along the horizontal channel into the crossing and run up the north
+arm of the vertical channel instead, so that M7 over the north partitions is
+relieved. At 0.21 um a pin, 16 um holds about 75 pins of each of the side's two
+partitions. The crossing is a placement blockage, and its rows are cut out with
+those of the keep-out, because repair buffers placed there would add their
+wires to every arm's mouth.
+
+In the north-east placement the pins reach about 193.75 + 110 = 304 um, past
+the keep-out's west edge at x = 293.32 um. About 10 um of pins, about 50 of the
+north-east partition and 50 of the south-east one, lie under the keep-out. The
+keep-out starts 2.8 um above the north-east partition, so M7 over the
+partition's far 32.2 um is open. The columns under the keep-out run north on
+it and turn west on M2, M4 and M6 in that 2.8 um gap before they enter the
+strip.
+
+Track budgets
+-------------
+
+Every layer is budgeted against 75% of its free tracks, which is what the
+global router uses. A wire runs along a channel arm on the layers whose tracks
+run that way, and over a partition on M7 only. Each arm is 11.976 um wide:
+
+======== ========== =============== ============= =================================
+Layer    Pitch (um) Vertical arm    Horizontal    Notes
+                                    arm
+======== ========== =============== ============= =================================
+M1       0.036      332             \-            cell pins only, no routing
+M2       0.036 [#]_ \-              310           41 tracks under the cell rails
+M3       0.036      332             \-
+M4       0.048      \-              250
+M5       0.048      250             \-
+M6       0.064      \-              187
+M7       0.064      187             \-            11 tracks under two supply straps
+free                758             706
+======== ========== =============== ============= =================================
+
+.. [#] Seven tracks in each 0.27 um row, one of which lies under the rail.
+
+Each bit puts four wires over a north partition, the product and the bundle of
+the south and of the north partition of that side, so about 1,060 bus wires
+run north over each north partition. The top's M7 straps take about 7% of M7
+there. Over the 99.6 um of the north-east partition west of the keep-out that
+leaves about 1,430 free and 1,070 usable M7 tracks, and straight columns would
+need 99% of them. The north arm takes about 150 wires of each side and the gap
+under the keep-out about 100 of the east side, and the rest spread evenly over
+the 99.6 um. Over the north-west partition the other wires, about 910, stand
+in straight columns over the pins' 110 um. In the strip every bit sends four
+wires across the line above the vertical channel, 1,056 in all. The plan's
+budgets are:
+
+================================ ====== ======= ========== ==========
+Resource                         Free   Usable  Wires      Share of
+                                                           usable
+================================ ====== ======= ========== ==========
+M7, north-east, straight columns 1,430  1,070   1,060      99%
+M7, north-east, with the relief  1,430  1,070   about 810  near 75%
+M7, north-west, over 110 um      1,600  1,200   about 910  76%
+north arm                        758    568     300 jogged 53%
+horizontal arm, inner 16 um      706    530     about 150  28%
+                                                jogged
+gap under the keep-out           165    120     about 100  83%
+strip, above vertical channel    2,210  1,660   1,056      64%
+================================ ====== ======= ========== ==========
+
+The north arm keeps about 270 usable tracks for the control links, whose own
+wires there are not counted yet. The free tracks of the strip are counted over
+its 36.7 um of rows, and those of the strip and the gap leave out the M2
+tracks under the rails.
+
+If the top's M8 straps land on the partitions' M6 straps through stacked vias,
+in all four placements, the M7 straps can stop at the partitions' edges and
+give their 7% of M7 back.
+
+The first global route of the revised floorplan, on a stand-in abstract with
+the new pins, measures M7 over each north partition, the north arm, the gap,
+the middle of the strip and every arm against 75% of their free tracks before
+the clock tree. The measured demand is given in run tile-09.
 
 Register stages
 ---------------
@@ -125,29 +266,26 @@ Region                Cells                          Place
 
 The abstract has its control pins on the south half of its east edge in its
 own frame. In the tile the drain pins stand about 87 um from the crossing, the
-register pins about 74 um and the activation pins about 68 um, all inside the
-stretch of the vertical arm that the crossbar regions held. The floorplan finds
-the pins by query. Each partition's window holds the area of its three links
-at 40% density, 42 um of the arm, centered on the span of its control pins,
-and each link takes a share of the window by its area, in the order of its
-pins. The gates of the drain link carry no instance path, so they are found
-by query too: every free gate whose loads or whose drivers all lie in the link.
-The crossbar region's arm runs from the crossing to the window and continues
-past the window's far end for the area that it still needs, so that the arm
-holds no free room any more.
+register pins about 74 um and the activation pins about 68 um. The floorplan
+finds the pins by query. Each partition's window holds the area of its three
+links at 40% density, 42 um of the arm, centered on the span of its control
+pins, and each link takes a share of the window by its area, in the order of
+its pins. The gates of the drain link carry no instance path, so they are
+found by query too: every free gate whose loads or whose drivers all lie in
+the link. In the north arm the windows stand beside the bus wires that climb
+from the crossing.
 
 Repair buffers join the region of the cell that drives them. In the link and
 port regions a buffer joins only when all its loads are inside too, because
 the wires that leave them run across the tile and the small regions would
 crowd. A buffer on a partition's output joins the region that holds all its
-loads, which stands by the pins: with the arms full, free buffers found room
-only outside the channels. The port stage's own logic is found by query: every
-cell whose outputs reach only the stage's registers or the fabric output pins.
-``port_ready`` joins the port stage now that the pop decision and the sum
-counter that it feeds stand next to the port.
+loads, which stands by the pins. The port stage's own logic is found by query:
+every cell whose outputs reach only the stage's registers or the fabric output
+pins. ``port_ready`` joins the port stage, because the pop decision and the
+sum counter that it feeds stand next to the port.
 
-Pins
-----
+Tile pins
+---------
 
 =========================== ======= ================================================
 Ports                       Edge    Span
@@ -187,15 +325,16 @@ Clock trees
 -----------
 
 ``make tile-cts`` builds the trees of ``clk`` and ``cfg_clk`` on the placed
-tile. The tree of ``clk`` has six taps, one for the west column, the south
-strip and each arm of the channels, with three levels below each tap that
-follow the long side of its group (``doc/flow.rst``). The partitions' clock
-pins hang on the taps of the vertical arms. The first tree, built by the tree
-builder over the whole tile, spread its latency over 608 ps, most of it inside
-the crossbar regions, where it ran from 425 to 1,058 ps (``runs/tile-06.rst``).
-The tree with taps holds the port registers within 63 ps and the partitions'
-clock pins within 3 ps at SS before repair (run tile-08). The global route
-starts from the tree and its repair.
+tile. The tree of ``clk`` has a tap for each group of sinks, with three levels
+below each tap that follow the long side of its group (*Tile flow*,
+section Clock trees). The partitions' clock pins hang on the taps of the
+vertical arms. In the first layout the groups were the west column, the south
+strip and each arm of the channels. A single tree over the whole tile had
+spread its latency over 608 ps, most of it inside the crossbar regions of the
+arms (run tile-06), and the taps held the port registers within 63 ps and the
+partitions' clock pins within 3 ps at SS before repair (run tile-08). With the
+crossbar in the north strip, its flops need taps of their own there. The tree
+of the revised floorplan is built after its first global route.
 
 Keep-out
 --------
@@ -203,127 +342,9 @@ Keep-out
 The keep-out covers x and y from 293.32 to 328.32 um. It is a placement
 blockage and a routing obstruction on each of M1 to M7, and the rows are cut
 back from it before the taps are placed, so that no end cap stands inside it.
-The M8 and M9 mesh passes over it. The M7 straps stop at its edge.
-
-Crossbar
---------
-
-The crossbar is distributed. The source skid of each partition and the
-arbiter, multiplexer and output register of each destination stand at that
-partition's port corner, and the crossing carries only wires. The crossing is
-a placement blockage, and its rows are cut out with those of the keep-out,
-because repair buffers placed there would add their wires to every arm's mouth.
-
-The partition's bus pins are split by lane. Lanes 0 to 10 of the product and
-bundle buses stand on its north edge and lanes 11 to 15 on its east edge, with
-bit ``i`` of both side by side and seven tracks between pins, spread from the
-port corner over 122 um of the north edge and 57 um of the east edge. Each
-channel therefore holds a complete 4 x 4 crossbar for its own bits. The
-partitions that face one arm are mirror images across it, so bit ``i`` of both
-stands at the same place along the arm.
-
-Each partition's skid (``u_crossbar.u_source_N``) and destination
-(``u_crossbar.u_dest_N``) stand in two regions. ``corner_N`` is the
-partition's half of the horizontal arm, the whole arm long, and
-``corner_N_vertical`` its half of the vertical arm, from the crossing to the
-control window and past it for the area still needed. A cell goes to the half
-on whose edge its bit stands. Registers carry their bit in their names
-(``entry_data``, ``acc_data``), and the gates between them take the bit of the
-nearest register along the data nets of at most six pins. Control cells, on
-nets of more pins, stay in the horizontal half, which starts at the crossing
-too. On the scan netlist the horizontal half is filled to 52%, so placement
-runs at a density of 0.72.
-
-Bits on the east edge cross the vertical channel directly. In the horizontal
-channel each skid output feeds the two destinations in its own arm and the two
-in the other arm. The far branch of the 64 outer bits of each source, and of
-the few bits within 6 um of the corner, runs along the arm and through the
-crossing. The far branch of every other bit is buffered twice by
-``flow/tile/loops.tcl``: in the south or north strip straight below or above
-the bit's pin, and again below or above the same bit's pins on the far side.
-Each piece then has one short route, on M7 over a partition, along the strip,
-and on M7 over the far partition into the far arm, and the horizontal mouths
-carry only the outer bits. Three bits in eight go through the south strip and
-the others through the north strip, and a bit whose loop would end under the
-keep-out uses the south strip. The loop buffers (BUFx12f, LVT) are placed on free
-sites of the strip rows nearest the partitions, firm and do-not-touch, so that
-neither the place step nor repair moves them.
-
-Channel tracks
---------------
-
-The arms of the vertical channel run north and south from the crossing, and
-the arms of the horizontal channel west and east. A wire runs along an arm on
-the layers whose tracks run that way. Each arm is 11.976 um wide:
-
-======== ========== =============== ============= =================================
-Layer    Pitch (um) Vertical arm    Horizontal    Notes
-                                    arm
-======== ========== =============== ============= =================================
-M1       0.036      332             \-            cell pins only, no routing
-M2       0.036 [#]_ \-              310           41 tracks under the cell rails
-M3       0.036      332             \-
-M4       0.048      \-              250
-M5       0.048      250             \-
-M6       0.064      \-              187
-M7       0.064      187             \-            11 tracks under two supply straps
-free                758             706
-======== ========== =============== ============= =================================
-
-.. [#] Seven tracks in each 0.27 um row, one of which lies under the rail.
-
-The plan counts 528 bus wires along each arm, two diagonal buses of 264 wires,
-with the orthogonal pairs crossing an arm from side to side. That count holds
-only if each arm carries the buses of one pair. Every destination reads all
-four skids, so the wires that pass an arm's mouth follow from where the bus
-pins stand:
-
-* With the products on the north edge and the bundles on the east edge, as the
-  partition's pins now stand, the skids stand in the horizontal arms and the
-  destinations in the vertical arms. Each vertical arm then takes all four
-  skids' buses, 4 x 264 = 1,056 wires, against 758 tracks, and each horizontal
-  arm sends out its two skids' buses, 528 wires, against 706 tracks.
-* With the low 128 bits of both buses on the north edge and the high 128 bits
-  on the east edge, each product bit beside the bundle bit of the same lane,
-  each channel holds a complete crossbar for half of the bits. Each mouth then
-  passes two half buses out and two in, 4 x 128 = 512 wires, plus about 20 of
-  request, grant and block.
-
-Moving the diagonal buses to the strips, the plan's fallback, takes no wire
-out of a mouth in either arrangement. A skid's output is one net that feeds
-all four destinations, so an orthogonal destination behind the same mouth
-keeps the net there.
-
-The global router keeps 25% of each layer for detailed routing, which leaves
-568 tracks in a vertical arm and 530 in a horizontal one. ``flow/tile/route.tcl``
-measures every arm on each run: the wires across cuts every 5 um from the
-crossing, in the real route and in a route without track limits, which gives
-the demand. The first global routes, on stand-in partition pins and the
-abstract's timing view, gave at the mouths (estimates):
-
-=========================================== ======= ======= ======= =======
-Pin plan                                    South   North   West    East
-=========================================== ======= ======= ======= =======
-free tracks                                 758     758     706     706
-products north, bundles east                1,272   1,209   806     793
-bit halves split between the edges          944     819     669     649
-the same as the first, with scan and        1,240   1,195   909     861
-the register stages
-=========================================== ======= ======= ======= =======
-
-With either plan every arm overflows in the global route, so the channel
-check that the design review asked for fails. The crossbar split by lane with
-its loops (section Crossbar) brought the peak demand from placement to 632,
-675, 688 and 662 wires against the same tracks, but after the clock tree and
-the repairs of the tree and the route it rose again to 707, 704, 951 and 842
-(run tile-08), because the repairs' buffers find no room in the full arms. With the partition's present
-pins the vertical arms need 60% to 70% more tracks than they have. Splitting
-the buses by bit halves brings the mouths close to the 512 wires that the
-buses need, and the rest is repair buffers, arbitration and the dispatch,
-drain and register wires, which enter the vertical arms from the strips. Even
-512 wires are 90% and 97% of the tracks that the global router leaves in a
-vertical and a horizontal arm. The run records ``runs/tile-01.rst`` to
-``runs/tile-06.rst`` give the figures by layer and the congestion pictures.
+The M8 and M9 mesh passes over it. The M7 straps stop at its edge. The routed
+tile is held to the same keep-out on every layer through M7 by the floorplan
+check, so the columns that turn west below it must stay in the gap.
 
 Power grid
 ----------
@@ -353,6 +374,10 @@ VSS from (15, 15) um, each net every 20 um in x and y: 289 for VDD and 256 for
 VSS. The drop analysis feeds the mesh at these sites only, not along whole
 straps.
 
-On the plan's power estimates, 245 mW in all, the placed tile drops 0.91% on
-VDD and 1.27% on VSS (``make tile-ir``, an estimate before routing), within
-the top's share of 1.5%. The worst VSS drop is at the west directory strip.
+On the plan's power estimates, 245 mW in all, the placed tile of run tile-07
+dropped 0.91% on VDD and 1.27% on VSS (``make tile-ir``, an estimate before
+routing), within the top's share of 1.5%. The placed tile of run tile-08 drew
+312 mW with the default activity of the top's own cells and dropped 20.9% on
+VDD at the east arm's mouth (an estimate), where the first layout's repair
+buffers piled up at the end of the arm's rows. The revised floorplan has not
+been analysed yet.

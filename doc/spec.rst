@@ -42,10 +42,10 @@ mask keeps that product from reaching a sum.
 
 ``prod_out`` sends the 16 INT16 products with their column block into the
 crossbar, which delivers the bundle to the partition that owns the column
-block. The crossbar is distributed over the four port corners. The skid of
-each source stands at that source's corner, and the round-robin arbiter, 4:1
-multiplexer and output register of each destination stand at the destination's
-corner, so only wires pass the channel crossing.
+block. The crossbar stands in the north strip of the tile, above the
+partitions. The skid of each source and the round-robin arbiter, 4:1
+multiplexer and output register of each destination are spread along the strip
+by bit, and their control stands at the middle of the strip (see `Tile`_).
 
 Column block ``c`` is owned by partition ``c[1:0]`` and held there as local
 block ``c[7:2]``. Sum ``16c + l`` lies in word ``c[7:2]`` of bank ``l/2``, in
@@ -414,10 +414,14 @@ area is then (4,000 + 5,384) / 0.54 = 17,380 um2, a square of 132 um, or about
 netlist with that allowance.
 
 In the partition's own frame the ports are on the north and east edges, and
-the product output and bundle input take the north-east corner. The port list
-of the *Integration notes* has 700 pins: activation 41, product 266, bundle
-and slot 265, drain 36, register 81, scan 9, and clock and reset 2. About 250
-um of the two edges carry them, one pin per 0.36 um.
+the port corner is the north-east one. The port list of the *Integration
+notes* has 700 pins: activation 41, product 266, bundle and slot 265, drain
+36, register 81, scan 9, and clock and reset 2. The 531 bus pins (product,
+bundle and slot) stand on the north edge on M5, over about 110 um from the
+port corner, so that every bus wire leaves into the horizontal channel in all
+four placements. The 169 control pins (activation, drain, register, scan,
+clock and reset) stand on the south half of the east edge on M4. The pin order
+is given in the *Tile floorplan*, section Partition pins.
 
 The eight accumulator banks stand in two columns of four near the port corner.
 The west column is mirrored, so that the pins of both columns face a shared
@@ -425,7 +429,8 @@ channel that holds the adders and forwarding registers. The value and header
 macros stand along the west and south edges, with their pins facing the
 walker, align and multiplier logic in the middle. Macros are placed R0 or MY
 only, because the kit's macros have their signal pins on one vertical edge in
-M4. The coordinates are given in the floorplan note (``doc/floorplan.rst``).
+M4. The macro positions are derived in the *Partition flow*, section
+Floorplan.
 
 Tile
 ~~~~
@@ -448,25 +453,62 @@ The four port corners then face the channel crossing. The width of the tile is
 50 + 132 + 12 + 132 = 326 um, about 330 um with the outline rounded up. A
 square of that side leaves 326 - (132 + 12 + 132) = 50 um of height beside the
 partitions. It is spent as a 15 um south strip, which holds the register and
-test logic near their ports, and a 35 um north strip. The north strip is as
-high as the 35 x 35 um keep-out at the north-east corner, so the keep-out lies
-wholly in the strip and the north-east partition keeps its mirrored position.
-The keep-out is a placement blockage and a routing blockage on M1 to M7. M8
-and M9 power pass over it. In the west column the directory strips leave 326 -
-166.6 = 159 um of height free of macros for the logic.
+test logic near their ports, and a 35 um north strip, which holds the
+crossbar. The north strip is as high as the 35 x 35 um keep-out at the
+north-east corner, so the keep-out lies wholly in the strip and the north-east
+partition keeps its mirrored position. The keep-out is a placement blockage
+and a routing blockage on M1 to M7. M8 and M9 power pass over it. In the west
+column the directory strips leave 326 - 166.6 = 159 um of height free of
+macros for the logic.
 
-Orthogonal crossbar pairs cross one channel directly. The diagonal buses run
-along the channel arms, south-west and north-east in the vertical channel and
-north-west and south-east in the horizontal one. Each arm then carries one
-diagonal pair, 2 x 264 = 528 bus wires, along its length. Dispatch, drain and
-register wires reach the east partitions through the north and south strips,
-which leaves the arms to the crossbar. The channels are 12 um wide, which is
-also their limit. The full width is used because each corner also holds the
-crossbar's skid, arbiter, multiplexer and output register. The floorplan note
-gives the track count of each arm against its wires. The top is routed
-globally with partition abstracts in the first milestone. If an arm overflows,
-the diagonal buses move to the strips with one more pipeline stage for every
-pair, which makes the latency eight cycles.
+A 4 x 4 crossbar of 264-bit buses carries 4 x 264 = 1,056 wires across each of
+the two center lines of the array, whatever its structure, and a 12 um channel
+has about 700 tracks along its length. The crossbar therefore stands in the
+north strip, whose height is set by the keep-out and which holds nothing else,
+and its buses run on M7 over the partitions, which route only up to M6. The
+first layout of the tile placed the crossbar in the channel arms at the port
+corners. About 800 crossbar flops per corner filled 52% of the arms' area, so
+repair found no room beside its drivers. After repair the global route needed
+93% to 135% of each arm's tracks, and the first drop map peaked at 20.9% at an
+arm's mouth, where the repair buffers piled up (run tile-08 and the runs
+before it, estimates).
+
+Every bus wire leaves its pin into the horizontal channel, climbs to M7 there
+and runs north over the north-west or north-east partition into the strip. A
+wire of a south partition crosses the channel on its way. The channels are 12
+um wide, which is also their limit, and the vertical channel holds the control
+links and no cell of the crossbar. About 150 wires of each side, those of the
+pins nearest the port corners, jog up to 16 um along the horizontal channel
+into the crossing and run up the north arm of the vertical channel instead,
+which relieves M7 over the north partitions. In the north-east placement the
+columns under the keep-out turn west on M2, M4 and M6 in the 2.8 um gap
+between the partition and the keep-out before they enter the strip. The track
+budget of each of these routes is given in the *Tile floorplan*, section Track
+budgets.
+
+Bit ``i`` of every source skid and every destination register stands in the
+strip above the columns of bit ``i``, so the wires of a bit run along the
+strip only between the west and the east pair of columns. The arbiters and the
+skid control stand at the middle of the strip above the vertical channel,
+within about 110 um of every bit. The strip holds about 3,200 flops (four
+skids of 2 x 264 and four output registers of 264), about 2,200 um2 with their
+multiplexers and buffers. That is near 25% of the strip east of the west
+column, about 9,000 um2.
+
+The crossbar keeps its stages, and the latency stays seven cycles for every
+pair. Each top stage is one wire of at most about 250 um: from the source's
+port register up to its skid, from the skid along the strip to the
+destination's output register, and from there down to the destination's port
+register. The partition port budgets are derived from these wires.
+
+M7 over the north partitions is the tightest resource. The first global route
+of this floorplan measures it, the north arm, the gap and the middle of the
+strip before anything else is settled. If M7 does not fit, a share of the
+lanes moves to a crossbar slice of its own, either in the south strip with
+those lanes' columns over the south partitions, or at the partitions' east
+edges in the vertical arms. The skid control and arbiters of the slice then
+run as a second copy in lock step with the first, on the same inputs, and the
+testbench asserts in every cycle that the two copies agree.
 
 Partitions route signals on M1 to M6, and the top on M1 to M7. M8 and M9 carry
 only power.
@@ -486,9 +528,9 @@ mW per 2048x39):
 * directory: 2 x 8 = 16 mW.
 
 Over 0.33 x 0.33 = 0.109 mm2 that is about 2.3 W/mm2 on average, and more in
-the band of accumulator banks and crossbar around the channel crossing. Power
-enters at M9 bump sites, at a 20 um pitch for each rail to start. The first
-drop analysis sets the pitch and the mesh width over that band.
+the band of accumulator banks around the channel crossing. Power enters at M9
+bump sites, at a 20 um pitch for each rail to start. The first drop analysis
+sets the pitch and the mesh width over that band.
 
 The static drop limit of 2.5% per rail covers the path from the bump to the
 cell, and the drops of the two levels add along it. It is split as 1.0% inside
