@@ -37,3 +37,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 131.76 um square, 54% utilization on the final placement
+[[goal]]
+figure = "die_area_um2"
+max = 17361.0

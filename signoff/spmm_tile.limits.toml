@@ -75,7 +75,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# sustained rate: four blocks of LANES MACs per cycle
+# sustained rate: four blocks of 16 MACs per cycle at 16 lanes
 [[goal]]
 figure = "bench_macs_per_cycle"
 min = 64.0
+
+# outline at RTL freeze: 328.32 um square around four 131.76 um partitions
+[[goal]]
+figure = "die_area_um2"
+max = 107795.0
