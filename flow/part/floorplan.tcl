@@ -122,42 +122,36 @@ put_macro $value_south [snap_up [expr {$margin + $value_width + $value_channel}]
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # pins
-# The bus pins take the north-east corner, which faces the crossbar in every
-# placement. Lanes 0 to 10 of both buses stand on the north edge and lanes 11
-# to 15 on the east edge, so that each channel of the tile holds a crossbar
-# for its own bits. Bit i of the product and of the bundle stand side by side,
-# so the crossbar's cells for one bit gather at one place along the channel.
+# Every bus pin stands on the north edge, over about 110 um from the port
+# corner, which faces the horizontal channel in every placement. From there
+# the tile carries each wire onto M7 over the north partitions up to the
+# crossbar in the north strip. Handshake, block and slot pins come first, next
+# to the corner, for the crossbar's control at the middle of the strip, and
+# bit i of the product and of the bundle stand side by side, so both wires of
+# a bit reach the strip in one column.
 set north_pins [list prod_ready prod_valid]
 for {set bit 0} {$bit < 8} {incr bit} {
   lappend north_pins "prod_cblk\[$bit\]"
 }
-set east_pins [list acc_valid]
+lappend north_pins acc_valid
 for {set bit 0} {$bit < 6} {incr bit} {
-  lappend east_pins "acc_cblk\[$bit\]"
+  lappend north_pins "acc_cblk\[$bit\]"
 }
-lappend east_pins acc_slot acc_slot_req
-set north_bits 176
+lappend north_pins acc_slot acc_slot_req
 for {set bit 0} {$bit < 256} {incr bit} {
-  set pair [list "prod_data\[$bit\]" "acc_data\[$bit\]"]
-  if {$bit < $north_bits} {
-    lappend north_pins {*}$pair
-  } else {
-    lappend east_pins {*}$pair
-  }
+  lappend north_pins "prod_data\[$bit\]" "acc_data\[$bit\]"
 }
 
-# Seven tracks a pin, from the corner outward, spread the bits over the length
-# of the channel halves that hold their crossbar cells in the tile.
+# pins on M5 tracks, spread evenly over the span
 set corner_offset 1.2
-set position [expr {$die - $corner_offset}]
+set pin_span 110.0
+set track 0.048
+set steps [expr {$pin_span / $track / ([llength $north_pins] - 1)}]
+set index 0
 foreach pin $north_pins {
+  set position [expr {$die - $corner_offset - round($index * $steps) * $track}]
   place_pin -pin_name $pin -layer M5 -location [list $position $die] -force_to_die_boundary
-  set position [expr {$position - 7 * 0.048}]
-}
-set position [expr {$die - $corner_offset}]
-foreach pin $east_pins {
-  place_pin -pin_name $pin -layer M4 -location [list $die $position] -force_to_die_boundary
-  set position [expr {$position - 7 * 0.048}]
+  incr index
 }
 
 # The other interfaces go to the south part of the east edge, next to the

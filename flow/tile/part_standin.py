@@ -28,6 +28,8 @@ def bits(name, width):
 
 def spread(names, low, high):
     """Spread pins evenly over the tracks between low and high (um)."""
+    if not names:
+        return []
     track = 0.048
     first = 0.012
     slots = range(int((low - first) / track) + 1, int((high - first) / track))
@@ -39,6 +41,13 @@ def crossbar_pins(ports, plan):
     """Crossbar pins of the north and east edges, the first next to the corner."""
     prod = {name: width for name, _, width in ports if name.startswith("prod_")}
     acc = {name: width for name, _, width in ports if name.startswith("acc_")}
+    if plan == "north":
+        # every bus pin on the north edge: handshake, block and slot pins next
+        # to the corner, then product and bundle bit side by side
+        control = ["prod_ready", "prod_valid"] + bits("prod_cblk", prod["prod_cblk"])
+        control += ["acc_valid"] + bits("acc_cblk", acc["acc_cblk"]) + ["acc_slot", "acc_slot_req"]
+        data = [f"{bus}[{i}]" for i in range(prod["prod_data"]) for bus in ("prod_data", "acc_data")]
+        return control + data, []
     if plan == "edges":
         north = [bit for name, width in prod.items() for bit in bits(name, width)]
         east = [bit for name, width in acc.items() for bit in bits(name, width)]
@@ -62,8 +71,17 @@ def write_lef(path, ports, size, window, plan):
     direction = {bit: d for name, d, width in ports for bit in bits(name, width)}
 
     shapes = []
-    for bit, x in spread(north[::-1], size - window, size - 1.0):
-        shapes.append((bit, direction[bit], "M5", (x - half, size - depth, x + half, size)))
+    if plan == "north":
+        # the partition's own rule: M5 tracks spread evenly over the window
+        # from 1.2 um off the corner
+        track = 0.048
+        steps = window / track / (len(north) - 1)
+        for index, bit in enumerate(north):
+            x = size - 1.2 - round(index * steps) * track
+            shapes.append((bit, direction[bit], "M5", (x - half, size - depth, x + half, size)))
+    else:
+        for bit, x in spread(north[::-1], size - window, size - 1.0):
+            shapes.append((bit, direction[bit], "M5", (x - half, size - depth, x + half, size)))
     for bit, y in spread(east[::-1], size - window, size - 1.0):
         shapes.append((bit, direction[bit], "M4", (size - depth, y - half, size, y + half)))
     for bit, y in spread(control, 1.0, size / 2):
@@ -209,8 +227,9 @@ def main():
     parser.add_argument("--out", required=True, help="folder for spmm_part.lef and spmm_part.lib")
     parser.add_argument("--size", type=float, default=130.0, help="side of the outline in um")
     parser.add_argument("--window", type=float, default=36.0, help="edge length next to the corner for the crossbar pins, um")
-    parser.add_argument("--plan", choices=("edges", "sliced"), default="edges",
-                        help="edges: products north and bundles east; sliced: low bits north and high bits east")
+    parser.add_argument("--plan", choices=("north", "edges", "sliced"), default="north",
+                        help="north: every bus pin north; edges: products north and bundles east; sliced: low bits "
+                        "north and high bits east")
     parser.add_argument("--clock-to-output", type=float, default=150.0, help="ps")
     parser.add_argument("--setup", type=float, default=60.0, help="ps")
     parser.add_argument("--hold", type=float, default=20.0, help="ps")
