@@ -1,23 +1,23 @@
 name,figure,value
 spmm_part,bench_bundles_per_cycle_three_sources,1
 spmm_part,bench_bundles_per_cycle_two_sources,1
-spmm_part,bench_cycles,44650
+spmm_part,bench_cycles,44661
 spmm_part,bench_macs_per_cycle,64
 spmm_part,bench_macs_per_cycle_random,34.956
 spmm_part,bench_macs_per_cycle_rows5,64
 spmm_part,bench_macs_per_cycle_rows8,64
 spmm_part,bench_macs_per_cycle_vector,42.508
-spmm_part,bench_middle_end_ns,34836.2
-spmm_part,bench_middle_start_ns,31113
-spmm_part,cell_area_um2,3246.62
+spmm_part,bench_middle_end_ns,34846.2
+spmm_part,bench_middle_start_ns,31123
+spmm_part,cell_area_um2,3246.65
 spmm_part,core_area_um2,13970
 spmm_part,die_area_um2,17360.7
 spmm_part,excepted_endpoints,0
 spmm_part,exceptions,1
-spmm_part,hold_slack_ns,0.009102
+spmm_part,hold_slack_ns,0.007913
 spmm_part,period_ns,0.909
-spmm_part,power_mw,107.675
-spmm_part,setup_slack_ns,0.008985
+spmm_part,power_mw,107.615
+spmm_part,setup_slack_ns,0.015214
 spmm_part,synth_cells,17424
 spmm_part,timed_endpoints,17976
-spmm_part,wire_length_um,232639
+spmm_part,wire_length_um,227914
