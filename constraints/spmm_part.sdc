@@ -17,6 +17,10 @@ if {$scan_en_value ne "free"} {
 
 # port environment
 set_load 4 [all_outputs]
+
+# The bus outputs drive wires of up to about 200 um on M6 and M7, up to the
+# crossbar in the tile's north strip.
+set_load 40 [get_ports {prod_valid prod_cblk[*] prod_data[*] acc_slot_req}]
 if {$port_drivers} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }

@@ -36,5 +36,5 @@ set placement_density 0.60
 
 
 # timing repair from the clock tree on, in ps
-set setup_margin 5
+set setup_margin 20
 set hold_margin 6
