@@ -9,15 +9,15 @@ spmm_part,bench_macs_per_cycle_rows8,64
 spmm_part,bench_macs_per_cycle_vector,42.508
 spmm_part,bench_middle_end_ns,34846.2
 spmm_part,bench_middle_start_ns,31123
-spmm_part,cell_area_um2,3246.65
+spmm_part,cell_area_um2,3224.51
 spmm_part,core_area_um2,13970
 spmm_part,die_area_um2,17360.7
 spmm_part,excepted_endpoints,0
 spmm_part,exceptions,1
-spmm_part,hold_slack_ns,0.007913
+spmm_part,hold_slack_ns,0.006622
 spmm_part,period_ns,0.909
-spmm_part,power_mw,107.615
-spmm_part,setup_slack_ns,0.015214
-spmm_part,synth_cells,17424
+spmm_part,power_mw,107.704
+spmm_part,setup_slack_ns,0.039422
+spmm_part,synth_cells,17329
 spmm_part,timed_endpoints,17976
-spmm_part,wire_length_um,227914
+spmm_part,wire_length_um,223637
