@@ -377,6 +377,29 @@ if {[llength $registers] == 0 || [llength $pins] == 0} {
     [format "%d registers, the farthest %s at %.1f um from a fabric output pin, at most 15 um" [llength $registers] $where $distance]
 }
 
+# crossbar in the north strip: every cell of the crossbar north of the
+# partitions and west of the keep-out, and none in a channel
+set strip_south 0
+foreach inst $partitions {
+  set strip_south [expr {max($strip_south, [[$inst getBBox] yMax])}]
+}
+set strip_east [expr {[$die xMax] - $keepout_dbu}]
+set bad {}
+set counted 0
+foreach cell [$block getInsts] {
+  if {![string match u_crossbar?* [string map {\\ {}} [$cell getName]]]} {
+    continue
+  }
+  incr counted
+  set box [$cell getBBox]
+  if {[$box yMin] < $strip_south || [$box xMax] > $strip_east} {
+    lappend bad [format "%s at (%.1f, %.1f)" [$cell getName] [um [$box xMin]] [um [$box yMin]]]
+  }
+}
+report crossbar_strip [expr {[llength $bad] == 0 && $counted > 0}] [expr {[llength $bad] ? \
+  "[llength $bad] of $counted crossbar cells outside the north strip, such as [join [lrange $bad 0 3] {; }]" : \
+  "$counted crossbar cells, all in the north strip"}]
+
 if {$failures > 0} {
   error "floorplan check: $failures check(s) failed on $::env(CHECK_DEF)"
 }

@@ -16,8 +16,9 @@ TILE_FLOW := flow/tile/common.tcl flow/tile/config.tcl $(sort $(wildcard flow/co
 # slow Liberty view, or with TILE_STANDIN_TIMING=standin a Liberty view of
 # fixed delays, so that the tile can be laid out before the partition.
 TILE_PART_VIEWS := abstract
-TILE_STANDIN_PLAN := edges
-TILE_STANDIN_SIZE := 133.92
+TILE_STANDIN_PLAN := north
+TILE_STANDIN_SIZE := 131.76
+TILE_STANDIN_WINDOW := 110.0
 TILE_STANDIN_TIMING := abstract
 ifeq ($(TILE_PART_VIEWS),abstract)
 TILE_VIEW_DIR := $(PART)/abstract
@@ -36,7 +37,7 @@ export TILE_PART_LIB := $(CURDIR)/$(TILE_PART_LIB_FILE)
 
 TILE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $(TILE_PART_LEF)
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-route tile-final tile-gds tile-ir tile-check tile-clean
+.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-place-route tile-cts tile-route tile-final tile-gds tile-ir tile-check tile-clean
 
 tile-synth: $(TILE)/synth/spmm_tile.v
 tile-floorplan: $(TILE)/floorplan.odb
@@ -57,7 +58,7 @@ $(TILE)/%: private THREADS := $(TILE_THREADS)
 
 $(TILE)/standin/spmm_part.lef: flow/tile/part_standin.py rtl/spmm_part.sv rtl/spmm_pkg.sv FORCE
 	python3 flow/tile/part_standin.py --rtl rtl --out $(TILE)/standin.next --plan $(TILE_STANDIN_PLAN) \
-		--size $(TILE_STANDIN_SIZE)
+		--size $(TILE_STANDIN_SIZE) --window $(TILE_STANDIN_WINDOW)
 	for file in spmm_part.lef spmm_part.lib; do \
 		mkdir -p $(@D); cmp -s $(TILE)/standin.next/$$file $(@D)/$$file || mv $(TILE)/standin.next/$$file $(@D)/$$file; \
 	done
@@ -81,7 +82,7 @@ $(TILE)/synth/spmm_tile.v: $(TILE)/synth.stamp
 # layout stages, each from the database of the one before
 
 $(TILE)/floorplan.stamp: $(TILE)/synth.stamp FORCE
-	$(call input_stamp,$(THREADS),$< flow/tile/floorplan.tcl flow/tile/loops.tcl $(TILE_FLOW) $(TILE_SDC_FILES) tools/tile_floorplan.tcl)
+	$(call input_stamp,$(THREADS),$< flow/tile/floorplan.tcl $(TILE_FLOW) $(TILE_SDC_FILES) tools/tile_floorplan.tcl)
 
 $(TILE)/floorplan.odb: $(TILE)/floorplan.stamp | $(TILE)/synth/spmm_tile.v
 	$(call run_layout,flow/tile/floorplan.tcl,$(TILE)/floorplan.log)
@@ -108,6 +109,14 @@ $(TILE)/place.odb: $(TILE)/place.stamp | $(TILE)/scan.odb
 	PICTURE_DEF=$(TILE_DIR)/place.def PICTURE=$(TILE_DIR)/place.png \
 		$(call run_picture,flow/tile/picture.tcl,$(TILE)/picture.log)
 
+# a global route of the placed tile that measures the channels and the strip
+tile-place-route: $(TILE)/reports/place_channels.rpt
+
+$(TILE)/reports/place_channels.rpt: $(TILE)/place.stamp flow/tile/place_route.tcl flow/tile/tracks.tcl \
+		tools/tile_place_route.tcl | $(TILE)/place.odb
+	$(call run_layout,flow/tile/place_route.tcl,$(TILE)/place_route.log)
+	cat $@
+
 # From the clock tree on, the stages repair setup at the slow corner and hold
 # at the fast one, so they load both, each with the partition's view of that
 # corner.
@@ -123,7 +132,7 @@ $(TILE)/cts.odb: $(TILE)/cts.stamp | $(TILE)/place.odb
 	head -n 21 $(TILE)/reports/cts_clocks.rpt
 
 $(TILE)/route.stamp: $(TILE)/cts.stamp FORCE
-	$(call input_stamp,$(THREADS) $(REPAIR_CORNERS),$< flow/tile/route.tcl flow/tile/congestion_map.py $(TILE_FLOW) \
+	$(call input_stamp,$(THREADS) $(REPAIR_CORNERS),$< flow/tile/route.tcl flow/tile/tracks.tcl flow/tile/congestion_map.py $(TILE_FLOW) \
 		$(TILE_SDC_FILES) tools/tile_route.tcl)
 
 $(TILE)/route.odb: $(TILE)/route.stamp | $(TILE)/cts.odb
@@ -131,17 +140,14 @@ $(TILE)/route.odb: $(TILE)/route.stamp | $(TILE)/cts.odb
 	cat $(TILE)/reports/grt_timing.rpt
 	python3 flow/tile/congestion_map.py --report $(TILE)/reports/congestion.rpt --def $(TILE)/cts.def \
 		$(addprefix --lef ,$(TILE_LEFS)) --out $(TILE)/congestion.png
-	grep -h '^arm\|peak' $(TILE)/reports/arms.rpt
+	cat $(TILE)/reports/channels.rpt
 
-# The tile still overflows its channels, so the detailed route is written
-# however many violations it leaves, and sign-off judges it. With
-# TILE_CLEAN_ROUTE=1 the stage stops instead when any are left.
-# On a route that overflows, the router's first pass left 65,862 violations
-# and its next repair iteration 761,217 after 19 minutes, so the route stops
-# after the first pass (iteration 0) while the tile is open. Empty runs every
-# iteration.
-TILE_CLEAN_ROUTE := 0
-TILE_ROUTE_ITERATIONS := 0
+# The detailed route runs every iteration, and the stage stops when any
+# violation is left. TILE_CLEAN_ROUTE=0 writes the tile however many are left,
+# and TILE_ROUTE_ITERATIONS cuts the route after that iteration, both only to
+# try the stages behind a route that does not converge.
+TILE_CLEAN_ROUTE := 1
+TILE_ROUTE_ITERATIONS :=
 
 $(TILE)/final.stamp: $(TILE)/route.stamp FORCE
 	$(call input_stamp,$(THREADS) $(REPAIR_CORNERS) clean=$(TILE_CLEAN_ROUTE) iterations=$(TILE_ROUTE_ITERATIONS), \

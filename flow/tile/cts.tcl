@@ -3,6 +3,7 @@ tile_hook cts
 
 read_db $tile_dir/place.odb
 source flow/common/rc.tcl
+set_wire_rc -signal -layer M6
 read_sdc $::env(TILE_SDC)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
@@ -32,7 +33,8 @@ puts "cts: [llength $macro_clock_pins] directory clock pins taken off their cloc
 # vertical channel, ten levels deep, and legalized its leaf buffers up to
 # 225 um from their registers, so registers were clocked up to 1.28 ns after
 # the root. The sinks of clk are split instead by where they stand: the west
-# column, the south strip, each horizontal arm, and each vertical arm. Each
+# column, the south strip, each horizontal arm, each vertical arm and three
+# equal parts of the north strip. Each
 # group gets a tree of three levels built here: leaf buffers of 16 sinks in
 # order along the group's long side, middle buffers of 8 leaves, and a tap at
 # the centre of the sinks. The partitions' clock pins hang on the tap of their
@@ -42,7 +44,8 @@ puts "cts: [llength $macro_clock_pins] directory clock pins taken off their cloc
 lassign [crossing_box] inner_west inner_south inner_east inner_north
 lassign [array_box] array_west array_south array_east array_north
 set margin [expr {round(1.0 * $dbu)}]
-set tap_groups {west south west_arm east_arm south_arm north_arm}
+set tap_groups {west south west_arm east_arm south_arm north_arm strip_west strip_middle strip_east}
+set strip_third [expr {([[$block getDieArea] xMax] - round($keepout * $dbu) - $array_west) / 3}]
 foreach group $tap_groups {
   set tap_sinks($group) {}
   set tap_blocks($group) {}
@@ -60,7 +63,7 @@ foreach iterm [$clock_net getITerms] {
   } elseif {$y < $array_south - $margin} {
     set group south
   } elseif {$y > $array_north + $margin} {
-    set group north_arm
+    set group [lindex {strip_west strip_middle strip_east} [expr {min(2, ($x - $array_west) / $strip_third)}]]
   } elseif {$y >= $inner_south - $margin && $y <= $inner_north + $margin} {
     set group [expr {$x < ($inner_west + $inner_east) / 2 ? "west_arm" : "east_arm"}]
   } else {

@@ -149,43 +149,27 @@ proc cut_rows_out {box} {
 cut_rows_out $keepout_box
 cut_rows_out $crossing_box
 
+# The bus columns east of the keep-out turn west between the north-east
+# partition and the keep-out, so that gap holds no row.
+set gap_box [list [expr {$side - $keepout - 0.54}] [microns $array_north] $side [expr {$side - $keepout}]]
+create_blockage -region $gap_box
+cut_rows_out $gap_box
+
 # rows, taps and end caps
 set halo 0.54
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $halo -halo_width_y $halo
 
-# crossbar regions
-# Each partition's source skid and destination stand in one region at its port
-# corner, made of its own halves of the two channels that meet there. The
-# partition's north edge faces a horizontal channel and its east edge a
-# vertical one in every placement, so each group's area goes to the two halves
-# as its bus pins go to those edges, and a half runs out from the crossing as
-# far as its cells need at the density below.
+# regions
+# The control links of each partition stand in its half of the vertical arm,
+# the crossbar in the north strip, and the fabric, merge and register logic in
+# the west column and the south strip, at the density below where they size
+# their own boxes.
 set region_density 0.4
 set middle_x [expr {($inner_west + $inner_east) / 2}]
 set middle_y [expr {($inner_south + $inner_north) / 2}]
 set halo_dbu [expr {round($halo * $dbu)}]
 set half_width [expr {$middle_y - $inner_south - $halo_dbu}]
-
-proc north_share {master bus} {
-  set north 0
-  set east 0
-  foreach mterm [$master getMTerms] {
-    if {![string match "${bus}\\\[*" [$mterm getName]]} {
-      continue
-    }
-    set box [$mterm getBBox]
-    if {[$box yMax] == [$master getHeight]} {
-      incr north
-    } elseif {[$box xMax] == [$master getWidth]} {
-      incr east
-    }
-  }
-  if {$north + $east == 0} {
-    error "partition view has no $bus pins on its north or east edge"
-  }
-  expr {double($north) / ($north + $east)}
-}
 
 # flops count at the size of the scan twins that replace them after the floorplan
 proc cell_area {inst} {
@@ -198,24 +182,6 @@ proc cell_area {inst} {
 }
 
 # names are matched without the escapes of their brackets
-proc group_area {patterns} {
-  set area 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set area [expr {$area + [cell_area $inst]}]
-        break
-      }
-    }
-  }
-  return $area
-}
-
-proc box_of {x1 y1 x2 y2} {
-  list [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]
-}
-
 proc make_region {name patterns boxes} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -242,11 +208,6 @@ proc make_region {name patterns boxes} {
   }
   puts "region $name: $members cells in [llength $boxes] boxes"
 }
-
-set source_share [north_share $part_master prod_data]
-set dest_share [north_share $part_master acc_data]
-puts [format "bus pins on the north edge: products %.0f%%, bundles %.0f%%" \
-  [expr {100 * $source_share}] [expr {100 * $dest_share}]]
 
 # control windows
 # Each partition's register, activation and drain links stand in its own half of
@@ -367,43 +328,63 @@ foreach inst $partitions {
   }
 }
 
-# Each bit of the buses stands on the edge that its pins take, so the cells of
-# a bit go to the half on that edge. Registers carry their bit in their names,
-# and the gates between them take the half of the nearest register on their
-# data nets. Control cells, on nets of many pins, stay in the horizontal half,
-# which starts at the crossing too.
-set east_bits {}
-foreach mterm [$part_master getMTerms] {
-  if {[regexp {^prod_data\[(\d+)\]$} [$mterm getName] -> bit] && [[$mterm getBBox] yMax] != [$part_master getHeight]} {
-    lappend east_bits $bit
+# crossbar
+# Skids, arbiters, multiplexers and destination registers stand in the north
+# strip, between the partitions' north edges and the die edge, from the west
+# edge of the array to the keep-out. Every bus wire climbs to M7 in the
+# horizontal channel and runs north over a north partition into the strip.
+set strip_south [expr {$array_north + $halo_dbu}]
+set strip_north [expr {round($core_top * $dbu)}]
+set strip_west $array_west
+set strip_east [expr {round(($side - $keepout - $halo) * $dbu)}]
+
+# Bit b of source N stands above product pin b of partition N, and bit b of
+# destination N above its bundle pin b, so that the wires of a bit run along
+# the strip only between its west and its east column pair. Registers carry
+# their bit in their names, and the gates of a skid or a destination take the
+# column of the nearest of its own registers on their data nets, so only the
+# skids' head nets cross the strip. A lane's read pointer copy stands at the
+# middle of its lane's columns.
+set bus_width 256
+set lane_bits 16
+set data_net_pins 6
+foreach inst $partitions {
+  set index [instance_index $inst]
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^(prod|acc)_data\[(\d+)\]$} [[$iterm getMTerm] getName] -> bus bit]} {
+      lassign [$iterm getAvgXY] found x y
+      set pin_x($index,$bus,$bit) $x
+    }
   }
 }
-set bus_width 256
-set data_net_pins 6
 
-proc bus_bit {name} {
-  global bus_width
-  if {[regexp {u_source_\d\.entry_data\[(\d+)\]} $name -> index]} {
-    return [expr {$index % $bus_width}]
-  }
-  if {[regexp {u_dest_\d\.acc_data\[(\d+)\]} $name -> index]} {
-    return $index
+# the skid or destination that a cell belongs to, or nothing
+proc crossbar_unit {inst} {
+  if {[regexp {^u_crossbar.u_(source|dest)_\d} [$inst getName] unit]} {
+    return $unit
   }
   return ""
 }
 
-array set bus_bit_of {}
+array set column_of {}
 set front {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {![string match u_crossbar.u_* $name]} {
+  if {[regexp {^u_crossbar\.u_source_(\d)\.entry_data\[(\d+)\]} $name -> index entry]} {
+    set column_of($inst) $pin_x($index,prod,[expr {$entry % $bus_width}])
+  } elseif {[regexp {^u_crossbar\.u_dest_(\d)\.acc_data\[(\d+)\]} $name -> index bit]} {
+    set column_of($inst) $pin_x($index,acc,$bit)
+  } elseif {[regexp {^u_crossbar\.u_source_(\d)\.lane_read_ptr\[(\d+)\]} $name -> index lane]} {
+    set sum 0
+    for {set bit [expr {$lane * $lane_bits}]} {$bit < ($lane + 1) * $lane_bits} {incr bit} {
+      incr sum $pin_x($index,prod,$bit)
+    }
+    set column_of($inst) [expr {$sum / $lane_bits}]
+    continue
+  } else {
     continue
   }
-  set bit [bus_bit $name]
-  if {$bit ne ""} {
-    set bus_bit_of($inst) $bit
-    lappend front $inst
-  }
+  lappend front $inst
 }
 while {[llength $front]} {
   set next {}
@@ -415,10 +396,11 @@ while {[llength $front]} {
       }
       foreach other [$net getITerms] {
         set cell [$other getInst]
-        if {[info exists bus_bit_of($cell)] || ![string match u_crossbar?u_* [$cell getName]] || [[$cell getMaster] isSequential]} {
+        if {[info exists column_of($cell)] || [[$cell getMaster] isSequential] ||
+            [crossbar_unit $cell] ne [crossbar_unit $inst]} {
           continue
         }
-        set bus_bit_of($cell) $bus_bit_of($inst)
+        set column_of($cell) $column_of($inst)
         lappend next $cell
       }
     }
@@ -426,59 +408,77 @@ while {[llength $front]} {
   set front $next
 }
 
-foreach index {0 1 2 3} {
-  set east [expr {$index % 2}]
-  set north [expr {$index / 2}]
-  set corner_x [expr {$east ? $inner_east : $inner_west}]
-  set corner_y [expr {$north ? $inner_north : $inner_south}]
-  set outward_x [expr {$east ? 1 : -1}]
-  set outward_y [expr {$north ? 1 : -1}]
-
-  set bus_members(horizontal) {}
-  set bus_members(vertical) {}
-  set bus_area(horizontal) 0.0
-  set bus_area(vertical) 0.0
-  foreach inst [$block getInsts] {
-    if {![string match "u_crossbar?u_source_${index}?*" [$inst getName]] && ![string match "u_crossbar?u_dest_${index}?*" [$inst getName]]} {
-      continue
+# The control, and the bits whose columns fall there, stand in a middle
+# slice above the vertical channel, sized for the control at the regions'
+# density. Slices of about 10 um divide the rest of the strip, and each bit's
+# cells go to the slice over its column. East of the middle the columns are
+# drawn together, so that those east of the keep-out find slices too.
+set crossbar_cells {}
+set control_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match u_crossbar?* [string map {\\ {}} [$inst getName]]] && [$inst getRegion] eq "NULL"} {
+    lappend crossbar_cells $inst
+    if {![info exists column_of($inst)]} {
+      set control_area [expr {$control_area + [cell_area $inst]}]
     }
-    set side [expr {[info exists bus_bit_of($inst)] && $bus_bit_of($inst) in $east_bits ? "vertical" : "horizontal"}]
-    lappend bus_members($side) $inst
-    set bus_area($side) [expr {$bus_area($side) + [cell_area $inst]}]
   }
-
-  # the horizontal half may take the whole arm, at a higher density if it must
-  set arm_length [expr {$east ? $array_east - $inner_east : $inner_west - $array_west}]
-  set along [expr {min($arm_length, round($bus_area(horizontal) / $region_density / $half_width))}]
-  puts [format "region corner_%d: %d cells, horizontal half %.1f um long at %.0f%% density" $index \
-    [llength $bus_members(horizontal)] [microns $along] [expr {100.0 * $bus_area(horizontal) / $along / $half_width}]]
-  set y1 [expr {$corner_y - $outward_y * $halo_dbu}]
-  set region [odb::dbRegion_create $block corner_$index]
-  odb::dbBox_create $region {*}[box_of $corner_x $y1 [expr {$corner_x + $outward_x * $along}] $middle_y]
-  foreach inst $bus_members(horizontal) {
-    $region addInst $inst
+}
+set strip_height [expr {$strip_north - $strip_south}]
+set middle_width [expr {round($control_area / $region_density / $strip_height)}]
+set middle_west [expr {$middle_x - $middle_width / 2}]
+set middle_east [expr {$middle_west + $middle_width}]
+set slice_width [expr {10.0 * $dbu}]
+set slices {}
+foreach {low high} [list $strip_west $middle_west $middle_east $strip_east] {
+  set count [expr {max(1, round(($high - $low) / $slice_width))}]
+  for {set k 0} {$k < $count} {incr k} {
+    lappend slices [list [expr {$low + ($high - $low) * $k / $count}] [expr {$low + ($high - $low) * ($k + 1) / $count}]]
   }
-
-  # the vertical half runs from the crossing to the control window, and what
-  # does not fit there continues past the window's far end
-  set along [expr {round($bus_area(vertical) / $region_density / $half_width)}]
-  set x1 [expr {$corner_x - $outward_x * $halo_dbu}]
-  set window_near [expr {$north ? $window_low($index) : $window_high($index)}]
-  set window_far [expr {$north ? $window_high($index) : $window_low($index)}]
-  set before [expr {max(0, min($along, $outward_y * ($window_near - $corner_y) - $halo_dbu))}]
-  set region [odb::dbRegion_create $block corner_${index}_vertical]
-  if {$before > 0} {
-    odb::dbBox_create $region {*}[box_of $x1 $corner_y $middle_x [expr {$corner_y + $outward_y * $before}]]
+}
+lappend slices [list $middle_west $middle_east]
+set slices [lsort -integer -index 0 $slices]
+set slice_index 0
+foreach slice $slices {
+  lassign $slice low high
+  set region [odb::dbRegion_create $block crossbar_$slice_index]
+  odb::dbBox_create $region $low $strip_south $high $strip_north
+  set slice_region($slice_index) $region
+  if {$low == $middle_west} {
+    set middle_region $region
   }
-  set after [expr {$along - $before}]
-  if {$after > 0} {
-    set y1 [expr {$window_far + $outward_y * $halo_dbu}]
-    odb::dbBox_create $region {*}[box_of $x1 $y1 $middle_x [expr {$y1 + $outward_y * $after}]]
+  incr slice_index
+}
+set east_reach $strip_east
+foreach inst $crossbar_cells {
+  if {[info exists column_of($inst)]} {
+    set east_reach [expr {max($east_reach, $column_of($inst) + 1)}]
   }
-  foreach inst $bus_members(vertical) {
-    $region addInst $inst
+}
+set east_scale [expr {double($strip_east - $middle_east) / ($east_reach - $middle_east)}]
+foreach inst $crossbar_cells {
+  if {![info exists column_of($inst)]} {
+    $middle_region addInst $inst
+    continue
   }
-  puts [format "region corner_%d_vertical: %d cells, %.1f um of the vertical arm" $index [llength $bus_members(vertical)] [microns $along]]
+  set x [expr {max($strip_west, $column_of($inst))}]
+  if {$x >= $middle_east} {
+    set x [expr {$middle_east + ($x - $middle_east) * $east_scale}]
+  }
+  set slice_index 0
+  foreach slice $slices {
+    if {$x >= [lindex $slice 0] && $x < [lindex $slice 1]} {
+      $slice_region($slice_index) addInst $inst
+      break
+    }
+    incr slice_index
+  }
+}
+foreach index [lsort -integer [array names slice_region]] {
+  set region $slice_region($index)
+  set box [lindex [$region getBoundaries] 0]
+  puts [format "region %s: %d cells, x %.1f to %.1f um, %.0f%% full" [$region getName] [llength [$region getRegionInsts]] \
+    [microns [$box xMin]] [microns [$box xMax]] \
+    [expr {100.0 * [region_area $region] / ([$box xMax] - [$box xMin]) / $strip_height}]]
 }
 
 # west column and south strip
@@ -618,7 +618,6 @@ set_io_pin_constraint -pin_names [get_ports {fab_out_*}] -region left:$output_lo
 set_io_pin_constraint -pin_names [get_ports {cfg_* scan_*}] -region bottom:$register_low-$register_high
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
-source flow/tile/loops.tcl
 
 write_db $tile_dir/floorplan.odb
 write_def $tile_dir/floorplan.def

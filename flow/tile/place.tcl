@@ -3,11 +3,44 @@ tile_hook place
 
 read_db $tile_dir/scan.odb
 source flow/common/rc.tcl
+
+# The tile's long wires run on M6 and M7, over the partitions and along the
+# strip. With the platform's average of the thin layers, placement repair
+# buffered every bus wire and stacked the buffers in the vertical channel.
+set_wire_rc -signal -layer M6
 read_sdc $::env(TILE_SDC)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# The crossbar fills the channels, so placement keeps a site free on either
-# side of each cell for the pin access of the wires that run past.
+# skid heads
+# A skid's head nets run along the strip to the destinations, up to about
+# 240 um on M6, and need no repeater there. Repair gave each destination a
+# buffered branch of its own, which doubled the wires across the middle of
+# the strip, so every net from a skid into the destinations keeps its wire and
+# only its driver is sized.
+set head_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 9 || [llength [$net getBTerms]]} {
+    continue
+  }
+  set into_destinations 1
+  set from_skid 0
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isOutputSignal]} {
+      set from_skid [string match u_crossbar?u_source_* $name]
+    } elseif {![string match u_crossbar?u_dest_* $name]} {
+      set into_destinations 0
+    }
+  }
+  if {$from_skid && $into_destinations} {
+    $net setDoNotTouch 1
+    incr head_nets
+  }
+}
+puts "place: $head_nets nets from the skids into the destinations keep one wire"
+
+# A site is kept free on either side of each cell for the pin access of the
+# bus wires that run past in the strip.
 global_placement -timing_driven -routability_driven -density 0.72 -pad_left 1 -pad_right 1
 
 source flow/tile/scan_stitch.tcl
@@ -15,13 +48,15 @@ source flow/tile/scan_stitch.tcl
 # the chains' nets are short, so the final pass starts from the first placement
 global_placement -incremental -timing_driven -routability_driven -density 0.72 -pad_left 1 -pad_right 1
 
-# Repair buffers join the region of the cell that drives them. Left free,
-# those on a skid's output, whose Steiner points fall in the blocked crossing,
-# land in whichever arm is nearest and cross a mouth again for each branch.
-# In the small regions of the link and port stages a buffer joins only when
-# all its loads are inside too, or it crowds them. A buffer on a partition's
-# output joins the region that holds all its loads, which stands by the pins:
-# the regions fill the channels, and free buffers found room only outside them.
+# A buffer whose loads all stand in one slice of the crossbar joins that
+# slice, so the leaves of the select and enable trees stand by their bits.
+# Other repair buffers join the region of the cell that drives them. Left free,
+# they land wherever their nets' pins pull them, which for the buses and the
+# crossbar's select and scan enable nets is the vertical channel between the
+# strip and the port corners. In the small regions of the link and port
+# stages a buffer joins only when all its loads are inside too, or it crowds
+# them. A buffer driven from a partition or from a cell of no region joins the
+# region that holds all its loads.
 proc loads_inside {inst region} {
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
@@ -39,8 +74,10 @@ proc loads_inside {inst region} {
   return 1
 }
 
-# the one region that holds every load of the cell, or NULL
-proc loads_region {inst} {
+# the one region that holds every load of the cell, or NULL; loads that are
+# buffers of no region count by their own loads, so a whole chain that repair
+# strung from a partition's pin joins the region at its far end
+proc loads_region {inst {depth 0}} {
   set region ""
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
@@ -53,7 +90,11 @@ proc loads_region {inst} {
       if {$load eq $iterm} {
         continue
       }
-      set other [[$load getInst] getRegion]
+      set cell [$load getInst]
+      set other [$cell getRegion]
+      if {$other eq "NULL" && $depth < 8 && [regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+        set other [loads_region $cell [expr {$depth + 1}]]
+      }
       if {$other eq "NULL" || ($region ne "" && $other ne $region)} {
         return NULL
       }
@@ -79,7 +120,24 @@ proc adopt_buffers {} {
           lappend inputs [$iterm getNet]
         }
       }
-      if {[llength $inputs] != 1} {
+      # gates that repair rebuilt go where all their loads stand
+      if {[llength $inputs] > 1} {
+        set region [loads_region $inst]
+        if {$region ne "NULL" && ![[$inst getMaster] isSequential]} {
+          $region addInst $inst
+          incr adopted
+          set changed 1
+        }
+        continue
+      }
+      if {[llength $inputs] == 0} {
+        continue
+      }
+      set region [loads_region $inst]
+      if {$region ne "NULL" && [regexp {^crossbar_\d+$} [$region getName]]} {
+        $region addInst $inst
+        incr adopted
+        set changed 1
         continue
       }
       foreach driver [[lindex $inputs 0] getITerms] {
@@ -91,9 +149,9 @@ proc adopt_buffers {} {
           set changed 1
           break
         }
-        if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isBlock]} {
+        if {[$driver isOutputSignal]} {
           set region [loads_region $inst]
-          if {$region ne "NULL"} {
+          if {$region ne "NULL" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
             $region addInst $inst
             incr adopted
             set changed 1
@@ -103,7 +161,7 @@ proc adopt_buffers {} {
       }
     }
   }
-  puts "buffers joined to their drivers' regions: $adopted"
+  puts "cells joined to their drivers' or their loads' regions: $adopted"
 }
 
 estimate_parasitics -placement

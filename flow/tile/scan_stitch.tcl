@@ -159,11 +159,18 @@ proc port_net {bterm} {
 }
 
 # the scan output leaves what drove it, the tie of the RTL or a partition, for the net given
+# A net that keeps the port's name but no longer reaches the port, such as the
+# last partition's scan output, takes another name, or the netlist would give
+# it the port's.
 proc drive_scan_out {bterm net} {
   set old [$bterm getNet]
   $bterm disconnect
   remove_unread $old
   $bterm connect $net
+  set namesake [[ord::get_db_block] findNet [$bterm getName]]
+  if {$namesake ne "NULL" && $namesake ne $net} {
+    $namesake rename "[string map {[ _ ] _} [$bterm getName]]from_chain"
+  }
 }
 
 set first_part [$block findInst u_part_0]
