@@ -34,7 +34,7 @@ SIGNOFF_STEPS := \
 	"$(MAKE) flat-timing" \
 	"$(MAKE) part-check tile-check $(TILE)/final.check" \
 	"python3 -m unittest tests.test_latency" \
-	"$(MAKE) handoff-part handoff-tile"
+	"$(MAKE) handoff"
 
 signoff:
 	@failed=0; \
@@ -45,41 +45,72 @@ signoff:
 	echo "== $$failed step(s) failed"; \
 	test $$failed -eq 0
 
-# hand-off views of the partition: abstract, GDS, Liberty by corner, netlist,
-# parasitics, constraints by mode and the pin order
+# hand-off views for chip integration, a folder for each level and a manifest
+# of every file with the commit it came from
 HANDOFF := $(BUILD)/handoff
+HANDOFF_LOGS := $(BUILD)/handoff-logs
+HANDOFF_CORNERS := SS TT FF
 
-.PHONY: handoff-part handoff-tile
+.PHONY: handoff handoff-part handoff-tile
 
-handoff-part: $(PART)/abstract/spmm_part.lef
-	rm -rf $(HANDOFF)/spmm_part
-	mkdir -p $(HANDOFF)/spmm_part
-	cp $(PART)/abstract/spmm_part.lef $(PART)/abstract/spmm_part.spef $(PART)/abstract/spmm_part_*.lib $(HANDOFF)/spmm_part/
+# The hand-off's own tool runs take four threads. The stages that it may start
+# keep their own count, which their stamps hold.
+handoff handoff-part handoff-tile: private THREADS := 4
+
+# $(call handoff_parasitics,LEVEL,DEF): each corner's parasitics from the
+# level's sign-off run, which must have read the routed DEF of this layout
+define handoff_parasitics
+	for corner in $(HANDOFF_CORNERS); do \
+		test -f $(SIGNOFF_OUT)/$(1)/parasitics/$$corner.spef || \
+			{ echo "handoff: no $$corner parasitics of $(1) in $(SIGNOFF_OUT)/$(1): run its sign-off first"; exit 1; }; \
+		cp $(SIGNOFF_OUT)/$(1)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; \
+	done
+	python3 scripts/handoff.py source --report $(SIGNOFF_OUT)/$(1)/report.json --file $(2)
+endef
+
+# $(call handoff_sdc,LEVEL,SCRIPT): the constraints of each mode as the final database reads them
+define handoff_sdc
+	for mode in func shift; do \
+		SIGNOFF_MODE=$$mode HANDOFF_SDC=$(CURDIR)/$(HANDOFF)/$(1)/$(1).$$mode.sdc \
+			$(call run_layout,$(2),$(HANDOFF_LOGS)/$(1)/sdc_$$mode.log); \
+	done
+endef
+
+# $(call handoff_pin_order,LEVEL,SOURCE): the pin order, which must be the one
+# committed in doc/handoff
+define handoff_pin_order
+	python3 scripts/pin_order.py $(2) --out $(HANDOFF)/$(1)/$(1)_pin_order.csv
+	cmp -s $(HANDOFF)/$(1)/$(1)_pin_order.csv doc/handoff/$(1)_pin_order.csv || \
+		{ echo "handoff: doc/handoff/$(1)_pin_order.csv is not the pin order of this layout; copy the new one there"; \
+		diff doc/handoff/$(1)_pin_order.csv $(HANDOFF)/$(1)/$(1)_pin_order.csv | head -n 20 || true; exit 1; }
+endef
+
+handoff-part: $(PART)/abstract/spmm_part.lef $(PART)/final.gds
+	rm -rf $(HANDOFF)/spmm_part $(HANDOFF)/MANIFEST $(HANDOFF_LOGS)/spmm_part
+	mkdir -p $(HANDOFF)/spmm_part $(HANDOFF_LOGS)/spmm_part
+	cp $(PART)/abstract/spmm_part.lef $(foreach corner,$(HANDOFF_CORNERS),$(PART)/abstract/spmm_part_$(corner).lib) \
+		$(HANDOFF)/spmm_part/
 	cp $(PART)/final.gds $(HANDOFF)/spmm_part/spmm_part.gds
 	cp $(PART)/final.v $(HANDOFF)/spmm_part/spmm_part.v
-	for mode in func shift; do \
-		SIGNOFF_MODE=$$mode HANDOFF_SDC=$(CURDIR)/$(HANDOFF)/spmm_part/spmm_part.$$mode.sdc \
-			$(call run_layout,flow/part/handoff_sdc.tcl,$(HANDOFF)/spmm_part/sdc_$$mode.log); \
-	done
-	python3 scripts/pin_order.py --lef $(PART)/abstract/spmm_part.lef --macro spmm_part --out $(HANDOFF)/spmm_part/pin_order.csv
-	ls $(HANDOFF)/spmm_part
+	$(call handoff_parasitics,spmm_part,$(PART)/final.def)
+	$(call handoff_sdc,spmm_part,flow/part/handoff_sdc.tcl)
+	$(call handoff_pin_order,spmm_part,--lef $(PART)/abstract/spmm_part.lef --macro spmm_part)
+	ls -l $(HANDOFF)/spmm_part
 
-# hand-off views of the tile: assembled GDS, netlist, parasitics of each
-# corner from its sign-off run, constraints by mode and the pin order
-TILE_SIGNOFF_PARASITICS := $(SIGNOFF_OUT)/spmm_tile/parasitics
-
-handoff-tile: $(TILE)/final.gds
-	rm -rf $(HANDOFF)/spmm_tile
-	mkdir -p $(HANDOFF)/spmm_tile
+# The GDS check runs again on the copy that is shipped, against the
+# partition's abstract.
+handoff-tile: $(TILE)/final.gds $(PART)/abstract/spmm_part.lef
+	rm -rf $(HANDOFF)/spmm_tile $(HANDOFF)/MANIFEST $(HANDOFF_LOGS)/spmm_tile
+	mkdir -p $(HANDOFF)/spmm_tile $(HANDOFF_LOGS)/spmm_tile
 	cp $(TILE)/final.gds $(HANDOFF)/spmm_tile/spmm_tile.gds
+	$(call check_tile_gds,$(HANDOFF)/spmm_tile/spmm_tile.gds,$(PART)/abstract/spmm_part.lef)
 	cp $(TILE)/final.v $(HANDOFF)/spmm_tile/spmm_tile.v
-	for corner in SS TT FF; do \
-		test -f $(TILE_SIGNOFF_PARASITICS)/$$corner.spef || { echo "no $$corner parasitics of the tile: run its sign-off first"; exit 1; }; \
-		cp $(TILE_SIGNOFF_PARASITICS)/$$corner.spef $(HANDOFF)/spmm_tile/spmm_tile_$$corner.spef; \
-	done
-	for mode in func shift; do \
-		SIGNOFF_MODE=$$mode HANDOFF_SDC=$(CURDIR)/$(HANDOFF)/spmm_tile/spmm_tile.$$mode.sdc \
-			$(call run_layout,flow/tile/handoff_sdc.tcl,$(HANDOFF)/spmm_tile/sdc_$$mode.log); \
-	done
-	python3 scripts/pin_order.py --def $(TILE)/final.def --out $(HANDOFF)/spmm_tile/pin_order.csv
-	ls $(HANDOFF)/spmm_tile
+	$(call handoff_parasitics,spmm_tile,$(TILE)/final.def)
+	$(call handoff_sdc,spmm_tile,flow/tile/handoff_sdc.tcl)
+	$(call handoff_pin_order,spmm_tile,--def $(TILE)/final.def)
+	ls -l $(HANDOFF)/spmm_tile
+
+handoff: handoff-part handoff-tile
+	python3 scripts/handoff.py manifest --dir $(HANDOFF)
+	python3 scripts/handoff.py check --dir $(HANDOFF)
+	cat $(HANDOFF)/MANIFEST

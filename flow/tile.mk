@@ -157,6 +157,12 @@ $(TILE)/final.odb: $(TILE)/final.stamp | $(TILE)/route.odb
 # partition's own GDS, which stands in each of its placements. The memories
 # have no layout in the kit and stay empty. The check compares the merged
 # placements of the partition and its count of every via with the DEF.
+TILE_ORIENTATIONS = $(shell sed -n 's/^set orientations {\(.*\)}/\1/p' flow/tile/config.tcl)
+
+# $(call check_tile_gds,GDS,PARTITION_LEF), also run on the hand-off's copy
+check_tile_gds = python3 flow/tile/gds.py check --gds $(1) --def $(TILE)/final.def --top spmm_tile --part spmm_part \
+	--lef $(2) --tech-lef $(KIT)/lef/asap7_tech_1x_201209.lef --orientations $(TILE_ORIENTATIONS)
+
 TILE_GDS_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(TILE_LEFS)
 
@@ -171,9 +177,7 @@ $(TILE)/final.gds: $(TILE)/final.odb $(PART)/final.gds flow/tile/gds.py flow/til
 		-rd tech_file=$(TILE)/gds/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > $(TILE)/gds/merge.log 2>&1 || { tail -n 30 $(TILE)/gds/merge.log; exit 1; }
 	grep -iE 'warning|error' $(TILE)/gds/merge.log | sed 's/ (line=.*//' | sort | uniq -c
-	python3 flow/tile/gds.py check --gds $(TILE)/merged.gds --def $(TILE)/final.def --top spmm_tile --part spmm_part \
-		--lef $(TILE_PART_LEF) --tech-lef $(KIT)/lef/asap7_tech_1x_201209.lef \
-		--orientations $(shell sed -n 's/^set orientations {\(.*\)}/\1/p' flow/tile/config.tcl)
+	$(call check_tile_gds,$(TILE)/merged.gds,$(TILE_PART_LEF))
 	mv $(TILE)/merged.gds $@
 
 # OpenROAD draws no cells in a picture of the tile below about 1,300 pixels,
