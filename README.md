@@ -58,13 +58,15 @@ Closed:
   coverage and the mutant bars met.
 * `spmm_part` is placed, routed and signed off: `SIGNOFF PASS spmm_part`,
   whole, in both modes (run part-09). Its bus pins are split by lane between
-  its two crossbar edges (run part-07). Its hand-off views build with
-  `make handoff-part`.
+  its two crossbar edges (run part-07).
 * The tile is carried to a merged GDS with the partition's GDS in its four
   placements (`make tile-gds`), with a clock tree built by the flow under six
-  taps that holds the port registers within 62 ps before routing. Both levels'
-  hand-off views build (`make handoff-part handoff-tile`), and `make signoff`
-  rebuilds both levels from a clean checkout to the same layouts.
+  taps that holds the port registers within 62 ps before routing. `make
+  signoff` rebuilds both levels from a clean checkout to the same layouts.
+* Both levels' hand-off views build with `make handoff` into
+  `build/handoff/`, with a manifest of every file and the commit it came from
+  (*Integration notes*, section Hand-off views). The tile's views come from
+  its open layout.
 * The latency of all 16 pairs, the throughput on rotated rows, the scan shift
   through every chain of both routed levels, the four-state reset check and
   the Vt mix pass their own checks (`doc/checks.rst`).
@@ -121,7 +123,7 @@ Verilator, Python 3.11 and the ASAP7 platform of OpenROAD-flow-scripts under
 |---|---|
 | `doc/spec.rst` | engine specification: data flow, units, pipeline, clocks, floorplan, power |
 | `doc/interface.rst` | ports, register map, formats, resets, and every case where requests meet |
-| `doc/integration.rst` | partition boundary and the latency of every source and destination pair |
+| `doc/integration.rst` | partition boundary, latency, clocks and resets, power join, keep-out and the hand-off views |
 | `doc/budgets.rst` | partition port budgets for all four placements |
 | `doc/floorplan.rst` | tile floorplan note: outline, placements, channel tracks, grid |
 | `doc/flow.rst` | flow stages and how to run them |
