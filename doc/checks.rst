@@ -108,7 +108,12 @@ for the top, and the partition's under each of the four instances with
 so that every clock is propagated. They give the port drivers, the 5% derates
 and the doubled derate of the directory memories. The script adds the doubled
 derate of the partition's memories, which only the partition's own
-constraints give, and no other constraint. Each run takes about 15 s on the
+constraints give. It leaves out the paths from and to the tile's own ports:
+the tile's sign-off judges them against the mean clock arrival at the tile's
+registers, as its constraints define the port budgets, and in the flat view
+that mean also counts the partitions' registers, whose clock arrives later
+(run tile-10). Every path between registers is judged, within each level and
+across the partitions' edges. Each run takes about 15 s on the
 placed tile, and the whole target about a minute.
 
 The parasitics come from each level's sign-off run, in

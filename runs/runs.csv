@@ -22,3 +22,4 @@ tile-08,990e9e4 on the RTL of 003fc66,spmm_tile,route,-130.3,-7055.0,-54.2,12217
 signoff-02,95f5bf0 clean clone,spmm_tile,sign-off,-,-,-,122171,91372,-,32062
 part-10,7545b0e,spmm_part,sign-off,15.2,0.0,7.9,0,0,8718,21442
 part-11,1bd7bf6,spmm_part,sign-off,39.4,0.0,6.6,0,0,8696,-
+tile-10,d8efcbf,spmm_tile,sign-off,35.2,0.0,2.2,2681,0,4650,31908

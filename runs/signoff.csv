@@ -21,3 +21,26 @@ spmm_part,setup_slack_ns,0.039422
 spmm_part,synth_cells,17329
 spmm_part,timed_endpoints,17976
 spmm_part,wire_length_um,223637
+spmm_tile,bench_bundles_per_cycle_three_sources,1
+spmm_tile,bench_bundles_per_cycle_two_sources,1
+spmm_tile,bench_cycles,44661
+spmm_tile,bench_macs_per_cycle,64
+spmm_tile,bench_macs_per_cycle_random,34.956
+spmm_tile,bench_macs_per_cycle_rows5,64
+spmm_tile,bench_macs_per_cycle_rows8,64
+spmm_tile,bench_macs_per_cycle_vector,42.508
+spmm_tile,bench_middle_end_ns,34846.2
+spmm_tile,bench_middle_start_ns,31123
+spmm_tile,cell_area_um2,4649.85
+spmm_tile,core_area_um2,106380
+spmm_tile,die_area_um2,107794
+spmm_tile,excepted_endpoints,352
+spmm_tile,exceptions,7
+spmm_tile,hold_slack_ns,0.002204
+spmm_tile,max_delays_ns,0.909
+spmm_tile,period_ns,0.909
+spmm_tile,power_mw,467.015
+spmm_tile,setup_slack_ns,0.035166
+spmm_tile,synth_cells,19426
+spmm_tile,timed_endpoints,23990
+spmm_tile,wire_length_um,870706

@@ -117,6 +117,17 @@ set typical_only [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfil
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 
+# The tile's own ports are judged by the tile's sign-off, against the mean
+# clock arrival at the tile's registers, as its constraints define their
+# budgets. In the flat view that mean counts the partitions' registers too,
+# whose clock arrives later, and would shift every port budget by the
+# difference (-8.2 ps of output hold at FF in run tile-10, +36.4 ps in the
+# tile's sign-off). So the runs here leave the tile's ports out and judge
+# every path between registers, within each level and across the partitions'
+# edges.
+set_false_path -from [all_inputs]
+set_false_path -to [all_outputs]
+
 # worst and total negative slack
 set setup [worst_slack -max]
 set hold [worst_slack -min]
