@@ -5,17 +5,18 @@ The tile is timed in two modes. In ``func`` the core clock runs at 909 ps and
 the config clock at 5 ns, with ``scan_en`` held at 0. In ``shift`` both clocks
 run at 10 ns with ``scan_en`` held at 1. Periods, uncertainties and the tile's
 port budgets are those of the specification (see *Clocks, modes and test* in
-the *Engine specification*). This document gives how the constraints apply them
-and derives the port budgets of the partition ``spmm_part``, which hold in all
-four of its placements.
+the *Engine specification*). This document gives how the constraints apply them,
+derives the port budgets of the partition ``spmm_part`` for its four
+placements, and compares them with the flat timing of the tile.
 
 Every budget counts from the mean clock arrival at the registers of its level,
 which the sign-off helper ``at_mean_arrival`` gives once the clock tree is
-built. Every port has a BUFx4 RVT driver (``BUFx4_ASAP7_75t_R``) and a 4 fF
-load, at the partition as at the tile. Cells and nets carry a 5% derate, early
-and late, and the kit's memories carry 10% on their cell arcs because they come
-with a typical Liberty view only. Every slack through a memory is therefore an
-estimate.
+built. Every input port has a BUFx4 RVT driver (``BUFx4_ASAP7_75t_R``) and
+every output port a 4 fF load, at the partition as at the tile, except the
+partition's bus outputs, which drive 40 fF (section Partition). Cells and nets
+carry a 5% derate, early and late, and the kit's memories carry 10% on their
+cell arcs because they come with a typical Liberty view only. Every slack
+through a memory is therefore an estimate.
 
 Constraint files
 ----------------
@@ -78,12 +79,16 @@ Partition
 ---------
 
 Every partition port is driven by a register on one side of the boundary and
-received by a register on the other, with no gate between them. The only
-exceptions are ``prod_ready`` and ``drain_ready``, which the partition's port
-registers take directly as their enable. The budget of a port is split between
-the two levels. Its input or output delay is the top's share of the period, and
-the rest is the partition's share, from which the partition also pays the
-setup uncertainty of 30 ps.
+received by a register on the other. Inside the partition there is no gate
+between the pin and its port register, except behind ``prod_ready`` and
+``drain_ready``, which enable the port registers directly (``prod_ready`` also
+updates the output counter of ``prod_out``). At the top, ``prod_valid`` passes
+through the write select of the source skid to all 528 entry bits,
+``drain_valid`` through the load enable of the drain link's skid and
+``acc_slot_req`` through the slot flag of the destination. The budget of a port
+is split between the two levels. Its input or output delay is the top's share
+of the period, and the rest is the partition's share, from which the partition
+also pays the setup uncertainty of 30 ps.
 
 Wire delay
 ~~~~~~~~~~
@@ -106,118 +111,217 @@ A spacing of 150 um is close to the best on every layer. At 100 um the delay
 per millimetre is 5 to 10% higher, and BUFx4 repeaters are about half again as
 slow. With the 5% late derate the budgets take 0.50 ps/um for the top's long
 routes on M6 and M7 and 0.68 ps/um for the short runs on M4 and M5 in the
-channel arms, both RVT.
+channel arms, both RVT. No repeater can stand over a partition, so a bus wire
+crosses the north partition as one segment of about 145 um on M7, driven by
+the partition's port driver or by the top's last repeater in the strip.
 
 The cells at the ends, at SS with the derate, take about 105 ps from clock to
-output of a DFFHQNx1, 30 ps of setup, 50 ps for a port buffer, 40 ps for each
-BUFx12f stage of a fan-out tree and 37 ps for the enable gate in front of a
-port register. A further 30 ps is allowed on each side for the skew between
-the port registers of the two levels.
+output of a DFFHQNx1, 25 ps for the inverter behind its ``QN`` output, 30 ps
+of setup, 50 ps for a port buffer, 40 ps for each BUFx12f stage of a fan-out
+tree and 37 ps for a select or enable gate in front of a register. A further
+30 ps is allowed on each side for the skew between the port registers of the
+two levels.
 
 Routes
 ~~~~~~
 
-The partition is 132 um square, and the channels are 12 um wide. The bus pins
-take about 100 um of each port edge from the port corner, at the plan's pitch
-of 0.36 um. The other ports sit at the end of the partition's east edge away
-from the port corner. In every placement that end lies at the outer end of the
-vertical channel, next to the north strip for the north pair and next to the
-south strip for the south pair, so these ports are reached through the strips
-and never through the channel arms. The table gives the top's longest route to
-any of the four placements.
+The partition is 131.76 um square, and the channels are 12 um wide. In every
+placement the partition's north edge faces the horizontal channel and its east
+edge the vertical one (*Tile floorplan*, section Partitions). The 531 bus pins
+stand on the north edge over about 110 um from the port corner, the handshake,
+block and slot pins nearest the corner. The control pins stand on the east
+edge, 68 to 87 um from the channel crossing. The crossbar stands in the north
+strip, 37.8 um high above the north partitions. Each bit of a skid or a
+destination register stands above the column of its pins, and the skid control
+and the arbiters stand at the middle of the strip above the vertical channel.
+The link registers of the activation, drain and register bus stand in the
+partition's half of the vertical arm, in a window of 42 um centered on its
+control pins. The table gives the top's longest route to any of the four
+placements.
 
-====================== ================================== ========== =========
-Interface              Top end of the route               Length     Wire
-                                                          (um)       (ps)
-====================== ================================== ========== =========
-Product, bundle, slot  crossbar skid or output register   110        75
-and ``prod_ready``     at the port corner, along the arm
-                       past the bus pins and across the
-                       channel
-Activation and drain   dispatch and drain merge in the    360        180
-                       middle of the west column, then a
-                       strip and the end of the vertical
-                       channel
-Reset                  ``part_rst_n`` beside the          410        205
-                       ``rst_n`` pin, then as activation
-Register bus and scan  register and test logic at the     500        250
-                       west end of the south strip, up
-                       the west column and along the
-                       north strip
-====================== ================================== ========== =========
+====================== ==================================== ========== =========
+Interface              Top end of the route                 Length     Wire
+                                                            (um)       (ps)
+====================== ==================================== ========== =========
+Product and bundle     skid or destination register of the  225        113
+data                   bit in the strip, for a south
+                       partition's bit that jogs 16 um
+                       into the crossing, climbs the north
+                       arm and returns along the strip
+Handshake, block and   skid control or arbiter at the       190        95
+slot, ``prod_ready``   middle of the strip, from a south
+                       partition's corner up the north arm
+                       to the top of the strip
+Write select of the    from the skid control along the      117        59
+source skid            strip to the farthest bit column
+Activation, drain and  link register in the window beside   33         22
+register bus           the pins, along and across the arm
+Reset                  ``part_copy_rst_n[N]``, which is     40         27
+                       placed freely and stands in the
+                       vertical arm within 40 um of the
+                       pin in run tile-10
+Scan                   the next partition's ``scan_in``,    156        78
+                       up the vertical arm from the
+                       south-east to the north-west
+                       partition
+====================== ==================================== ========== =========
+
+Scan chain ``k`` enters ``u_part_0`` from the tile's ``scan_in[k]`` and passes
+from each partition's ``scan_out[k]`` to the next one's ``scan_in[k]``
+directly. Between ``u_part_0`` and ``u_part_1``, and between ``u_part_2`` and
+``u_part_3``, that link only crosses the vertical channel. In run tile-10 the
+top's flops of each chain follow ``u_part_3``.
 
 An input of the partition then costs the top the clock-to-output delay, the
-wire and the skew. An output costs it the wire, the setup of its register and
-the skew. Inside the partition an ordinary input takes a port buffer, about
-30 um of wire (20 ps), setup, skew and uncertainty, which is 160 ps, and an
-ordinary output takes 235 ps. ``prod_ready`` fans out to the enables of 266
-port register bits along 100 um of edge, through three BUFx12f stages, which
-is 365 ps in all. ``drain_ready`` enables 33 bits through two stages, which is
-277 ps.
+inverter, the wire and the skew. An output costs it the wire, any gates in
+front of its register, the setup and the skew. ``prod_valid`` needs the most:
+95 ps of wire to the skid control, the write select, three BUFx12f stages and
+59 ps of wire along the strip to the 528 entry bits, the gate in front of each
+bit, setup and skew, 408 ps in all. ``drain_valid`` takes the link's load
+enable through two stages, 236 ps. Between two partitions the scan link has
+the 121 ps from the first partition's output budget (379 ps after its mean
+clock arrival) to the second one's input budget (500 ps). Its wire and skew
+take 108 ps of that.
+
+Inside the partition an ordinary input takes a port buffer, about 30 um of
+wire (20 ps), setup, skew and uncertainty, which is 160 ps, and an ordinary
+output takes 235 ps. A bus output drives 40 fF instead of 4 fF, which takes
+about 20 ps more, 255 ps. ``prod_ready`` fans out to the enables of 266 port
+register bits along 110 um of the north edge, through three BUFx12f stages,
+which is 372 ps in all. ``drain_ready`` enables 33 bits through two stages,
+which is 277 ps.
+
+Port loads
+~~~~~~~~~~
+
+``constraints/spmm_part.sdc`` loads ``prod_valid``, ``prod_cblk``,
+``prod_data`` and ``acc_slot_req`` with 40 fF, for their wires of up to about
+200 um up to the crossbar (about 30 fF of M7 at 0.147 fF/um, and the vias and
+the pin at the far end), so that the partition's own repair sizes their
+drivers. Every other output has 4 fF, and every input a BUFx4 RVT driver.
+
+In the flat view of the tile the bus outputs carry 24 to 27 fF on average in
+each placement, the partition's own wire from the driver to the pin included.
+Of the 1,064 bus outputs 17 carry more than 40 fF: 16 bits of ``prod_data``,
+up to 42.9 fF, and ``acc_slot_req`` of ``u_part_1`` with 56.6 fF. The control
+outputs carry 5 to 19 fF against the 4 fF of the constraints (``reg_rdata`` up
+to 19.3 fF, ``drain_data`` up to 15.9 fF). These loads were read with
+``report_net`` in a session of the flat timing at SS.
 
 Split
 ~~~~~
 
-The register bus needs 385 ps of the top and an ordinary output 235 ps of the
-partition. With 55% of the period (500 ps) for the top and 45% (409 ps) for the
-partition, both keep more than 110 ps. The readys reverse the split, 45% for
-the top and 55% for the partition, because their partition side is the longer
-one. The shares are fractions of the period, so they also hold in ``shift``
-(5.5 and 4.5 ns).
+With 55% of the period (500 ps) for the top and 45% (409 ps) for the
+partition, both sides keep at least 92 ps on every interface but the scan link
+between two partitions. The readys reverse the split, 45% for the top and 55%
+for the partition, because their partition side is the longer one. The shares
+are fractions of the period, so they also hold in ``shift`` (5.5 and 4.5 ns).
 
 =============== ================================= ==== ===== ===== ==== ==== ======
 Interface       Ports                             Dir  Top   Part  Top  Part Least
                                                        share share need need margin
 =============== ================================= ==== ===== ===== ==== ==== ======
-Activation      ``act_valid``, ``act_value``,     in   500   409   315  160  185
+Activation      ``act_valid``, ``act_value``,     in   500   409   182  160  249
                 ``act_hdr_start``,
                 ``act_hdr_count``,
                 ``act_val_offset``
-\               ``act_credit``                    out  500   409   240  235  174
-Product         ``prod_valid``, ``prod_cblk``,    out  500   409   135  235  174
+\               ``act_credit``                    out  500   409   82   235  174
+Product         ``prod_valid``, ``prod_cblk``,    out  500   409   408  255  92
                 ``prod_data``
-\               ``prod_ready``                    in   409   500   210  365  135
-Bundle and slot ``acc_valid``, ``acc_cblk``,      in   500   409   210  160  249
+\               ``prod_ready``                    in   409   500   255  372  128
+Bundle and slot ``acc_valid``, ``acc_cblk``,      in   500   409   273  160  227
                 ``acc_data``, ``acc_slot``
-\               ``acc_slot_req``                  out  500   409   135  235  174
-Drain           ``drain_start``                   in   500   409   315  160  185
-\               ``drain_valid``, ``drain_data``,  out  500   409   240  235  174
+\               ``acc_slot_req``                  out  500   409   192  255  154
+Drain           ``drain_start``                   in   500   409   182  160  249
+\               ``drain_valid``, ``drain_data``,  out  500   409   236  235  174
                 ``drain_idle``
-\               ``drain_ready``                   in   409   500   315  277  94
-Register bus    ``reg_req``, ``reg_we``,          in   500   409   385  160  115
+\               ``drain_ready``                   in   409   500   182  277  223
+Register bus    ``reg_req``, ``reg_we``,          in   500   409   182  160  249
                 ``reg_addr``, ``reg_wdata``
-\               ``reg_ack``, ``reg_rdata``        out  500   409   310  235  174
-Reset           ``rst_n``                         in   500   409   340  160  160
-Scan            ``scan_in``                       in   500   409   385  160  115
-\               ``scan_out``                      out  500   409   310  235  174
+\               ``reg_ack``, ``reg_rdata``        out  500   409   82   235  174
+Reset           ``rst_n``                         in   500   409   187  160  249
+Scan            ``scan_in``                       in   500   409   487  160  13
+\               ``scan_out``                      out  500   409   487  235  13
 =============== ================================= ==== ===== ===== ==== ==== ======
 
 All figures are in picoseconds for ``func``. The least margin is the smaller of
-the two sides' shares less their needs. The tightest ports are ``drain_ready``
-at the top and ``prod_ready`` in the partition. The minimum delay of every port
-is 0, so hold at the port registers is judged as if the top's side had no
-delay, and the partition's own path covers it. ``scan_en`` is held by case
-analysis in both modes and has no budget. The estimates use RVT cells
-throughout, and LVT repeaters on the long routes would give the top about
-another 40 ps.
+the two sides' shares less their needs. The top's need of a scan link is the
+first partition's 379 ps, the wire and the skew. In ``func`` the scan ports are
+timed only so that no endpoint is unconstrained, and in ``shift`` they have
+over 9 ns. The minimum delay of every port is 0, so hold at the port registers
+is judged as if the top's side had no delay, and the partition's own path
+covers it. ``scan_en`` is held by case analysis in both modes and has no
+budget. The estimates use RVT cells throughout.
 
-The first placed partition bears these needs out. Its slow timing view, written
-from the placement with ideal clocks and so an estimate, gives the worst figures
-over the view's slew and load range below. Each lies within the partition's
-share less the 30 ps of setup uncertainty.
+Flat timing
+~~~~~~~~~~~
 
-======================================= ============ ============== =========
-Ports                                   Figure       View (ps)      Share less
-                                                                    uncertainty
-                                                                    (ps)
-======================================= ============ ============== =========
-ordinary inputs                         setup        137            379
-``prod_ready``                          setup        349            470
-``drain_ready``                         setup        398            470
-ordinary outputs                        clock to     211            379
-                                        output
-======================================= ============ ============== =========
+``make flat-timing`` times both levels flat and writes, for each mode and
+corner, the worst setup and hold slack of every path through each port group
+of each placement (*Project checks*, section Flat timing). The figures below
+are from the sign-off outputs of runs part-11 and tile-10 (netlists
+``142d4f310b37`` and ``2e06f9b75f57``), setup in ``func`` at SS and hold in
+``func`` at FF. ``scan_in`` of ``u_part_0`` is reached only from the tile's
+``scan_in`` ports, which the tile's sign-off judges.
 
-``drain_ready`` needs up to 180 ps more than estimated above, because it
-reaches more than the drain port register. With the 30 ps of skew it keeps
-about 40 ps in the partition at the view's worst slew, the least of any port.
+============= ===== ===== ===== ===== ===== ===== ===== ===== ====== ======
+Group         Setup (ps)              Hold (ps)               Least margin
+------------- ----------------------- ----------------------- -------------
+\             0     1     2     3     0     1     2     3     Top    Part
+============= ===== ===== ===== ===== ===== ===== ===== ===== ====== ======
+activation    582.4 578.8 567.6 554.6 16.9  17.9  24.6  22.1  393.9  141.3
+act_credit    500.0 495.3 507.1 495.0 129.3 126.5 128.3 127.5 316.8  176.5
+product       197.9 102.1 168.9 135.7 97.8  115.5 95.8  126.3 -71.2  173.3
+prod_ready    164.2 191.8 271.3 160.8 184.9 169.8 127.4 181.5 97.0   54.1
+bundle        276.5 290.0 173.2 300.6 93.2  98.3  89.8  89.9  -16.2  142.9
+acc_slot_req  146.4 85.7  409.9 423.2 301.1 350.0 173.1 169.4 -107.3 193.0
+drain_start   623.7 622.9 627.5 614.8 50.3  51.3  45.7  50.4  446.9  167.9
+drain         232.2 260.6 245.7 238.7 110.2 108.5 113.7 114.8 10.4   221.8
+drain_ready   466.8 474.9 478.2 482.1 23.8  20.3  15.8  13.8  325.4  140.7
+register_in   576.3 586.2 582.0 584.2 13.4  15.0  10.4  10.0  443.0  131.2
+register_out  499.9 506.1 499.1 500.5 92.9  92.3  94.0  93.3  347.7  149.7
+rst_n         592.5 604.8 544.1 585.4 49.1  44.3  64.8  50.9  358.0  180.1
+scan_in       \-    457.5 267.8 457.1 \-    104.8 168.4 104.3 92.7   175.1
+scan_out      457.5 267.8 457.1 347.7 104.8 168.4 104.3 118.1 121.3  140.3
+============= ===== ===== ===== ===== ===== ===== ===== ===== ====== ======
+
+The columns 0 to 3 are the placements ``u_part_0`` to ``u_part_3``. Every
+slack is positive. The least margins split the worst setup path of each group
+at the partition's pin, by its arrival there counted from the partition's mean
+clock arrival (the edge time of the check's table). For an input the top's
+margin is its share less that time, for an output the partition's margin is
+its share less the uncertainty less that time, and the other side keeps the
+rest of the slack. They are the least over the four placements, and another
+path of the same group can use more of one side's share.
+
+The top's share does not hold on three interfaces. On the worst paths the top
+overruns its 500 ps by 71.2 ps on the product of ``u_part_1`` (38.4 ps on
+``u_part_3``, 17.0 ps on ``u_part_2``), by 107.3 ps on ``acc_slot_req`` of
+``u_part_1`` (53.0 ps on ``u_part_0``) and by 16.2 ps on the bundle of
+``u_part_2``. On the drain of ``u_part_0`` the top keeps only 10.4 ps. The
+partition finishes these paths far inside its share, so the flat slack stays
+positive, but a partition that used its whole share would fail there. The
+reports of these paths (``report_checks -through`` the group's pins in a
+session of the flat timing at SS) show three causes:
+
+* The partitions' registers are clocked late. Their mean late clock arrival
+  is 436.9 to 440.9 ps at SS, that of the top's link and reset registers on
+  these paths 348 to 357 ps and that of the crossbar's registers 391 to
+  425 ps, so the skew reaches 93 ps against the 30 ps allowed. The early
+  derate takes about 45 ps more from a capturing register of the top (303 ps
+  early against 349 ps late on the drain link). The skew comes off the top's
+  share of every output and adds to that of every input.
+* The top's part of these paths is longer than its routes. Repair left chains
+  of small buffers on them, for example twelve BUFx2 in a row from the
+  destination register of ``acc_data[173]`` of ``u_part_2``. On
+  ``acc_slot_req`` of ``u_part_1`` the top takes 522 ps from the port driver
+  to the slot flag, against 132 ps of wire and gate in the estimate.
+* The port drivers that repair chose for 40 fF are BUFx4 and INVx4, not
+  BUFx12f, so the segment over the north partition is slower than the
+  repeated wire of the estimate. From the port driver of ``prod_data[33]`` of
+  ``u_part_0`` to the first buffer in the strip takes 146 ps, and from that of
+  ``acc_slot_req`` of ``u_part_1``, with 56.6 fF, 224 ps.
+
+Hold is least on the inputs from the link registers, whose early clock works
+against it: 10.0 ps on the register bus of ``u_part_3``, 13.8 ps on
+``drain_ready`` and 16.9 ps on the activation at FF.

@@ -18,7 +18,8 @@ Target              Holds                                       Runs on
                                                                 partition's netlist
 ``check-vt``        SLVT at most 32% of the cells               the netlist or DEF of ``LEVEL``
 ``flat-timing``     no negative setup or hold slack, flat,      both levels' netlists and parasitics
-                    in both modes at both corners
+                    in both modes at both corners, and a table
+                    of slack by partition port group
 =================== =========================================== ==========================================
 
 ``LEVEL`` is ``spmm_part`` (the default) or ``spmm_tile``. Each level's
@@ -138,9 +139,47 @@ net missing from the tile's file at the edge of ``u_part_0`` was not seen after
 ``u_part_1`` had been read. Each file is therefore read a second time, and the
 partial drivers are collected after each of these reads.
 
+Each run also writes ``ports_MODE_CORNER.rpt``, the worst setup and the worst
+hold path through each port group of each of ``u_part_0`` to ``u_part_3``,
+found with ``find_timing_paths -through`` the group's pins. Every pin of an
+instance but ``clk`` and ``scan_en`` must belong to a group, or the run stops.
+
+============== ===================================================================
+Group          Partition ports
+============== ===================================================================
+activation     ``act_valid``, ``act_value``, ``act_hdr_start``, ``act_hdr_count``,
+               ``act_val_offset``
+act_credit     ``act_credit``
+product        ``prod_valid``, ``prod_cblk``, ``prod_data``
+prod_ready     ``prod_ready``
+bundle         ``acc_valid``, ``acc_cblk``, ``acc_data``, ``acc_slot``
+acc_slot_req   ``acc_slot_req``
+drain_start    ``drain_start``
+drain          ``drain_valid``, ``drain_data``, ``drain_idle``
+drain_ready    ``drain_ready``
+register_in    ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+register_out   ``reg_ack``, ``reg_rdata``
+rst_n          ``rst_n``
+scan_in        ``scan_in``
+scan_out       ``scan_out``
+============== ===================================================================
+
+A row gives the side, the instance, the group, its direction and pin count,
+the slack, the edge time and the path's start and end point. The edge time,
+given on setup rows only, is the path's arrival at the partition's edge less
+the mean late clock arrival at the instance's registers, which the log prints.
+The arrival is taken at the first cell pin inside the instance for an input
+and at the last one for an output. A group without a path between registers
+reads ``port`` where every start point of its inputs, or every end point of
+its outputs, is a port of the tile, whose paths are left out, and ``none``
+otherwise. The table ends with a line that gives its row count. The port
+tables of run tile-10 are compared with the partition's budgets in *Timing
+budgets*, section Flat timing.
+
 ``scripts/flat_timing.py`` prints one line for each mode and corner with the
 worst (WNS) and total (TNS) negative slack of setup and hold and the counts of
-unannotated and partial drivers. It passes only when
+unannotated and partial drivers, and a second line with the least setup and
+hold slack over the port groups. It passes only when
 
 * all four runs ended and each reported a setup and a hold path,
 * the tile's parasitics and the partition's were read, the partition's under
@@ -148,9 +187,14 @@ unannotated and partial drivers. It passes only when
 * no driver with loads lacks parasitics in whole or in part,
 * neither level's parasitics file is older than the ``final.def`` from which
   its sign-off run extracts it,
-* setup and hold slack are at least 0 in every run.
+* setup and hold slack are at least 0 in every run,
+* every run wrote its port table whole, with its title, header, all 112 rows
+  and the closing line, and every row parsed,
+* no port group reads ``none``.
 
-The worst paths of each run are written to ``build/checks/flat_timing/``.
+The worst paths and the port tables of each run are written to
+``build/checks/flat_timing/``, or to ``DIR/flat_timing/`` with
+``CHECK_DIR=DIR``.
 
 The tile's constraints hold no multicycle path and no false path within one
 clock, so no exception needs a proof here. The timing of the memories rests
@@ -208,6 +252,15 @@ Check            Input                                        Verdict
                  its ``final.def`` rebuilt since              than its layout``
 ``flat-timing``  the whole estimated parasitics of the tile   ``negative slack in func SS, func FF, shift SS,
                                                               shift FF``, with no unannotated or partial driver
+``flat-timing``  the port table of ``func`` at SS cut after   ``func SS has a port table ports_func_SS.rpt cut
+                 5,000 bytes, within a row                    short or without its closing line``
+``flat-timing``  the port table of ``shift`` at FF removed    ``shift FF has no port table ports_shift_FF.rpt``
+``flat-timing``  one slack of that table written ``1O2.1``    ``func SS has an unparsed line 19 in
+                                                              ports_func_SS.rpt``
+``flat-timing``  the row of ``drain_start`` of ``u_part_2``   ``no path between registers through u_part_2
+                 set to ``none``                              drain_start (func SS setup)``
+``flat-timing``  the script with the group ``act_credit``     the run stops, ``u_part_0/act_credit is in no
+                 left out                                     port group``
 ================ ============================================ =================================================
 
 The tile's estimated parasitics were written from its placed DEF only to test
@@ -215,14 +268,17 @@ the script, and the tile's clock is one unbuffered net there. They and their
 slacks are no result of the design. Before each file was read a second time,
 the partial net at the edge of ``u_part_0`` went unseen.
 The faulty netlists and parasitics are kept under
-``build/checks/faults/flat_timing/``.
+``build/checks/faults/flat_timing/``. The faulty port tables are edited
+copies of a run on the sign-off outputs of runs part-11 and tile-10, kept
+under ``build/checks-budgets/faults/flat_timing_ports/``.
 
 Latest results
 --------------
 
 The checks ran at ``990e9e4`` on the routed partition of run part-07 and the
-routed tile of run tile-08. The netlists are named with the first twelve
-digits of their SHA-256.
+routed tile of run tile-08, and flat timing ran with its port tables on
+``62d272a`` on the sign-off outputs of runs part-11 and tile-10. The netlists
+are named with the first twelve digits of their SHA-256.
 
 ================ ============================================== ==========================================
 Check            Netlist                                        Result
@@ -237,21 +293,19 @@ Check            Netlist                                        Result
                  partition's ``final.v``                        cells and 10.4% of the tile's 119,547
 ``tile-check``   the routed ``build/spmm_tile/final.def``       pass, all eleven checks, the keep-out and
                                                                 routing layers read from the wires
-``flat-timing``  the sign-off netlists of both levels           fail, the timer stops at 34 loads of 21
-                 (``06952a2f748a``, ``46aca60259ce``) and their nets that no resistor joins to their
-                 parasitics                                     drivers, as the tile's route leaves nets
-                                                                open, so no figure is printed
+``flat-timing``  the sign-off netlists of both levels           pass, setup +39.4 ps at SS and hold +2.2 ps
+                 (``2e06f9b75f57``, ``142d4f310b37``) and their at FF in ``func``, +662.9 ps and +2.2 ps in
+                 parasitics                                     ``shift``, no driver without parasitics;
+                                                                port groups at least +85.7 ps of setup
+                                                                and +10.0 ps of hold in ``func``
 ================ ============================================== ==========================================
 
-The tile's route is kept after the detailed route's first pass and leaves
-1,325 nets open (run tile-08). Its parasitics, read with the partition's under
-all four instances, leave 46 drivers of the top unannotated (the nets whose
-metal reaches none of their pins among them) and none inside the partitions.
-Reading the tile's file a second time, after the partitions' files, gives the
-nets across the partitions' edges whole and drops the partitions' parts of
-them (STA-3387), which the partitions' files, read again after it, restore.
-The run was also made with each file read once: the timer stops at the same
-34 loads, so the second reading does not cause it.
+At ``990e9e4`` flat timing failed on the sign-off outputs of run tile-08
+(``06952a2f748a``, ``46aca60259ce``), whose route was kept after the detailed
+route's first pass with 1,325 nets open. The timer stopped at 34 loads of 21
+nets that no resistor joined to their drivers, and printed no figure. It
+stopped at the same loads with each parasitics file read once, so the second
+reading did not cause it.
 
 Flat timing ran earlier at ``56a6bae`` on the placed tile without a clock tree
 and with the partition's parasitics alone. Those slacks came from clocks of

@@ -138,3 +138,144 @@ report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -di
 
 puts [format "flat-timing %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f" \
   $mode $corner $setup $setup_total $hold $hold_total]
+
+# worst slack through each port group of each partition
+set port_groups {
+  activation   in  {act_valid act_value[*] act_hdr_start[*] act_hdr_count[*] act_val_offset[*]}
+  act_credit   out {act_credit}
+  product      out {prod_valid prod_cblk[*] prod_data[*]}
+  prod_ready   in  {prod_ready}
+  bundle       in  {acc_valid acc_cblk[*] acc_data[*] acc_slot}
+  acc_slot_req out {acc_slot_req}
+  drain_start  in  {drain_start}
+  drain        out {drain_valid drain_data[*] drain_idle}
+  drain_ready  in  {drain_ready}
+  register_in  in  {reg_req reg_we reg_addr[*] reg_wdata[*]}
+  register_out out {reg_ack reg_rdata[*]}
+  rst_n        in  {rst_n}
+  scan_in      in  {scan_in[*]}
+  scan_out     out {scan_out[*]}
+}
+
+# mean late clock arrival at each partition's registers, from which its port budgets count
+set clock_total {}
+set clock_count {}
+foreach instance $partitions {
+  dict set clock_total $instance 0.0
+  dict set clock_count $instance 0
+}
+foreach pin [all_registers -clock_pins] {
+  if {[regexp {^(u_part_\d+)/} [get_full_name $pin] -> instance] && [dict exists $clock_count $instance]} {
+    dict incr clock_count $instance
+    dict set clock_total $instance [expr {[dict get $clock_total $instance] + [get_property $pin arrival_max_rise]}]
+  }
+}
+
+# time at which a path crosses the instance's edge, the arrival at its first
+# pin inside for an input and at its last pin inside for an output
+proc edge_time {path instance direction mean} {
+  set crossing ""
+  foreach point [get_property $path points] {
+    set inside [string match $instance/* [get_full_name [get_property $point pin]]]
+    if {$direction eq "in" && $inside} {
+      set crossing $point
+      break
+    }
+    if {$direction eq "out"} {
+      if {!$inside && $crossing ne ""} {
+        break
+      }
+      if {$inside} {
+        set crossing $point
+      }
+    }
+  }
+  if {$crossing eq ""} {
+    return -
+  }
+  return [format %.1f [expr {[get_property $crossing arrival] - $mean}]]
+}
+
+proc worst_through {pins delay} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -through $pins -group_path_count 1] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+
+# A group without a path between registers is written as "port" when its pins
+# reach only the tile's own ports, whose paths are left out above, and as
+# "none" otherwise, which the verdict fails.
+proc tile_ports_only {pins direction} {
+  if {$direction eq "in"} {
+    set ends [get_fanin -to $pins -startpoints_only -flat]
+  } else {
+    set ends [get_fanout -from $pins -endpoints_only -flat]
+  }
+  set names [lmap end $ends {get_full_name $end}]
+  if {$names eq ""} {
+    return 0
+  }
+  foreach name $names {
+    if {[string first / $name] >= 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set ungrouped {clk scan_en}
+set rows {}
+foreach instance $partitions {
+  if {[dict get $clock_count $instance] == 0} {
+    error "flat timing: $instance has no register clock pin"
+  }
+  set mean [expr {[dict get $clock_total $instance] / [dict get $clock_count $instance]}]
+  puts [format "flat timing: mean clock arrival %.1f ps at the %d registers of %s" $mean [dict get $clock_count $instance] $instance]
+  set grouped {}
+  foreach {group direction ports} $port_groups {
+    set pins {}
+    foreach port $ports {
+      lappend pins {*}[get_pins $instance/$port]
+    }
+    foreach pin $pins {
+      dict set grouped [get_full_name $pin] 1
+    }
+    foreach side {setup hold} delay {max min} {
+      set path [worst_through $pins $delay]
+      if {$path ne ""} {
+        set slack [format %.1f [get_property $path slack]]
+        set edge [expr {$side eq "setup" ? [edge_time $path $instance $direction $mean] : "-"}]
+        set from [get_full_name [get_property $path startpoint]]
+        set to [get_full_name [get_property $path endpoint]]
+      } else {
+        set slack [expr {[tile_ports_only $pins $direction] ? "port" : "none"}]
+        set edge -
+        set from -
+        set to -
+      }
+      dict lappend rows $side [format "%-5s %-8s %-12s %-3s %4d %8s %8s %s %s" \
+        $side $instance $group $direction [llength $pins] $slack $edge $from $to]
+    }
+  }
+
+  foreach pin [get_pins $instance/*] {
+    set name [get_full_name $pin]
+    regsub {\[\d+\]$} [string range $name [string length $instance/] end] {} port
+    if {![dict exists $grouped $name] && $port ni $ungrouped} {
+      error "flat timing: $name is in no port group"
+    }
+  }
+}
+
+set file [open $report_dir/ports_${mode}_${corner}.rpt w]
+puts $file "worst slack through the partitions' port groups, $mode $corner, ps"
+puts $file [format "%-5s %-8s %-12s %-3s %4s %8s %8s %s %s" side instance group dir pins slack edge startpoint endpoint]
+foreach side {setup hold} {
+  puts $file [join [dict get $rows $side] \n]
+}
+puts $file "end of table, [expr {[llength [dict get $rows setup]] + [llength [dict get $rows hold]]}] rows"
+close $file
