@@ -26,6 +26,7 @@ SIGNOFF_STEPS := \
 	"signoff run signoff/spmm_part.toml -j $(SIGNOFF_JOBS)" \
 	"$(MAKE) tile-gds" \
 	"signoff run signoff/spmm_tile.toml -j $(SIGNOFF_JOBS)" \
+	"$(MAKE) tile-drop" \
 	"$(MAKE) check-scan LEVEL=spmm_part" \
 	"$(MAKE) check-scan LEVEL=spmm_tile" \
 	"$(MAKE) check-vt LEVEL=spmm_part" \

@@ -37,7 +37,7 @@ export TILE_PART_LIB := $(CURDIR)/$(TILE_PART_LIB_FILE)
 
 TILE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $(TILE_PART_LEF)
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-place-route tile-cts tile-route tile-final tile-gds tile-ir tile-check tile-clean
+.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-place-route tile-cts tile-route tile-final tile-gds tile-ir tile-drop tile-check tile-clean
 
 tile-synth: $(TILE)/synth/spmm_tile.v
 tile-floorplan: $(TILE)/floorplan.odb
@@ -99,8 +99,13 @@ $(TILE)/scan.stamp: $(TILE)/pdn.stamp FORCE
 $(TILE)/scan.odb: $(TILE)/scan.stamp | $(TILE)/pdn.odb
 	$(call run_layout,flow/tile/scan_swap.tcl,$(TILE)/scan.log)
 
+# TILE_SLEW_BUFFERS=1 puts a buffer behind each skid head and half way along
+# each long net of the top at placement (run tile-11)
+TILE_SLEW_BUFFERS := 0
+export TILE_SLEW_BUFFERS
+
 $(TILE)/place.stamp: $(TILE)/scan.stamp FORCE
-	$(call input_stamp,$(THREADS),$< flow/tile/place.tcl flow/tile/scan_stitch.tcl flow/tile/picture.tcl $(TILE_FLOW) \
+	$(call input_stamp,$(THREADS) slew_buffers=$(TILE_SLEW_BUFFERS),$< flow/tile/place.tcl flow/tile/scan_stitch.tcl flow/tile/picture.tcl $(TILE_FLOW) \
 		tools/tile_place.tcl)
 
 $(TILE)/place.odb: $(TILE)/place.stamp | $(TILE)/scan.odb
@@ -198,6 +203,19 @@ doc/images/spmm_tile.png: $(TILE)/final.odb flow/tile/picture.tcl
 
 $(TILE)/reports/ir_estimate.rpt: $(TILE)/place.odb flow/tile/ir.tcl tools/tile_ir.tcl
 	$(call run_layout,flow/tile/ir.tcl,$(TILE)/ir.log)
+	cat $@
+
+# Static drop of the routed tile with the partitions' current over their pins,
+# on the power of the tile's sign-off run of the same layout and the
+# partition's recorded power. It stands in for the sign-off's drop check at the
+# partitions' pins, which draws each partition's current from one node.
+TILE_POWER := $(BUILD)/signoff/spmm_tile/power/instances.tsv
+
+tile-drop: $(TILE)/reports/drop.rpt
+
+$(TILE)/reports/drop.rpt: $(TILE)/final.odb $(TILE_POWER) flow/tile/drop.tcl tools/tile_drop.tcl runs/signoff.csv
+	rm -f $@
+	TILE_POWER=$(CURDIR)/$(TILE_POWER) $(call run_layout,flow/tile/drop.tcl,$(TILE)/drop.log)
 	cat $@
 
 # floorplan targets, held on the placed design

@@ -25,6 +25,45 @@ set channel [open $reports/route_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $channel]]
 close $channel
 puts "final: $violations routing violations left"
+
+# The router can stall a few violations short of a clean route where the
+# strip meets the vertical channel (25 in run tile-11). The signal nets at
+# each violation lose their wires and are routed again, up to three times.
+proc violation_nets {file} {
+  set channel [open $file]
+  set names {}
+  while {[gets $channel line] >= 0} {
+    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni {VDD VSS}} {
+        dict set names $name 1
+      }
+    }
+  }
+  close $channel
+  dict keys $names
+}
+set block [ord::get_db_block]
+for {set attempt 1} {$attempt <= 3 && $violations > 0 && $::env(TILE_ROUTE_ITERATIONS) eq ""} {incr attempt} {
+  set rerouted 0
+  foreach name [violation_nets $reports/route_drc.rpt] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "final: no net $name of the violation report"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+  set channel [open $reports/route_drc.rpt]
+  set violations [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  puts "final: $rerouted nets routed again, $violations routing violations left"
+}
 if {$::env(TILE_CLEAN_ROUTE) && $violations > 0} {
   error "final: $violations routing violations left, see $reports/route_drc.rpt"
 }

@@ -15,16 +15,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M7 runs over everything but the keep-out and lands on the partitions' M6
 # straps. Its offset puts one VDD and one VSS strap in the vertical channel,
 # 2.7 um either side of its middle, for the rows there, and no third one.
-# Each rail's straps stand 21.6 um apart: the via stacks down to the rails
-# block the horizontal layers where a strap stands, and at 10.8 um the strip's
-# bus wires overflowed at every strap.
+# Each rail's M7 straps stand 10.8 um apart and the M8 and M9 mesh 10 um, with
+# a bump on every second strap of each: the partitions draw 108 mW each, and
+# with M7 at 21.6 um and the mesh at 20 um the static drop at their pins was
+# about four times that of this grid (run tile-10). In the north strip only
+# every second M7 strap of each rail drops to the rails (see below).
 lassign [crossing_box] inner_west inner_south inner_east inner_north
+lassign [array_box] array_west array_south array_east array_north
 set channel_middle [microns [expr {($inner_west + $inner_east) / 2}]]
-set m7_pitch 21.6
+set m7_pitch 10.8
 set m7_width 0.288
 set m7_offset [expr {fmod($channel_middle - 2.7 - $core_margin, $m7_pitch)}]
 set m7_spacing [expr {5.4 - $m7_width}]
-set mesh_pitch 20.0
+set mesh_pitch 10.0
+set bump_pitch 20.0
 set mesh_width 1.6
 set mesh_offset 5.0
 
@@ -50,12 +54,51 @@ add_pdn_connect -grid strips -layers {M4 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
+# In the north strip every horizontal bus crosses each M7 strap that drops to
+# the rails, and each such via stack blocks 18% of M4 and 28% of M6 there
+# (run tile-10). So the stacks down from M7 stay on every second strap of each
+# rail in the strip, those in line with the vertical channel's pair, 21.6 um
+# apart, and on the last two straps before the keep-out, which feed the rows'
+# east ends, and go from the others.
+set dbu [$block getDbUnitsPerMicron]
+set strip_bottom $array_north
+set keepout_edge [expr {[microns [[$block getDieArea] xMax]] - $keepout}]
+set removed 0
+foreach net_name {VDD VSS} first [list [expr {$channel_middle - 2.7}] [expr {$channel_middle + 2.7}]] {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        set layer [[$via getBottomLayer] getName]
+      } elseif {[$box getDX] < 1000 && [$box getDY] < 1000} {
+        # the stack's own patches between its vias
+        set layer [[$box getTechLayer] getName]
+      } else {
+        continue
+      }
+      if {$layer ni {M2 M3 M4 M5 M6} || (![$box isVia] && $layer eq "M2")} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$y <= $strip_bottom || $x < [microns $array_west] || $x + 1.5 * $m7_pitch > $keepout_edge} {
+        continue
+      }
+      set index [expr {round(($x - $first) / $m7_pitch)}]
+      if {abs($x - $first - $index * $m7_pitch) < $m7_width && $index % 2} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "pdn: $removed vias and patches of the stacks from M7 to the rails taken out of the north strip"
+
 # bump sites on M9
 # Supply pins only at the bumps, each rail every 20 um in x and y, so that the
 # drop analysis feeds the mesh where the package does and not along whole
 # straps. Each bump stands where an M9 strap of its rail crosses an M8 strap
 # of the same rail, as pdngen laid them out.
-set dbu [$block getDbUnitsPerMicron]
 set half [expr {round($mesh_width / 2 * $dbu)}]
 set layer [[ord::get_db_tech] findLayer M9]
 set bumps 0
@@ -76,8 +119,14 @@ foreach net_name {VDD VSS} {
       }
     }
   }
-  set columns [lsort -integer -unique $columns]
-  set rows [lsort -integer -unique $rows]
+  # every strap of the rail where the mesh is as coarse as the bumps, else
+  # every second or fourth one, so that each rail keeps a bump every 20 um
+  set step [expr {max(1, int(round($bump_pitch / $mesh_pitch)))}]
+  set columns [lmap {index center} [concat {*}[lmap c [lsort -integer -unique $columns] {list [incr i_c] $c}]] \
+    {expr {($index - 1) % $step ? [continue] : $center}}]
+  set rows [lmap {index center} [concat {*}[lmap r [lsort -integer -unique $rows] {list [incr i_r] $r}]] \
+    {expr {($index - 1) % $step ? [continue] : $center}}]
+  unset i_c i_r
   if {[llength $columns] == 0 || [llength $rows] == 0} {
     error "pdn: no M8 or M9 strap of $net_name for the bump sites"
   }

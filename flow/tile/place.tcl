@@ -15,9 +15,13 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # A skid's head nets run along the strip to the destinations, up to about
 # 240 um on M6, and need no repeater there. Repair gave each destination a
 # buffered branch of its own, which doubled the wires across the middle of
-# the strip, so every net from a skid into the destinations keeps its wire and
-# only its driver is sized.
+# the strip, so every net from a skid into the destinations keeps its wire.
+# A skid's output multiplexer (AO32x2 at most) cannot drive that wire within
+# its slew limit (up to 640 ps against 320 at SS, run tile-10), so such a net
+# gets a BUFx12f beside its driver, in the driver's slice, and the wire behind
+# the buffer is the one kept.
 set head_nets 0
+set heads {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 9 || [llength [$net getBTerms]]} {
     continue
@@ -33,11 +37,30 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
   if {$from_skid && $into_destinations} {
-    $net setDoNotTouch 1
-    incr head_nets
+    lappend heads $net
   }
 }
-puts "place: $head_nets nets from the skids into the destinations keep one wire"
+set head_buffers 0
+foreach net $heads {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$::env(TILE_SLEW_BUFFERS) && ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx12f_ASAP7_75t_R \
+      -buffer_name head_buffer -net_name head_net]
+    set buffer [[ord::get_db_block] findInst [get_full_name $buffer]]
+    if {[$driver getRegion] ne "NULL"} {
+      [$driver getRegion] addInst $buffer
+    }
+    set net [[$buffer findITerm Y] getNet]
+    incr head_buffers
+  }
+  $net setDoNotTouch 1
+  incr head_nets
+}
+puts "place: $head_nets nets from the skids into the destinations keep one wire, $head_buffers behind a buffer"
 
 # A site is kept free on either side of each cell for the pin access of the
 # bus wires that run past in the strip.
@@ -111,7 +134,8 @@ proc adopt_buffers {} {
   while {$changed} {
     set changed 0
     foreach inst [$block getInsts] {
-      if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM"} {
+      if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM" ||
+          [string match long_split* [$inst getName]]} {
         continue
       }
       set inputs {}
@@ -164,11 +188,103 @@ proc adopt_buffers {} {
   puts "cells joined to their drivers' or their loads' regions: $adopted"
 }
 
+# port buffers
+# Synthesis leaves some ports straight on gates or flops (the register port's
+# among them), where sign-off wants a buffer between. Such an input gets one
+# behind the port, and such an output one in front of it, kept from later
+# repairs, which would remove a buffer that timing does not need.
+proc is_buffer {iterm} {
+  regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]
+}
+set port_buffer BUFx4_ASAP7_75t_R
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in {clk cfg_clk}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![is_buffer $iterm] && ([$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal])} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+      -buffer_name port_buffer -net_name port_net]
+  } else {
+    set buffer [insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $name] \
+      -buffer_name port_buffer -net_name port_net]
+  }
+  set_dont_touch $buffer
+  incr port_buffers
+}
+puts "place: $port_buffers ports buffered"
+
 estimate_parasitics -placement
 repair_design
 adopt_buffers
 detailed_placement
 repair_timing -setup
+
+# A long net of the top outside the north strip gets a strong buffer half way
+# from its driver to its farthest load, which stays free of the regions. The
+# placement judges wires on M6, and such wires run on M2 to M4 round the
+# partitions: the drain links' muxes each drove about 250 um to the merge with
+# up to 1,060 ps of slew at SS on the global routes (run tile-10). Nets from a
+# partition's pin cross the partition, where no buffer can stand, and the
+# strip's own nets are left to the route stage.
+set block [ord::get_db_block]
+set long_net [expr {150 * [$block getDbUnitsPerMicron]}]
+set strip_bottom [lindex [array_box] 3]
+set long_splits 0
+foreach net [expr {$::env(TILE_SLEW_BUFFERS) ? [$block getNets] : {}}] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  set box [$driver getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$y > $strip_bottom} {
+    continue
+  }
+  set far_distance 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set load_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set load_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$distance > $far_distance} {
+      set far_distance $distance
+      set far [list $load_x $load_y]
+    }
+  }
+  if {$far_distance < $long_net || [lindex $far 1] > $strip_bottom} {
+    continue
+  }
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx12f_ASAP7_75t_R \
+    -location [list [microns [expr {($x + [lindex $far 0]) / 2}]] [microns [expr {($y + [lindex $far 1]) / 2}]]] \
+    -buffer_name long_split -net_name long_net
+  incr long_splits
+}
+puts "place: $long_splits long nets split by a buffer"
+
 adopt_buffers
 detailed_placement
 check_placement

@@ -22,6 +22,94 @@ report_worst_slack -max -digits 1 > $reports/grt_timing_before.rpt
 report_tns -digits 1 >> $reports/grt_timing_before.rpt
 report_worst_slack -min -digits 1 >> $reports/grt_timing_before.rpt
 
+# Slew on the global routes. The placement's estimates put the strip's wires
+# on M6, and 1,207 pins were over their slew limit at SS on this stage's
+# routes, up to 1,060 ps against 320, most behind small buffers on long nets
+# (run tile-10). The repair's own buffering here added 42,607 buffers to reach
+# them (run tile-10), so each driver of such a net becomes the next stronger
+# cell of its kind instead, in place, for a few rounds.
+proc stronger_master {master} {
+  if {![regexp {^(.+)x(\d+)(f?)_(ASAP7_75t_\w+)$} [$master getName] -> kind drive fast suffix]} {
+    return ""
+  }
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {[regexp "^[string map {( \\( ) \\)} $kind]x(\\d+)(f?)_${suffix}\$" [$candidate getName] -> other other_fast] &&
+          ($other > $drive || ($other == $drive && $other_fast eq "f" && $fast eq "")) &&
+          ($best eq "" || $other < [lindex $best 0])} {
+        set best [list $other $candidate]
+      }
+    }
+  }
+  return [lindex $best 1]
+}
+
+proc strengthen_slow_drivers {file} {
+  set block [ord::get_db_block]
+  report_check_types -max_slew -violators > $file
+  set channel [open $file]
+  set drivers {}
+  set parsed 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^[^/\s]+\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line]} {
+      # a port, which its buffer drives
+      incr parsed
+      continue
+    }
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
+      continue
+    }
+    incr parsed
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "route: no instance $inst_name of the slew report"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  close $channel
+  set channel [open $file]
+  set flagged [regexp -all -line {\(VIOLATED\)} [read $channel]]
+  close $channel
+  if {$flagged != $parsed} {
+    error "route: $parsed of the $flagged slew violations of $file were read"
+  }
+  set changed 0
+  foreach inst [dict values $drivers] {
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set master [stronger_master [$inst getMaster]]
+    if {$master ne ""} {
+      replace_cell [$inst getName] [$master getName]
+      incr changed
+    }
+  }
+  return [list [dict size $drivers] $changed]
+}
+
+estimate_parasitics -global_routing
+for {set round 1} {$round <= 4} {incr round} {
+  global_route -start_incremental
+  lassign [strengthen_slow_drivers $reports/slew_round_$round.rpt] drivers changed
+  puts "route: slew round $round, $drivers drivers of nets over their limit, $changed made stronger"
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  if {$changed == 0} {
+    break
+  }
+}
+report_check_types -max_slew -violators > $reports/slew_left.rpt
+
 # setup at the slow corner, hold at the fast one, on the global routes
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
