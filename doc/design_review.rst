@@ -300,7 +300,7 @@ found:
        register region.
      - The loop buffers are placed on free sites of the strips' rows
        nearest the partitions, firm and do-not-touch, and the place step
-       leaves firm cells where they are (``flow/tile/loops.tcl``).
+       leaves firm cells where they are (the loop script of run tile-08, since removed).
    * - D3
      - medium
      - A loop path has about 175 ps of margin at SS on ideal clocks, and the

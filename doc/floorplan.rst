@@ -15,6 +15,12 @@ The floorplan is built by ``flow/tile/floorplan.tcl``, which finds every macro
 and partition by query and derives the positions below from their sizes. The
 figures in this note are those of the partition's abstract of 131.76 um.
 
+.. Picture of the final layout, redrawn by make tile-gds.
+
+.. figure:: images/spmm_tile.png
+
+   The routed tile (``doc/images/spmm_tile.png``).
+
 Outline
 -------
 
@@ -233,10 +239,32 @@ If the top's M8 straps land on the partitions' M6 straps through stacked vias,
 in all four placements, the M7 straps can stop at the partitions' edges and
 give their 7% of M7 back.
 
-The first global route of the revised floorplan, on a stand-in abstract with
-the new pins, measures M7 over each north partition, the north arm, the gap,
-the middle of the strip and every arm against 75% of their free tracks before
-the clock tree. The measured demand is given in run tile-09.
+The route stage's channel report (*Tile flow*, section Global route)
+measures these cuts, as the demand of a route without track limits against
+75% of the free tracks. Run tile-09 (run g) measured the placed tile on a
+stand-in abstract with the new pins before the clock tree, and run tile-10 the
+tile on the hardened partition after the tree and its repair:
+
+================================ ========== ============ ============
+Cut                              Plan       tile-09      tile-10
+================================ ========== ============ ============
+M7, north-west                   76%        70-75%       70-76%
+M7, north-east                   near 75%   90-91%       88-89%
+north arm                        53%        30%          33-50%
+gap under the keep-out           83%        26%          26%
+strip, above vertical channel    64%        86%          83%
+strip, west quarter              \-         51%          54%
+strip, east quarter              \-         55%          56%
+================================ ========== ============ ============
+
+M7 fits over both north partitions, so the plan's fallback of a lane slice in
+the south strip or the vertical arms is not taken. The middle of the strip
+carries more than the plan's 1,056 wires (1,375 in run tile-10), because the
+crossbar's control and every skid's head nets meet there. Both runs had the
+M7 straps 21.6 um apart, which take half the M7 tracks of the present grid's
+straps. With the straps at 10.8 um (run tile-11) the demand over the
+north-east is 91% of its usable tracks and over the north-west 77%, and the
+strip's middle 83%.
 
 Register stages
 ---------------
@@ -279,7 +307,10 @@ Repair buffers join the region of the cell that drives them. In the link and
 port regions a buffer joins only when all its loads are inside too, because
 the wires that leave them run across the tile and the small regions would
 crowd. A buffer on a partition's output joins the region that holds all its
-loads, which stands by the pins. The port stage's own logic is found by query:
+loads, which stands by the pins. A cell whose loads all stand in one crossbar
+slice joins that slice before any of these rules apply, and the buffers that
+split the long nets of the top join no region (*Tile flow*, section
+Placement). The port stage's own logic is found by query:
 every cell whose outputs reach only the stage's registers or the fabric output
 pins. ``port_ready`` joins the port stage, because the pop decision and the
 sum counter that it feeds stand next to the port.
@@ -325,16 +356,15 @@ Clock trees
 -----------
 
 ``make tile-cts`` builds the trees of ``clk`` and ``cfg_clk`` on the placed
-tile. The tree of ``clk`` has a tap for each group of sinks, with three levels
-below each tap that follow the long side of its group (*Tile flow*,
-section Clock trees). The partitions' clock pins hang on the taps of the
-vertical arms. In the first layout the groups were the west column, the south
-strip and each arm of the channels. A single tree over the whole tile had
-spread its latency over 608 ps, most of it inside the crossbar regions of the
-arms (run tile-06), and the taps held the port registers within 63 ps and the
-partitions' clock pins within 3 ps at SS before repair (run tile-08). With the
-crossbar in the north strip, its flops need taps of their own there. The tree
-of the revised floorplan is built after its first global route.
+tile. The tree of ``clk`` has a tap for each of nine groups of sinks, with
+three levels below each tap that follow the long side of its group (*Tile
+flow*, section Clock trees). The groups are the west column, the south strip,
+each half of the horizontal channel, each vertical arm and three equal parts
+of the north strip, from the array's west edge to the keep-out, which hold
+the crossbar's flops. The partitions' clock pins hang on the taps of the
+vertical arms. A single tree over the whole tile had spread its latency over
+608 ps (run tile-06). In the sign-off of run tile-10 the port registers were
+clocked within 32.0 ps of their mean at SS, against a bar of 45.5 ps.
 
 Keep-out
 --------
@@ -354,30 +384,56 @@ Layer        Direction   Width (um)  Pitch (um)   Extent and joins
 ============ =========== =========== ============ ================================
 M1, M2       horizontal  0.018       row rails    the top's rows
 M7           vertical    0.288       10.8         whole tile but the keep-out;
-                                                  vias to the M2 rails, to the
-                                                  partitions' M6 straps and to
-                                                  the strips' M4 rails
-M8           horizontal  1.6         20           whole tile, keep-out included
-M9           vertical    1.6         20           whole tile, keep-out included
+                                                  vias to the partitions' M6
+                                                  straps, to the strips' M4
+                                                  rails and to the M2 rails
+M8           horizontal  1.6         10           whole tile, keep-out included
+M9           vertical    1.6         10           whole tile, keep-out included
 ============ =========== =========== ============ ================================
 
-Each pitch is that of one net, and VDD and VSS alternate at half of it. The M7
-offset follows the vertical channel, so that one VDD strap and one VSS strap
-stand 2.7 um either side of its middle for the rows there and no third strap
-takes its tracks. The horizontal channel's rows reach the M7 straps that cross
-it.
+Each pitch is that of one rail, and VDD and VSS alternate at half of it. The
+M7 offset follows the vertical channel, so that one VDD strap and one VSS
+strap stand 2.7 um either side of its middle for the rows there and no third
+strap takes its tracks. The horizontal channel's rows reach the M7 straps that
+cross it. The M8 and M9 straps of VDD are centered 6.08 um from the die's
+south and west edges plus a multiple of 10 um, and those of VSS 11.08 um.
 
-Vias between M6 and M7 have a cut pitch of 0.34 by 0.08 um, and those between
-M8 and M9 one of 0.114 um, as the kit's spacing rules need. The supply pins
-are the bump sites on M9, 1.6 um squares on the straps, VDD from (5, 5) um and
-VSS from (15, 15) um, each net every 20 um in x and y: 289 for VDD and 256 for
-VSS. The drop analysis feeds the mesh at these sites only, not along whole
-straps.
+Each partition draws about 108 mW through its M6 straps. In run tile-10 the
+flow's drop estimate, with the partitions at 107.7 mW in place of the plan's
+56 mW, gave 25.7 mV at the partitions' pins with M7 at 21.6 um and the mesh at
+20 um, and 6.0 mV with this grid, so both pitches were halved. Wider straps
+helped less (18.5 mV for M7 at 0.576 um, 24.0 mV for a 2 um mesh).
 
-On the plan's power estimates, 245 mW in all, the placed tile of run tile-07
-dropped 0.91% on VDD and 1.27% on VSS (``make tile-ir``, an estimate before
-routing), within the top's share of 1.5%. The placed tile of run tile-08 drew
-312 mW with the default activity of the top's own cells and dropped 20.9% on
-VDD at the east arm's mouth (an estimate), where the first layout's repair
-buffers piled up at the end of the arm's rows. The revised floorplan has not
-been analysed yet.
+The partitions join from their M6 straps to M7, because their grid ends on
+M6, and the directory strips join from their M4 rails to M7. Vias between M6
+and M7, and those from M7 down to M4 and to the M2 rails, have a cut pitch of
+0.34 by 0.08 um, and those between M8 and M9 one of 0.114 um, as the kit's
+spacing rules need.
+
+In the north strip only every second M7 strap of each rail drops to the
+rails, those 21.6 um apart in line with the vertical channel's pair, together
+with the last two straps of each rail, within 16.2 um of the keep-out's west
+edge, which feed the east ends of the rows. Every horizontal bus of the
+strip crosses each strap that drops, and each via stack blocks 120 of the
+strip's 667 M4 tracks and 142 of its 500 M6 tracks there (run tile-10). The
+stage builds the whole grid and then takes the vias and patches of the other
+stacks out of the strip, from the array's west edge to the keep-out. Over the
+west column every strap keeps its stack.
+
+The supply pins are the bump sites on M9, 1.6 um squares centered where an M9
+strap of a rail crosses an M8 strap of the same rail, on every second strap of
+each, so each rail keeps a bump every 20 um in x and y. The sites of VDD start
+at (6.08, 6.08) um and those of VSS at (11.08, 11.08) um, 289 for VDD and 256
+for VSS. The pitch of 20 um is the specification's, and a site on the straps'
+centers covers their whole width. The grid generator also leaves a supply pin
+at each end of every M7, M8 and M9 strap that meets the die edge, and the
+drop analyses (``make tile-ir`` and ``make tile-drop``) feed the grid at those
+pins as well as at the bump sites.
+
+The sign-off's drop check of run tile-10 read 9.56% on VDD and 10.04% on VSS
+at the partitions' pins, against the top's 1.5%, but it draws each
+partition's current from one grid node (*Tile flow*, section Static drop).
+``make tile-drop`` analyses the routed tile with that current spread over the
+partitions' pins. ``make tile-ir`` estimates the drop of the placed tile at
+0.63 V on the plan's power, 56 mW for each partition and 8 mW for each
+directory memory.

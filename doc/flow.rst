@@ -322,35 +322,44 @@ Tile flow
 
 The tile ``spmm_tile`` is built by the rules of ``flow/tile.mk`` under
 ``build/spmm_tile/``, with stamps as in the partition's flow. Each layout
-stage takes four threads. The floorplan, the power grid, the scan chains and
-the placement are described in the note *Tile floorplan*, and the stages from
-the clock tree on are described below.
+stage takes four threads. The floorplan, the power grid and the scan chains
+are described in the note *Tile floorplan*, and the placement and the stages
+after it below.
 
 Stages
 ------
 
-=================== ================================ ====================================
-Target              Script                           Result
-=================== ================================ ====================================
-``tile-synth``      ``tools/tile_synth.tcl``         ``synth/spmm_tile.v``
-``tile-floorplan``  ``flow/tile/floorplan.tcl``      ``floorplan.odb``
-``tile-pdn``        ``flow/tile/pdn.tcl``            ``pdn.odb``
-``tile-scan``       ``flow/tile/scan_swap.tcl``      ``scan.odb``
-``tile-place``      ``flow/tile/place.tcl``          ``place.odb``, ``place.def``,
-                                                     ``place.png``
-``tile-cts``        ``flow/tile/cts.tcl``            ``cts.odb``, ``cts.def``,
-                                                     ``reports/cts_clocks.rpt``
-``tile-route``      ``flow/tile/route.tcl``          ``route.odb``, ``reports/arms.rpt``,
-                                                     ``congestion.png``
-``tile-final``      ``flow/tile/final.tcl``          ``final.odb``, ``final.def``,
-                                                     ``final.v``,
-                                                     ``reports/route_timing.rpt``
-``tile-gds``        ``flow/tile.mk``,                ``final.gds``,
-                    ``flow/tile/gds.py``             ``doc/images/spmm_tile.png``
-``tile-ir``         ``flow/tile/ir.tcl``             ``reports/ir_estimate.rpt``
-``tile-check``      ``checks/floorplan_tile.tcl``    ``place.check``, and ``final.check``
-                                                     on the routed tile
-=================== ================================ ====================================
+====================== ================================ =====================================
+Target                 Script                           Result
+====================== ================================ =====================================
+``tile-synth``         ``tools/tile_synth.tcl``         ``synth/spmm_tile.v``
+``tile-floorplan``     ``flow/tile/floorplan.tcl``      ``floorplan.odb``
+``tile-pdn``           ``flow/tile/pdn.tcl``            ``pdn.odb``
+``tile-scan``          ``flow/tile/scan_swap.tcl``      ``scan.odb``
+``tile-place``         ``flow/tile/place.tcl``,         ``place.odb``, ``place.def``,
+                       ``flow/tile/scan_stitch.tcl``    ``place.png``, ``place.check``
+``tile-place-route``   ``flow/tile/place_route.tcl``    ``reports/place_channels.rpt``
+``tile-cts``           ``flow/tile/cts.tcl``            ``cts.odb``, ``cts.def``,
+                                                        ``reports/cts_clocks.rpt``
+``tile-route``         ``flow/tile/route.tcl``          ``route.odb``,
+                                                        ``reports/channels.rpt``,
+                                                        ``reports/slew_left.rpt``,
+                                                        ``congestion.png``
+``tile-final``         ``flow/tile/final.tcl``          ``final.odb``, ``final.def``,
+                                                        ``final.v``,
+                                                        ``reports/route_timing.rpt``
+``tile-gds``           ``flow/tile.mk``,                ``final.gds``,
+                       ``flow/tile/gds.py``             ``doc/images/spmm_tile.png``
+``tile-ir``            ``flow/tile/ir.tcl``             ``reports/ir_estimate.rpt``
+``tile-drop``          ``flow/tile/drop.tcl``           ``reports/drop.rpt``
+``tile-check``         ``checks/floorplan_tile.tcl``    ``place.check``
+====================== ================================ =====================================
+
+The floorplan check also runs on the routed tile as the target
+``build/spmm_tile/final.check``, which ``make signoff`` builds.
+``tile-place-route`` and ``tile-ir`` measure the placed tile and keep no
+database. ``tile-drop`` reads the power report of the tile's sign-off run of
+the same layout.
 
 From the clock tree on, every stage loads the slow and fast corners
 (``REPAIR_CORNERS``), each with the partition's timing view of that corner
@@ -359,24 +368,81 @@ stand-in's view of fixed delays has no fast corner, so these stages need
 ``TILE_STANDIN_TIMING=abstract``. Setup is repaired at the slow corner with a
 5 ps margin and hold at the fast one with a 6 ps margin, as in the partition.
 
+Placement
+---------
+
+Signal wires are estimated on M6 and clock wires on M5. The tile's long wires
+run on M6 and M7, and with the platform's average of the thin layers,
+placement repair buffered every bus wire and stacked the buffers in the
+vertical channel (run tile-09).
+
+Before global placement, every net from a source skid of the crossbar
+(``u_crossbar.u_source_N``) whose loads are all in destinations
+(``u_crossbar.u_dest_N``) is kept whole, because repair had given each
+destination a buffered branch of its own and doubled the wires across the
+middle of the strip. Where such a head net is driven by a gate, a BUFx12f is
+inserted beside the driver and joins the driver's slice, and the net behind
+the buffer is the one kept. The skid's output multiplexer (AO32x2 at most)
+cannot drive a head net, up to about 240 um along the strip, within the slew
+limit of 320 ps at SS.
+
+Global placement is timing and routability driven at a target density of
+0.72, with one site kept free on either side of each cell for the pin access
+of the bus wires that pass in the strip. The scan chains are stitched after
+the first pass, and a second pass continues from it.
+
+Every signal port but ``clk`` and ``cfg_clk`` that meets a gate or a flop
+directly then gets a BUFx4, behind an input or ahead of an output, held with
+``set_dont_touch`` so that later repair keeps it. Sign-off wants a buffer at
+each port, and 48 ports of run tile-10 had none.
+
+``repair_design`` fixes slew, load and fanout and builds the buffer tree of
+``scan_en``. Repair cells then join regions, in this order:
+
+* a cell whose loads all stand in one crossbar slice joins that slice,
+* a gate with several inputs that repair built joins the region of all its
+  loads,
+* a buffer joins the region of its driver, or in a link or port region only
+  when all its loads are inside too,
+* a buffer driven from a partition's pin or from a cell of no region joins the
+  region that holds all its loads, counted through chains of buffers and
+  inverters.
+
+The cells are legalized and setup is repaired. A net of the top whose driver
+and farthest load both stand below the north strip, 150 um or more apart, is
+then split half way between the two by a BUFx12f that joins no region. The
+placement judges these wires on M6, but they run on M2 to M4 round the
+partitions. In run tile-10 the drain links' multiplexers each drove about
+250 um to the merge with up to 1,060 ps of slew at SS on the global routes.
+Nets with a port, nets kept whole and nets driven from a partition's pin are
+not split, and the strip's own nets are left to the slew rounds of the route
+stage.
+
+The new cells join regions by the same rules, and the cells are legalized and
+checked. The stage reports the slack at the slow corner in
+``reports/place_timing.rpt`` and the cell counts in
+``reports/place_summary.txt``, and draws ``place.png``.
+
 Clock trees
 -----------
 
 The tree of ``clk`` is built in two parts. Its sinks are split by where they
-stand into six groups: the west column, the south strip, each horizontal arm
-and each vertical arm. Below each group's tap the script builds three levels
-itself: a BUFx4f leaf for every 16 sinks in order along the group's long side,
-a BUFx8 middle buffer for every 8 leaves, and a BUFx16f tap, each at the center
-of its loads and each joined to the region in which it stands, since the
-regions fence the channels. The partitions' clock pins hang on the tap of
-their vertical arm, because their own trees (about 130 ps at SS in their
-views) take about as long as the two levels below a tap. The trunk from the
-port to the six taps, and the whole tree of ``cfg_clk``, are then left to the
-tree builder with a BUFx16f root, BUFx8 and BUFx12f LVT buffers, at most 20
-sinks and 30 um a cluster, skew bounded at 15 ps and a non-default rule on the
-root net. One tree over the whole tile had put its upper levels wherever the
-channels left room, run them up and down the vertical channel ten levels
-deep, and legalized leaf buffers up to 225 um from their registers.
+stand into nine groups: the west column, the south strip, each half of the
+horizontal channel, each vertical arm, and three equal parts of the north
+strip between the array's west edge and the keep-out. Below each group's tap
+the script builds three levels itself: a BUFx4f leaf for every 16 sinks in
+order along the group's long side, a BUFx8 middle buffer for every 8 leaves,
+and a BUFx16f tap, each at the center of its loads and each joined to the
+region in which it stands, since the regions fence the channels. The
+partitions' clock pins hang on the tap of their vertical arm, because their
+own trees (about 130 ps at SS in their views) take about as long as the two
+levels below a tap. The trunk from the port to the nine taps, and the whole
+tree of ``cfg_clk``, are then left to the tree builder with a BUFx16f root,
+BUFx8 and BUFx12f LVT buffers, at most 20 sinks and 30 um a cluster, skew
+bounded at 15 ps and a non-default rule on the root net. One tree over the
+whole tile had put its upper levels wherever the channels left room, run them
+up and down the vertical channel ten levels deep, and legalized leaf buffers
+up to 225 um from their registers.
 
 The clock pins of the two directory memories are taken off ``clk`` before the
 tree is built, because the builder would otherwise put them on one macro tree
@@ -402,36 +468,80 @@ repair, the worst paths and the limits are in ``reports/cts_*.rpt``.
 Global route
 ------------
 
-The global route starts from the clock tree's database, on M2 to M7 with 25%
-of each layer's tracks in reserve. The horizontal arms still overflow (run
-tile-08), so the route is kept with its overflow.
+The global route starts from the clock tree's database, on M2 to M7 for
+signals and M4 to M7 for the clock, with 25% of each layer's tracks in
+reserve. It is kept with any overflow against that reserve, since the
+detailed route of the next stage fails on any violation that it leaves.
 ``reports/congestion.rpt`` lists the overflowing edges and ``congestion.png``
-draws them over the partitions. Timing is repaired on the global routes at
-both corners with the margins above, and the nets that the repair and the
-legalization touched are routed again. The slack before and after repair is in
+draws them over the partitions. In run tile-10, 2,681 edges overflowed,
+nearly all in columns of the strip at the M7 straps' via stacks, and the
+detailed route closed them.
+
+Slew is then fixed on the global routes in rounds. Each round lists the pins
+over their slew limit in ``reports/slew_round_N.rpt`` and makes the driver of
+each of their nets the next stronger cell of its kind, in place. That is the
+same function and threshold flavour at the next drive strength, or the fast
+cell of the same strength (BUFx12f becomes BUFx16f, and BUFx4 becomes
+BUFx4f). Partitions, cells held with ``set_dont_touch`` and cells without a
+stronger kind (AO32x2) stay as they are. After each round the cells are
+legalized and the changed nets routed again. There are at most four rounds,
+and they stop after a round that changes no cell. ``reports/slew_left.rpt``
+lists the pins still over their limit before timing repair. Repair's own
+buffering was not used here because on the global routes of run tile-10 it
+added 42,607 buffers and left the rows 3,324 sites short.
+
+Timing is then repaired on the global routes at both corners with the margins
+above, and the nets that the repair and the legalization touched are routed
+again. The slack before and after repair is in
 ``reports/grt_timing_before.rpt`` and ``reports/grt_timing.rpt``.
 
 Once ``route.odb`` is written, a second route without track limits gives the
-demand that each channel arm must carry, and ``reports/arms.rpt`` sets the
-wires across every 5 um of each arm against its free tracks, for the routed
-and the unlimited route. Neither the second route nor the measurement changes
-the database.
+demand on each channel and on the strip. Its layers mean nothing, because
+unlimited routes all climb to the fastest layer, but the number of wires that
+cross a cut is what the cut must carry. ``flow/tile/tracks.tcl`` counts at
+each cut the tracks of each layer that no supply wire covers within the
+layer's spacing (free), the wires of the kept route (routed) and those of the
+unlimited route (demand). It gives the demand as a share of the usable
+tracks, 75% of the free ones, which is what the router uses and what the plan
+budgets. The cuts are:
+
+* M7 over the north-west partition, over the north-east partition west of the
+  keep-out, and over its part east of the keep-out's west edge, each 10 um
+  inside the partition's south edge, at its middle and 10 um inside its north
+  edge,
+* the north and south arms of the vertical channel on M3, M5 and M7, and the
+  west and east arms of the horizontal channel on M2, M4 and M6, every 20 um
+  from 5 um off the crossing,
+* the gap between the north-east partition and the keep-out on M2, M4 and M6,
+  2, 15 and 30 um east of the keep-out's west edge,
+* the strip on M2, M4 and M6 above the middle of the vertical channel, and
+  half way from there to the array's west edge and to the keep-out.
+
+The report is written to ``reports/channels.rpt`` and judges nothing. Neither
+the second route nor the count changes the database. ``make tile-place-route``
+writes the same report for the placed tile before the clock tree, as
+``reports/place_channels.rpt``, with the congestion of its route in
+``reports/place_congestion.rpt`` and the setup slack on its routes in
+``reports/place_route_timing.rpt``, and keeps no database.
 
 Detailed route and fill
 -----------------------
 
-``tile-final`` routes ``route.odb`` in detail and counts the violations that
-the router leaves in ``reports/route_drc.rpt``. The count is printed
-(``final: N routing violations left``) and heads
-``reports/route_timing.rpt``. While the tile does not route, the stage writes
-its outputs however many violations are left, so that sign-off can run on
-them. ``make tile-final TILE_CLEAN_ROUTE=1`` stops the stage with an error
-instead, before the database is written, when any violation is left, and the
-run is then also judged on open nets. The switch is off by default while the
-tile is open. ``TILE_ROUTE_ITERATIONS`` limits the router's iterations. It
-is 0, the first pass alone, while the tile overflows: on such a route that
-pass left 65,862 violations and the next iteration 761,217 after 19 minutes
-(run tile-08). An empty value runs them all.
+``tile-final`` routes ``route.odb`` in detail through all of the router's
+iterations and counts the violations left in ``reports/route_drc.rpt``. When some are left, every signal net named at a
+violation loses its wires and the router runs again, up to three times, since
+the router can stall a few violations short of a clean route where the strip
+meets the vertical channel. Each count is printed (``final: N routing
+violations left``), and the last one heads ``reports/route_timing.rpt``. If
+any violation is left, the stage stops with an error before the database is
+written, and the stage's log check also fails on an open net. The detailed
+route of run tile-10 converged in 4 minutes with no violation.
+
+``TILE_CLEAN_ROUTE=0`` writes the tile however many violations are left, and
+``TILE_ROUTE_ITERATIONS=N`` stops the router after iteration N and skips the
+second routes. Both serve only to try the stages behind a route that does not
+converge. On such a route, extraction reports every open and short net and
+goes on, so the figures show only where timing stands.
 
 The kit states no antenna rules, so the antenna check finds nothing and the
 stage stops if it ever does. Gaps in the rows are filled with FILLER and
@@ -440,13 +550,10 @@ netlist are written before extraction, which would drop the router's
 patches. Setup, total negative slack and hold at each corner on extracted
 wires are then written to ``reports/route_timing.rpt``, with the worst paths in
 ``reports/route_paths.rpt`` and ``reports/route_hold_paths.rpt`` and the slew,
-capacitance and fanout violations in ``reports/route_limits.rpt``. On a route
-with violations, extraction reports every open and short net and goes on, so
-these figures show only where timing stands.
+capacitance and fanout violations in ``reports/route_limits.rpt``.
 
 The partition's repair round on extracted wires after detailed routing is not
-run on the tile, because each round routes its changes again, which has no
-meaning on a route that does not close.
+run on the tile.
 
 GDS
 ---
@@ -480,9 +587,39 @@ The picture ``doc/images/spmm_tile.png`` is drawn by OpenROAD from
 ``final.def`` at 1,400 pixels, since it drew no cells of the tile at 1,300 and
 below, and is reduced to 640 pixels and 64 colours without metadata.
 
+Static drop
+-----------
+
+The sign-off's drop check draws the current of each hardened partition from
+the one grid node nearest its centre. In run tile-10, 76 mA of ``u_part_0``'s
+154 mA entered through the single M7 strap at x = 120.3 um, so the check's
+reading at the partitions' pins measures the spreading at that node more than
+the grid. ``make tile-drop`` stands in for that part of the check.
+
+It analyses the routed tile at 0.7 V with the current of each partition
+spread over its supply pins, as the partition's own grid draws it. Each
+partition takes the power of the last ``spmm_part`` row of ``power_mw`` in
+``runs/signoff.csv``, which its own sign-off recorded. Every other instance
+takes its total power from the tile's sign-off run
+(``build/signoff/spmm_tile/power/instances.tsv``, the sustained workload at
+TT), and the stage stops unless that report lists exactly the instances of the
+layout. Each directory memory takes 8 mW more, the specification's estimate
+for a memory of its kind. The layers' sheet and cut resistances are the
+platform's wire values. The platform gives none for M8, M9 and V9, so M8 and
+M9 take the sheet resistance of M7, and V9 that of V8.
+
+The grid is fed at every supply pin of the tile, the bump sites and the pins
+at the strap ends on the die edge (*Tile floorplan*, section Power grid).
+``reports/drop.rpt`` gives the worst drop of each net and where it lies, with
+a map of the worst drop in each 20 um square, and the node voltages are in
+``reports/drop_VDD.csv`` and ``reports/drop_VSS.csv``. The stage fails when
+either net drops more than 1.5% of the supply, the top's share of the
+specification's limit. ``make signoff`` runs it after the tile's sign-off.
+
 Sign-off
 --------
 
 ``signoff run signoff/spmm_tile.toml -j 4`` judges the tile from
 ``synth/spmm_tile.v``, ``final.def`` and ``final.gds``, after ``make
-tile-gds``. The tile is not signed off (``signoff/pending``).
+tile-gds``. The tile is not signed off. Its open checks are listed in
+``signoff/pending``.

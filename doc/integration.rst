@@ -130,26 +130,54 @@ M7     vertical    0.288       10.8         the whole tile except the keep-out;
                                             vias to the partitions' M6 straps,
                                             to the top's M2 rails and to the
                                             directory memories' M4 rails
-M8     horizontal  1.6         20           the whole tile, keep-out included
-M9     vertical    1.6         20           the whole tile, keep-out included
+M8     horizontal  1.6         10           the whole tile, keep-out included
+M9     vertical    1.6         10           the whole tile, keep-out included
 ====== =========== =========== ============ =====================================
 
 Each pitch is that of one net, with VDD and VSS alternating at half of it.
 Wherever an M7 strap crosses a partition's M6 strap of the same net, the tile
-drops a via array with a cut pitch of 0.34 by 0.08 um, 2,820 in all over the
-four partitions of the routed tile. The M8 to M9 vias have a cut pitch of
-0.114 um, as the kit's spacing rules need.
+drops a via array with a cut pitch of 0.34 by 0.08 um, so each partition is
+fed through 11 or 12 M7 straps of each net. The M8 to M9 vias have a cut
+pitch of 0.114 um, as the kit's spacing rules need. The grid and its reasons
+are given in *Tile floorplan*, section Power grid.
 
-The tile's supply pins are bump sites on M9, 1.6 um squares, each net every
-20 um in x and in y: VDD from (5, 5) um and VSS from (15, 15) um, 289 for VDD
-and 256 for VSS. The chip's bumps or its own mesh meet the tile there. In the
-routed DEF the M8 and M9 straps of VDD are centered 6.08 um from the tile's
-south and west edges and those of VSS 16.08 um, so each bump site lies
-1.08 um off its strap's center line and covers only 0.52 um of the strap's
-width. A chip that places its bumps by the sites therefore lands them on the
-edge of the straps. The static drop limit of 2.5% for each net, measured
-from the bumps, is split as 1.0% inside the partition and 1.5% at the top
-(*Engine specification*, section Power).
+The tile's supply pins are bump sites on M9, 1.6 um squares centered where an
+M9 strap of a net crosses an M8 strap of the same net. They stand on every
+second strap of each net, so each net has a site every 20 um in x and in y:
+VDD from (6.08, 6.08) um and VSS from (11.08, 11.08) um, 289 for VDD and 256
+for VSS. Each site covers the whole width of both straps. The chip's bumps or
+its own mesh meet the tile there. The routed layout also holds a supply pin
+at each end of every M7, M8 and M9 strap that meets the die edge, which the
+grid generator leaves. These are not bump sites, but the tile's drop analyses
+feed the grid at them too, so a chip that feeds the tile at the bump sites
+alone can see a larger drop near the tile's edges than the tile's figures
+show. How much larger has not been measured.
+
+The static drop limit of 2.5% for each net, measured from the bumps, is split
+as 1.0% inside the partition and 1.5% at the top (*Engine specification*,
+section Power). Both shares assume that every bump site is held at the
+nominal supply, so any drop in the chip's grid or package up to the bump
+sites is the chip's own and comes on top.
+
+The sign-off's drop check draws each hardened partition's current from the
+one grid node nearest its centre. In run tile-10 it read 9.56% on VDD and
+10.04% on VSS at the partitions' pins, where 76 mA of ``u_part_0``'s 154 mA
+entered through a single M7 strap. That reading measures the spreading at the
+node more than the grid. The tile therefore provides ``make tile-drop``
+(*Tile flow*, section Static drop), which spreads each partition's current
+over its supply pins at the power that the partition's own sign-off recorded,
+and takes the top's own cells at the power of the tile's sign-off run of the
+same layout. It fails above 1.5% on either net.
+
+Chip integration should take the top's share from ``make tile-drop``
+(``reports/drop.rpt``) and not from the sign-off's drop check at the
+partitions' pins, and the partition's share from the partition's sign-off
+(0.67% on VDD and 0.66% on VSS in run part-11, an estimate). The two add
+along the path from the bump to a partition's cells. A chip-level drop
+analysis that takes the tile or its partitions as blocks should spread their
+current over their supply pins in the same way, or it will repeat the
+single-node reading. The power of both levels rests on the memories'
+typical-only views, so every drop figure of the tile is an estimate.
 
 Keep-out
 --------
@@ -249,8 +277,8 @@ compare the partition's cell in the tile's GDS with ``spmm_part.gds``.
 
 Paths through the memories rest on their typical-only views, so every figure
 of the timing views on those paths is an estimate. The tile is not signed
-off and its route still leaves nets open, so its netlist, parasitics and GDS
-show where the tile stands, not a finished block.
+off, so its netlist, parasitics and GDS show where the tile stands, not a
+finished block.
 
 Each of the target's checks was seen to fail on a bad input:
 

@@ -23,3 +23,4 @@ signoff-02,95f5bf0 clean clone,spmm_tile,sign-off,-,-,-,122171,91372,-,32062
 part-10,7545b0e,spmm_part,sign-off,15.2,0.0,7.9,0,0,8718,21442
 part-11,1bd7bf6,spmm_part,sign-off,39.4,0.0,6.6,0,0,8696,-
 tile-10,d8efcbf,spmm_tile,sign-off,35.2,0.0,2.2,2681,0,4650,31908
+tile-11,7a46dbc,spmm_tile,sign-off,48.1,0.0,6.3,3901,0,4622,33381

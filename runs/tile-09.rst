@@ -54,10 +54,12 @@ g   M7 supply straps at 21.6 um, one pair over   5,354      70-75% / 90-91%     
     the vertical channel
 === ============================================ ========== ======================== ===============================================
 
-Run g in full (wires routed against usable tracks):
+Run g in full. The share is the demand of the route without track limits
+against the usable tracks; the last column gives the wires of the limited
+route, which detours into free cuts, against the same usable tracks:
 
 ============================ ============ ===============
-Cut                          share        wires / usable
+Cut                          demand share routed / usable
 ============================ ============ ===============
 M7 over the north-west       70-75%       \-
 M7 over the north-east       90-91%       876 routed (78%)

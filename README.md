@@ -7,45 +7,45 @@ by the row's nonzero weight blocks in one of four partitions, and accumulates
 4,096 INT32 column sums across a 4x4 crossbar. A drain sends the sums back to
 the router. The tile `spmm_tile` holds four mirrored placements of one
 hardened partition `spmm_part` (11 SRAM macros each) around a shared top with
-two directory SRAMs.
+two directory SRAMs; the crossbar stands in the north strip above the
+partitions.
 
-![The routed partition spmm_part](doc/images/spmm_part.png)
+![The routed tile spmm_tile (run tile-11)](doc/images/spmm_tile.png)
 
 ## Targets and results
 
-Figures come from the runs named beside them, recorded in `runs/`. The last
-`make signoff` (run signoff-02) rebuilt both levels from a clean checkout of
-`95f5bf0` and gave the same routed layouts, byte for byte, as the runs below.
-The partition's sign-off figures are from the whole run part-09 (recorded in
-`runs/signoff.csv` at `8add7d2`), which signoff-02 matched within the record's
-2%. Bench, coverage and mutant figures are from the function run at `003fc66`.
-Tile figures are from run tile-08, on the partition's abstract and the
-memories' typical-only views, so they are estimates.
+Figures come from the runs named beside them, recorded in `runs/` and, for
+sign-off, in `runs/signoff.csv`. The partition's layout is that of commit
+`1bd7bf6` (run part-11); the tile's is that of commit `7a46dbc` (run
+tile-11), whose flow rebuilt it byte for byte from the power grid on. Bench,
+coverage and mutant figures are from the tile's sign-off run of tile-11.
+Power, drop and every slack through a memory rest on the memories'
+typical-only views and the power that the specification gives them, so they
+are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV, partition | 909 ps | +9.0 ps slack | part-09 sign-off |
-| Hold at FF, partition | 0 ps | +9.1 ps slack | part-09 sign-off |
-| Scan shift, setup at SS, partition | 10 ns | +4,191 ps slack | part-09 sign-off |
-| Core clock, tile, routed | 909 ps | not judged by sign-off (its extraction of the open route cannot be read back); -130.3 ps setup at SS and -54.2 ps hold at FF on the flow's own extraction (estimate) | tile-08 |
+| Core clock, setup at SS with 5% OCV, partition | 909 ps | +39.4 ps slack | part-11 sign-off |
+| Hold at FF, partition | 0 ps | +6.6 ps slack | part-11 sign-off |
+| Core clock, setup at SS, tile | 909 ps | +48.1 ps slack (sign-off); +39.4 ps flat across both levels | tile-11 sign-off, `make flat-timing` |
+| Hold at FF, tile | 0 ps | +6.3 ps slack (sign-off and flat) | tile-11 |
+| Scan shift, setup at SS | 10 ns | +4,230 ps partition; +649 ps tile, on the crossing between the clocks that stays bounded at 909 ps in shift | part-11, tile-11 sign-off |
+| Slew at SS, tile | 320 ps (Liberty) | **1,047 pins over**, the worst 585 ps | tile-11 sign-off |
+| Static IR drop, partition share | 1.0% | 0.67% | part-11 sign-off |
+| Static IR drop, top share | 1.5% | **4.64%** at the partitions' pins in sign-off, which draws each partition's current from one node; **1.85%** at the clock tree's root in `make tile-drop`, with the partitions' current over their pins | tile-11 |
+| Tile DRC, LVS, routing | clean | 0 markers of 258 rules, 0 shorts, 0 opens, 0 router violations | tile-11 sign-off |
+| Tile power on the sustained workload | none | 467.1 mW at TT, 430.8 of it in the partitions | tile-11 sign-off |
 | Sustained rate, rows of four blocks | 64 MACs/cycle | 64.0 | bench `workload` |
 | Sustained rate, rows of five and eight blocks | 64 MACs/cycle | 64.0 and 64.0 | bench `rows5`, `rows8` |
 | Whole-vector rate with the drain (no target) | none | 42.5 MACs/cycle | bench `workload` |
-| Randomly spread rows (no target) | none | 35.0 MACs/cycle | bench `random` |
 | Product to accumulator latency, all 16 pairs and 8 banks | at most 9, equal | 7 cycles, equal | `tests/test_latency.py` |
-| Coverage at the tile | 90% lines and branches | 100% lines, 99.7% branches | function run |
-| SLVT share | at most 32% of cells | 8.0% partition, 16.2% of the top's own cells, 10.4% of the whole tile (routed) | `make check-vt` |
-| Partition utilization, near-square | 54% | 54% by the flow on the final placement, 127.44 um square core (sign-off reads 62.4% by its rows) | part-07, part-09 |
+| SLVT share | at most 32% of cells | 8.0% partition, 9.9% of the top's own cells, 9.2% of the whole tile | `make check-vt` |
+| Partition utilization, near-square | 54% | 54% by the flow on the final placement | part-11 |
+| Outline | 107,795 um2 tile, 17,361 um2 partition | 107,794 and 17,361 um2 | tile-11, part-11 sign-off |
 | Channel width | at most 12 um | 11.976 um | `make tile-check` |
-| Static IR drop, partition share | 1.0% | 0.67% (estimate) | part-09 sign-off |
-| Static IR drop, top share | 1.5% | 20.9% on VDD at the east arm's mouth (placed tile, default activity, estimate); not judged by sign-off | tile-08 |
-| Tile global route, channel arms | no overflow | 122,171 overflowing tracks; peak arm demand 707, 704, 951 and 842 wires against 757, 757, 706 and 706 | tile-08 |
-| Partition cells (estimate 26,000) | none | 17,424 synthesized, 21,328 routed | part-09 |
-| Top cells (estimate 15,000) | none | 32,062 placed with repair and loops | tile-08 |
-
-Power and drop rest on the memories' typical-only views and the power that the
-specification gives for them, so they are estimates. So is every slack on a
-path through a memory.
+| Global route after the tree and repair | no overflow | 3,901 gcell edges over the router's 25% reserve, in the strip's columns under the M7 straps; the detailed route converges with none | tile-11 |
+| Partition cells (estimate 26,000) | none | 17,329 synthesized, 21,226 routed | part-11, `scripts/cell_kinds.py` |
+| Top cells (estimate 15,000) | none | 33,381 placed: 3,300 crossbar flops, 1,887 other flops, 13,927 logic, 13,864 repair and flow buffers, 403 clock | tile-11, `scripts/cell_kinds.py` |
 
 ## Status
 
@@ -53,47 +53,40 @@ The RTL is frozen at `003fc66` (`runs/rtl-freeze.rst`).
 
 Closed:
 
-* The full-size RTL of both levels (16 lanes, set from the first synthesis
-  counts in `runs/lanes.rst`) passes the tile bench in every run, with
+* The full-size RTL of both levels passes the tile bench in every run, with
   coverage and the mutant bars met.
-* `spmm_part` is placed, routed and signed off: `SIGNOFF PASS spmm_part`,
-  whole, in both modes (run part-09). Its bus pins are split by lane between
-  its two crossbar edges (run part-07).
-* The tile is carried to a merged GDS with the partition's GDS in its four
-  placements (`make tile-gds`), with a clock tree built by the flow under six
-  taps that holds the port registers within 62 ps before routing. `make
-  signoff` rebuilds both levels from a clean checkout to the same layouts.
-* Both levels' hand-off views build with `make handoff` into
-  `build/handoff/`, with a manifest of every file and the commit it came from
-  (*Integration notes*, section Hand-off views). The tile's views come from
-  its open layout.
-* The latency of all 16 pairs, the throughput on rotated rows, the scan shift
-  through every chain of both routed levels, the four-state reset check and
-  the Vt mix pass their own checks (`doc/checks.rst`).
+* `spmm_part` is signed off: `SIGNOFF PASS spmm_part`, whole, both modes
+  (run part-11), with every bus pin on its north edge.
+* The tile's crossbar stands in the north strip (`doc/floorplan.rst`,
+  `doc/design_review.rst` rows N1 to N3), its buses on M7 over the north
+  partitions. The tile routes clean, and its sign-off passes timing in both
+  modes at every corner, DRC, LVS, routing, clocks, power, the constraints
+  and the function checks (run tile-11). The flat timing across both levels
+  passes, and so do the scan shift, four-state reset, Vt mix, floorplan and
+  latency checks.
+* The partition port budgets are derived again for the north strip, with the
+  flat timing's slack on each port group in each placement beside them
+  (`doc/budgets.rst`). Every flat slack is positive; on the product, bundle
+  and slot request groups the top overruns its 500 ps share in some
+  placements and the partition's margin covers it.
 
-Open:
+Open (`signoff/pending`):
 
-* The tile does not route clean. The crossbar was split by lane between the
-  two channels and the far branches of the inner bits looped over the
-  partitions through the strips (`doc/design_review.rst`, rows D1 to D4, run
-  tile-08). That brought the arms from 109%-128% of their tracks to 86%-109%
-  of them in the global route from placement, but after the clock tree and
-  repair the horizontal arms again need up to 135%, because repair buffers
-  find no room beside their drivers in the full arms. The detailed route is
-  kept after its first pass and leaves 91,372 violations.
-* The tile misses timing: -130 ps of setup at SS and -54 ps of hold at FF on
-  the flow's extraction of that route, most of the setup on the crossbar's
-  loop paths. The sign-off's timing, power and drop checks and the flat
-  timing across both levels could not judge it, because the route leaves nets
-  open. The first drop analysis of this layout, on the placed tile, reaches
-  20.9% at the east arm's mouth, where the repair buffers pile up (estimate).
-* The tile is **not signed off**. The last `make signoff` (run signoff-02)
-  ended with `SIGNOFF PASS spmm_part` and `SIGNOFF OPEN spmm_tile`: the tile
-  passed the function, equivalence, structure, crossings, placement, grid,
-  macro and levels checks and the gate-level simulation of the routed
-  netlist, while routing, LVS, DRC and every check that reads its parasitics
-  fail. `signoff/pending` lists each with its figure and cause, and the flat
-  timing, the one project check of that run that failed.
+* **The tile is not signed off**: `SIGNOFF FAIL spmm_tile` in the run of
+  tile-11, which read the pending rows of the layout before. Every check but
+  the two below passed there on its own figures, and those rows are gone.
+* Slew: 1,047 pins over their limit at SS, on the skids' head nets along the
+  strip and the top's long nets round the partitions. Buffers behind the skid
+  heads and half way along the long nets cure most of them on the global
+  routes (`TILE_SLEW_BUFFERS=1`), but their detailed route does not converge
+  yet (run tile-11).
+* Static drop: the sign-off's drop check draws each partition's current from
+  one grid node and reads 4.64% at the partitions' pins; the flow's own check
+  (`make tile-drop`), with that current spread over the pins, reads under 1% there
+  but 1.85% at the clock tree's root buffers beside the crossing and about
+  1.7% along the north strip's bottom rows, so the top's share is missed.
+* The global route after the clock tree keeps 3,901 gcell edges over the
+  router's reserve, which the detailed route closes.
 
 ## Building and testing
 
@@ -106,10 +99,10 @@ checks on the tile (bench, coverage, mutants), the partition flow through
 global placement with its floorplan check and the equivalence proof of that
 netlist against the RTL, and the early sign-off of both levels. `make signoff`
 rebuilds every level from a clean checkout to GDS, runs the sign-off command on
-each level and then the project's own checks (`doc/checks.rst`), in about 70
-minutes on 8 threads (run signoff-02). Each stage of the flow is a make target
-(`doc/flow.rst`, `flow/tile.mk`). A picture of the routed tile is in
-`doc/images/spmm_tile.png`.
+each level and then the project's own checks (`doc/checks.rst`). Each stage of
+the flow is a make target (`doc/flow.rst`, `flow/tile.mk`). `make handoff`
+builds the hand-off views of both levels from the final databases and the
+sign-off runs (`doc/integration.rst`).
 
 Tools needed: the sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence tools listed with their versions in
@@ -123,9 +116,9 @@ Verilator, Python 3.11 and the ASAP7 platform of OpenROAD-flow-scripts under
 |---|---|
 | `doc/spec.rst` | engine specification: data flow, units, pipeline, clocks, floorplan, power |
 | `doc/interface.rst` | ports, register map, formats, resets, and every case where requests meet |
-| `doc/integration.rst` | partition boundary, latency, clocks and resets, power join, keep-out and the hand-off views |
-| `doc/budgets.rst` | partition port budgets for all four placements |
-| `doc/floorplan.rst` | tile floorplan note: outline, placements, channel tracks, grid |
+| `doc/integration.rst` | partition boundary, latency, clocks and resets, power join, drop, keep-out and the hand-off views |
+| `doc/budgets.rst` | partition port budgets, with the flat timing in all four placements |
+| `doc/floorplan.rst` | tile floorplan note: outline, placements, the north strip, channel tracks, grid |
 | `doc/flow.rst` | flow stages and how to run them |
 | `doc/verification.rst` | the reference model, the bench runs and what each covers |
 | `doc/checks.rst` | the project's own checks beside the sign-off command |
