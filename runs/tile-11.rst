@@ -58,8 +58,9 @@ g. As f with the strip's stacks at 21.6 um, and each skid head net behind a
    violations and stalled there.
 h. As g, and the nets at each violation left by the detailed route lose their
    wires and are routed again, up to three times (``flow/tile/final.tcl``).
-   The detailed route's first call had not ended after 70 minutes, its count
-   swinging between 21 and 65 violations, when this record was written.
+   The detailed route's first call was stopped after 85 minutes with 35
+   violations, its count swinging between 21 and 65 over its last passes, so
+   the rerouting never ran.
 
 Step a is the layout of record. Its flow is commit ``7a46dbc``, where steps f
 and g stand behind ``TILE_SLEW_BUFFERS=1`` (default 0) and the rerouting of

@@ -79,7 +79,8 @@ Open (`signoff/pending`):
   strip and the top's long nets round the partitions. Buffers behind the skid
   heads and half way along the long nets cure most of them on the global
   routes (`TILE_SLEW_BUFFERS=1`), but their detailed route does not converge
-  yet (run tile-11).
+  yet: the route of run tile-11 was stopped after 85 minutes with 35
+  violations.
 * Static drop: the sign-off's drop check draws each partition's current from
   one grid node and reads 4.64% at the partitions' pins; the flow's own check
   (`make tile-drop`), with that current spread over the pins, reads under 1% there
