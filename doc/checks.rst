@@ -20,7 +20,21 @@ Target              Holds                                       Runs on
 ``flat-timing``     no negative setup or hold slack, flat,      both levels' netlists and parasitics
                     in both modes at both corners, and a table
                     of slack by partition port group
+``tile-drop``       static drop at most 1.5% of the supply on   the routed tile, with the power of its
+                    VDD and VSS, the partitions' current over   sign-off run (``flow/tile.mk``)
+                    their supply pins
 =================== =========================================== ==========================================
+
+``tile-drop`` stands in for the sign-off's drop check at the partitions' pins,
+where that check draws each partition's current from one grid node (run
+tile-10). It gives every instance of the top the power of the tile's sign-off
+run of the same layout, each directory memory the specification's 8 mW on top
+of it as the sign-off does, and each partition the power that its own sign-off
+run recorded in ``runs/signoff.csv``, spread by the analysis over its supply
+pins. Every supply pin feeds the grid: the bump sites and the ends of the
+M7, M8 and M9 straps on the die's edge, where the sign-off feeds only the pins
+on M9. It fails when the power report names an instance that the layout lacks
+or lists a different number of instances.
 
 ``LEVEL`` is ``spmm_part`` (the default) or ``spmm_tile``. Each level's
 netlist is ``final.v`` once the routed database exists and ``place.v`` until
@@ -275,30 +289,40 @@ under ``build/checks-budgets/faults/flat_timing_ports/``.
 Latest results
 --------------
 
-The checks ran at ``990e9e4`` on the routed partition of run part-07 and the
-routed tile of run tile-08, and flat timing ran with its port tables on
-``62d272a`` on the sign-off outputs of runs part-11 and tile-10. The netlists
-are named with the first twelve digits of their SHA-256.
+The checks ran on the routed partition of run part-11 and the routed tile of
+run tile-11 (layout of ``7a46dbc``), flat timing and the drop on the sign-off
+outputs of those runs. The netlists are named with the first twelve digits of
+their SHA-256.
 
 ================ ============================================== ==========================================
 Check            Netlist                                        Result
 ================ ============================================== ==========================================
-``check-scan``   ``build/spmm_part/final.v`` (``44470be74e37``) pass, 4 chains of 959, 960, 959 and 960
+``check-scan``   ``build/spmm_part/final.v`` (``12887c705f15``) pass, 4 chains of 959, 960, 959 and 960
                                                                 flops
-``check-scan``   ``build/spmm_tile/final.v`` (``1d64a96f346e``) pass, 5 chains of 5,109, 5,114, 5,109,
+``check-scan``   ``build/spmm_tile/final.v`` (``3113c17b7b74``) pass, 5 chains of 5,109, 5,114, 5,109,
                  with the partition's ``final.v``               5,114 and 93 flops
 ``check-xreset`` RTL, and RTL with ``build/spmm_part/final.v``  pass, 3,371 samples in each run
-``check-vt``     ``build/spmm_part/final.v``                    pass, SLVT 1,715 of 21,328 cells (8.0%)
-``check-vt``     ``build/spmm_tile/final.v`` with the           pass, SLVT 16.2% of the top's 34,235
-                 partition's ``final.v``                        cells and 10.4% of the tile's 119,547
-``tile-check``   the routed ``build/spmm_tile/final.def``       pass, all eleven checks, the keep-out and
-                                                                routing layers read from the wires
-``flat-timing``  the sign-off netlists of both levels           pass, setup +39.4 ps at SS and hold +2.2 ps
-                 (``2e06f9b75f57``, ``142d4f310b37``) and their at FF in ``func``, +662.9 ps and +2.2 ps in
+``check-vt``     ``build/spmm_part/final.v``                    pass, SLVT 1,895 of 21,226 cells (8.9%)
+``check-vt``     ``build/spmm_tile/final.v`` with the           pass, SLVT 9.9% of the top's 33,381 cells
+                 partition's ``final.v``                        and 9.2% of the tile's 118,285
+``tile-check``   the placed and the routed                      pass, all twelve checks, the crossbar's
+                 ``build/spmm_tile/final.def``                  13,234 cells in the north strip
+``flat-timing``  the sign-off netlists of both levels           pass, setup +39.4 ps at SS and hold +6.3 ps
+                 (``567557914f9e``, ``142d4f310b37``) and their at FF in ``func``, +639.8 ps and +6.3 ps in
                  parasitics                                     ``shift``, no driver without parasitics;
-                                                                port groups at least +85.7 ps of setup
-                                                                and +10.0 ps of hold in ``func``
+                                                                port groups at least +89.4 ps of setup
+                                                                and +10.7 ps of hold in ``func``
+``tile-drop``    ``build/spmm_tile/final.odb`` with the power   **fail**, 13.0 mV (1.85%) on VDD at
+                 of its sign-off run                            ``clkbuf_3_0_0_clk`` and 12.2 mV (1.74%)
+                                                                on VSS, against 1.5%; 4 to 6 mV at the
+                                                                partitions' pins
 ================ ============================================== ==========================================
+
+On the tile of run tile-10 flat timing passed with setup +39.4 ps and hold
++2.2 ps, and the drop check failed with 25.7 mV (3.68%) at ``u_part_0``. The
+drop check also failed, as it must, on a power report of another layout
+(``FILLER_0_3368 of the power report is not in this layout``) and on one with
+an instance added (``u_bogus``).
 
 At ``990e9e4`` flat timing failed on the sign-off outputs of run tile-08
 (``06952a2f748a``, ``46aca60259ce``), whose route was kept after the detailed

@@ -39,7 +39,7 @@ are estimates.
 | Sustained rate, rows of five and eight blocks | 64 MACs/cycle | 64.0 and 64.0 | bench `rows5`, `rows8` |
 | Whole-vector rate with the drain (no target) | none | 42.5 MACs/cycle | bench `workload` |
 | Product to accumulator latency, all 16 pairs and 8 banks | at most 9, equal | 7 cycles, equal | `tests/test_latency.py` |
-| SLVT share | at most 32% of cells | 8.0% partition, 9.9% of the top's own cells, 9.2% of the whole tile | `make check-vt` |
+| SLVT share | at most 32% of cells | 8.9% partition, 9.9% of the top's own cells, 9.2% of the whole tile | `make check-vt` |
 | Partition utilization, near-square | 54% | 54% by the flow on the final placement | part-11 |
 | Outline | 107,795 um2 tile, 17,361 um2 partition | 107,794 and 17,361 um2 | tile-11, part-11 sign-off |
 | Channel width | at most 12 um | 11.976 um | `make tile-check` |
