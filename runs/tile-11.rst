@@ -94,8 +94,10 @@ Sign-off
 ``signoff run signoff/spmm_tile.toml -j 4 --record`` on this layout
 (``SIGNOFF FAIL spmm_tile``, 77 minutes). It read the pending rows of run
 tile-10, so the twelve checks that pass on their own figures (the record
-included) are marked failed
-for a row that no longer fails; those rows are gone now.
+included) are marked failed for a row that no longer fails; those rows are
+gone now. A run of ``electrical`` and ``ir`` alone with the new rows
+(``--only electrical,ir``, 15 minutes) ended with both open and the same
+figures.
 
 =============== ===========================================================
 Check           Result
