@@ -420,6 +420,21 @@ stage builds the whole grid and then takes the vias and patches of the other
 stacks out of the strip, from the array's west edge to the keep-out. Over the
 west column every strap keeps its stack.
 
+The directory strips cover M1 to M4 over the whole height of the horizontal
+channel, so the top's nets between the west column and the channel come over
+them on M5 to M7 and drop into the channel in the 1.1 um between the east
+strip and the partitions. The VSS strap over that gap keeps no stack in the
+channel: its stacks to every rail there walled the gap on M3 to M6, and the
+detailed route of the ECO stage stalled on it (run tile-12). The rails of the
+channel's west end are fed by the next two straps, 5.4 and 10.8 um east.
+
+Each feed of a rail is a stack of single vias from M2 to M7, about 66 ohms, so
+the cells that draw most stand between a VDD and a VSS feed of their row, each
+on rails of its own. The clock tree's stage moves every clock buffer but the
+leaves there (*Tile flow*, section Clock tree), and splits the north strip's
+leaves by height, whose band at the strip's middle had dropped 12.4 mV (run
+tile-12).
+
 The supply pins are the bump sites on M9, 1.6 um squares centered where an M9
 strap of a rail crosses an M8 strap of the same rail, on every second strap of
 each, so each rail keeps a bump every 20 um in x and y. The sites of VDD start

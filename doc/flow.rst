@@ -345,9 +345,11 @@ Target                 Script                           Result
                                                         ``reports/channels.rpt``,
                                                         ``reports/slew_left.rpt``,
                                                         ``congestion.png``
-``tile-final``         ``flow/tile/final.tcl``          ``final.odb``, ``final.def``,
+``tile-final``         ``flow/tile/final.tcl``,         ``routed.odb``,
+                       ``flow/tile/eco.tcl``            ``reports/route_timing.rpt``,
+                                                        ``final.odb``, ``final.def``,
                                                         ``final.v``,
-                                                        ``reports/route_timing.rpt``
+                                                        ``reports/eco_after.rpt``
 ``tile-gds``           ``flow/tile.mk``,                ``final.gds``,
                        ``flow/tile/gds.py``             ``doc/images/spmm_tile.png``
 ``tile-ir``            ``flow/tile/ir.tcl``             ``reports/ir_estimate.rpt``
@@ -443,6 +445,24 @@ bounded at 15 ps and a non-default rule on the root net. One tree over the
 whole tile had put its upper levels wherever the channels left room, run them
 up and down the vertical channel ten levels deep, and legalized leaf buffers
 up to 225 um from their registers.
+
+In the three groups of the north strip each 32 sinks in order along the strip
+are split by height into two leaves, one on the lower and one on the upper
+half: leaves of 16 in order all stood in one band at the strip's middle,
+which drew two to four times the current of the other rows and dropped
+12.4 mV (run tile-12). Once the trunk is built, every clock buffer moves to
+the middle of a VDD and a VSS feed of its row (the points where an M7 strap
+of each rail stacks down to it), on rails that no other moved buffer uses,
+within 4 um of its row and 12 um of its place, the largest buffers first.
+Each feed is a stack of single vias of about 66 ohms, so buffers that share
+one add their drop. A buffer of no region joins the region that holds its new
+place, since a fenced region's rows push any other cell out; a buffer in a
+region stays in it, up to 1.5 um to its own side of the pair's middle, where
+the two register links of a vertical arm meet. The trunk's buffers draw the
+most current of the top's cells, and at row ends beyond a rail's last feed
+they had dropped 12 to 17 mV; three leaves, a middle buffer and the tap of
+the south arm on one rail's feed 15.9 mV. The stage prints how many moved and
+how many found no free pair.
 
 The clock pins of the two directory memories are taken off ``clk`` before the
 tree is built, because the builder would otherwise put them on one macro tree
@@ -552,8 +572,36 @@ wires are then written to ``reports/route_timing.rpt``, with the worst paths in
 ``reports/route_paths.rpt`` and ``reports/route_hold_paths.rpt`` and the slew,
 capacitance and fanout violations in ``reports/route_limits.rpt``.
 
-The partition's repair round on extracted wires after detailed routing is not
-run on the tile.
+The routed tile is written as ``routed.odb`` for the ECO stage.
+
+ECO on the routed tile
+----------------------
+
+``flow/tile/eco.tcl`` reads ``routed.odb`` and writes ``final.odb``,
+``final.def`` and ``final.v``. It works in rounds, at most three. Each round
+extracts the wires and writes the figures (``reports/eco_round_N.rpt``, the
+first also as ``eco_before.rpt``) and the pins over a slew or capacitance
+limit (``reports/eco_limits_round_N.rpt``). A round that finds no such pin,
+no setup miss at SS and no hold miss at FF ends the stage; the third round
+may only find nothing, or the stage fails. Otherwise the round:
+
+* lets the repair act on the nets over a limit and their drivers alone, every
+  other net and cell kept from it for that call (on the whole tile the repair
+  also sharpened the edges of every net over the partitions, with 4,088
+  buffers, and its routes overflowed, run tile-12), lifting the mark that kept
+  a skid head's wire,
+* repairs setup at SS and hold at FF on the whole tile where either is missed,
+* legalizes with every unchanged cell locked, so that only new and resized
+  cells move, none of them into the horizontal channel's west mouth,
+* takes the wires of every net whose cells moved, changed or came new, routes
+  those nets globally and then in detail, with the router's own time limit of
+  the hook, and routes the nets at any violation left again, up to three
+  times, failing on any that remain,
+* fills the rows again.
+
+A routed tile with no miss passes through unchanged. The figures after the
+last round are in ``reports/eco_after.rpt`` and the limits in
+``reports/eco_limits_after.rpt``.
 
 GDS
 ---

@@ -99,9 +99,11 @@ $(TILE)/scan.stamp: $(TILE)/pdn.stamp FORCE
 $(TILE)/scan.odb: $(TILE)/scan.stamp | $(TILE)/pdn.odb
 	$(call run_layout,flow/tile/scan_swap.tcl,$(TILE)/scan.log)
 
-# TILE_SLEW_BUFFERS=1 puts a buffer behind each skid head and half way along
-# each long net of the top at placement (run tile-11)
-TILE_SLEW_BUFFERS := 0
+# TILE_SLEW_BUFFERS=heads (the flow's choice) puts a buffer behind each skid
+# head at placement, =all also one half way along each long net of the top,
+# whose detailed route did not converge (run tile-11, steps f to h), and
+# =none neither (run tile-11, step a)
+TILE_SLEW_BUFFERS := heads
 export TILE_SLEW_BUFFERS
 
 $(TILE)/place.stamp: $(TILE)/scan.stamp FORCE
@@ -158,11 +160,25 @@ $(TILE)/final.stamp: $(TILE)/route.stamp FORCE
 	$(call input_stamp,$(THREADS) $(REPAIR_CORNERS) clean=$(TILE_CLEAN_ROUTE) iterations=$(TILE_ROUTE_ITERATIONS), \
 		$< flow/tile/final.tcl $(TILE_FLOW) $(TILE_SDC_FILES) tools/tile_final.tcl)
 
-$(TILE)/final.odb: $(TILE)/final.stamp | $(TILE)/route.odb
-	rm -f $(TILE)/final.def $(TILE)/final.v
+$(TILE)/routed.odb: $(TILE)/final.stamp | $(TILE)/route.odb
 	CORNERS="$(REPAIR_CORNERS)" TILE_PART_LIBS="$(TILE_PART_LIBS)" TILE_CLEAN_ROUTE=$(TILE_CLEAN_ROUTE) \
 		TILE_ROUTE_ITERATIONS=$(TILE_ROUTE_ITERATIONS) $(call run_layout,flow/tile/final.tcl,$(TILE)/final.log)
 	cat $(TILE)/reports/route_timing.rpt
+
+# ECO on the routed database: the slew and capacitance misses of the
+# extracted wires, repaired with every other wire kept (flow/tile/eco.tcl).
+# TILE_ECO=0 only measures them and writes the routed tile as it is.
+TILE_ECO := 0
+
+$(TILE)/eco.stamp: $(TILE)/final.stamp FORCE
+	$(call input_stamp,$(THREADS) $(REPAIR_CORNERS) eco=$(TILE_ECO),$< flow/tile/eco.tcl $(TILE_FLOW) $(TILE_SDC_FILES) \
+		tools/tile_eco.tcl)
+
+$(TILE)/final.odb: $(TILE)/eco.stamp | $(TILE)/routed.odb
+	rm -f $(TILE)/final.def $(TILE)/final.v
+	CORNERS="$(REPAIR_CORNERS)" TILE_PART_LIBS="$(TILE_PART_LIBS)" TILE_ECO=$(TILE_ECO) \
+		$(call run_layout,flow/tile/eco.tcl,$(TILE)/eco.log)
+	cat $(TILE)/reports/eco_before.rpt $(TILE)/reports/eco_after.rpt
 
 # GDS, merged by KLayout from the routed DEF, the kit's cell layouts and the
 # partition's own GDS, which stands in each of its placements. The memories

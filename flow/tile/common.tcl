@@ -84,3 +84,18 @@ proc tile_hook {name} {
     uplevel #0 [list source $hook]
   }
 }
+
+# the signal nets named at the violations of a router's report
+proc violation_nets {file} {
+  set channel [open $file]
+  set names {}
+  while {[gets $channel line] >= 0} {
+    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni {VDD VSS}} {
+        dict set names $name 1
+      }
+    }
+  }
+  close $channel
+  dict keys $names
+}

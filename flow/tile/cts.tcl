@@ -131,10 +131,30 @@ foreach group $tap_groups {
   set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sinks [lsort -integer -index [expr {$wide ? 1 : 2}] $sinks]
 
+  # In the north strip the sinks fill its whole height, so leaves of 16 sinks
+  # in order along it all stood at its middle: the leaves of the three strip
+  # groups, 185 in one band about 10 um tall, drew two to four times the
+  # current of the other rows there and dropped 12.4 mV (run tile-11). Each
+  # 32 sinks in order along the strip are split by height into two leaves, one
+  # on the lower and one on the upper half.
+  set split [string match strip_* $group]
+  set chunk_size [expr {$split ? 2 * $leaf_size : $leaf_size}]
   set leaves {}
-  for {set first 0} {$first < [llength $sinks]} {incr first $leaf_size} {
-    set loads [lmap sink [lrange $sinks $first [expr {$first + $leaf_size - 1}]] {lindex $sink 0}]
-    lappend leaves [clock_buffer clkleaf_${group}_[llength $leaves] BUFx4f_ASAP7_75t_L $loads]
+  for {set first 0} {$first < [llength $sinks]} {incr first $chunk_size} {
+    set chunk [lrange $sinks $first [expr {$first + $chunk_size - 1}]]
+    if {$split} {
+      set chunk [lsort -integer -index 2 $chunk]
+      set parts [list [lrange $chunk 0 [expr {$leaf_size - 1}]] [lrange $chunk $leaf_size end]]
+    } else {
+      set parts [list $chunk]
+    }
+    foreach part $parts {
+      if {[llength $part] == 0} {
+        continue
+      }
+      set loads [lmap sink $part {lindex $sink 0}]
+      lappend leaves [clock_buffer clkleaf_${group}_[llength $leaves] BUFx4f_ASAP7_75t_L $loads]
+    }
   }
   set middles {}
   for {set first 0} {$first < [llength $leaves]} {incr first $middle_size} {
@@ -156,6 +176,154 @@ set tree_options {-root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUF
   -sink_clustering_size 20 -sink_clustering_max_diameter 30 -max_skew 15 -apply_ndr root_only}
 clock_tree_synthesis -clk_nets [[[$block findBTerm cfg_clk] getNet] getName] {*}$tree_options
 clock_tree_synthesis -clk_nets [$clock_net getName] {*}$tree_options
+
+# clock buffers between a VDD and a VSS feed
+# Each row's rails are fed where an M7 strap of their net stacks down to them.
+# The tree's trunk buffers draw the most current of the top's cells, and where
+# one stood at a row's end beyond the last feed of a rail (the horizontal
+# channel's rows end 7.5 um past their last VDD strap at the crossing, the
+# vertical channel has one strap of each rail, and in the north strip only
+# every second strap stacks down) it dropped 12 to 17 mV, the worst of the
+# top (runs tile-11 and tile-12). Every clock buffer goes to the middle of
+# the nearest pair of a VDD and a VSS feed on its row's rails, where neither
+# rail is more than 2.7 um away.
+set feeds [dict create]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+      if {[[$via getBottomLayer] getName] ne "M2"} {
+        continue
+      }
+      dict lappend feeds [list $net_name [expr {([$box yMin] + [$box yMax]) / 2}]] \
+        [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+# the feeds of a net on the rails at the edges of a row, within its x range
+proc rail_feeds {net_name row_box} {
+  global feeds
+  set found {}
+  foreach {key xs} $feeds {
+    lassign $key name y
+    if {$name ne $net_name || ($y != [$row_box yMin] && $y != [$row_box yMax])} {
+      continue
+    }
+    foreach x $xs {
+      if {$x >= [$row_box xMin] && $x <= [$row_box xMax]} {
+        lappend found $x
+      }
+    }
+  }
+  return $found
+}
+# the middles of the VDD and VSS feed pairs of a row
+proc feed_middles {row_box} {
+  global near
+  set middles {}
+  foreach a [rail_feeds VDD $row_box] {
+    foreach b [rail_feeds VSS $row_box] {
+      if {abs($a - $b) <= 2 * $near} {
+        lappend middles [expr {($a + $b) / 2}]
+      }
+    }
+  }
+  return $middles
+}
+# Each feed carries its current up a stack of single vias, about 66 ohms from
+# the rail to M7, so two such buffers on one rail's feed add up: five of them
+# in the two rows at the top of the vertical channel dropped 11.8 mV, and
+# three leaves with a middle buffer on one rail of the south arm 15.9 mV (run
+# tile-12). A buffer therefore takes the nearest pair of feeds, within 4 um
+# of its row and 12 um of its place, on rails that no other moved buffer uses,
+# the largest buffers first; the leaves come last.
+set near [expr {round(3.0 * $dbu)}]
+set reach_y [expr {round(4.0 * $dbu)}]
+set reach_x [expr {round(12.0 * $dbu)}]
+set used_feeds [dict create]
+set moved_clock_buffers 0
+set clock_buffers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  lappend clock_buffers [list [[$inst getMaster] getWidth] [$inst getName] $inst]
+}
+# the largest buffers choose first, then by name
+set clock_buffers [lmap entry [lsort -integer -decreasing -index 0 [lsort -index 1 $clock_buffers]] {lindex $entry 2}]
+set unplaced_clock_buffers 0
+foreach inst $clock_buffers {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set candidates {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set row_y [expr {([$row_box yMin] + [$row_box yMax]) / 2}]
+    if {abs($row_y - $y) > $reach_y || $x < [$row_box xMin] - $reach_x || $x > [$row_box xMax] + $reach_x} {
+      continue
+    }
+    foreach middle [feed_middles $row_box] {
+      if {abs($middle - $x) <= $reach_x} {
+        lappend candidates [list [expr {abs($middle - $x) + abs($row_y - $y)}] $middle $row]
+      }
+    }
+  }
+  set target ""
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate cost middle row
+    set row_box [$row getBBox]
+    set keys [list [list [$row_box yMin] $middle] [list [$row_box yMax] $middle]]
+    if {[dict exists $used_feeds [lindex $keys 0]] || [dict exists $used_feeds [lindex $keys 1]]} {
+      continue
+    }
+    # A fenced region takes the buffer in, or the legalizer puts it back out.
+    # A buffer already in a region stays in it: the two register links of
+    # each vertical arm meet at the arm's middle, where the feed pair's
+    # middle lies, so such a buffer may stand up to 1.5 um to its own side.
+    set row_y [expr {([$row_box yMin] + [$row_box yMax]) / 2}]
+    set place ""
+    foreach offset {0 -1.0 1.0 -1.5 1.5} {
+      set x_try [expr {$middle + round($offset * $dbu)}]
+      set region [region_at $x_try $row_y]
+      if {[$inst getRegion] eq "NULL" || [$inst getRegion] eq $region} {
+        set place $x_try
+        break
+      }
+    }
+    if {$place eq ""} {
+      continue
+    }
+    if {$region ne "NULL" && [$inst getRegion] eq "NULL"} {
+      $region addInst $inst
+    }
+    set target [list $place [$row_box yMin] [$row getOrient]]
+    foreach key $keys {
+      dict set used_feeds $key 1
+    }
+    break
+  }
+  if {$target eq ""} {
+    incr unplaced_clock_buffers
+    continue
+  }
+  lassign $target place row_bottom orient
+  if {abs($place - $x) < $dbu / 2 && $row_bottom == [$box yMin]} {
+    continue
+  }
+  $inst setOrient $orient
+  $inst setLocation [expr {$place - [$box getDX] / 2}] $row_bottom
+  incr moved_clock_buffers
+}
+puts "cts: $unplaced_clock_buffers clock buffers found no free pair of feeds"
+puts "cts: $moved_clock_buffers clock buffers moved between a VDD and a VSS feed"
 
 # leaf buffers of the register tree
 set leaf_drivers {}

@@ -29,19 +29,6 @@ puts "final: $violations routing violations left"
 # The router can stall a few violations short of a clean route where the
 # strip meets the vertical channel (25 in run tile-11). The signal nets at
 # each violation lose their wires and are routed again, up to three times.
-proc violation_nets {file} {
-  set channel [open $file]
-  set names {}
-  while {[gets $channel line] >= 0} {
-    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
-      if {$name ni {VDD VSS}} {
-        dict set names $name 1
-      }
-    }
-  }
-  close $channel
-  dict keys $names
-}
 set block [ord::get_db_block]
 for {set attempt 1} {$attempt <= 3 && $violations > 0 && $::env(TILE_ROUTE_ITERATIONS) eq ""} {incr attempt} {
   set rerouted 0
@@ -84,10 +71,9 @@ filler_placement $filler_cells
 global_connect
 check_placement
 
-# the database and DEF are written before extraction, which drops the router's patches
-write_db $tile_dir/final.odb
-write_def $tile_dir/final.def
-write_verilog $tile_dir/final.v
+# the database is written before extraction, which drops the router's
+# patches; the ECO stage (eco.tcl) writes the final layout from it
+write_db $tile_dir/routed.odb
 
 # routed timing at each corner on extracted wires
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules

@@ -94,6 +94,41 @@ foreach net_name {VDD VSS} first [list [expr {$channel_middle - 2.7}] [expr {$ch
 }
 puts "pdn: $removed vias and patches of the stacks from M7 to the rails taken out of the north strip"
 
+# The directory strips cover M1 to M4 west of the array, over the height of
+# the horizontal channel, so the top's nets between the west column and the
+# channel come over them on M5 to M7 and drop into the channel through the
+# 1.1 um between the east strip and the partitions. The VSS strap over that
+# gap stacked down to every rail of the channel there, a wall on M3 to M6
+# beside the gap, and the detailed route of the ECO on the routed tile
+# stalled on it (run tile-12). That strap keeps no stack in the channel; the
+# rails of the channel's west end are fed by the next straps, 5.4 and 10.8 um
+# east, and the drop map did not move (run tile-12).
+set mouth_removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        set layer [[$via getBottomLayer] getName]
+      } elseif {[$box getDX] < 1000 && [$box getDY] < 1000} {
+        set layer [[$box getTechLayer] getName]
+      } else {
+        continue
+      }
+      if {$layer ni {M2 M3 M4 M5 M6} || (![$box isVia] && $layer eq "M2")} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x > $array_west - $dbu && $x < $array_west + 3 * $dbu && $y >= $inner_south && $y <= $inner_north} {
+        odb::dbSBox_destroy $box
+        incr mouth_removed
+      }
+    }
+  }
+}
+puts "pdn: $mouth_removed vias and patches of the stacks at the horizontal channel's west end taken out"
+
 # bump sites on M9
 # Supply pins only at the bumps, each rail every 20 um in x and y, so that the
 # drop analysis feeds the mesh where the package does and not along whole

@@ -19,7 +19,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # A skid's output multiplexer (AO32x2 at most) cannot drive that wire within
 # its slew limit (up to 640 ps against 320 at SS, run tile-10), so such a net
 # gets a BUFx12f beside its driver, in the driver's slice, and the wire behind
-# the buffer is the one kept.
+# the buffer is the one kept (TILE_SLEW_BUFFERS=heads or all).
 set head_nets 0
 set heads {}
 foreach net [[ord::get_db_block] getNets] {
@@ -47,7 +47,7 @@ foreach net $heads {
       set driver [$iterm getInst]
     }
   }
-  if {$::env(TILE_SLEW_BUFFERS) && ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+  if {$::env(TILE_SLEW_BUFFERS) in {heads all} && ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
     set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx12f_ASAP7_75t_R \
       -buffer_name head_buffer -net_name head_net]
     set buffer [[ord::get_db_block] findInst [get_full_name $buffer]]
@@ -231,8 +231,11 @@ adopt_buffers
 detailed_placement
 repair_timing -setup
 
-# A long net of the top outside the north strip gets a strong buffer half way
-# from its driver to its farthest load, which stays free of the regions. The
+# With TILE_SLEW_BUFFERS=all, a long net of the top outside the north strip
+# gets a strong buffer half way from its driver to its farthest load, which
+# stays free of the regions. Its detailed route stalled with about 21
+# violations at the horizontal channel's west mouth (run tile-11, step g), so
+# the flow leaves these nets to the ECO stage on the routed tile. The
 # placement judges wires on M6, and such wires run on M2 to M4 round the
 # partitions: the drain links' muxes each drove about 250 um to the merge with
 # up to 1,060 ps of slew at SS on the global routes (run tile-10). Nets from a
@@ -242,7 +245,7 @@ set block [ord::get_db_block]
 set long_net [expr {150 * [$block getDbUnitsPerMicron]}]
 set strip_bottom [lindex [array_box] 3]
 set long_splits 0
-foreach net [expr {$::env(TILE_SLEW_BUFFERS) ? [$block getNets] : {}}] {
+foreach net [expr {$::env(TILE_SLEW_BUFFERS) eq "all" ? [$block getNets] : {}}] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
     continue
   }

@@ -1,0 +1,301 @@
+source [file join [file dirname [info script]] common.tcl]
+tile_hook eco
+
+# ECO on the routed tile
+# The extracted wires of the routed tile show slew misses that the estimates
+# of the earlier stages do not: long nets of the top round the partitions and
+# nets of the skids' heads that the global routes sized within their limit.
+# Each net over its limit at either corner loses the mark that kept its wire
+# through the earlier repairs, the repair buffers and resizes it on the
+# extracted wires, only new and resized cells move, and only the nets whose
+# cells moved, changed or came new are routed again; every other wire stays.
+# A routed tile without a miss passes through unchanged.
+read_db $tile_dir/routed.odb
+source flow/common/rc.tcl
+set ::clock_tree_built 1
+read_sdc $::env(TILE_SDC)
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+set reports $tile_dir/reports
+file mkdir $reports
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# the boxes of the violations of a router's report, in database units
+proc violation_boxes {file} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set channel [open $file]
+  set boxes {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    }
+  }
+  close $channel
+  return $boxes
+}
+
+# the signal nets whose global route guides reach within margin of a box
+proc nets_near_boxes {boxes margin} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set guide_box [$guide getBox]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$guide_box xMin] <= $x1 + $margin && [$guide_box xMax] >= $x0 - $margin &&
+            [$guide_box yMin] <= $y1 + $margin && [$guide_box yMax] >= $y0 - $margin} {
+          lappend found $net
+          break
+        }
+      }
+      if {[llength $found] && [lindex $found end] eq $net} {
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc eco_figures {file} {
+  global corners
+  set channel [open $file w]
+  foreach name $corners {
+    puts $channel [format "%s setup %.1f tns %.1f hold %.1f" $name \
+      [worst_slack -max -scene $name] [total_negative_slack -max -scene $name] [worst_slack -min -scene $name]]
+  }
+  puts $channel "slew violations [sta::max_slew_violation_count]"
+  puts $channel "capacitance violations [sta::max_capacitance_violation_count]"
+  close $channel
+}
+
+# Rounds: each extracts the wires, and stops the ECO when no limit, setup or
+# hold is missed; else it repairs and routes again. The first round's
+# buffers on the long nets cost setup (-60.2 ps at SS on run tile-12's first
+# try), which the repair of setup in the same round takes back.
+set rounds 3
+for {set round 1} {$round <= $rounds} {incr round} {
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  eco_figures $reports/eco_round_$round.rpt
+  if {$round == 1} {
+    file copy -force $reports/eco_round_1.rpt $reports/eco_before.rpt
+  }
+  report_check_types -max_slew -max_capacitance -violators > $reports/eco_limits_round_$round.rpt
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set setup_miss [expr {[worst_slack -max] < 0}]
+  set hold_miss [expr {[worst_slack -min] < 0}]
+  puts "eco: round $round, $misses slew and capacitance misses on the extracted wires, setup [expr {$setup_miss ? {missed} : {met}}], hold [expr {$hold_miss ? {missed} : {met}}]"
+  if {$misses == 0 && !$setup_miss && !$hold_miss} {
+    break
+  }
+  # TILE_ECO=0 only measures, and writes the routed tile as it is
+  if {!$::env(TILE_ECO)} {
+    puts "eco: the repair is switched off (TILE_ECO=0)"
+    break
+  }
+  if {$round == $rounds} {
+    error "eco: misses left after $rounds rounds, see $reports/eco_round_$round.rpt"
+  }
+
+  # repair
+  if {$misses > 0 || $setup_miss || $hold_miss} {
+    # the nets over a limit, by their pins in the report, and their drivers
+    set channel [open $reports/eco_limits_round_$round.rpt]
+    set repair_nets [dict create]
+    while {[gets $channel line] >= 0} {
+      if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name pin]} {
+        continue
+      }
+      set inst [$block findInst [string map {\\ {}} $name]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance $name of the limit report"
+      }
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        dict set repair_nets [$net getName] $net
+      }
+    }
+    close $channel
+    set repair_drivers [dict create]
+    foreach net [dict values $repair_nets] {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set repair_drivers [[$iterm getInst] getName] 1
+        }
+      }
+    }
+    puts "eco: [dict size $repair_nets] nets over a limit, [dict size $repair_drivers] drivers"
+
+    # The repair acts on these nets and their drivers alone: on the whole tile it
+    # also sharpened the edges of every net over the partitions, with 4,088
+    # buffers and 2,309 resized cells, whose new routes overflowed (run tile-12).
+    # Every other net and cell is kept from it for this call.
+    remove_fillers
+    set kept_nets {}
+    foreach net [$block getNets] {
+      if {[dict exists $repair_nets [$net getName]]} {
+        $net setDoNotTouch 0
+      } elseif {![$net isDoNotTouch] && ![$net isSpecial]} {
+        $net setDoNotTouch 1
+        lappend kept_nets $net
+      }
+    }
+    set kept_insts {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $repair_drivers [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend kept_insts $inst
+      }
+    }
+
+    # where each cell stood and what it was, to find the nets whose pins change
+    array unset before
+    foreach inst [$block getInsts] {
+      set before([$inst getName]) [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    }
+
+    # guides for every net, with the reserve of the route stage; the routed
+    # nets keep their wires
+    if {$round == 1} {
+      set_global_routing_layer_adjustment [join $signal_layers -] $router_reserve
+      global_route -allow_congestion
+    }
+    global_route -start_incremental
+    if {$misses > 0} {
+      repair_design
+    }
+    foreach net $kept_nets {
+      $net setDoNotTouch 0
+    }
+    foreach inst $kept_insts {
+      $inst setDoNotTouch 0
+    }
+    if {[worst_slack -max] < 0} {
+      repair_timing -setup -setup_margin $setup_margin
+    }
+    if {[worst_slack -min] < 0} {
+      repair_timing -hold -hold_margin $hold_margin
+    }
+
+    # The horizontal channel's west mouth, between the directory strip and the
+    # partitions, carries the top's nets between the west column and the
+    # array, and the route of run tile-12's first ECO stalled there. New and
+    # resized cells are kept out of it; in run tile-12 no new cell came there
+    # either way, and the route closed only once the strap over the mouth
+    # stacked no more down to the channel's rails (flow/tile/pdn.tcl).
+    lassign [crossing_box] inner_west inner_south inner_east inner_north
+    lassign [array_box] array_west array_south array_east array_north
+    set margin [expr {round(6.0 * $dbu)}]
+    set mouth [odb::dbBlockage_create $block [expr {$array_west - $margin}] [expr {$inner_south - $margin}] \
+      [expr {$array_west + $margin}] [expr {$inner_north + $margin}]]
+
+    # only new and resized cells move
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[info exists before($name)] && [$inst getPlacementStatus] eq "PLACED" &&
+          [lindex $before($name) 2] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    odb::dbBlockage_destroy $mouth
+    check_placement
+
+    # a net keeps its wires only if none of its cells moved, changed or came new
+    set touched {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set now [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+      if {![info exists before($name)] || $before($name) ne $now} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+          }
+        }
+      }
+    }
+    foreach net [dict values $touched] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "eco: [dict size $touched] nets routed again"
+    global_route -end_incremental
+    # the router's own limits on the ECO's route, if its hook gives any
+    set route_options {}
+    if {[llength [info procs eco_route_options]]} {
+      set route_options [eco_route_options]
+    }
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}$route_options
+    set channel [open $reports/eco_drc.rpt]
+    set violations [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    puts "eco: $violations routing violations left"
+
+    # The nets at a violation, and every net whose guides pass within 1 um of
+    # one, lose their wires and are routed again, up to three times: the
+    # repaired nets between the west column and the array all turn into the
+    # horizontal channel at its west mouth, where the routes of run tile-12's
+    # ECO stalled with 1 to 8 violations, and rerouting the two nets at each
+    # left them there.
+    for {set attempt 1} {$attempt <= 3 && $violations > 0} {incr attempt} {
+      set rerouted 0
+      set again [dict create]
+      foreach name [violation_nets $reports/eco_drc.rpt] {
+        set net [$block findNet [string map {\\ {}} $name]]
+        if {$net eq "NULL"} {
+          error "eco: no net $name of the violation report"
+        }
+        dict set again [$net getName] $net
+      }
+      foreach net [nets_near_boxes [violation_boxes $reports/eco_drc.rpt] $dbu] {
+        dict set again [$net getName] $net
+      }
+      foreach net [dict values $again] {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr rerouted
+        }
+      }
+      detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}$route_options
+      set channel [open $reports/eco_drc.rpt]
+      set violations [regexp -all -line {^violation type:} [read $channel]]
+      close $channel
+      puts "eco: $rerouted nets routed again, $violations routing violations left"
+    }
+    if {$violations > 0} {
+      error "eco: $violations routing violations left, see $reports/eco_drc.rpt"
+    }
+    set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+    if {$antennas > 0} {
+      error "eco: $antennas antenna violations"
+    }
+
+    set filler_cells {}
+    foreach vt $vt_flavours {
+      lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+    }
+    filler_placement $filler_cells
+    global_connect
+    check_placement
+  }
+}
+
+# the database and DEF are written before extraction, which drops the router's patches
+write_db $tile_dir/final.odb
+write_def $tile_dir/final.def
+write_verilog $tile_dir/final.v
+
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+eco_figures $reports/eco_after.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_limits_after.rpt
