@@ -386,7 +386,11 @@ middle of the strip. Where such a head net is driven by a gate, a BUFx12f is
 inserted beside the driver and joins the driver's slice, and the net behind
 the buffer is the one kept. The skid's output multiplexer (AO32x2 at most)
 cannot drive a head net, up to about 240 um along the strip, within the slew
-limit of 320 ps at SS.
+limit of 320 ps at SS. ``TILE_SLEW_BUFFERS=heads`` is the flow's setting;
+``none`` leaves the head nets unbuffered (run tile-11, step a), and ``all``
+also splits each long net of the top outside the strip half way by a
+BUFx12f, whose detailed route stalled at the horizontal channel's west mouth
+(run tile-11, steps f to h).
 
 Global placement is timing and routability driven at a target density of
 0.72, with one site kept free on either side of each cell for the pin access

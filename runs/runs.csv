@@ -24,3 +24,4 @@ part-10,7545b0e,spmm_part,sign-off,15.2,0.0,7.9,0,0,8718,21442
 part-11,1bd7bf6,spmm_part,sign-off,39.4,0.0,6.6,0,0,8696,-
 tile-10,d8efcbf,spmm_tile,sign-off,35.2,0.0,2.2,2681,0,4650,31908
 tile-11,7a46dbc,spmm_tile,sign-off,48.1,0.0,6.3,3901,0,4622,33381
+tile-12,e5909dc,spmm_tile,sign-off,-8.1,-8.1,5.1,2378,0,4903,33622

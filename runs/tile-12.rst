@@ -107,9 +107,10 @@ i. As h, with the nets that cross the west column's edge left out of the
 Layout of record
 ----------------
 
-Commit ``e5909dc``, rebuilt by ``make`` from the clock tree on (the earlier
-stages are those of step f, whose flow files are the same), with
-``TILE_ECO=0``, the default.
+Commit ``e5909dc``, built by ``make`` from the clock tree on, on the earlier
+stages of step f, which ``make`` built with the same files of those stages,
+and with ``TILE_ECO=0``, the default. The whole flow was not run again from
+a clean build to compare the result byte for byte.
 
 ======================== ============ ============ ============ ============
 Figure                   placement    clock tree   global route detailed
@@ -127,3 +128,83 @@ free tracks; the detailed route converged in 12.5 minutes. Own cells 33,628
 by kind (``scripts/cell_kinds.py`` on ``final.def``): crossbar flops 3,300,
 other flops 1,887, logic 13,953, repair and other buffers of the flow 14,081
 (1,048 of them behind the skid heads), clock 407.
+
+Sign-off
+--------
+
+``signoff run signoff/spmm_tile.toml -j 4 --record`` on this layout
+(``SIGNOFF OPEN spmm_tile``, 65 minutes). A first whole run of the same
+layout (55 minutes) ended ``SIGNOFF FAIL``, because the pending rows of the
+setup miss and of the clock items were written while it ran; the second run,
+with them in place, gave the same figures.
+
+=============== ===========================================================
+Check           Result
+=============== ===========================================================
+slack           **fails** on one output: -8.1 ps at SS in ``func`` from
+                ``u_crossbar.u_dest_0.acc_data[197]`` (the last flop of
+                scan chain 1) to ``scan_out[1]``; every other end meets
+                it, setup +115.8 ps at TT and +658.6 ps in ``shift``,
+                hold +5.1 ps at FF in both modes
+electrical      **fails** on slew: 220 pins over at SS (179 at TT, 166 at
+                FF), the worst 613 ps on ``rebuffer9324/A``; capacitance
+                and fanout pass
+clocks          **fails**: port skew 49.3 ps against 45.45 at
+                ``act_link[2].hdr_start[3]``, and clock slew over 60 ps at
+                TT on 16 of 5,187 pins (146.7 ps at
+                ``part_copy_rst_n[0]/CLK``), both modes
+ir              **fails** at the partitions' injection nodes: 4.64% on VDD
+                at ``u_part_0`` and 4.63% on VSS at ``u_part_1``; the top's
+                own cells read 8.4 mV (1.20%) on VDD at ``rebuffer13407`` and
+                8.9 mV (1.27%) on VSS at ``clkleaf_south_arm_4`` in the same
+                map (13.0 and 12.2 mV in run tile-11)
+routing         0 opens, 0 shorts, 0 rule violations
+drc, lvs        no marker of the deck's 258 rules; 0 shorts, 0 of 35,184
+                nets open
+power           467.3 mW on the sustained workload at TT (estimate), 430.8
+                of it in the four partitions
+others          pass: lock, size, structure, design, crossings, equiv,
+                rtl, placement, parasitics, corners, bench, coverage,
+                mutants, gatesim, grid, macros, constrained, exceptions,
+                sdc, levels, goals
+=============== ===========================================================
+
+Project checks on this layout (*Project checks*, section Latest results):
+flat timing across both levels passes (setup +39.4 ps at SS, hold +5.1 ps at
+FF, every port group of every placement at least +68.3 ps and +9.6 ps), as do
+the scan shift, the Vt mix (SLVT 5.2% of the top's cells), the floorplan
+checks and the four-state reset. ``make tile-drop``, fed at the bumps alone,
+fails on VSS with 11.1 mV (1.59%) at ``clkleaf_south_arm_4``, where the
+south arm's leaves meet the register links' flops, and passes on VDD with
+10.3 mV (1.46%); the partitions' pins read 6.0 mV.
+
+Causes and next steps
+~~~~~~~~~~~~~~~~~~~~~
+
+* Setup to ``scan_out[1]``. The build mode of ``constraints/spmm_tile.sdc``
+  drops setup to every ``scan_out`` port, on the view that shift judges it at
+  10 ns, but in ``func`` the sign-off judges those ports at the core clock's
+  port budget, since each is driven by a functional flop. No stage repaired
+  the path, which runs through seven BUFx2 of hold repair and about 300 um of
+  wire. On the flow's extraction with the ``func`` constraints the path reads
+  -19.4 ps, and the repair cures it by resizing two cells (+15.9 ps, a scratch
+  session on ``final.odb``). Next: keep that setup in the build mode, and let
+  the placement stage's stamp hold the constraints, which it reads and does
+  not list today.
+* Clocks. The leaves moved up to 12 um to a feed pair of their own, and some
+  of their nets grew past the 60 ps clock slew limit at TT, or moved a port
+  register's arrival 49 ps ahead of the mean. Without the leaves moved the
+  south arm's leaves stood three to a rail (14.4 to 15.9 mV). Next: build the
+  leaves on the feed pairs from the start, in ``clock_buffer``, with a reach
+  of a few microns, so that the trunk balances what they load.
+* Drop at the south arm. ``make tile-drop`` feeds the grid at the bumps
+  alone, and the sign-off also at the ends of the straps on the die's edge,
+  which is why it reads 8.9 mV there and the flow's check 11.1 mV. Next: the
+  leaves built on feed pairs (above) spread that cluster too.
+* Slew. The long nets between the west column and the array turn into the
+  horizontal channel at its west mouth, beside the directory strip that
+  covers M1 to M4; every ECO repair of them left 2 to 44 violations there
+  (steps e to h), while the repair of the other nets closed (step i). Next:
+  repeaters for those nets at placement, where the placer and the router
+  still have room, in the west column before the mouth and in the channel
+  after it, instead of half way, where tile-11's step f put them.
