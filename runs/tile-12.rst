@@ -176,7 +176,9 @@ the scan shift, the Vt mix (SLVT 5.2% of the top's cells), the floorplan
 checks and the four-state reset. ``make tile-drop``, fed at the bumps alone,
 fails on VSS with 11.1 mV (1.59%) at ``clkleaf_south_arm_4``, where the
 south arm's leaves meet the register links' flops, and passes on VDD with
-10.3 mV (1.46%); the partitions' pins read 6.0 mV.
+10.3 mV (1.46%); the partitions' pins read 6.0 mV. ``make handoff`` passes
+on this layout and its sign-off runs (a manifest of 20 files, from
+``6a6e11a``).
 
 Causes and next steps
 ~~~~~~~~~~~~~~~~~~~~~

@@ -10,7 +10,7 @@ hardened partition `spmm_part` (11 SRAM macros each) around a shared top with
 two directory SRAMs; the crossbar stands in the north strip above the
 partitions.
 
-![The routed tile spmm_tile (run tile-11)](doc/images/spmm_tile.png)
+![The routed tile spmm_tile (run tile-12)](doc/images/spmm_tile.png)
 
 ## Targets and results
 
@@ -65,7 +65,8 @@ Closed:
   in both modes at every corner, setup in `shift`, DRC, LVS, routing, power,
   the constraints and the function checks. The flat timing across both levels passes
   (+39.4 ps of setup, +5.1 ps of hold), and so do the scan shift, four-state
-  reset, Vt mix, floorplan and latency checks.
+  reset, Vt mix, floorplan and latency checks. `make handoff` builds every
+  hand-off view of both levels from these layouts and sign-off runs.
 * The partition port budgets are derived for the north strip, with the flat
   timing's slack on each port group in each placement beside them
   (`doc/budgets.rst`, on the layout of run tile-10). On the product, bundle
