@@ -82,12 +82,14 @@ set_output_delay {*}$config -min 0 $config_outputs
 
 # scan ports in the build mode
 # The build mode runs shift paths at the func period only so that placement and
-# hold repair see them. Their setup is judged in the shift mode at 10 ns, so the
-# flow drops setup from the scan ports here and keeps their hold.
+# hold repair see them. Setup from scan_en and scan_in is judged in the shift
+# mode at 10 ns, so the flow drops it here and keeps their hold. The scan
+# outputs keep their setup: func times each chain's last register to its
+# scan_out at the output budget of its domain (-8.1 ps at scan_out[1] in run
+# tile-12, where the flow had dropped it).
 if {$mode eq "build"} {
   set scan_ports [get_ports {scan_en scan_in[*]}]
   set_false_path -setup -from $scan_ports
-  set_false_path -setup -to [get_ports {scan_out[*]}]
 }
 
 # reset pins

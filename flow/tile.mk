@@ -94,7 +94,7 @@ $(TILE)/pdn.odb: $(TILE)/pdn.stamp | $(TILE)/floorplan.odb
 	$(call run_layout,flow/tile/pdn.tcl,$(TILE)/pdn.log)
 
 $(TILE)/scan.stamp: $(TILE)/pdn.stamp FORCE
-	$(call input_stamp,$(THREADS),$< flow/tile/scan_swap.tcl $(TILE_FLOW) tools/tile_scan.tcl)
+	$(call input_stamp,$(THREADS),$< flow/tile/scan_swap.tcl $(TILE_FLOW) $(TILE_SDC_FILES) tools/tile_scan.tcl)
 
 $(TILE)/scan.odb: $(TILE)/scan.stamp | $(TILE)/pdn.odb
 	$(call run_layout,flow/tile/scan_swap.tcl,$(TILE)/scan.log)
@@ -108,7 +108,7 @@ export TILE_SLEW_BUFFERS
 
 $(TILE)/place.stamp: $(TILE)/scan.stamp FORCE
 	$(call input_stamp,$(THREADS) slew_buffers=$(TILE_SLEW_BUFFERS),$< flow/tile/place.tcl flow/tile/scan_stitch.tcl flow/tile/picture.tcl $(TILE_FLOW) \
-		tools/tile_place.tcl)
+		$(TILE_SDC_FILES) tools/tile_place.tcl)
 
 $(TILE)/place.odb: $(TILE)/place.stamp | $(TILE)/scan.odb
 	$(call run_layout,flow/tile/place.tcl,$(TILE)/place.log)
@@ -165,10 +165,11 @@ $(TILE)/routed.odb: $(TILE)/final.stamp | $(TILE)/route.odb
 		TILE_ROUTE_ITERATIONS=$(TILE_ROUTE_ITERATIONS) $(call run_layout,flow/tile/final.tcl,$(TILE)/final.log)
 	cat $(TILE)/reports/route_timing.rpt
 
-# ECO on the routed database: the slew and capacitance misses of the
-# extracted wires, repaired with every other wire kept (flow/tile/eco.tcl).
-# TILE_ECO=0 only measures them and writes the routed tile as it is.
-TILE_ECO := 0
+# ECO on the routed database (flow/tile/eco.tcl): TILE_ECO=all (the flow's
+# choice) repairs the slew and capacitance misses of the extracted wires with
+# every other wire kept, and setup and hold; =timing only setup and hold, and
+# =none only measures them and writes the routed tile as it is.
+TILE_ECO := all
 
 $(TILE)/eco.stamp: $(TILE)/final.stamp FORCE
 	$(call input_stamp,$(THREADS) $(REPAIR_CORNERS) eco=$(TILE_ECO),$< flow/tile/eco.tcl $(TILE_FLOW) $(TILE_SDC_FILES) \

@@ -58,7 +58,11 @@ foreach iterm [$clock_net getITerms] {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {$x < $array_west - $margin} {
+  # Every cell west of the array's edge stands in the west column: in run
+  # tile-13 the reset synchronizer at the horizontal channel's west mouth,
+  # inside the 1 um margin, fell to the south arm's group and its leaf 150 um
+  # away (182 ps of clock slew at TT on that leaf's 16 pins).
+  if {$x < $array_west} {
     set group west
   } elseif {$y < $array_south - $margin} {
     set group south
@@ -239,10 +243,24 @@ proc feed_middles {row_box} {
 # three leaves with a middle buffer on one rail of the south arm 15.9 mV (run
 # tile-12). A buffer therefore takes the nearest pair of feeds, within 4 um
 # of its row and 12 um of its place, on rails that no other moved buffer uses,
-# the largest buffers first; the leaves come last.
+# the largest buffers first; the leaves come last. A leaf, which drives
+# registers, moves 1.5 um up or down and 3 um along at most: moved up to
+# 12 um, leaves raised 16 clock pins over the 60 ps slew limit at TT (146.7 ps
+# at the worst) and one port register's skew to 49.3 ps (run tile-12).
 set near [expr {round(3.0 * $dbu)}]
 set reach_y [expr {round(4.0 * $dbu)}]
 set reach_x [expr {round(12.0 * $dbu)}]
+set leaf_reach_y [expr {round(1.5 * $dbu)}]
+set leaf_reach_x [expr {round(3.0 * $dbu)}]
+proc drives_registers {inst} {
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
 set used_feeds [dict create]
 set moved_clock_buffers 0
 set clock_buffers {}
@@ -259,19 +277,28 @@ foreach inst [$block getInsts] {
 # the largest buffers choose first, then by name
 set clock_buffers [lmap entry [lsort -integer -decreasing -index 0 [lsort -index 1 $clock_buffers]] {lindex $entry 2}]
 set unplaced_clock_buffers 0
+set leaf_buffers_seen 0
 foreach inst $clock_buffers {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[drives_registers $inst]} {
+    set inst_reach_y $leaf_reach_y
+    set inst_reach_x $leaf_reach_x
+    incr leaf_buffers_seen
+  } else {
+    set inst_reach_y $reach_y
+    set inst_reach_x $reach_x
+  }
   set candidates {}
   foreach row [$block getRows] {
     set row_box [$row getBBox]
     set row_y [expr {([$row_box yMin] + [$row_box yMax]) / 2}]
-    if {abs($row_y - $y) > $reach_y || $x < [$row_box xMin] - $reach_x || $x > [$row_box xMax] + $reach_x} {
+    if {abs($row_y - $y) > $inst_reach_y || $x < [$row_box xMin] - $inst_reach_x || $x > [$row_box xMax] + $inst_reach_x} {
       continue
     }
     foreach middle [feed_middles $row_box] {
-      if {abs($middle - $x) <= $reach_x} {
+      if {abs($middle - $x) <= $inst_reach_x} {
         lappend candidates [list [expr {abs($middle - $x) + abs($row_y - $y)}] $middle $row]
       }
     }
@@ -323,7 +350,7 @@ foreach inst $clock_buffers {
   incr moved_clock_buffers
 }
 puts "cts: $unplaced_clock_buffers clock buffers found no free pair of feeds"
-puts "cts: $moved_clock_buffers clock buffers moved between a VDD and a VSS feed"
+puts "cts: $moved_clock_buffers clock buffers moved between a VDD and a VSS feed ($leaf_buffers_seen of the clock buffers drive registers)"
 
 # leaf buffers of the register tree
 set leaf_drivers {}
@@ -391,9 +418,15 @@ detailed_placement
 check_placement
 
 # port budgets against the built tree
+# The port budgets count from the register whose clock arrives nearest the
+# mean, which the constraints choose when they are read. Read before any
+# parasitics, they chose one 39 ps ahead of the mean on the extracted tree,
+# so the flow judged the fabric inputs 52 ps better than the sign-off did
+# (run tile-13). Every stage therefore reads them again once its parasitics
+# stand.
 set ::clock_tree_built 1
-read_sdc $::env(TILE_SDC)
 estimate_parasitics -placement
+read_sdc $::env(TILE_SDC)
 
 report_worst_slack -max -digits 1 > $reports/cts_timing_before.rpt
 report_tns -digits 1 >> $reports/cts_timing_before.rpt

@@ -68,7 +68,10 @@ foreach inst [instances_of spmm_part] {
 }
 puts [format "drop: %.1f mW of the top and its memories, %.1f mW for each partition" [expr {$own_watts * 1e3}] $partition_mw]
 
-# sources at the bump sites, the supply pins on M9
+# sources at the bump sites alone, the supply pins on M9 inside the die: the
+# grid generator also leaves a pin at each end of every strap that meets the
+# die's edge, where the specification has no supply
+set die [$block getDieArea]
 set reports $tile_dir/reports
 file mkdir $reports
 set report [open $reports/drop.rpt w]
@@ -77,13 +80,23 @@ set failed {}
 foreach net_name {VDD VSS} volts [list $supply 0.0] {
   set sources $tile_dir/$net_name.vsrc
   set channel [open $sources w]
+  set bumps 0
   foreach pin [[$block findBTerm $net_name] getBPins] {
     foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "M9" || [$box xMin] <= [$die xMin] || [$box yMin] <= [$die yMin] ||
+          [$box xMax] >= [$die xMax] || [$box yMax] >= [$die yMax]} {
+        continue
+      }
+      incr bumps
       puts $channel [format "%.3f, %.3f, %.3f, %.3f" [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
         [microns [expr {([$box yMin] + [$box yMax]) / 2}]] [microns [$box getDX]] $volts]
     }
   }
   close $channel
+  if {$bumps == 0} {
+    error "drop: no bump site of $net_name"
+  }
+  puts $report "$net_name fed at $bumps bump sites"
   analyze_power_grid -net $net_name -vsrc $sources -voltage_file $reports/drop_$net_name.csv
 
   # worst drop overall and in each 20 um square

@@ -67,37 +67,79 @@ proc eco_figures {file} {
     puts $channel [format "%s setup %.1f tns %.1f hold %.1f" $name \
       [worst_slack -max -scene $name] [total_negative_slack -max -scene $name] [worst_slack -min -scene $name]]
   }
-  puts $channel "slew violations [sta::max_slew_violation_count]"
-  puts $channel "capacitance violations [sta::max_capacitance_violation_count]"
   close $channel
+  # the cells' pins over a limit; the constraints give the ports none of
+  # their own, and the tighter limit of the rounds would count them
+  report_check_types -max_slew -max_capacitance -violators > $file.limits
+  set channel [open $file.limits]
+  set pins [regexp -all -line {^\S+/\S+\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} [read $channel]]
+  close $channel
+  set channel [open $file a]
+  puts $channel "pins over a slew or capacitance limit $pins"
+  close $channel
+  return $pins
 }
 
-# Rounds: each extracts the wires, and stops the ECO when no limit, setup or
-# hold is missed; else it repairs and routes again. The first round's
-# buffers on the long nets cost setup (-60.2 ps at SS on run tile-12's first
-# try), which the repair of setup in the same round takes back.
-set rounds 3
+# TILE_ECO chooses what the stage repairs: none only measures and writes the
+# routed tile as it is; timing repairs setup and hold on the extracted wires;
+# all (the flow's choice) also the nets over their slew and capacitance
+# limits. The route of that repair stalled at the horizontal channel's west
+# mouth while the directory strips covered it (run tile-12, steps e to h),
+# and closed in every round once they stood above the channel (run tile-13).
+set eco_mode $::env(TILE_ECO)
+if {$eco_mode ni {none timing all}} {
+  error "eco: TILE_ECO is $eco_mode, expected none, timing or all"
+}
+# The sign-off's extraction read the worst setup path 13.1 ps worse than the
+# flow's (run tile-13: -0.1 ps against +13.0 ps from fab_in_color[4]), so the
+# ECO repairs setup up to 20 ps on the flow's extraction.
+set eco_setup_margin 20
+# The sign-off's extraction also read up to 5.4% more slew than the flow's
+# (run tile-13: 17 pins at up to 337 ps against 320 where the flow read none
+# over), so the rounds judge and repair slew against 90% of the cells' limit.
+set eco_slew_limit 288
+
+# Rounds: each extracts the wires, and stops the ECO when nothing is left to
+# repair; else it repairs and routes again. The first round's buffers on the
+# long nets cost setup (-60.2 ps at SS on run tile-12's first try), which the
+# repair of setup in the same round takes back.
+set rounds 4
 for {set round 1} {$round <= $rounds} {incr round} {
+  # the port budgets' reference on the extracted wires (see cts.tcl)
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-  eco_figures $reports/eco_round_$round.rpt
+  read_sdc $::env(TILE_SDC)
+  if {$eco_mode eq "all"} {
+    set_max_transition $eco_slew_limit [current_design]
+  }
+  set limit_misses [eco_figures $reports/eco_round_$round.rpt]
   if {$round == 1} {
     file copy -force $reports/eco_round_1.rpt $reports/eco_before.rpt
   }
   report_check_types -max_slew -max_capacitance -violators > $reports/eco_limits_round_$round.rpt
-  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  set setup_miss [expr {[worst_slack -max] < 0}]
-  set hold_miss [expr {[worst_slack -min] < 0}]
-  puts "eco: round $round, $misses slew and capacitance misses on the extracted wires, setup [expr {$setup_miss ? {missed} : {met}}], hold [expr {$hold_miss ? {missed} : {met}}]"
+  set misses [expr {$eco_mode eq "all" ? $limit_misses : 0}]
+  set setup_slack [worst_slack -max]
+  set hold_slack [worst_slack -min]
+  set setup_miss [expr {$setup_slack < ($round == 1 ? $eco_setup_margin : 0)}]
+  set hold_miss [expr {$hold_slack < 0}]
+  puts [format "eco: round %d, %d slew and capacitance misses on the extracted wires (%s), setup %.1f ps, hold %.1f ps" \
+    $round $limit_misses [expr {$eco_mode eq "all" ? "repaired" : "not repaired"}] $setup_slack $hold_slack]
   if {$misses == 0 && !$setup_miss && !$hold_miss} {
     break
   }
-  # TILE_ECO=0 only measures, and writes the routed tile as it is
-  if {!$::env(TILE_ECO)} {
-    puts "eco: the repair is switched off (TILE_ECO=0)"
+  if {$eco_mode eq "none"} {
+    puts "eco: the repair is switched off (TILE_ECO=none)"
     break
   }
+  # The last round accepts pins between the repair's 288 ps and the cells'
+  # own limit, and fails on any pin over that limit or any timing miss.
   if {$round == $rounds} {
-    error "eco: misses left after $rounds rounds, see $reports/eco_round_$round.rpt"
+    set_max_transition 320 [current_design]
+    set over_limit [eco_figures $reports/eco_round_${round}_cells.rpt]
+    if {$over_limit > 0 || [worst_slack -max] < 0 || $hold_miss} {
+      error "eco: misses left after $rounds rounds, see $reports/eco_round_$round.rpt"
+    }
+    puts "eco: $limit_misses pins left between $eco_slew_limit ps and the cells' limit after $rounds rounds"
+    break
   }
 
   # repair
@@ -173,8 +215,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     foreach inst $kept_insts {
       $inst setDoNotTouch 0
     }
-    if {[worst_slack -max] < 0} {
-      repair_timing -setup -setup_margin $setup_margin
+    if {[worst_slack -max] < $eco_setup_margin} {
+      repair_timing -setup -setup_margin $eco_setup_margin
     }
     if {[worst_slack -min] < 0} {
       repair_timing -hold -hold_margin $hold_margin
@@ -273,6 +315,25 @@ for {set round 1} {$round <= $rounds} {incr round} {
       close $channel
       puts "eco: $rerouted nets routed again, $violations routing violations left"
     }
+    # Rerouting nets beside the violations with every other wire held left
+    # 2 to 44 violations at the mouth (run tile-12, steps g and h). Then every
+    # signal and clock net loses its wires, keeps its guides, and the whole
+    # tile is routed again, as the route stage routed it (12.5 minutes there
+    # in run tile-12).
+    if {$violations > 0} {
+      set rerouted 0
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr rerouted
+        }
+      }
+      detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+      set channel [open $reports/eco_drc.rpt]
+      set violations [regexp -all -line {^violation type:} [read $channel]]
+      close $channel
+      puts "eco: every net routed again ($rerouted), $violations routing violations left"
+    }
     if {$violations > 0} {
       error "eco: $violations routing violations left, see $reports/eco_drc.rpt"
     }
@@ -296,6 +357,9 @@ write_db $tile_dir/final.odb
 write_def $tile_dir/final.def
 write_verilog $tile_dir/final.v
 
+# the figures after the rounds against the cells' own limit of 320 ps
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_sdc $::env(TILE_SDC)
+set_max_transition 320 [current_design]
 eco_figures $reports/eco_after.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_limits_after.rpt

@@ -75,8 +75,10 @@ check_placement
 # patches; the ECO stage (eco.tcl) writes the final layout from it
 write_db $tile_dir/routed.odb
 
-# routed timing at each corner on extracted wires
+# routed timing at each corner on extracted wires, with the port budgets'
+# reference chosen on them (see cts.tcl)
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_sdc $::env(TILE_SDC)
 set summary [open $reports/route_timing.rpt w]
 puts $summary "routing violations $violations"
 foreach name $corners {

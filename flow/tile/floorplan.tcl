@@ -94,8 +94,11 @@ if {$vertical_channel > $channel || $horizontal_channel > $channel} {
 
 # directory strips, pins facing each other across the lookup channel
 set strip_gap 1.08
-set strip_top [expr {$array_y + $array_height}]
-set strip_y [expr {$strip_top - $strip_height}]
+set strip_y [microns $inner_north]
+set strip_top [expr {$strip_y + $strip_height}]
+if {$strip_top > $core_top} {
+  error "the directory strips reach above the core"
+}
 set west_strip_x $strip_gap
 set east_strip_x [expr {$west_column - $strip_gap - $strip_width}]
 place_macro -macro_name [[lindex $strips 0] getName] -location "$west_strip_x $strip_y" -orientation MY

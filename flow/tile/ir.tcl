@@ -22,23 +22,33 @@ foreach inst [instances_of fakeram7_2048x39] {
   set_pdnsim_inst_power -inst [$inst getName] -power $strip_power
 }
 
-# sources at the bump sites, the supply pins on M9
+# sources at the bump sites alone, as in drop.tcl
 set reports $tile_dir/reports
 file mkdir $reports
 set block [ord::get_db_block]
+set die [$block getDieArea]
 set supply 0.63
 set report [open $reports/ir_estimate.rpt w]
 puts $report "static drop at the slow corner's $supply V, fed at the M9 bump sites (estimate)"
 foreach net_name {VDD VSS} volts [list $supply 0.0] {
   set sources $tile_dir/$net_name.vsrc
   set channel [open $sources w]
+  set bumps 0
   foreach pin [[$block findBTerm $net_name] getBPins] {
     foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "M9" || [$box xMin] <= [$die xMin] || [$box yMin] <= [$die yMin] ||
+          [$box xMax] >= [$die xMax] || [$box yMax] >= [$die yMax]} {
+        continue
+      }
+      incr bumps
       puts $channel [format "%.3f, %.3f, %.3f, %.3f" [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
         [microns [expr {([$box yMin] + [$box yMax]) / 2}]] [microns [$box getDX]] $volts]
     }
   }
   close $channel
+  if {$bumps == 0} {
+    error "ir: no bump site of $net_name"
+  }
   analyze_power_grid -net $net_name -vsrc $sources -voltage_file $reports/ir_$net_name.csv
 
   set worst 0.0

@@ -17,7 +17,9 @@ set_global_routing_layer_adjustment [join $signal_layers -] $router_reserve
 # final stage then fails on any violation that it leaves.
 global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt
 
+# the port budgets' reference on the global routes (see cts.tcl)
 estimate_parasitics -global_routing
+read_sdc $::env(TILE_SDC)
 report_worst_slack -max -digits 1 > $reports/grt_timing_before.rpt
 report_tns -digits 1 >> $reports/grt_timing_before.rpt
 report_worst_slack -min -digits 1 >> $reports/grt_timing_before.rpt
