@@ -31,9 +31,9 @@ tile-10). It gives every instance of the top the power of the tile's sign-off
 run of the same layout, each directory memory the specification's 8 mW on top
 of it as the sign-off does, and each partition the power that its own sign-off
 run recorded in ``runs/signoff.csv``, spread by the analysis over its supply
-pins. Every supply pin feeds the grid: the bump sites and the ends of the
-M7, M8 and M9 straps on the die's edge, where the sign-off feeds only the pins
-on M9. It fails when the power report names an instance that the layout lacks
+pins. The grid is fed at the M9 bump sites alone, since the specification
+has no supply at the strap ends that the grid generator leaves on the die's
+edge, where the sign-off's check also feeds it. It fails when the power report names an instance that the layout lacks
 or lists a different number of instances.
 
 ``LEVEL`` is ``spmm_part`` (the default) or ``spmm_tile``. Each level's

@@ -409,3 +409,91 @@ usable), the pins and via landings, every top stage at the slow corner (the
 longest strip wire about 245 um), the arbitration loop and the fan-out of its
 selects, the registered ready, the latency of seven cycles for all 16 pairs,
 hold across the partition boundary and the scan chains.
+
+Directory strips above the horizontal channel
+---------------------------------------------
+
+In run tile-13 the directory strips were moved from the top of the west
+column's span beside the array (y = 123.94 to 290.52 um) to stand above the
+horizontal channel (y = 158.76 to 325.36 um), because every repair of the
+long nets between the west column and the array had stalled the detailed
+route at the channel's west mouth, which the strips covered on M1 to M4
+(*Tile floorplan*, section West column). The move was first tried on a
+scratch build (run tile-13, step e). Before it was taken into the flow it was
+reviewed on paper from the requirements and the revised specification only,
+and the rows below were fixed as given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 34 12 7
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - W1
+     - medium
+     - The revised note named run tile-13 both for the stalled repairs with
+       the strips in their old place and for the clean route with the strips
+       moved, so the run that covers the move could not be told apart.
+     - The run record gives each placement its own steps (run tile-13, steps
+       a to d with the strips beside the channel, steps e and f with them
+       above it), with the slew misses, the router's violations and the
+       global route's overflow of each.
+     - run tile-13
+     - fixed in the record
+   * - W2
+     - medium
+     - The drop analyses fed the grid at the supply pins that the grid
+       generator leaves at the ends of the M7, M8 and M9 straps on the die's
+       edge, which the specification does not have. After the move the M7
+       straps over the west column end 2.96 um above the strips' tops, and
+       the nearest VSS bump row is 17 um below those pins.
+     - ``make tile-drop`` and ``make tile-ir`` feed the grid at the M9 bump
+       sites alone. The sign-off's drop check also feeds the M9 pins on the
+       die's edge, and the layout keeps them.
+     - ``make tile-drop`` on the layout of run tile-13
+     - see run tile-13
+   * - W3
+     - low
+     - The north strip's rows no longer run on over the west column, where
+       every strap kept its stack, and the strip keeps stacks only on every
+       second strap, so the westmost feeds left are VDD at 55.46 um and VSS
+       at 60.86 um. A row's west end then has 6.5 um of VDD rail and 11.9 um
+       of VSS rail fed from one side.
+     - The first two straps of each rail east of the array's west edge were
+       to keep their stacks in the strip, as the last two before the
+       keep-out do. Tried in run tile-13, step f: the added stacks moved the
+       placement, and the detailed route of that build ended with 244,481
+       violations at the north arm, so the change was not taken. The strip's
+       west end holds no crossbar cell (its first two slices are empty), and
+       ``make tile-drop`` reads the drop there.
+     - run tile-13, steps f and g, and ``make tile-drop``
+     - not taken, see run tile-13
+   * - W4
+     - low
+     - The note's picture showed the strips in their old place.
+     - The picture is redrawn by ``make tile-gds`` from the layout of record.
+     - run tile-13, step f
+     - redrawn
+   * - W5
+     - low
+     - The specification gave the logic's height below the strips as 159 um
+       and the note as 157.7 um.
+     - The specification gives the note's figure of 157.7 um.
+     - this document
+     - fixed
+
+The review found no fault in the outline and the 1.88 um between the strips'
+tops and the core's edge, the keep-out, the crossbar and its M7 columns, the
+directory's one-cycle lookup, the fabric port budgets, the dispatch credit
+loop, the drain links from both ends of the vertical channel (about 240 um
+each), the register access to the directory, the channel's west mouth, the
+clock tree groups, the straps and bump sites over the column, the routing over
+the macros and the scan chains. It could not check from these documents that
+the strips' read data leave at their south end, which rests on the memory's
+pin order. The kit's view of the memory puts ``rd_out`` on the lowest
+67.6 um of its pin edge and the address, enables and clock on its top 26 um,
+so the claim holds in either placement.

@@ -111,13 +111,30 @@ West column
 -----------
 
 The two directory strips (fakeram7_2048x39, 20.33 x 166.6 um) stand side by side
-with their tops level with the top of the partition array, from y = 123.94 um.
-The west strip is placed MY and the east strip R0, so that the pins of both
-face a lookup channel of 7.18 um between them, which holds the address and
-read-data registers of ``directory``. The strips keep 1.08 um from the die's
-west edge and from the partitions. Below them, 113 um of the column hold
-``fabric_in`` and ``dispatch`` next to the fabric ports. The strips' read data
-leave at their south end, next to that logic.
+with their bottoms level with the north partitions' south edge, from y =
+158.76 um to 325.36 um, so that the horizontal channel's west mouth opens onto
+the column's logic. The west strip is placed MY and the east strip R0, so that
+the pins of both face a lookup channel of 7.18 um between them, which holds
+the address and read-data registers of ``directory``. The strips keep 1.08 um
+from the die's west edge and from the partitions, and 1.88 um from the core's
+north edge. Below them, 157.7 um of the column hold ``fabric_in``,
+``dispatch`` and the drain merge next to the fabric ports. The strips' read
+data leave at their south end, next to that logic and the channel's mouth.
+
+Up to run tile-12 and in steps a to d of run tile-13 the strips stood with
+their tops level with the top of the array (from y = 123.94 um). They then
+covered M1 to M4 over the whole height of the horizontal channel's west end,
+so every net between the west column and the array came over them on M5 to
+M7 and dropped into the channel in the 1.1 um between the east strip and the
+partitions. About 230 of those nets broke their slew limit on the extracted
+wires, and every repair of them stalled the detailed route at that mouth
+(run tile-12, steps e to h, and run tile-13, steps b to d). With the strips
+above the channel (run tile-13, step e) the ECO's repair of the nets over
+their limit, 111 of 174 between the column and the array and 232 um long at
+the median, routed clean in each round and left no pin over a limit on the
+flow's extraction. The strips now take the west column's part of the north
+strip, above the array's north edge, which held no crossbar cell: the
+crossbar's slices start at the array's west edge.
 
 A region holds ``fabric_in``, ``directory`` and ``dispatch`` below the strips and
 in the lookup channel, because their link registers otherwise follow the
@@ -133,8 +150,8 @@ North strip
 -----------
 
 The crossbar stands in the north strip, 37.8 um tall between the partitions'
-north edges (y = 290.52 um) and the die edge, from the west edge to the
-keep-out. East of the west column the strip has 243.3 x 37.8 = about 9,000 um2.
+north edges (y = 290.52 um) and the die edge, from the west column, which the
+directory strips fill up to y = 325.36 um, to the keep-out. East of the west column the strip has 243.3 x 37.8 = about 9,000 um2.
 It holds the four source skids and the four destinations' arbiters,
 multiplexers and output registers, about 3,200 scan flops (four skids of 2 x
 264 and four output registers of 264) and about 2,200 um2 with their
@@ -321,9 +338,9 @@ Tile pins
 =========================== ======= ================================================
 Ports                       Edge    Span
 =========================== ======= ================================================
-``clk``, ``rst_n``,         west    15.00 to 105.24 um, below the fabric output
+``clk``, ``rst_n``,         west    15.00 to 135.76 um, below the fabric output
 ``fab_in_*``
-``fab_out_*``               west    106.24 to 126.24 um, below the directory strips
+``fab_out_*``               west    136.76 to 156.76 um, below the directory strips
 ``cfg_*``, ``scan_*``       south   10.00 to 173.92 um, under the south-west
                                     partition
 =========================== ======= ================================================
@@ -413,20 +430,23 @@ spacing rules need.
 In the north strip only every second M7 strap of each rail drops to the
 rails, those 21.6 um apart in line with the vertical channel's pair, together
 with the last two straps of each rail, within 16.2 um of the keep-out's west
-edge, which feed the east ends of the rows. Every horizontal bus of the
+edge, which feed the east ends of the rows. Since the directory strips cut
+the strip's rows at the west column, the rows' west ends are fed only from
+the east, by VDD at 55.46 um and VSS at 60.86 um; the strip's first two
+slices there hold no crossbar cell. Every horizontal bus of the
 strip crosses each strap that drops, and each via stack blocks 120 of the
 strip's 667 M4 tracks and 142 of its 500 M6 tracks there (run tile-10). The
 stage builds the whole grid and then takes the vias and patches of the other
 stacks out of the strip, from the array's west edge to the keep-out. Over the
 west column every strap keeps its stack.
 
-The directory strips cover M1 to M4 over the whole height of the horizontal
-channel, so the top's nets between the west column and the channel come over
-them on M5 to M7 and drop into the channel in the 1.1 um between the east
-strip and the partitions. The VSS strap over that gap keeps no stack in the
-channel: its stacks to every rail there walled the gap on M3 to M6, and the
-detailed route of the ECO stage stalled on it (run tile-12). The rails of the
-channel's west end are fed by the next two straps, 5.4 and 10.8 um east.
+The VSS strap over the 1.1 um between the west column and the partitions
+keeps no stack in the horizontal channel. While the directory strips covered
+M1 to M4 over the channel's height (until run tile-13), the top's nets between
+the west column and the channel dropped into it there, its stacks to every
+rail walled that gap on M3 to M6, and the detailed route of the ECO stage
+stalled on it (run tile-12). The rails of the channel's west end are fed by
+the next two straps, 5.4 and 10.8 um east.
 
 Each feed of a rail is a stack of single vias from M2 to M7, about 66 ohms, so
 the cells that draw most stand between a VDD and a VSS feed of their row, each
@@ -441,9 +461,10 @@ each, so each rail keeps a bump every 20 um in x and y. The sites of VDD start
 at (6.08, 6.08) um and those of VSS at (11.08, 11.08) um, 289 for VDD and 256
 for VSS. The pitch of 20 um is the specification's, and a site on the straps'
 centers covers their whole width. The grid generator also leaves a supply pin
-at each end of every M7, M8 and M9 strap that meets the die edge, and the
-drop analyses (``make tile-ir`` and ``make tile-drop``) feed the grid at those
-pins as well as at the bump sites.
+at each end of every M7, M8 and M9 strap that meets the die edge, where the
+specification has no supply. The drop analyses (``make tile-ir`` and ``make
+tile-drop``) feed the grid at the bump sites alone since run tile-13; the
+sign-off's drop check also feeds it at the M9 pins on the die's edge.
 
 The sign-off's drop check of run tile-10 read 9.56% on VDD and 10.04% on VSS
 at the partitions' pins, against the top's 1.5%, but it draws each

@@ -457,7 +457,11 @@ which drew two to four times the current of the other rows and dropped
 12.4 mV (run tile-12). Once the trunk is built, every clock buffer moves to
 the middle of a VDD and a VSS feed of its row (the points where an M7 strap
 of each rail stacks down to it), on rails that no other moved buffer uses,
-within 4 um of its row and 12 um of its place, the largest buffers first.
+within 4 um of its row and 12 um of its place, the largest buffers first. A
+leaf, which drives registers, moves at most 1.5 um up or down and 3 um
+along: moved up to 12 um, leaves had lengthened their nets past the 60 ps
+clock slew limit at TT on 16 pins and moved one port register's arrival
+49.3 ps ahead of the mean (run tile-12).
 Each feed is a stack of single vias of about 66 ohms, so buffers that share
 one add their drop. A buffer of no region joins the region that holds its new
 place, since a fenced region's rows push any other cell out; a buffer in a
@@ -476,7 +480,12 @@ that feeds the nearest leaf buffer of ``clk`` and placed beside it.
 
 The constraints are then read again with ``::clock_tree_built`` set, which
 propagates the clocks and moves the port budgets to the mean arrival at the
-port registers. Setup and hold are repaired and the cells legalized.
+registers. They choose the register nearest that mean when they are read, so
+they are read after the placement's estimates of the tree's wires, and every
+later stage reads them again once its own estimates or extracted wires
+stand: read before any parasitics they chose a register 39 ps ahead of the
+mean of the extracted tree, and the flow judged the fabric inputs 52 ps
+better than the sign-off did (run tile-13). Setup and hold are repaired and the cells legalized.
 ``reports/cts_clocks.rpt`` holds the clock arrival at each corner and for each
 clock at these groups, with their mean, earliest, latest and spread:
 
@@ -582,25 +591,36 @@ ECO on the routed tile
 ----------------------
 
 ``flow/tile/eco.tcl`` reads ``routed.odb`` and writes ``final.odb``,
-``final.def`` and ``final.v``. It works in rounds, at most three. Each round
-extracts the wires and writes the figures (``reports/eco_round_N.rpt``, the
-first also as ``eco_before.rpt``) and the pins over a slew or capacitance
-limit (``reports/eco_limits_round_N.rpt``). A round that finds no such pin,
-no setup miss at SS and no hold miss at FF ends the stage; the third round
-may only find nothing, or the stage fails. Otherwise the round:
+``final.def`` and ``final.v``. ``TILE_ECO`` chooses what it repairs:
+``all``, the flow's setting, repairs the pins over a slew or capacitance
+limit and then setup and hold; ``timing`` only setup and hold; ``none`` only
+measures. It works in rounds, at most four. Each round extracts the wires,
+reads the constraints again on them and writes the figures
+(``reports/eco_round_N.rpt``, the first also as ``eco_before.rpt``) and the
+pins over a slew or capacitance limit (``reports/eco_limits_round_N.rpt``).
+Slew is judged and repaired against 288 ps, 90% of the cells' limit, because
+the sign-off's extraction read up to 5.4% more slew than the flow's (run
+tile-13). Setup is repaired up to 20 ps at SS in the first round, because the
+sign-off read the worst setup path 13.1 ps worse than the flow's extraction
+(run tile-13), and hold up to 0 ps at FF. A round that finds nothing to
+repair ends the stage. The fourth round accepts pins between 288 ps and the
+cells' limit, and the stage fails on any pin over that limit or any setup or
+hold miss left then. Otherwise the round:
 
-* lets the repair act on the nets over a limit and their drivers alone, every
+* with ``TILE_ECO=all``, lets the repair act on the nets over a limit and their drivers alone, every
   other net and cell kept from it for that call (on the whole tile the repair
   also sharpened the edges of every net over the partitions, with 4,088
   buffers, and its routes overflowed, run tile-12), lifting the mark that kept
   a skid head's wire,
-* repairs setup at SS and hold at FF on the whole tile where either is missed,
+* repairs setup at SS and hold at FF on the whole tile where either is below
+  its target,
 * legalizes with every unchanged cell locked, so that only new and resized
   cells move, none of them into the horizontal channel's west mouth,
 * takes the wires of every net whose cells moved, changed or came new, routes
   those nets globally and then in detail, with the router's own time limit of
-  the hook, and routes the nets at any violation left again, up to three
-  times, failing on any that remain,
+  the hook, routes the nets at any violation left again, up to three times,
+  then every net of the tile again from its guides if any violation is still
+  left, and fails on any that remain,
 * fills the rows again.
 
 A routed tile with no miss passes through unchanged. The figures after the

@@ -458,8 +458,13 @@ crossbar. The north strip is as high as the 35 x 35 um keep-out at the
 north-east corner, so the keep-out lies wholly in the strip and the north-east
 partition keeps its mirrored position. The keep-out is a placement blockage
 and a routing blockage on M1 to M7. M8 and M9 power pass over it. In the west
-column the directory strips leave 326 - 166.6 = 159 um of height free of
-macros for the logic.
+column the directory strips stand above the horizontal channel, with their
+bottoms level with the north partitions' south edge, so that the channel's
+west end opens onto the column's logic and the wires between the column and
+the array enter the channel on every layer. They leave the column's
+157.7 um below them to the logic (*Tile floorplan*, section West column), and
+their tops reach into the west column's part of the north strip, which holds
+no crossbar cell.
 
 A 4 x 4 crossbar of 264-bit buses carries 4 x 264 = 1,056 wires across each of
 the two center lines of the array, whatever its structure, and a 12 um channel
