@@ -259,8 +259,8 @@ Flat timing
 ``make flat-timing`` times both levels flat and writes, for each mode and
 corner, the worst setup and hold slack of every path through each port group
 of each placement (*Project checks*, section Flat timing). The figures below
-are from the sign-off outputs of runs part-11 and tile-10 (netlists
-``142d4f310b37`` and ``2e06f9b75f57``), setup in ``func`` at SS and hold in
+are from the sign-off outputs of runs part-11 and tile-13 (the tile's layout
+of commit ``4c60892``), setup in ``func`` at SS and hold in
 ``func`` at FF. ``scan_in`` of ``u_part_0`` is reached only from the tile's
 ``scan_in`` ports, which the tile's sign-off judges.
 
@@ -269,20 +269,20 @@ Group         Setup (ps)              Hold (ps)               Least margin
 ------------- ----------------------- ----------------------- -------------
 \             0     1     2     3     0     1     2     3     Top    Part
 ============= ===== ===== ===== ===== ===== ===== ===== ===== ====== ======
-activation    582.4 578.8 567.6 554.6 16.9  17.9  24.6  22.1  393.9  141.3
-act_credit    500.0 495.3 507.1 495.0 129.3 126.5 128.3 127.5 316.8  176.5
-product       197.9 102.1 168.9 135.7 97.8  115.5 95.8  126.3 -71.2  173.3
-prod_ready    164.2 191.8 271.3 160.8 184.9 169.8 127.4 181.5 97.0   54.1
-bundle        276.5 290.0 173.2 300.6 93.2  98.3  89.8  89.9  -16.2  142.9
-acc_slot_req  146.4 85.7  409.9 423.2 301.1 350.0 173.1 169.4 -107.3 193.0
-drain_start   623.7 622.9 627.5 614.8 50.3  51.3  45.7  50.4  446.9  167.9
-drain         232.2 260.6 245.7 238.7 110.2 108.5 113.7 114.8 10.4   221.8
-drain_ready   466.8 474.9 478.2 482.1 23.8  20.3  15.8  13.8  325.4  140.7
-register_in   576.3 586.2 582.0 584.2 13.4  15.0  10.4  10.0  443.0  131.2
-register_out  499.9 506.1 499.1 500.5 92.9  92.3  94.0  93.3  347.7  149.7
-rst_n         592.5 604.8 544.1 585.4 49.1  44.3  64.8  50.9  358.0  180.1
-scan_in       \-    457.5 267.8 457.1 \-    104.8 168.4 104.3 92.7   175.1
-scan_out      457.5 267.8 457.1 347.7 104.8 168.4 104.3 118.1 121.3  140.3
+activation    582.5 599.3 564.3 565.3 20.1  14.8  18.0  25.4  423.8  140.5
+act_credit    493.7 493.9 495.8 495.8 127.9 133.0 131.2 131.3 315.8  176.1
+product       154.7 115.4 118.5 33.7  96.1  97.1  123.2 121.8 -132.1 165.8
+prod_ready    206.7 210.1 222.5 259.9 160.6 165.8 153.6 144.7 144.5  48.0
+bundle        291.0 267.1 297.2 264.7 110.5 114.7 88.9  88.5  53.3   142.0
+acc_slot_req  405.6 404.5 409.6 404.3 162.3 158.8 185.9 183.4 202.8  193.4
+drain_start   612.6 621.2 614.3 617.9 54.8  50.7  50.9  49.1  440.2  169.0
+drain         285.8 302.3 283.0 265.7 109.9 108.2 115.0 114.8 43.2   222.2
+drain_ready   470.9 471.0 476.5 479.8 21.3  21.8  15.2  13.5  329.0  141.2
+register_in   571.1 577.5 583.6 581.3 16.9  13.8  10.3  10.1  440.3  130.8
+register_out  490.6 506.0 495.4 493.2 92.7  93.4  92.1  93.7  346.3  142.6
+rst_n         567.4 606.4 394.9 565.4 60.1  43.3  137.3 63.4  235.5  159.4
+scan_in       \-    457.1 303.9 458.1 \-    104.5 153.2 103.4 136.7  167.2
+scan_out      457.1 303.9 458.1 391.8 104.5 153.2 103.4 119.9 120.8  139.8
 ============= ===== ===== ===== ===== ===== ===== ===== ===== ====== ======
 
 The columns 0 to 3 are the placements ``u_part_0`` to ``u_part_3``. Every
@@ -294,15 +294,20 @@ its share less the uncertainty less that time, and the other side keeps the
 rest of the slack. They are the least over the four placements, and another
 path of the same group can use more of one side's share.
 
-The top's share does not hold on three interfaces. On the worst paths the top
-overruns its 500 ps by 71.2 ps on the product of ``u_part_1`` (38.4 ps on
-``u_part_3``, 17.0 ps on ``u_part_2``), by 107.3 ps on ``acc_slot_req`` of
-``u_part_1`` (53.0 ps on ``u_part_0``) and by 16.2 ps on the bundle of
-``u_part_2``. On the drain of ``u_part_0`` the top keeps only 10.4 ps. The
-partition finishes these paths far inside its share, so the flat slack stays
-positive, but a partition that used its whole share would fail there. The
-reports of these paths (``report_checks -through`` the group's pins in a
-session of the flat timing at SS) show three causes:
+The top's share does not hold on one interface. On the worst path the top
+overruns its 500 ps by 132.1 ps on the product of ``u_part_3``, from
+``prod_valid`` through the skid's write select to a skid register, and the
+flat slack there is +33.7 ps. On the bundle the top keeps 53.3 ps, on the
+drain 43.2 ps and on ``acc_slot_req`` 202.8 ps (-16.2, 10.4 and -107.3 ps on
+the layout of run tile-10). The partition finishes the product far inside
+its share (at least 165.8 ps kept), so the flat slack stays positive, but a
+partition that used its whole share would fail there, and no split of the
+909 ps holds with both sides' needs. The causes below were measured on the
+layout of run tile-10 (``report_checks -through`` the group's pins in a
+session of the flat timing at SS). The first holds on this layout too: the
+partitions' mean late clock arrival is 480.1 and 480.3 ps in the south
+placements and 507.6 and 508.1 ps in the north ones. The other two were not
+measured again.
 
 * The partitions' registers are clocked late. Their mean late clock arrival
   is 436.9 to 440.9 ps at SS, that of the top's link and reset registers on
@@ -323,5 +328,5 @@ session of the flat timing at SS) show three causes:
   ``acc_slot_req`` of ``u_part_1``, with 56.6 fF, 224 ps.
 
 Hold is least on the inputs from the link registers, whose early clock works
-against it: 10.0 ps on the register bus of ``u_part_3``, 13.8 ps on
-``drain_ready`` and 16.9 ps on the activation at FF.
+against it: 10.1 ps on the register bus of ``u_part_3``, 13.5 ps on
+``drain_ready`` and 14.8 ps on the activation at FF.

@@ -90,10 +90,13 @@ Open (`signoff/pending`), each with its cause and next step in
   one grid node nearest its centre and reads 4.64% there, again with
   signoff 1.6d. The pending row marks this `tool:`, and `make tile-drop`
   stands in for it.
-* The partition port budgets in `doc/budgets.rst` rest on the layout of run
-  tile-10, where the top overran its 500 ps share on the product, bundle and
-  slot request groups in some placements; they are not derived again on
-  this layout.
+* Partition port budgets (`doc/budgets.rst`, with the flat timing of this
+  layout): every port group meets its flat slack (the least +33.7 ps of
+  setup, on the product of `u_part_3`, and +10.1 ps of hold), but the top
+  overruns its 500 ps share on the product by up to 132.1 ps, which the
+  partition's unused share covers. The partitions' registers are clocked
+  late (their mean late arrival is 480 to 508 ps at SS), and no split of
+  the period holds on both sides; the budgets are not split again.
 * The global route after the clock tree keeps 1,859 gcell edges over the
   router's reserve, which the detailed route closes.
 * Release 1.0 is not made, since the tile is not signed off.
