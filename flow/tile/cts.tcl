@@ -181,6 +181,73 @@ set tree_options {-root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUF
 clock_tree_synthesis -clk_nets [[[$block findBTerm cfg_clk] getNet] getName] {*}$tree_options
 clock_tree_synthesis -clk_nets [$clock_net getName] {*}$tree_options
 
+# leaf buffers of the register tree
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend leaf_drivers $inst
+      break
+    }
+  }
+}
+puts "cts: [llength $leaf_drivers] leaf buffers drive registers"
+
+# directory clock pins on the register tree
+# Each pin gets a buffer of the leaf type, fed from the net that feeds the
+# nearest leaf buffer of its own clock, so the memory is clocked at the depth
+# of the registers beside it and adds its load to no register's leaf.
+proc distance {inst x y} {
+  lassign [$inst getLocation] ix iy
+  expr {abs($ix - $x) + abs($iy - $y)}
+}
+proc clock_root {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set input [[$iterm getInst] findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        return [clock_root [$input getNet]]
+      }
+    }
+  }
+  return [$net getName]
+}
+foreach pin $macro_clock_pins {
+  lassign $pin iterm clock_net
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  foreach leaf $leaf_drivers {
+    if {[clock_root [[$leaf findITerm Y] getNet]] ne [$clock_net getName]} {
+      continue
+    }
+    if {$nearest eq "" || [distance $leaf $x $y] < [distance $nearest $x $y]} {
+      set nearest $leaf
+    }
+  }
+  if {$nearest eq ""} {
+    error "cts: no leaf buffer of [$clock_net getName] for [[$iterm getInst] getName]"
+  }
+  $iterm connect [[$nearest findITerm A] getNet]
+  set macro [[$iterm getInst] getName]
+  set location [lmap value [$nearest getLocation] {expr {double($value) / $dbu}}]
+  insert_buffer -buffer_cell [[$nearest getMaster] getName] \
+    -load_pins [get_pins "$macro/[[$iterm getMTerm] getName]"] -location $location \
+    -buffer_name clkbuf_macro -net_name clknet_macro
+  foreach net [$block getNets] {
+    if {[string match clknet_macro* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+}
+puts "cts: [llength $macro_clock_pins] directory clock pins hung on the register tree"
+
 # clock buffers between a VDD and a VSS feed
 # Each row's rails are fed where an M7 strap of their net stacks down to them.
 # The tree's trunk buffers draw the most current of the top's cells, and where
@@ -352,67 +419,6 @@ foreach inst $clock_buffers {
 puts "cts: $unplaced_clock_buffers clock buffers found no free pair of feeds"
 puts "cts: $moved_clock_buffers clock buffers moved between a VDD and a VSS feed ($leaf_buffers_seen of the clock buffers drive registers)"
 
-# leaf buffers of the register tree
-set leaf_drivers {}
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend leaf_drivers $inst
-      break
-    }
-  }
-}
-puts "cts: [llength $leaf_drivers] leaf buffers drive registers"
-
-# directory clock pins on the register tree
-# Each pin gets a buffer of the leaf type, fed from the net that feeds the
-# nearest leaf buffer of its own clock, so the memory is clocked at the depth
-# of the registers beside it and adds its load to no register's leaf.
-proc distance {inst x y} {
-  lassign [$inst getLocation] ix iy
-  expr {abs($ix - $x) + abs($iy - $y)}
-}
-proc clock_root {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set input [[$iterm getInst] findITerm A]
-      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-        return [clock_root [$input getNet]]
-      }
-    }
-  }
-  return [$net getName]
-}
-foreach pin $macro_clock_pins {
-  lassign $pin iterm clock_net
-  lassign [$iterm getAvgXY] found x y
-  set nearest ""
-  foreach leaf $leaf_drivers {
-    if {[clock_root [[$leaf findITerm Y] getNet]] ne [$clock_net getName]} {
-      continue
-    }
-    if {$nearest eq "" || [distance $leaf $x $y] < [distance $nearest $x $y]} {
-      set nearest $leaf
-    }
-  }
-  if {$nearest eq ""} {
-    error "cts: no leaf buffer of [$clock_net getName] for [[$iterm getInst] getName]"
-  }
-  $iterm connect [[$nearest findITerm A] getNet]
-  set macro [[$iterm getInst] getName]
-  set location [lmap value [$nearest getLocation] {expr {double($value) / $dbu}}]
-  insert_buffer -buffer_cell [[$nearest getMaster] getName] \
-    -load_pins [get_pins "$macro/[[$iterm getMTerm] getName]"] -location $location \
-    -buffer_name clkbuf_macro -net_name clknet_macro
-}
-puts "cts: [llength $macro_clock_pins] directory clock pins hung on the register tree"
 
 detailed_placement
 check_placement
