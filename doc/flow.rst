@@ -476,7 +476,10 @@ The clock pins of the two directory memories are taken off ``clk`` before the
 tree is built, because the builder would otherwise put them on one macro tree
 with the partitions and clock them far ahead of the registers beside them.
 Once the tree stands, each gets a buffer of the leaf type, fed from the net
-that feeds the nearest leaf buffer of ``clk`` and placed beside it.
+that feeds the nearest leaf buffer of ``clk`` and placed beside it, before
+the clock buffers move to their feed pairs, so that these two take pairs of
+their own too: hung after the move, both stood on one point of a VSS rail at
+the north strip's west end and dropped 13.3 mV (1.90%, run tile-13).
 
 The constraints are then read again with ``::clock_tree_built`` set, which
 propagates the clocks and moves the port budgets to the mean arrival at the

@@ -31,16 +31,16 @@ spmm_tile,bench_macs_per_cycle_rows8,64
 spmm_tile,bench_macs_per_cycle_vector,42.508
 spmm_tile,bench_middle_end_ns,34846.2
 spmm_tile,bench_middle_start_ns,31123
-spmm_tile,cell_area_um2,4863.1
+spmm_tile,cell_area_um2,4843.52
 spmm_tile,core_area_um2,106380
 spmm_tile,die_area_um2,107794
 spmm_tile,excepted_endpoints,352
 spmm_tile,exceptions,7
-spmm_tile,hold_slack_ns,0.006278
+spmm_tile,hold_slack_ns,0.007128
 spmm_tile,max_delays_ns,0.909
 spmm_tile,period_ns,0.909
-spmm_tile,power_mw,467.183
-spmm_tile,setup_slack_ns,0.030039
+spmm_tile,power_mw,467.082
+spmm_tile,setup_slack_ns,0.027147
 spmm_tile,synth_cells,19418
 spmm_tile,timed_endpoints,23990
-spmm_tile,wire_length_um,856596
+spmm_tile,wire_length_um,857983
