@@ -260,7 +260,7 @@ Flat timing
 corner, the worst setup and hold slack of every path through each port group
 of each placement (*Project checks*, section Flat timing). The figures below
 are from the sign-off outputs of runs part-11 and tile-13 (the tile's layout
-of commit ``4c60892``), setup in ``func`` at SS and hold in
+of commit ``7b79fd0``), setup in ``func`` at SS and hold in
 ``func`` at FF. ``scan_in`` of ``u_part_0`` is reached only from the tile's
 ``scan_in`` ports, which the tile's sign-off judges.
 
@@ -269,20 +269,20 @@ Group         Setup (ps)              Hold (ps)               Least margin
 ------------- ----------------------- ----------------------- -------------
 \             0     1     2     3     0     1     2     3     Top    Part
 ============= ===== ===== ===== ===== ===== ===== ===== ===== ====== ======
-activation    582.5 599.3 564.3 565.3 20.1  14.8  18.0  25.4  423.8  140.5
-act_credit    493.7 493.9 495.8 495.8 127.9 133.0 131.2 131.3 315.8  176.1
-product       154.7 115.4 118.5 33.7  96.1  97.1  123.2 121.8 -132.1 165.8
-prod_ready    206.7 210.1 222.5 259.9 160.6 165.8 153.6 144.7 144.5  48.0
-bundle        291.0 267.1 297.2 264.7 110.5 114.7 88.9  88.5  53.3   142.0
-acc_slot_req  405.6 404.5 409.6 404.3 162.3 158.8 185.9 183.4 202.8  193.4
-drain_start   612.6 621.2 614.3 617.9 54.8  50.7  50.9  49.1  440.2  169.0
-drain         285.8 302.3 283.0 265.7 109.9 108.2 115.0 114.8 43.2   222.2
-drain_ready   470.9 471.0 476.5 479.8 21.3  21.8  15.2  13.5  329.0  141.2
-register_in   571.1 577.5 583.6 581.3 16.9  13.8  10.3  10.1  440.3  130.8
-register_out  490.6 506.0 495.4 493.2 92.7  93.4  92.1  93.7  346.3  142.6
-rst_n         567.4 606.4 394.9 565.4 60.1  43.3  137.3 63.4  235.5  159.4
-scan_in       \-    457.1 303.9 458.1 \-    104.5 153.2 103.4 136.7  167.2
-scan_out      457.1 303.9 458.1 391.8 104.5 153.2 103.4 119.9 120.8  139.8
+activation    579.6 602.3 569.6 565.1 20.1  14.7  18.8  26.1  424.3  140.8
+act_credit    493.5 494.1 495.8 492.7 128.0 132.9 131.2 132.6 315.7  173.2
+product       111.4 94.8  89.1  29.1  96.0  106.7 121.0 124.9 -149.8 164.7
+prod_ready    172.2 224.4 244.4 258.6 180.3 159.1 142.5 146.2 121.3  46.8
+bundle        300.9 265.5 264.1 301.5 109.3 107.1 92.9  85.3  75.2   154.7
+acc_slot_req  405.8 399.3 402.4 398.9 158.6 163.7 183.2 187.5 201.0  191.3
+drain_start   614.1 622.0 617.7 614.0 54.0  50.4  49.6  50.4  441.7  168.0
+drain         285.5 302.6 281.1 262.5 109.3 108.5 114.7 114.6 40.0   222.2
+drain_ready   472.1 471.4 476.6 479.3 20.8  21.5  15.1  13.7  329.5  141.1
+register_in   571.4 577.6 583.0 581.3 16.6  13.0  10.5  10.4  440.6  130.8
+register_out  487.1 505.9 495.4 497.2 92.8  93.6  92.6  93.2  346.4  140.4
+rst_n         570.2 607.8 403.1 570.3 59.0  42.6  133.2 61.2  239.5  163.6
+scan_in       \-    457.0 302.5 457.7 \-    104.8 150.5 102.8 131.8  170.7
+scan_out      457.0 302.5 457.7 385.9 104.8 150.5 102.8 119.6 117.4  139.7
 ============= ===== ===== ===== ===== ===== ===== ===== ===== ====== ======
 
 The columns 0 to 3 are the placements ``u_part_0`` to ``u_part_3``. Every
@@ -295,18 +295,18 @@ rest of the slack. They are the least over the four placements, and another
 path of the same group can use more of one side's share.
 
 The top's share does not hold on one interface. On the worst path the top
-overruns its 500 ps by 132.1 ps on the product of ``u_part_3``, from
+overruns its 500 ps by 149.8 ps on the product of ``u_part_3``, from
 ``prod_valid`` through the skid's write select to a skid register, and the
-flat slack there is +33.7 ps. On the bundle the top keeps 53.3 ps, on the
-drain 43.2 ps and on ``acc_slot_req`` 202.8 ps (-16.2, 10.4 and -107.3 ps on
+flat slack there is +29.1 ps. On the bundle the top keeps 75.2 ps, on the
+drain 40.0 ps and on ``acc_slot_req`` 201.0 ps (-16.2, 10.4 and -107.3 ps on
 the layout of run tile-10). The partition finishes the product far inside
-its share (at least 165.8 ps kept), so the flat slack stays positive, but a
+its share (at least 164.7 ps kept), so the flat slack stays positive, but a
 partition that used its whole share would fail there, and no split of the
 909 ps holds with both sides' needs. The causes below were measured on the
 layout of run tile-10 (``report_checks -through`` the group's pins in a
 session of the flat timing at SS). The first holds on this layout too: the
-partitions' mean late clock arrival is 480.1 and 480.3 ps in the south
-placements and 507.6 and 508.1 ps in the north ones. The other two were not
+partitions' mean late clock arrival is 477.8 and 478.1 ps in the south
+placements and 503.7 and 504.1 ps in the north ones. The other two were not
 measured again.
 
 * The partitions' registers are clocked late. Their mean late clock arrival
@@ -328,5 +328,5 @@ measured again.
   ``acc_slot_req`` of ``u_part_1``, with 56.6 fF, 224 ps.
 
 Hold is least on the inputs from the link registers, whose early clock works
-against it: 10.1 ps on the register bus of ``u_part_3``, 13.5 ps on
-``drain_ready`` and 14.8 ps on the activation at FF.
+against it: 10.4 ps on the register bus of ``u_part_3``, 13.7 ps on
+``drain_ready`` and 14.7 ps on the activation at FF.

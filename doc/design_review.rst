@@ -455,7 +455,7 @@ and the rows below were fixed as given.
        sites alone. The sign-off's drop check also feeds the M9 pins on the
        die's edge, and the layout keeps them.
      - ``make tile-drop`` on the layout of run tile-13
-     - see run tile-13
+     - passes, 1.22% on VDD and 1.28% on VSS (run tile-13, step h)
    * - W3
      - low
      - The north strip's rows no longer run on over the west column, where
@@ -468,10 +468,12 @@ and the rows below were fixed as given.
        keep-out do. Tried in run tile-13, step f: the added stacks moved the
        placement, and the detailed route of that build ended with 244,481
        violations at the north arm, so the change was not taken. The strip's
-       west end holds no crossbar cell (its first two slices are empty), and
-       ``make tile-drop`` reads the drop there.
-     - run tile-13, steps f and g, and ``make tile-drop``
-     - not taken, see run tile-13
+       west end holds no crossbar cell (its first two slices are empty).
+       The two buffers that clock the directory memories stood there on one
+       VSS rail point (1.90% in step g) and now take feed pairs of their own
+       (step h).
+     - run tile-13, steps f to h, and ``make tile-drop``
+     - stacks not taken; the drop there is within the top's share (step h)
    * - W4
      - low
      - The note's picture showed the strips in their old place.

@@ -83,88 +83,103 @@ f. As e, with the review's fixes: the stacks of the first two straps of each
    the north-east one), and the detailed route ended with 244,481
    violations, most at the top of the north arm. The stacks and the lookup
    tap were taken out again.
-g. The layout of record: e with every cell west of the array's edge in the
-   west column's clock group, and the ECO's rounds judging slew against 90%
-   of the cells' limit (288 ps), since the sign-off's extraction read up to
-   5.4% more than the flow's.
+g. e with every cell west of the array's edge in the west column's clock
+   group, and the ECO's rounds judging slew against 90% of the cells' limit
+   (288 ps), since the sign-off's extraction read up to 5.4% more than the
+   flow's (commit ``4c60892``). Routed setup +17.7 ps at SS and hold +6.3 ps
+   at FF (flow); the ECO's first round repaired 239 nets and routed 1,027
+   again with no violation, the second read -227.2 ps of setup at SS after
+   that route and took it back, the fourth found no pin over 288 ps; setup
+   +28.4 ps, hold +6.3 ps (flow). The whole sign-off (``-j 8 --record``, from
+   a worktree outside the project's usual place, where the lock check had
+   nothing to compare) ended ``SIGNOFF OPEN spmm_tile`` with 26 checks
+   passed: setup +30.0 ps at SS, hold +6.3 ps at FF, +661.0 ps in
+   ``shift``, port skew 28.5 ps, clock slew 45.3 ps, DRC, LVS and routing
+   clean, power 467.2 mW. Open: 3 pins over their slew limit at SS
+   (``reg_link[3].wdata[0]/D`` 323.8 ps against 320) and the drop check's
+   tool row. ``make tile-drop``, fed at the bump sites alone, failed on VSS
+   with 13.3 mV (1.90%) at the two buffers that clock the directory
+   memories, ``clkbuf_macro24050`` and ``clkbuf_macro24051``, on one point
+   of a VSS rail at the north strip's west end (70.3, 320.8 um), and passed
+   on VDD with 9.2 mV (1.31%); the sign-off's map read 10.9 mV (1.55%)
+   there. The clock stage inserted those two buffers after it had moved every
+   other clock buffer to a feed pair of its own, and the strip's rows there
+   are fed from the east only since the strips cut them (design review row
+   W3). The flat timing passed (setup +33.7 ps, hold +6.3 ps).
+h. The layout of record: g with the directory memories' clock pins hung on
+   the tree before the clock buffers move, so that their buffers take feed
+   pairs of their own (commit ``7b79fd0``).
 
 Layout of record
 ----------------
 
-Commit ``4c60892``, built by ``make`` from the floorplan on, on this
-machine's synthesis of the same files, at four threads.
+Commit ``7b79fd0``, built by ``make`` from the clock tree on, on the
+placement of step g, which ``make`` built from the floorplan with the same
+files of those stages, at four threads.
 
 ======================== ============ ============ ============ ============
 Figure                   placement    clock tree   detailed     ECO, four
                                       and repair   route        rounds
 ======================== ============ ============ ============ ============
-worst setup, SS (flow)   +80.9 ps     \-           +17.7 ps     +28.4 ps
-worst hold, FF (flow)    \-           \-           +6.3 ps      +6.3 ps
+worst setup, SS (flow)   +80.9 ps     +64.3 ps     +36.1 ps     +33.1 ps
+worst hold, FF (flow)    \-           +6.2 ps      +7.1 ps      +7.1 ps
 router violations        \-           \-           0            0
-pins over 288 ps (flow)  \-           \-           377          0
+pins over 288 ps (flow)  \-           \-           389          1
 ======================== ============ ============ ============ ============
 
-The global route after the tree went over the router's reserve on 1,859
-gcell edges, by 2,268 tracks, with no edge short of its free tracks. The
-ECO's first round repaired 239 nets and routed 1,027 nets again with no
-violation. The second round read -227.2 ps of setup at SS after that route
-and 10 pins over 288 ps, and its repair took both back (+28.5 ps, 2 pins);
-the fourth round found none. Own cells 33,169 by kind
-(``scripts/cell_kinds.py`` on ``final.def``): crossbar flops 3,300, other
-flops 1,887, logic 13,950, repair and other buffers of the flow 13,624, clock
-408.
+The global route after the tree went over the router's reserve on 2,570
+gcell edges, by 3,031 tracks, with no edge short of its free tracks. The
+ECO's first round repaired 250 nets and routed 1,064 nets again with no
+violation; the second repaired 10 pins, the third 1; the fourth found one
+pin between 288 ps and the cells' limit, which the stage accepts. Own cells
+33,097 by kind (``scripts/cell_kinds.py`` on ``final.def``): crossbar flops
+3,300, other flops 1,887, logic 13,955, repair and other buffers of the flow
+13,547, clock 408. ``make tile-drop``, fed at the 289 VDD and 256 VSS bump
+sites alone, passes: 8.6 mV (1.22%) on VDD at ``clktap_strip_middle`` and
+9.0 mV (1.28%) on VSS at ``reg_link[2].addr[5]``.
 
 Sign-off
 --------
 
-``signoff run signoff/spmm_tile.toml -j 8 --record`` on this layout, from a
+``signoff run signoff/spmm_tile.toml -j 6 --record`` on this layout, from a
 worktree outside the project's usual place, where the lock check had nothing
-to compare (``N/A``): ``SIGNOFF OPEN spmm_tile``, 26 checks passed, 24
+to compare (``N/A``): ``SIGNOFF OPEN spmm_tile``, 27 checks passed, 33
 minutes.
 
 =============== ===========================================================
 Check           Result
 =============== ===========================================================
-slack           passes: setup +30.0 ps at SS in ``func`` (``u_part_3/prod_valid``
-                to a skid register), +118.8 ps at the outputs, +661.0 ps in
-                ``shift``; hold +6.3 ps at FF in both modes
-electrical      **open** on slew: 3 pins over at SS (``reg_link[3].wdata[0]/D``
-                323.8 ps and ``reg_link[2].wdata[0]/D`` 323.7 ps against 320);
-                capacitance and fanout pass
-clocks          passes: port skew 28.5 ps at SS against 45.45, clock slew
-                45.3 ps at TT against 60
+slack           passes: setup +27.1 ps at SS in ``func`` (``u_part_3/prod_valid``
+                to a skid register), +104.7 ps at the outputs, +657.8 ps in
+                ``shift``; hold +7.1 ps at FF in both modes
+electrical      passes: no pin over its slew limit (the worst 317.5 ps
+                against 320 at SS), capacitance and fanout
+clocks          passes: port skew 25.2 ps at SS against 45.45, clock slew
+                43.9 ps at TT against 60
 ir              **open** (``tool:`` row): 4.64% on VDD at ``u_part_0`` and
                 4.63% on VSS at ``u_part_1``, the nodes from which the check
                 draws each partition's current; the top's own cells read
-                8.6 mV (1.23%) on VDD and 10.9 mV (1.55%) on VSS, at
-                ``clkbuf_macro24050`` (70.3, 320.8 um), in the same map
+                8.6 mV (1.23%) on VDD and 8.3 mV (1.18%) on VSS in the same
+                map
 routing         0 opens, 0 shorts, 0 rule violations
-drc, lvs        no marker of the deck's 258 rules; 0 shorts, 0 of 34,725
+drc, lvs        no marker of the deck's 258 rules; 0 shorts, 0 of 34,653
                 nets open
-power           467.2 mW on the sustained workload at TT (estimate)
+power           467.1 mW on the sustained workload at TT (estimate)
 others          pass: size, structure, design, crossings, equiv, rtl,
                 placement, parasitics, corners, bench, coverage, mutants,
                 gatesim, grid, macros, constrained, exceptions, sdc, levels,
                 goals
 =============== ===========================================================
 
-``make tile-drop`` on this layout, fed at the 289 VDD and 256 VSS bump sites
-alone, fails on VSS with 13.3 mV (1.90%) at ``clkbuf_macro24050`` and
-``clkbuf_macro24051`` and passes on VDD with 9.2 mV (1.31%). The two buffers
-that clock the directory memories are inserted beside the nearest leaf after
-the clock stage has moved every other clock buffer to a feed pair of its
-own, and here both stand on one point of a VSS rail at the north strip's west
-end, whose rows are fed from the east only since the strips cut them (design
-review row W3).
-
 Causes and next steps
 ~~~~~~~~~~~~~~~~~~~~~
 
-* Slew. The three pins are on register-bus nets of the vertical arms, which
-  the flow's extraction reads under 288 ps and the sign-off's up to 12.5%
-  slower. Next: an ECO round on the sign-off's own parasitics, or a tighter
-  target on the register bus's nets.
-* Drop. Next: hang the directory clock pins on the tree before the move to
-  the feed pairs, so that their buffers take pairs of their own (tried on a
-  scratch build while this record was written, not yet judged).
-* The partition port budgets were not derived again on this layout.
+* The drop check's tool row stays: the check still draws each hardened
+  partition's whole current from one grid node. ``make tile-drop`` stands in
+  and passes.
+* The top overruns its share of the product's period by up to 149.8 ps
+  (*Timing budgets*, section Flat timing), because
+  the partitions' registers are clocked late. Next: clock the partitions'
+  pins earlier on the trunk.
+* Step g's three slew pins passed here without a change aimed at them: the
+  flow's 288 ps target leaves little margin on the sign-off's extraction.

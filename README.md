@@ -17,9 +17,8 @@ partitions.
 Figures come from the runs named beside them, recorded in `runs/` and, for
 sign-off, in `runs/signoff.csv`. The partition's layout is that of commit
 `1bd7bf6` (run part-11), built again and signed off again with the same
-figures in run tile-13. The tile's is that of commit `4c60892` (run tile-13),
-built by its flow from the floorplan on (`runs/tile-13.rst`, section Layout of
-record). Bench, coverage and mutant figures are from the tile's sign-off run
+figures in run tile-13. The tile's is that of commit `7b79fd0` (run tile-13),
+built by its flow (`runs/tile-13.rst`, section Layout of record). Bench, coverage and mutant figures are from the tile's sign-off run
 of tile-13. Power, drop and every slack through a memory rest on the memories'
 typical-only views and the power that the specification gives them, so they
 are estimates.
@@ -28,24 +27,24 @@ are estimates.
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV, partition | 909 ps | +39.4 ps slack | part-11 sign-off |
 | Hold at FF, partition | 0 ps | +6.6 ps slack | part-11 sign-off |
-| Core clock, setup at SS, tile | 909 ps | +30.0 ps slack in `func` (+118.8 ps at the outputs) | tile-13 sign-off |
-| Hold at FF, tile | 0 ps | +6.3 ps slack | tile-13 sign-off |
-| Scan shift, setup at SS | 10 ns | +4,230 ps partition; +661.0 ps tile | part-11, tile-13 sign-off |
-| Slew at SS, tile | 320 ps (Liberty) | **3 pins over**, the worst 323.8 ps (220 in tile-12, 1,047 in tile-11) | tile-13 sign-off |
-| Clock slew at TT and port skew, tile | 60 ps; 45.45 ps | 45.3 ps; 28.5 ps | tile-13 sign-off |
+| Core clock, setup at SS, tile | 909 ps | +27.1 ps slack in `func` (+104.7 ps at the outputs); +29.1 ps flat across both levels | tile-13 sign-off, `make flat-timing` |
+| Hold at FF, tile | 0 ps | +7.1 ps slack (sign-off and flat) | tile-13 |
+| Scan shift, setup at SS | 10 ns | +4,230 ps partition; +657.8 ps tile | part-11, tile-13 sign-off |
+| Slew at SS, tile | 320 ps (Liberty) | 0 pins over, the worst 317.5 ps (220 over in tile-12, 1,047 in tile-11) | tile-13 sign-off |
+| Clock slew at TT and port skew, tile | 60 ps; 45.45 ps | 43.9 ps; 25.2 ps | tile-13 sign-off |
 | Static IR drop, partition share | 1.0% | 0.67% | part-11 sign-off |
-| Static IR drop, top share | 1.5% | the top's own cells 1.23% (VDD) and **1.55%** (VSS) in the sign-off's drop map, 1.31% and **1.90%** in `make tile-drop` fed at the bumps alone, both at the two directory clock buffers at the north strip's west end; the sign-off's check itself reads **4.64%** at the node from which it draws each partition's whole current | tile-13 |
-| Tile DRC, LVS, routing | clean | 0 markers of 258 rules, 0 shorts, 0 of 34,725 nets open, 0 router violations | tile-13 sign-off |
-| Tile power on the sustained workload | none | 467.2 mW at TT | tile-13 sign-off |
+| Static IR drop, top share | 1.5% | the top's own cells 1.23% (VDD) and 1.18% (VSS) in the sign-off's drop map, 1.22% and 1.28% in `make tile-drop` fed at the bumps alone; the sign-off's check itself reads **4.64%** at the node from which it draws each partition's whole current | tile-13 |
+| Tile DRC, LVS, routing | clean | 0 markers of 258 rules, 0 shorts, 0 of 34,653 nets open, 0 router violations | tile-13 sign-off |
+| Tile power on the sustained workload | none | 467.1 mW at TT | tile-13 sign-off |
 | Sustained rate, rows of four blocks | 64 MACs/cycle | 64.0 | bench `workload` |
 | Sustained rate, rows of five and eight blocks | 64 MACs/cycle | 64.0 and 64.0 | bench `rows5`, `rows8` |
 | Whole-vector rate with the drain (no target) | none | 42.5 MACs/cycle | bench `workload` |
 | Product to accumulator latency, all 16 pairs and 8 banks | at most 9, equal | 7 cycles, equal | `tests/test_latency.py` |
 | Outline | 107,795 um2 tile, 17,361 um2 partition | 107,794 and 17,361 um2 | tile-13, part-11 sign-off |
 | Channel width | at most 12 um | 11.976 um | `make tile-check` |
-| Global route after the tree and repair | no overflow | 1,859 gcell edges over the router's 25% reserve, by 2,268 tracks, none short of its free tracks; the detailed route and every ECO round converge with no violation | tile-13 |
+| Global route after the tree and repair | no overflow | 2,570 gcell edges over the router's 25% reserve, by 3,031 tracks, none short of its free tracks; the detailed route and every ECO round converge with no violation | tile-13 |
 | Partition cells (estimate 26,000) | none | 17,329 synthesized, 21,226 routed | part-11, `scripts/cell_kinds.py` |
-| Top cells (estimate 15,000) | none | 33,169 placed: 3,300 crossbar flops, 1,887 other flops, 13,950 logic, 13,624 repair and flow buffers, 408 clock | tile-13, `scripts/cell_kinds.py` |
+| Top cells (estimate 15,000) | none | 33,097 placed: 3,300 crossbar flops, 1,887 other flops, 13,955 logic, 13,547 repair and flow buffers, 408 clock | tile-13, `scripts/cell_kinds.py` |
 
 The project's own checks on this layout (flat timing, scan shift, Vt mix,
 four-state reset, floorplan, latency and the hand-off) are run by `make
@@ -66,38 +65,28 @@ Closed:
   `doc/design_review.rst` rows N1 to N3), its buses on M7 over the north
   partitions, and the directory strips stand above the horizontal channel
   (rows W1 to W5). The tile routes clean (run tile-13), and its sign-off
-  passes setup and hold in both modes at every corner, the clock checks,
-  DRC, LVS, routing, power, the constraints and the function checks: 26
-  checks pass.
+  passes setup and hold in both modes at every corner, slew, capacitance and
+  fanout, the clock checks, DRC, LVS, routing, power, the constraints and the
+  function checks: 27 checks pass. `make tile-drop` passes, and so does the
+  flat timing across both levels.
 
 Open (`signoff/pending`), each with its cause and next step in
 `runs/tile-13.rst`:
 
-* **The tile is not signed off**: `SIGNOFF OPEN spmm_tile` (26 checks pass;
-  open: slew and the drop check's `tool:` row) in run tile-13.
-* Slew: 3 pins over their limit at SS, the worst 323.8 ps against 320, on
-  register-bus nets of the vertical arms. The ECO stage repairs every pin
-  that the flow's extraction reads over 288 ps and leaves none over it, but
-  the sign-off's extraction reads these three up to 12.5% slower. The long
-  nets between the west column and the array, whose repair had stalled the
-  route at the horizontal channel's west mouth, are cured by moving the
-  directory strips above the channel.
-* Static drop, the top's own share: 1.55% on VSS in the sign-off's drop map
-  and 1.90% in `make tile-drop`, at the two directory clock buffers, which the
-  clock stage inserts after it has moved every other clock buffer to a feed
-  pair of its own, on one VSS rail point at the north strip's west end.
+* **The tile is not signed off**: `SIGNOFF OPEN spmm_tile` (27 checks pass;
+  open: only the drop check's `tool:` row) in run tile-13.
 * The sign-off's drop check draws each partition's whole current from the
   one grid node nearest its centre and reads 4.64% there, again with
   signoff 1.6d. The pending row marks this `tool:`, and `make tile-drop`
   stands in for it.
 * Partition port budgets (`doc/budgets.rst`, with the flat timing of this
-  layout): every port group meets its flat slack (the least +33.7 ps of
-  setup, on the product of `u_part_3`, and +10.1 ps of hold), but the top
-  overruns its 500 ps share on the product by up to 132.1 ps, which the
+  layout): every port group meets its flat slack (the least +29.1 ps of
+  setup, on the product of `u_part_3`, and +10.4 ps of hold), but the top
+  overruns its 500 ps share on the product by up to 149.8 ps, which the
   partition's unused share covers. The partitions' registers are clocked
-  late (their mean late arrival is 480 to 508 ps at SS), and no split of
+  late (their mean late arrival is 478 to 504 ps at SS), and no split of
   the period holds on both sides; the budgets are not split again.
-* The global route after the clock tree keeps 1,859 gcell edges over the
+* The global route after the clock tree keeps 2,570 gcell edges over the
   router's reserve, which the detailed route closes.
 * Release 1.0 is not made, since the tile is not signed off.
 
