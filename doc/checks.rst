@@ -289,42 +289,43 @@ under ``build/checks-budgets/faults/flat_timing_ports/``.
 Latest results
 --------------
 
-The checks ran on the routed partition of run part-11 and the routed tile of
-run tile-12 (layout of ``e5909dc``), flat timing and the drop on the sign-off
-outputs of those runs. The netlists are named with the first twelve digits of
-their SHA-256.
+The checks ran in ``make signoff`` from a clean checkout of ``8cf119e`` (run
+signoff-03), on the routed partition of run part-11 and the routed tile of
+run tile-13 (layout of ``7b79fd0``), both rebuilt there with the same DEF as
+the runs of record, flat timing and the drop on the sign-off outputs of that
+run. The netlists are named with the first twelve digits of their SHA-256.
 
 ================ ============================================== ==========================================
 Check            Netlist                                        Result
 ================ ============================================== ==========================================
 ``check-scan``   ``build/spmm_part/final.v`` (``12887c705f15``) pass, 4 chains of 959, 960, 959 and 960
-                                                                flops (run part-11)
-``check-scan``   ``build/spmm_tile/final.v`` (``e443ff96f11e``) pass, 5 chains of 5,109, 5,114, 5,109,
+                                                                flops
+``check-scan``   ``build/spmm_tile/final.v`` (``b6bf16756ce2``) pass, 5 chains of 5,109, 5,114, 5,109,
                  with the partition's ``final.v``               5,114 and 93 flops
 ``check-xreset`` RTL, and RTL with ``build/spmm_part/final.v``  pass, 3,371 samples in each run
-``check-vt``     ``build/spmm_part/final.v``                    pass, SLVT 1,895 of 21,226 cells (8.9%,
-                                                                run part-11)
-``check-vt``     ``build/spmm_tile/final.v`` with the           pass, SLVT 1,744 of the top's 33,622 cells
-                 partition's ``final.v``                        (5.2%) and 9,324 of the tile's 118,526
-                                                                (7.9%)
+``check-vt``     ``build/spmm_part/final.v``                    pass, SLVT 1,895 of 21,226 cells (8.9%)
+``check-vt``     ``build/spmm_tile/final.v`` with the           pass, SLVT 1,452 of the top's 33,091 cells
+                 partition's ``final.v``                        (4.4%) and 9,032 of the tile's 117,995
+                                                                (7.7%)
 ``tile-check``   the placed and the routed                      pass, all twelve checks, the crossbar's
-                 ``build/spmm_tile/final.def``                  13,132 cells in the north strip
-``flat-timing``  the sign-off netlists of both levels           pass, setup +39.4 ps at SS and hold +5.1 ps
-                 (``9c2682a18466``, ``142d4f310b37``) and their at FF in ``func``, +650.5 ps and +5.1 ps in
+                 ``build/spmm_tile/final.def``                  13,153 cells in the north strip
+``flat-timing``  the sign-off netlists of both levels           pass, setup +29.1 ps at SS and hold +7.1 ps
+                 (``2cc27199b841``, ``142d4f310b37``) and their at FF in ``func``, +649.8 ps and +7.1 ps in
                  parasitics                                     ``shift``, no driver without parasitics;
-                                                                port groups at least +68.3 ps of setup
-                                                                and +9.6 ps of hold in ``func``
-``tile-drop``    ``build/spmm_tile/final.odb`` with the power   **fail** on VSS, 11.1 mV (1.59%) at
-                 of its sign-off run                            ``clkleaf_south_arm_4``, against 1.5%;
-                                                                VDD 10.3 mV (1.46%); 6.0 mV at the
-                                                                partitions' pins
+                                                                port groups at least +29.1 ps of setup
+                                                                and +10.4 ps of hold in ``func``
+``tile-drop``    ``build/spmm_tile/final.odb`` with the power   pass, fed at the 289 VDD and 256 VSS bump
+                 of its sign-off run                            sites: 8.6 mV (1.22%) on VDD at
+                                                                ``clktap_strip_middle``, 9.0 mV (1.28%)
+                                                                on VSS at ``reg_link[2].addr[5]``
 ``test_latency`` the RTL's pipeline                             pass, 7 cycles for all 16 pairs
 ================ ============================================== ==========================================
 
 Flat timing leaves the tile's own ports to the tile's sign-off, which judges
-them with their budgets; its worst setup (-8.1 ps at ``scan_out[1]``) is
-therefore not among these figures. On the tile of run tile-11 the drop check
-failed with 13.0 mV (1.85%) on VDD at ``clkbuf_3_0_0_clk``.
+them with their budgets. On the tile of run tile-13, step g, the drop check
+failed with 13.3 mV (1.90%) on VSS at the two buffers that clock the
+directory memories, and on the tile of run tile-12 with 11.1 mV (1.59%) on
+VSS at ``clkleaf_south_arm_4``.
 
 On the tile of run tile-10 flat timing passed with setup +39.4 ps and hold
 +2.2 ps, and the drop check failed with 25.7 mV (3.68%) at ``u_part_0``. The

@@ -26,3 +26,4 @@ tile-10,d8efcbf,spmm_tile,sign-off,35.2,0.0,2.2,2681,0,4650,31908
 tile-11,7a46dbc,spmm_tile,sign-off,48.1,0.0,6.3,3901,0,4622,33381
 tile-12,e5909dc,spmm_tile,sign-off,-8.1,-8.1,5.1,2378,0,4903,33622
 tile-13,7b79fd0,spmm_tile,sign-off,27.1,0.0,7.1,2570,0,4844,33097
+signoff-03,8cf119e clean clone,spmm_tile,sign-off,27.1,0.0,7.1,2570,0,4844,33097

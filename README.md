@@ -46,9 +46,13 @@ are estimates.
 | Partition cells (estimate 26,000) | none | 17,329 synthesized, 21,226 routed | part-11, `scripts/cell_kinds.py` |
 | Top cells (estimate 15,000) | none | 33,097 placed: 3,300 crossbar flops, 1,887 other flops, 13,955 logic, 13,547 repair and flow buffers, 408 clock | tile-13, `scripts/cell_kinds.py` |
 
-The project's own checks on this layout (flat timing, scan shift, Vt mix,
-four-state reset, floorplan, latency and the hand-off) are run by `make
-signoff`; their figures are in `runs/tile-13.rst`.
+`make signoff` from a clean checkout of `8cf119e` (run signoff-03, 48
+minutes) rebuilt both layouts with the same DEFs as the runs of record, ended
+`SIGNOFF PASS spmm_part` and `SIGNOFF OPEN spmm_tile` with the same figures,
+and passed every project check: scan shift, four-state reset, Vt mix (SLVT
+8.9% of the partition, 4.4% of the top's own cells, 7.7% of the tile),
+floorplan checks, flat timing, `make tile-drop`, latency and the hand-off
+(`doc/checks.rst`, section Latest results).
 
 ## Status
 
@@ -69,6 +73,9 @@ Closed:
   fanout, the clock checks, DRC, LVS, routing, power, the constraints and the
   function checks: 27 checks pass. `make tile-drop` passes, and so does the
   flat timing across both levels.
+* `make signoff` from a clean checkout ends with no failed step (run
+  signoff-03), and `make handoff` builds every hand-off view of both levels
+  from those layouts and sign-off runs.
 
 Open (`signoff/pending`), each with its cause and next step in
 `runs/tile-13.rst`:
@@ -88,7 +95,9 @@ Open (`signoff/pending`), each with its cause and next step in
   the period holds on both sides; the budgets are not split again.
 * The global route after the clock tree keeps 2,570 gcell edges over the
   router's reserve, which the detailed route closes.
-* Release 1.0 is not made, since the tile is not signed off.
+* Release 1.0 is not made, since the tile is not signed off. The budget and
+  global-route items above stand as the project's own rows in
+  `signoff/pending`.
 
 ## Building and testing
 
