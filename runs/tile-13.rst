@@ -144,7 +144,24 @@ Sign-off
 ``signoff run signoff/spmm_tile.toml -j 6 --record`` on this layout, from a
 worktree outside the project's usual place, where the lock check had nothing
 to compare (``N/A``): ``SIGNOFF OPEN spmm_tile``, 27 checks passed, 33
-minutes.
+minutes. The clean checkout's run of the same layout (run signoff-03) passed
+the lock and the record too::
+
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       16 of 16 items passed
+  OPEN  ir           0 of 2 items passed
+          fail drop/VDD: 4.6407 % (at most 1.5), 32.5 mV at u_part_0 (115.896, 80.721) [open: tool: ...]
+          fail drop/VSS: 4.6311 % (at most 1.5), 32.4 mV at u_part_1 (259.632, 80.337) [open: tool: ...]
+  PASS  drc          3 of 3 items passed
+  PASS  record       25 of 25 items passed
+  SIGNOFF OPEN spmm_tile (not signed off): 29 passed; open: ir; not applicable: frozen, antenna,
+  rebuilt, faults
+
+and ``make tile-drop`` there::
+
+  VDD: worst drop 8.6 mV, 1.22% of the supply (at most 1.5%), at clktap_strip_middle (173.8800, 309.6900)
+  VSS: worst drop 9.0 mV, 1.28% of the supply (at most 1.5%), at reg_link\[2\].addr\[5\]$_DFF_P_ (183.1410, 235.4400)
 
 =============== ===========================================================
 Check           Result
