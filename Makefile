@@ -160,6 +160,8 @@ ABSTRACT_CORNERS := SS TT FF
 $(PART)/abstract.stamp: $(PART)/route.stamp FORCE
 	$(call input_stamp,$(THREADS) $(ABSTRACT_CORNERS),$< flow/part/abstract.tcl $(COMMON_FLOW) $(SDC_FILES) tools/hooks/abstract.tcl)
 
+$(PART)/abstract/spmm_part_budgets.tcl $(PART)/abstract/spmm_part_SS.lib: $(PART)/abstract/spmm_part.lef
+
 $(PART)/abstract/spmm_part.lef: $(PART)/abstract.stamp | $(PART)/final.odb
 	mkdir -p $(@D)
 	for corner in $(ABSTRACT_CORNERS); do \

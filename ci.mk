@@ -90,7 +90,7 @@ handoff-part: $(PART)/abstract/spmm_part.lef $(PART)/final.gds
 	rm -rf $(HANDOFF)/spmm_part $(HANDOFF)/MANIFEST $(HANDOFF_LOGS)/spmm_part
 	mkdir -p $(HANDOFF)/spmm_part $(HANDOFF_LOGS)/spmm_part
 	cp $(PART)/abstract/spmm_part.lef $(foreach corner,$(HANDOFF_CORNERS),$(PART)/abstract/spmm_part_$(corner).lib) \
-		$(HANDOFF)/spmm_part/
+		$(PART)/abstract/spmm_part_budgets.tcl $(HANDOFF)/spmm_part/
 	cp $(PART)/final.gds $(HANDOFF)/spmm_part/spmm_part.gds
 	cp $(PART)/final.v $(HANDOFF)/spmm_part/spmm_part.v
 	$(call handoff_parasitics,spmm_part,$(PART)/final.def)

@@ -41,11 +41,17 @@ set_timing_derate -late 1.10 -cell_delay $typical_only
 # Every port is registered on both sides of the boundary. The delay is the
 # top's share of the period, counted from the partition's mean clock arrival.
 # The two readys enable the port registers directly, so the partition keeps the
-# larger share of their period.
+# larger share of their period. The product bundle's top side, from the pin
+# through the source skid's write select to its 528 entry bits, takes up to
+# 649.8 ps of the period in the tile's layout (flat timing of run tile-13),
+# and the partition's side, from its port register to the pin, at most
+# 214.3 ps with the 30 ps of uncertainty on top, so the product outputs give
+# the top 72% and keep 28%.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set top_delay [expr {0.55 * $clk_period}]
 set ready_delay [expr {0.45 * $clk_period}]
+set product_delay [expr {0.72 * $clk_period}]
 
 # reset
 set top_inputs [get_ports rst_n]
@@ -56,7 +62,7 @@ lappend top_inputs {*}[get_ports {act_valid act_value[*] act_hdr_start[*] act_hd
 lappend top_outputs {*}[get_ports act_credit]
 
 # product bundle
-lappend top_outputs {*}[get_ports {prod_valid prod_cblk[*] prod_data[*]}]
+set product_outputs [get_ports {prod_valid prod_cblk[*] prod_data[*]}]
 set ready_inputs [get_ports prod_ready]
 
 # accumulator bundle and slot
@@ -86,3 +92,6 @@ set_output_delay {*}$core -min 0 $top_outputs
 
 set_input_delay {*}$core -max $ready_delay $ready_inputs
 set_input_delay {*}$core -min 0 $ready_inputs
+
+set_output_delay {*}$core -max $product_delay $product_outputs
+set_output_delay {*}$core -min 0 $product_outputs

@@ -45,6 +45,10 @@ input_pct = [0.0, 55.0]
 output_pct = [0.0, 55.0]
 
 [[timing.port]]
+name = ["prod_valid", "prod_cblk*", "prod_data*"]
+output_pct = [0.0, 72.0]
+
+[[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
