@@ -276,6 +276,12 @@ for flat timing of the tile. The kit has one set of RC rules, so one SPEF
 serves every corner. Paths through the memories rest on their typical-only
 views, so the views' figures on those paths are estimates.
 
+The slow session also writes ``spmm_part_budgets.tcl``: the period, the
+partition's setup uncertainty, the mean late clock arrival at its 3,849
+registers (157.4 ps from ``clk`` at SS in run part-12), and each port's
+budget, the top's share of the period as ``constraints/spmm_part.sdc`` sets
+it. The tile's flow can time the partitions against it (section Tile flow).
+
 Sign-off
 --------
 
@@ -369,6 +375,25 @@ From the clock tree on, every stage loads the slow and fast corners
 stand-in's view of fixed delays has no fast corner, so these stages need
 ``TILE_STANDIN_TIMING=abstract``. Setup is repaired at the slow corner with a
 5 ps margin and hold at the fast one with a 6 ps margin, as in the partition.
+
+``TILE_BUDGET_TIMING=1`` times the partitions at their port budgets at the
+slow corner in the stages from placement to the route
+(``flow/tile/budgets.tcl``, with the partition's ``spmm_part_budgets.tcl``):
+each output of a partition reaches its pin at the partition's share of the
+period after the partition's mean clock arrival, less the partition's 30 ps
+of setup uncertainty, and each input must reach its pin within the top's
+share after it. The delays from a partition's clock pin to its outputs and
+the setup checks at its inputs are assigned for the slow corner alone; the
+constraints' late derate of 5% is measured on one output and divided out.
+Hold keeps the views' own timing, and so do the ECO stage, the sign-off and
+the flat timing. The top's side of every port is so repaired against its
+share rather than against what the partition's layout leaves over. The
+flow's choice is 0, the partitions timed by their views alone: with the
+budgets, the routed tile had every port group inside its share in the flat
+timing of the flow's extraction, but the ECO's rounds left one pin over its
+slew limit by the sign-off's extraction or, in another run of the same
+rounds, setup misses (run tile-14, steps c to f). The stand-ins have no
+budgets.
 
 Placement
 ---------

@@ -7,7 +7,7 @@ export TILE_SDC := $(CURDIR)/constraints/spmm_tile.sdc
 
 TILE_RTL_FILES := rtl/spmm_pkg.sv $(filter-out rtl/spmm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TILE_SDC_FILES := constraints/spmm_tile.sdc constraints/mode.sdc
-TILE_FLOW := flow/tile/common.tcl flow/tile/config.tcl $(sort $(wildcard flow/common/*.tcl))
+TILE_FLOW := flow/tile/common.tcl flow/tile/config.tcl flow/tile/budgets.tcl $(sort $(wildcard flow/common/*.tcl))
 
 # The tile reads the partition's abstract, and its floorplan stops where the
 # abstract's pins cannot be placed. Only the command line chooses a stand-in,
@@ -34,6 +34,22 @@ $(error TILE_PART_VIEWS is abstract or standin and TILE_STANDIN_TIMING abstract 
 endif
 export TILE_PART_LEF := $(CURDIR)/$(TILE_VIEW_DIR)/spmm_part.lef
 export TILE_PART_LIB := $(CURDIR)/$(TILE_PART_LIB_FILE)
+
+# TILE_BUDGET_TIMING=1 times the partitions at their port budgets in the
+# stages from placement to the route (flow/tile/budgets.tcl), with the budgets
+# that the partition's abstract stage writes; the stand-ins have none. The
+# flow's choice is 0: with it, the ECO's rounds left one pin over its slew
+# limit by the sign-off's extraction, or setup misses (run tile-14, steps c
+# to f).
+TILE_BUDGET_TIMING := 0
+export TILE_BUDGET_TIMING
+ifeq ($(TILE_PART_VIEWS),abstract)
+TILE_PART_BUDGETS_FILE := $(PART)/abstract/spmm_part_budgets.tcl
+export TILE_PART_BUDGETS := $(CURDIR)/$(TILE_PART_BUDGETS_FILE)
+else
+TILE_PART_BUDGETS_FILE :=
+export TILE_PART_BUDGETS :=
+endif
 
 TILE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $(TILE_PART_LEF)
 
@@ -106,9 +122,9 @@ $(TILE)/scan.odb: $(TILE)/scan.stamp | $(TILE)/pdn.odb
 TILE_SLEW_BUFFERS := heads
 export TILE_SLEW_BUFFERS
 
-$(TILE)/place.stamp: $(TILE)/scan.stamp FORCE
-	$(call input_stamp,$(THREADS) slew_buffers=$(TILE_SLEW_BUFFERS),$< flow/tile/place.tcl flow/tile/scan_stitch.tcl flow/tile/picture.tcl $(TILE_FLOW) \
-		$(TILE_SDC_FILES) tools/tile_place.tcl)
+$(TILE)/place.stamp: $(TILE)/scan.stamp $(TILE_PART_BUDGETS_FILE) FORCE
+	$(call input_stamp,$(THREADS) slew_buffers=$(TILE_SLEW_BUFFERS) budget_timing=$(TILE_BUDGET_TIMING),$< flow/tile/place.tcl flow/tile/scan_stitch.tcl flow/tile/picture.tcl $(TILE_FLOW) \
+		$(TILE_SDC_FILES) $(TILE_PART_BUDGETS_FILE) tools/tile_place.tcl)
 
 $(TILE)/place.odb: $(TILE)/place.stamp | $(TILE)/scan.odb
 	$(call run_layout,flow/tile/place.tcl,$(TILE)/place.log)

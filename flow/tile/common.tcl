@@ -18,6 +18,8 @@ if {[llength $corners] > 1} {
 
 set tile_dir $::env(TILE_DIR)
 
+source flow/tile/budgets.tcl
+
 proc instances_of {master_name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

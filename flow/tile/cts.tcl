@@ -5,6 +5,7 @@ read_db $tile_dir/place.odb
 source flow/common/rc.tcl
 set_wire_rc -signal -layer M6
 read_sdc $::env(TILE_SDC)
+time_partitions_at_budgets
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 set block [ord::get_db_block]
@@ -433,6 +434,7 @@ check_placement
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(TILE_SDC)
+time_partitions_at_budgets
 
 report_worst_slack -max -digits 1 > $reports/cts_timing_before.rpt
 report_tns -digits 1 >> $reports/cts_timing_before.rpt

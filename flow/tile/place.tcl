@@ -9,6 +9,7 @@ source flow/common/rc.tcl
 # buffered every bus wire and stacked the buffers in the vertical channel.
 set_wire_rc -signal -layer M6
 read_sdc $::env(TILE_SDC)
+time_partitions_at_budgets
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # skid heads

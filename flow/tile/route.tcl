@@ -5,6 +5,7 @@ read_db $tile_dir/cts.odb
 source flow/common/rc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
+time_partitions_at_budgets
 
 set reports $tile_dir/reports
 file mkdir $reports
@@ -20,6 +21,7 @@ global_route -allow_congestion -verbose -congestion_report_file $reports/congest
 # the port budgets' reference on the global routes (see cts.tcl)
 estimate_parasitics -global_routing
 read_sdc $::env(TILE_SDC)
+time_partitions_at_budgets
 report_worst_slack -max -digits 1 > $reports/grt_timing_before.rpt
 report_tns -digits 1 >> $reports/grt_timing_before.rpt
 report_worst_slack -min -digits 1 >> $reports/grt_timing_before.rpt
