@@ -213,9 +213,15 @@ Split
 
 With 55% of the period (500 ps) for the top and 45% (409 ps) for the
 partition, both sides keep at least 92 ps on every interface but the scan link
-between two partitions. The readys reverse the split, 45% for the top and 55%
-for the partition, because their partition side is the longer one. The shares
-are fractions of the period, so they also hold in ``shift`` (5.5 and 4.5 ns).
+between two partitions, by the estimates. The readys reverse the split, 45%
+for the top and 55% for the partition, because their partition side is the
+longer one. The product outputs give the top 72% (654.5 ps) and keep 28%
+(254.5 ps), a split taken from the tile's wires rather than from the
+estimates: in the flat timing of run tile-13 the top's side of the product
+took up to 649.8 ps and the partition's side up to 214.3 ps with the 30 ps of
+uncertainty on top (section Flat timing, and run part-12, which hardened the
+partition on this split). The shares are fractions of the period, so they
+also hold in ``shift`` (5.5, 4.5, 7.2 and 2.8 ns).
 
 =============== ================================= ==== ===== ===== ==== ==== ======
 Interface       Ports                             Dir  Top   Part  Top  Part Least
@@ -226,7 +232,7 @@ Activation      ``act_valid``, ``act_value``,     in   500   409   182  160  249
                 ``act_hdr_count``,
                 ``act_val_offset``
 \               ``act_credit``                    out  500   409   82   235  174
-Product         ``prod_valid``, ``prod_cblk``,    out  500   409   408  255  92
+Product         ``prod_valid``, ``prod_cblk``,    out  655   254   408  255  -1
                 ``prod_data``
 \               ``prod_ready``                    in   409   500   255  372  128
 Bundle and slot ``acc_valid``, ``acc_cblk``,      in   500   409   273  160  227
@@ -245,7 +251,10 @@ Scan            ``scan_in``                       in   500   409   487  160  13
 =============== ================================= ==== ===== ===== ==== ==== ======
 
 All figures are in picoseconds for ``func``. The least margin is the smaller of
-the two sides' shares less their needs. The top's need of a scan link is the
+the two sides' shares less their needs. The product's partition side is
+estimated 1 ps over its share; the partition's layout takes at most 214.3 ps
+there with the uncertainty on top (run tile-13) and meets the share in its own
+sign-off (run part-12). The top's need of a scan link is the
 first partition's 379 ps, the wire and the skew. In ``func`` the scan ports are
 timed only so that no endpoint is unconstrained, and in ``shift`` they have
 over 9 ns. The minimum delay of every port is 0, so hold at the port registers
@@ -259,30 +268,31 @@ Flat timing
 ``make flat-timing`` times both levels flat and writes, for each mode and
 corner, the worst setup and hold slack of every path through each port group
 of each placement (*Project checks*, section Flat timing). The figures below
-are from the sign-off outputs of runs part-11 and tile-13 (the tile's layout
-of commit ``7b79fd0``), setup in ``func`` at SS and hold in
-``func`` at FF. ``scan_in`` of ``u_part_0`` is reached only from the tile's
-``scan_in`` ports, which the tile's sign-off judges.
+are from the sign-off outputs of runs part-12 and tile-14 (the tile's layout
+of step b there), setup in ``func`` at SS and hold in ``func`` at FF. The
+flat timing passed: setup +27.8 ps and hold +5.6 ps in ``func``, +665.5 ps
+and +5.6 ps in ``shift``. ``scan_in`` of ``u_part_0`` is reached only from
+the tile's ``scan_in`` ports, which the tile's sign-off judges.
 
 ============= ===== ===== ===== ===== ===== ===== ===== ===== ====== ======
 Group         Setup (ps)              Hold (ps)               Least margin
 ------------- ----------------------- ----------------------- -------------
 \             0     1     2     3     0     1     2     3     Top    Part
 ============= ===== ===== ===== ===== ===== ===== ===== ===== ====== ======
-activation    579.6 602.3 569.6 565.1 20.1  14.7  18.8  26.1  424.3  140.8
-act_credit    493.5 494.1 495.8 492.7 128.0 132.9 131.2 132.6 315.7  173.2
-product       111.4 94.8  89.1  29.1  96.0  106.7 121.0 124.9 -149.8 164.7
-prod_ready    172.2 224.4 244.4 258.6 180.3 159.1 142.5 146.2 121.3  46.8
-bundle        300.9 265.5 264.1 301.5 109.3 107.1 92.9  85.3  75.2   154.7
-acc_slot_req  405.8 399.3 402.4 398.9 158.6 163.7 183.2 187.5 201.0  191.3
-drain_start   614.1 622.0 617.7 614.0 54.0  50.4  49.6  50.4  441.7  168.0
-drain         285.5 302.6 281.1 262.5 109.3 108.5 114.7 114.6 40.0   222.2
-drain_ready   472.1 471.4 476.6 479.3 20.8  21.5  15.1  13.7  329.5  141.1
-register_in   571.4 577.6 583.0 581.3 16.6  13.0  10.5  10.4  440.6  130.8
-register_out  487.1 505.9 495.4 497.2 92.8  93.6  92.6  93.2  346.4  140.4
-rst_n         570.2 607.8 403.1 570.3 59.0  42.6  133.2 61.2  239.5  163.6
-scan_in       \-    457.0 302.5 457.7 \-    104.8 150.5 102.8 131.8  170.7
-scan_out      457.0 302.5 457.7 385.9 104.8 150.5 102.8 119.6 117.4  139.7
+activation    582.7 588.4 571.1 571.0 13.0  11.0  23.2  21.4  405.7  139.4
+act_credit    483.8 492.6 491.4 496.4 137.2 141.8 132.2 129.2 309.8  174.1
+product       167.5 137.4 173.1 137.6 93.3  92.3  108.9 102.7 27.4   103.8
+prod_ready    182.9 196.5 178.2 245.8 162.8 150.9 164.3 129.0 163.1  7.2
+bundle        309.7 270.9 312.1 285.9 95.0  102.4 99.9  96.4  92.4   140.5
+acc_slot_req  349.2 367.7 106.3 123.9 188.3 172.9 319.5 297.1 -69.5  171.7
+drain_start   613.6 613.6 619.6 619.2 34.6  33.9  28.9  28.2  453.7  159.8
+drain         293.2 195.2 213.2 213.5 127.4 125.5 132.6 133.3 -7.9   203.1
+drain_ready   425.3 408.9 417.6 419.8 42.3  46.1  40.1  38.5  349.6  59.3
+register_in   560.1 555.7 579.2 578.8 17.5  17.4  16.1  10.9  443.6  112.1
+register_out  485.1 489.8 488.2 463.3 99.3  100.2 102.7 98.5  311.1  152.2
+rst_n         590.4 578.2 544.6 530.4 55.8  59.6  72.6  82.4  340.6  181.8
+scan_in       \-    430.1 218.1 428.5 \-    94.2  160.4 93.7  75.0   143.1
+scan_out      430.1 218.1 428.5 360.1 94.2  160.4 93.7  115.2 68.2   143.9
 ============= ===== ===== ===== ===== ===== ===== ===== ===== ====== ======
 
 The columns 0 to 3 are the placements ``u_part_0`` to ``u_part_3``. Every
@@ -292,41 +302,49 @@ clock arrival (the edge time of the check's table). For an input the top's
 margin is its share less that time, for an output the partition's margin is
 its share less the uncertainty less that time, and the other side keeps the
 rest of the slack. They are the least over the four placements, and another
-path of the same group can use more of one side's share.
+path of the same group can use more of one side's share. The shares are those
+of section Split: 72% of the period for the top on the product, 45% on the
+readys and 55% elsewhere.
 
-The top's share does not hold on one interface. On the worst path the top
-overruns its 500 ps by 149.8 ps on the product of ``u_part_3``, from
-``prod_valid`` through the skid's write select to a skid register, and the
-flat slack there is +29.1 ps. On the bundle the top keeps 75.2 ps, on the
-drain 40.0 ps and on ``acc_slot_req`` 201.0 ps (-16.2, 10.4 and -107.3 ps on
-the layout of run tile-10). The partition finishes the product far inside
-its share (at least 164.7 ps kept), so the flat slack stays positive, but a
-partition that used its whole share would fail there, and no split of the
-909 ps holds with both sides' needs. The causes below were measured on the
-layout of run tile-10 (``report_checks -through`` the group's pins in a
-session of the flat timing at SS). The first holds on this layout too: the
-partitions' mean late clock arrival is 477.8 and 478.1 ps in the south
-placements and 503.7 and 504.1 ps in the north ones. The other two were not
-measured again.
+The product's split holds on both sides in all four placements: the top
+keeps at least 27.4 ps of its 654.5 ps, the partition 103.8 ps of its
+254.5 ps (149.8 ps over the top's share of 500 ps on the layout of run
+tile-13, before the split). Two interfaces do not hold on the top's side, and
+the budgets are listed as open in ``signoff/pending``:
 
-* The partitions' registers are clocked late. Their mean late clock arrival
-  is 436.9 to 440.9 ps at SS, that of the top's link and reset registers on
-  these paths 348 to 357 ps and that of the crossbar's registers 391 to
-  425 ps, so the skew reaches 93 ps against the 30 ps allowed. The early
-  derate takes about 45 ps more from a capturing register of the top (303 ps
-  early against 349 ps late on the drain link). The skew comes off the top's
-  share of every output and adds to that of every input.
-* The top's part of these paths is longer than its routes. Repair left chains
-  of small buffers on them, for example twelve BUFx2 in a row from the
-  destination register of ``acc_data[173]`` of ``u_part_2``. On
-  ``acc_slot_req`` of ``u_part_1`` the top takes 522 ps from the port driver
-  to the slot flag, against 132 ps of wire and gate in the estimate.
-* The port drivers that repair chose for 40 fF are BUFx4 and INVx4, not
-  BUFx12f, so the segment over the north partition is slower than the
-  repeated wire of the estimate. From the port driver of ``prod_data[33]`` of
-  ``u_part_0`` to the first buffer in the strip takes 146 ps, and from that of
-  ``acc_slot_req`` of ``u_part_1``, with 56.6 fF, 224 ps.
+* ``acc_slot_req`` of ``u_part_2``: the top takes 69.5 ps more than its
+  500 ps, from the partition's pin to the slot flag of its destination.
+  In the tile rebuilt on the partition of run part-12 that route passes
+  two BUFx3 and a BUFx2 of the RVT flavour, 315 ps for 18.8 fF (flow's
+  extraction); on the layout of run tile-13 the top kept 201.0 ps there.
+* The drain of ``u_part_1``: the top takes 7.9 ps more than its 500 ps, up to
+  the drain link's register in the vertical arm.
+
+The partition keeps 171.7 ps and 203.1 ps of its own shares on these two, so
+the flat slack stays positive (+106.3 ps and +195.2 ps). The cause is the
+top's flow, not the wires: its repair stops once a path meets the period
+through the partition's real timing view, and so the top's side of a port
+takes what the partition leaves over. With the partitions timed at their
+budgets in the top's stages up to the route (``TILE_BUDGET_TIMING=1``, run
+tile-14, steps c and d), every port group was inside its share on both sides
+in the flat timing of the flow's extraction, the least margin 7.1 ps (the
+partition's on ``prod_ready``); that flow is not yet the flow's choice,
+because the ECO's rounds on it did not repeat (*Flow*, section Tile flow).
+With both partitions at their budgets, the scan link in ``func`` from
+``u_part_1`` to ``u_part_2`` read -11.8 ps there: the link has the 121 ps
+between one partition's output budget and the next one's input budget, and
+the two partitions' clock pins stood 39.5 ps apart. In ``shift`` the link has
+over 9 ns.
+
+The partitions' registers are clocked after the crossbar's: their mean late
+clock arrival is 473.6 and 474.1 ps at SS in the south placements and 488.0
+and 488.8 ps in the north ones, against 397.9 ps on average at the tile's
+port registers (the sign-off's clock check of run tile-14). The skew comes off the top's share of
+every output and adds to that of every input. Clocking the partitions' pins
+on the trunk, where the tree builder balances them on their views' insertion
+delay, moved that skew onto the bundle's inputs and the strip's own paths
+(run tile-14, step a).
 
 Hold is least on the inputs from the link registers, whose early clock works
-against it: 10.4 ps on the register bus of ``u_part_3``, 13.7 ps on
-``drain_ready`` and 14.7 ps on the activation at FF.
+against it: 10.9 ps on the register bus of ``u_part_3``, 11.0 ps on the
+activation of ``u_part_1`` at FF.

@@ -19,7 +19,7 @@ figures in this note are those of the partition's abstract of 131.76 um.
 
 .. figure:: images/spmm_tile.png
 
-   The routed tile (``doc/images/spmm_tile.png``).
+   The routed tile of run tile-14 (``doc/images/spmm_tile.png``).
 
 Outline
 -------

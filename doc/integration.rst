@@ -210,7 +210,11 @@ and the tile's own ports take the budgets of the specification. The split,
 the driver and load of every port, the reference clock arrival and the wire
 estimates behind them are derived in *Timing budgets*, sections Tile and
 Partition. A top other than this tile must route each partition port within
-the top's share given there, counted from the same reference.
+the top's share given there, counted from the same reference. The product
+outputs give the top 72% of the period, every other output and input 55%, and
+the two readys 45%. ``spmm_part_budgets.tcl`` holds the same figures for a
+top's flow, which can time its side of each port against them as this tile's
+flow can (``TILE_BUDGET_TIMING=1``, ``flow/tile/budgets.tcl``).
 
 Hand-off views
 --------------
@@ -237,6 +241,10 @@ File                                  Contents
                                       the clock propagated and the port delays
                                       counted from their reference pins
 ``spmm_part/spmm_part_pin_order.csv`` signal pins in order around the outline
+``spmm_part/spmm_part_budgets.tcl``   port budgets: each port's top share, the
+                                      mean clock arrival at the registers at SS
+                                      from which they count, the period and the
+                                      partition's setup uncertainty, as Tcl
 ``spmm_tile/spmm_tile.gds``           the tile, with the partition's own GDS in each
                                       of its four placements and the directory
                                       memories empty

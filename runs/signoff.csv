@@ -9,18 +9,18 @@ spmm_part,bench_macs_per_cycle_rows8,64
 spmm_part,bench_macs_per_cycle_vector,42.508
 spmm_part,bench_middle_end_ns,34846.2
 spmm_part,bench_middle_start_ns,31123
-spmm_part,cell_area_um2,3224.51
+spmm_part,cell_area_um2,3253
 spmm_part,core_area_um2,13970
 spmm_part,die_area_um2,17360.7
 spmm_part,excepted_endpoints,0
 spmm_part,exceptions,1
-spmm_part,hold_slack_ns,0.006622
+spmm_part,hold_slack_ns,0.010249
 spmm_part,period_ns,0.909
-spmm_part,power_mw,107.704
-spmm_part,setup_slack_ns,0.039422
-spmm_part,synth_cells,17329
+spmm_part,power_mw,107.859
+spmm_part,setup_slack_ns,0.032344
+spmm_part,synth_cells,17366
 spmm_part,timed_endpoints,17976
-spmm_part,wire_length_um,223637
+spmm_part,wire_length_um,223723
 spmm_tile,bench_bundles_per_cycle_three_sources,1
 spmm_tile,bench_bundles_per_cycle_two_sources,1
 spmm_tile,bench_cycles,44661
@@ -31,16 +31,16 @@ spmm_tile,bench_macs_per_cycle_rows8,64
 spmm_tile,bench_macs_per_cycle_vector,42.508
 spmm_tile,bench_middle_end_ns,34846.2
 spmm_tile,bench_middle_start_ns,31123
-spmm_tile,cell_area_um2,4843.52
+spmm_tile,cell_area_um2,4652.77
 spmm_tile,core_area_um2,106380
 spmm_tile,die_area_um2,107794
 spmm_tile,excepted_endpoints,352
 spmm_tile,exceptions,7
-spmm_tile,hold_slack_ns,0.007128
+spmm_tile,hold_slack_ns,0.005647
 spmm_tile,max_delays_ns,0.909
 spmm_tile,period_ns,0.909
-spmm_tile,power_mw,467.082
-spmm_tile,setup_slack_ns,0.027147
-spmm_tile,synth_cells,19418
+spmm_tile,power_mw,467.686
+spmm_tile,setup_slack_ns,0.035682
+spmm_tile,synth_cells,19420
 spmm_tile,timed_endpoints,23990
-spmm_tile,wire_length_um,857983
+spmm_tile,wire_length_um,883420
