@@ -1,0 +1,80 @@
+Release 1.0
+===========
+
+Release 1.0 (tag ``v1.0``) is the partition ``spmm_part`` of run part-12 and
+the tile ``spmm_tile`` of run tile-14 (its layout of record, step b), built
+by the flow of commit ``2c2e25e`` and, with the hand-off's pin order written
+again, of the commit after it, which run signoff-05 checked out clean and
+built with ``make signoff``. ``make signoff`` from a clean checkout of
+``2c2e25e`` (run signoff-04) rebuilt both layouts with DEFs byte for byte
+those of the runs of record. The sign-off's release runs are in run
+release-1.0. Power, drop and every slack through a memory rest on the
+memories' typical-only views and are estimates.
+
+What is signed off
+------------------
+
+* ``spmm_part`` is signed off: ``SIGNOFF PASS``, whole, both modes, in run
+  part-12, in the clean checkout's runs and under the release bars
+  (``--release``).
+* ``spmm_tile`` is **not** signed off. Its sign-off ends ``SIGNOFF OPEN``
+  with 29 checks passed and only the drop check open, on its ``tool:`` row;
+  under the release bars that check fails (``SIGNOFF FAIL``, 29 passed).
+
+Figures
+-------
+
+========================================= ================= ====================== ================
+Figure                                    Limit             Measured               Run
+========================================= ================= ====================== ================
+setup at SS, partition                    0 ps              +32.3 ps               part-12
+hold at FF, partition                     0 ps              +10.2 ps               part-12
+setup at SS, tile (``func``)              0 ps              +35.7 ps               tile-14
+hold at FF, tile                          0 ps              +5.6 ps                tile-14
+flat timing across both levels            0 ps              +27.8 ps, +5.6 ps      signoff-04
+slew at SS, tile                          320 ps            0 over, worst 308.6 ps tile-14
+clock slew at TT; port skew, tile         60 ps; 45.45 ps   42.3 ps; 26.3 ps       release-1.0
+static drop, partition                    1.0%              0.67%                  part-12
+static drop, top's own cells              1.5%              1.29%, 1.28%           signoff-04,
+                                                            (``make tile-drop``)   ``tile-drop``
+static drop, the sign-off's check, tile   1.5%              **4.65%** (``tool:``)  tile-14
+DRC, LVS, routing, tile                   clean             clean                  tile-14
+power, tile, sustained workload at TT     none              467.7 mW               tile-14
+sustained rate                            64 MACs/cycle     64.0                   bench
+latency, all 16 pairs                     equal, at most 9  7 cycles               signoff-04
+outline, tile and partition               107,795, 17,361   107,794, 17,361 um2    tile-14, part-12
+========================================= ================= ====================== ================
+
+What is open
+------------
+
+Each stands in ``signoff/pending`` with its figure, cause and attempts:
+
+* ``spmm_tile:ir`` (``tool:`` row): the sign-off's drop check draws each
+  hardened partition's whole current from the one grid node nearest its
+  centre and reads 4.65% there, again with signoff 1.6d. The project's own
+  drop check, ``make tile-drop``, with the partitions' current over their
+  supply pins and the grid fed at the bump sites alone, stands in for it and
+  passes (1.29% on VDD, 1.28% on VSS).
+* ``budgets``: the product bundle's budget holds on both sides in all four
+  placements, but the top overruns its 500 ps share of ``acc_slot_req`` of
+  ``u_part_2`` by 69.5 ps and of the drain of ``u_part_1`` by 7.9 ps; the
+  partition's unused share covers both, and every port group meets its flat
+  slack. Three attempts are recorded in run tile-14 (steps a, b and c to f).
+* ``global-route``: 1,785 gcell edges over the router's 25% reserve after the
+  clock tree and every repair, by 2,329 tracks, none short of its free
+  tracks; the detailed route converges with no violation. The count has
+  fallen over runs tile-11 to tile-14 (3,901, 2,378, 2,570, 1,785) with the
+  grid, strip and budget changes of those runs; no change aimed at it alone.
+
+Hand-off
+--------
+
+``make handoff`` builds every view of both levels from the final layouts and
+the sign-off runs (*Integration notes*, section Hand-off views): for the
+partition the LEF abstract, GDS, a Liberty view and parasitics of each
+corner, the netlist, the constraints of both modes, the pin order and the
+port budgets; for the tile the assembled GDS with the partition's GDS in its
+four placements, the netlist, parasitics of each corner, the constraints of
+both modes and the pin order, with a manifest of the 21 files and the commit
+they came from. Only the pin order and the documents are committed.
