@@ -289,35 +289,37 @@ under ``build/checks-budgets/faults/flat_timing_ports/``.
 Latest results
 --------------
 
-The checks ran in ``make signoff`` from a clean checkout of ``8cf119e`` (run
-signoff-03), on the routed partition of run part-11 and the routed tile of
-run tile-13 (layout of ``7b79fd0``), both rebuilt there with the same DEF as
+The checks ran in ``make signoff`` from a clean checkout of ``2c2e25e`` (run
+signoff-04), on the routed partition of run part-12 and the routed tile of
+run tile-14 (its layout of step b), both rebuilt there with the same DEF as
 the runs of record, flat timing and the drop on the sign-off outputs of that
 run. The netlists are named with the first twelve digits of their SHA-256.
+Run signoff-05 ran them again from a clean checkout of ``94d5749``, on the
+same netlists, with the same results.
 
 ================ ============================================== ==========================================
 Check            Netlist                                        Result
 ================ ============================================== ==========================================
-``check-scan``   ``build/spmm_part/final.v`` (``12887c705f15``) pass, 4 chains of 959, 960, 959 and 960
+``check-scan``   ``build/spmm_part/final.v`` (``024706cc34e3``) pass, 4 chains of 959, 960, 959 and 960
                                                                 flops
-``check-scan``   ``build/spmm_tile/final.v`` (``b6bf16756ce2``) pass, 5 chains of 5,109, 5,114, 5,109,
+``check-scan``   ``build/spmm_tile/final.v`` (``2ff99c97d5d4``) pass, 5 chains of 5,109, 5,114, 5,109,
                  with the partition's ``final.v``               5,114 and 93 flops
 ``check-xreset`` RTL, and RTL with ``build/spmm_part/final.v``  pass, 3,371 samples in each run
-``check-vt``     ``build/spmm_part/final.v``                    pass, SLVT 1,895 of 21,226 cells (8.9%)
-``check-vt``     ``build/spmm_tile/final.v`` with the           pass, SLVT 1,452 of the top's 33,091 cells
-                 partition's ``final.v``                        (4.4%) and 9,032 of the tile's 117,995
-                                                                (7.7%)
+``check-vt``     ``build/spmm_part/final.v``                    pass, SLVT 1,454 of 21,343 cells (6.8%)
+``check-vt``     ``build/spmm_tile/final.v`` with the           pass, SLVT 1,960 of the top's 32,682 cells
+                 partition's ``final.v``                        (6.0%) and 7,776 of the tile's 118,054
+                                                                (6.6%)
 ``tile-check``   the placed and the routed                      pass, all twelve checks, the crossbar's
-                 ``build/spmm_tile/final.def``                  13,153 cells in the north strip
-``flat-timing``  the sign-off netlists of both levels           pass, setup +29.1 ps at SS and hold +7.1 ps
-                 (``2cc27199b841``, ``142d4f310b37``) and their at FF in ``func``, +649.8 ps and +7.1 ps in
+                 ``build/spmm_tile/final.def``                  13,163 cells in the north strip
+``flat-timing``  the sign-off netlists of both levels           pass, setup +27.8 ps at SS and hold +5.6 ps
+                 (``d65bb4914975``, ``08f35efc94bd``) and their at FF in ``func``, +665.5 ps and +5.6 ps in
                  parasitics                                     ``shift``, no driver without parasitics;
-                                                                port groups at least +29.1 ps of setup
-                                                                and +10.4 ps of hold in ``func``
-``tile-drop``    ``build/spmm_tile/final.odb`` with the power   pass, fed at the 289 VDD and 256 VSS bump
-                 of its sign-off run                            sites: 8.6 mV (1.22%) on VDD at
-                                                                ``clktap_strip_middle``, 9.0 mV (1.28%)
-                                                                on VSS at ``reg_link[2].addr[5]``
+                                                                port groups at least +106.3 ps of setup
+                                                                and +10.9 ps of hold in ``func``
+``tile-drop``    ``build/spmm_tile/final.odb`` with the power   pass, fed at the bump sites: 9.0 mV
+                 of its sign-off run                            (1.29%) on VDD at ``load_slew33839``,
+                                                                9.0 mV (1.28%) on VSS at
+                                                                ``clkleaf_strip_east_10``
 ``test_latency`` the RTL's pipeline                             pass, 7 cycles for all 16 pairs
 ================ ============================================== ==========================================
 

@@ -2,13 +2,15 @@ Release 1.0
 ===========
 
 Release 1.0 (tag ``v1.0``) is the partition ``spmm_part`` of run part-12 and
-the tile ``spmm_tile`` of run tile-14 (its layout of record, step b), built
-by the flow of commit ``2c2e25e`` and, with the hand-off's pin order written
-again, of the commit after it, which run signoff-05 checked out clean and
-built with ``make signoff``. ``make signoff`` from a clean checkout of
-``2c2e25e`` (run signoff-04) rebuilt both layouts with DEFs byte for byte
-those of the runs of record. The sign-off's release runs are in run
-release-1.0. Power, drop and every slack through a memory rest on the
+the tile ``spmm_tile`` of run tile-14 (its layout of record, step b), as
+commit ``94d5749`` builds them. ``make signoff`` from a clean checkout of that
+commit (run signoff-05) ended with no failed step of fourteen and rebuilt both
+layouts with DEFs byte for byte those of the runs of record, and so did the
+run from ``2c2e25e`` (signoff-04), whose only failed step was the hand-off's
+check of the committed pin order, written again in ``94d5749``. The
+sign-off's release runs (run release-1.0) were made on these layouts at
+``2c2e25e``. The commit that carries this note and tag changes only the
+records. Power, drop and every slack through a memory rest on the
 memories' typical-only views and are estimates.
 
 What is signed off
@@ -31,17 +33,17 @@ setup at SS, partition                    0 ps              +32.3 ps            
 hold at FF, partition                     0 ps              +10.2 ps               part-12
 setup at SS, tile (``func``)              0 ps              +35.7 ps               tile-14
 hold at FF, tile                          0 ps              +5.6 ps                tile-14
-flat timing across both levels            0 ps              +27.8 ps, +5.6 ps      signoff-04
+flat timing across both levels            0 ps              +27.8 ps, +5.6 ps      signoff-05
 slew at SS, tile                          320 ps            0 over, worst 308.6 ps tile-14
 clock slew at TT; port skew, tile         60 ps; 45.45 ps   42.3 ps; 26.3 ps       release-1.0
 static drop, partition                    1.0%              0.67%                  part-12
-static drop, top's own cells              1.5%              1.29%, 1.28%           signoff-04,
-                                                            (``make tile-drop``)   ``tile-drop``
+static drop, top's own cells              1.5%              1.29%, 1.28%           ``tile-drop``,
+                                                            (``make tile-drop``)   signoff-05
 static drop, the sign-off's check, tile   1.5%              **4.65%** (``tool:``)  tile-14
 DRC, LVS, routing, tile                   clean             clean                  tile-14
 power, tile, sustained workload at TT     none              467.7 mW               tile-14
 sustained rate                            64 MACs/cycle     64.0                   bench
-latency, all 16 pairs                     equal, at most 9  7 cycles               signoff-04
+latency, all 16 pairs                     equal, at most 9  7 cycles               signoff-05
 outline, tile and partition               107,795, 17,361   107,794, 17,361 um2    tile-14, part-12
 ========================================= ================= ====================== ================
 

@@ -33,7 +33,7 @@ tile to GDS                             pass    routed DEF byte for byte that of
                                                 ``shift``
 floorplan checks, both levels           pass    the tile on its placed and its routed DEF
 latency test                            pass    7 cycles, all pairs and banks
-hand-off views of both levels           **fail** the partition's pin order differs from
+hand-off views of both levels           fail    the partition's pin order differs from
                                                 the committed ``doc/handoff`` copy
 ======================================= ======= ===========================================
 

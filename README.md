@@ -33,7 +33,7 @@ that the specification gives them, so they are estimates.
 | Slew at SS, tile | 320 ps (Liberty) | 0 pins over, the worst 308.6 ps | tile-14 sign-off |
 | Clock slew at TT and port skew, tile | 60 ps; 45.45 ps | 42.3 ps; 25.9 ps | tile-14 sign-off |
 | Static IR drop, partition share | 1.0% | 0.67% | part-12 sign-off |
-| Static IR drop, top share | 1.5% | `make tile-drop` not yet run on this layout (1.22% and 1.28% on that of run tile-13); the sign-off's check itself reads **4.65%** at the node from which it draws each partition's whole current | tile-14, signoff-03 |
+| Static IR drop, top share | 1.5% | the top's own cells 1.29% (VDD) and 1.28% (VSS) in `make tile-drop` fed at the bumps alone, 1.23% and 1.07% in the sign-off's drop map; the sign-off's check itself reads **4.65%** at the node from which it draws each partition's whole current | tile-14, signoff-04 |
 | Partition port budgets, all four placements | hold on both sides | the product holds (top keeps 27.4 ps, partition 103.8 ps); the top overruns `acc_slot_req` of `u_part_2` by **69.5 ps** and the drain of `u_part_1` by **7.9 ps** | tile-14, `doc/budgets.rst` |
 | Tile DRC, LVS, routing | clean | 0 markers of 258 rules, 0 shorts, 0 of 34,243 nets open, 0 router violations | tile-14 sign-off |
 | Tile power on the sustained workload | none | 467.7 mW at TT | tile-14 sign-off |
@@ -47,8 +47,17 @@ that the specification gives them, so they are estimates.
 | Partition cells (estimate 26,000) | none | 17,366 synthesized, 21,354 routed | part-12, `scripts/cell_kinds.py` |
 | Top cells (estimate 15,000) | none | 32,688 placed: 3,300 crossbar flops, 1,887 other flops, 13,745 logic, 13,361 repair and flow buffers, 395 clock | tile-14, `scripts/cell_kinds.py` |
 
-`make signoff` from a clean checkout has not yet been run on this layout; the
-last such run (signoff-03) was on the layout of run tile-13.
+`make signoff` from a clean checkout of `2c2e25e` (run signoff-04, 44
+minutes) rebuilt both layouts with the same DEFs as the runs of record, ended
+`SIGNOFF PASS spmm_part` and `SIGNOFF OPEN spmm_tile` with the same figures,
+and passed every project check: scan shift, four-state reset, Vt mix (SLVT
+6.8% of the partition, 6.0% of the top's own cells, 6.6% of the tile),
+floorplan checks, flat timing, `make tile-drop` and latency. Its hand-off
+step failed on the committed pin order of both levels, which was that of the
+earlier layouts. With the pin order written again, `make signoff` from a
+clean checkout of `94d5749` (run signoff-05, 42 minutes) ended with no failed
+step of fourteen, the same DEFs and figures, and `make handoff` built all 21
+hand-off views (`doc/checks.rst`, section Latest results).
 
 ## Status
 
@@ -65,7 +74,9 @@ Closed:
   (rows W1 to W5). The tile routes clean (run tile-14), and its sign-off
   passes setup and hold in both modes at every corner, slew, capacitance and
   fanout, the clock checks, DRC, LVS, routing, power, the constraints and the
-  function checks: 28 checks pass. The flat timing across both levels passes.
+  function checks: 28 checks pass in run tile-14, and 29 with the lock and the
+  record in the clean checkout's run (signoff-04). The flat timing across
+  both levels passes, and so does `make tile-drop`.
 * The product bundle's budget holds on both sides in all four placements
   since its split was taken from the tile's wires (runs part-12 and
   tile-14).
@@ -73,8 +84,8 @@ Closed:
 Open (`signoff/pending`), each with its cause and the attempts in
 `runs/tile-14.rst`:
 
-* **The tile is not signed off**: `SIGNOFF OPEN spmm_tile` (28 checks pass;
-  open: only the drop check's `tool:` row) in run tile-14.
+* **The tile is not signed off**: `SIGNOFF OPEN spmm_tile` (only the drop
+  check's `tool:` row open) in runs tile-14 and signoff-04.
 * The sign-off's drop check draws each partition's whole current from the
   one grid node nearest its centre and reads 4.65% there, again with
   signoff 1.6d. The pending row marks this `tool:`, and `make tile-drop`
@@ -89,7 +100,9 @@ Open (`signoff/pending`), each with its cause and the attempts in
   miss, so it stays off.
 * The global route after the clock tree keeps 1,785 gcell edges over the
   router's reserve, which the detailed route closes.
-* Release 1.0 is not made.
+* Release 1.0 (`doc/release.rst`, tag `v1.0`) is made with these items open:
+  under the sign-off's release bars the partition passes and the tile fails
+  on the drop check's `tool:` row alone (run release-1.0).
 
 ## Building and testing
 
@@ -126,4 +139,5 @@ Verilator, Python 3.11 and the ASAP7 platform of OpenROAD-flow-scripts under
 | `doc/verification.rst` | the reference model, the bench runs and what each covers |
 | `doc/checks.rst` | the project's own checks beside the sign-off command |
 | `doc/design_review.rst` | review findings, fixes and the runs that cover them |
+| `doc/release.rst` | release 1.0: what is signed off, the figures, what is open |
 | `runs/` | run table (`runs.csv`), run records, sign-off figures (`signoff.csv`) |
