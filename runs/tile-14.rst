@@ -173,3 +173,33 @@ Causes and next steps
   ``make tile-drop`` stands in.
 * The global route keeps gcell edges over the router's reserve, fewer than
   in run tile-13.
+
+Weaknesses found
+~~~~~~~~~~~~~~~~
+
+* The ECO's detailed route did not repeat on the same input: with the same
+  routed tile and the same rounds, the second round's route ended once with
+  5 violations (then 404 nets routed again) and twice clean, and the rounds
+  after it differed (steps d and f). The layout of record's rounds routed
+  clean every time, and both clean checkouts (runs signoff-04 and signoff-05)
+  rebuilt its DEF byte for byte.
+* The flow's extraction and the sign-off's differ on long resistive nets:
+  261.5 ps against 334.5 ps of slew on one net of step d, with the same total
+  resistance and capacitance. The ECO judges slew against 288 ps, which
+  covers the 5.4% seen in run tile-13 but not such a net; on the layout of
+  record the sign-off's worst is 308.6 ps.
+* Read in a session of two corners, the open tool's parasitics gave -2.7 ps
+  of setup at SS on step d's layout, where a session of the slow corner
+  alone gave +31.2 ps on the same file and the sign-off +31.6 ps. The cause
+  was not found.
+* With both partitions at their budgets, the scan link in ``func`` from
+  ``u_part_1`` to ``u_part_2`` reads -11.8 ps (flow's extraction, step d):
+  the budgets leave the link 121 ps, and the two clock pins stood 39.5 ps
+  apart.
+* The layout of record was signed off with ``--record`` as first built
+  (step b); its DEF was not kept, and the rebuild of step g was judged by the
+  release run and the clean checkouts, whose figures are b's to the last
+  digit.
+* The committed pin order of both levels was not written again when the
+  layouts changed, so the hand-off of run signoff-04 failed; ``make
+  handoff`` had not been run before that commit.
