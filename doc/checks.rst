@@ -26,8 +26,9 @@ Target              Holds                                       Runs on
 =================== =========================================== ==========================================
 
 ``tile-drop`` stands in for the sign-off's drop check at the partitions' pins,
-where that check draws each partition's current from one grid node (run
-tile-10). It gives every instance of the top the power of the tile's sign-off
+where that check injects each partition's current at the midpoints of its
+supply pins on its centre line, 74% of it taking the two middle M7 straps (run
+tile-14). It gives every instance of the top the power of the tile's sign-off
 run of the same layout, each directory memory the specification's 8 mW on top
 of it as the sign-off does, and each partition the power that its own sign-off
 run recorded in ``runs/signoff.csv``, spread by the analysis over its supply

@@ -467,8 +467,10 @@ tile-drop``) feed the grid at the bump sites alone since run tile-13; the
 sign-off's drop check also feeds it at the M9 pins on the die's edge.
 
 The sign-off's drop check of run tile-10 read 9.56% on VDD and 10.04% on VSS
-at the partitions' pins, against the top's 1.5%, but it draws each
-partition's current from one grid node (*Tile flow*, section Static drop).
+at the partitions' pins, against the top's 1.5%, but it injects each
+partition's current at the midpoints of its supply pins on the partition's
+centre line, from where most of it reaches M7 through two straps (*Tile
+flow*, section Static drop).
 ``make tile-drop`` analyses the routed tile with that current spread over the
 partitions' pins. ``make tile-ir`` estimates the drop of the placed tile at
 0.63 V on the plan's power, 56 mW for each partition and 8 mW for each

@@ -690,11 +690,16 @@ below, and is reduced to 640 pixels and 64 colours without metadata.
 Static drop
 -----------
 
-The sign-off's drop check draws the current of each hardened partition from
-the one grid node nearest its centre. In run tile-10, 76 mA of ``u_part_0``'s
-154 mA entered through the single M7 strap at x = 120.3 um, so the check's
-reading at the partitions' pins measures the spreading at that node more than
-the grid. ``make tile-drop`` stands in for that part of the check.
+The sign-off's drop check gives each hardened partition its power as one
+figure and injects it at the midpoint of each of the partition's supply pins.
+For ``u_part_0`` on VDD in run tile-14 these are 30 points on its vertical
+centre line at x = 115.896 um, one on each horizontal M6 supply pin from
+y = 18.1 to 143.4 um, and 74% of its 154.1 mA leaves M6 through the two
+nearest M7 straps, 62.6 mA at x = 120.26 um and 51.2 mA at x = 109.46 um,
+where the other ten straps over it take 0.2 to 15.5 mA each. The check's
+reading at the partitions' pins therefore measures that spreading from the
+centre line, not the grid as the partition's own cells load it, and
+``make tile-drop`` stands in for that part of the check.
 
 It analyses the routed tile at 0.7 V with the current of each partition
 spread over its supply pins, as the partition's own grid draws it. Each

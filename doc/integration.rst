@@ -159,15 +159,18 @@ section Power). Both shares assume that every bump site is held at the
 nominal supply, so any drop in the chip's grid or package up to the bump
 sites is the chip's own and comes on top.
 
-The sign-off's drop check draws each hardened partition's current from the
-one grid node nearest its centre. In run tile-10 it read 9.56% on VDD and
-10.04% on VSS at the partitions' pins, where 76 mA of ``u_part_0``'s 154 mA
-entered through a single M7 strap. That reading measures the spreading at the
-node more than the grid. The tile therefore provides ``make tile-drop``
-(*Tile flow*, section Static drop), which spreads each partition's current
-over its supply pins at the power that the partition's own sign-off recorded,
-and takes the top's own cells at the power of the tile's sign-off run of the
-same layout. It fails above 1.5% on either net.
+The sign-off's drop check gives each hardened partition its power as one
+figure and injects it at the midpoints of the partition's supply pins, a line
+of points on its vertical centre line. In run tile-10 it read 9.56% on VDD and
+10.04% on VSS at the partitions' pins, and in run tile-14, 74% of
+``u_part_0``'s 154.1 mA on VDD left M6 through the two M7 straps nearest that
+line. That reading measures the spreading from the centre line over two
+straps, not the grid as the partition's own cells load it. The tile therefore
+provides ``make tile-drop`` (*Tile flow*, section Static drop), which spreads
+each partition's current over its supply pins at the power that the
+partition's own sign-off recorded, and takes the top's own cells at the power
+of the tile's sign-off run of the same layout. It fails above 1.5% on either
+net.
 
 Chip integration should take the top's share from ``make tile-drop``
 (``reports/drop.rpt``) and not from the sign-off's drop check at the
@@ -176,7 +179,7 @@ partitions' pins, and the partition's share from the partition's sign-off
 along the path from the bump to a partition's cells. A chip-level drop
 analysis that takes the tile or its partitions as blocks should spread their
 current over their supply pins in the same way, or it will repeat the
-single-node reading. The power of both levels rests on the memories'
+check's centre-line reading. The power of both levels rests on the memories'
 typical-only views, so every drop figure of the tile is an estimate.
 
 Keep-out

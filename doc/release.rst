@@ -1,17 +1,18 @@
 Release 1.0
 ===========
 
-Release 1.0 (tag ``v1.0``) is the partition ``spmm_part`` of run part-12 and
-the tile ``spmm_tile`` of run tile-14 (its layout of record, step b), as
-commit ``94d5749`` builds them. ``make signoff`` from a clean checkout of that
-commit (run signoff-05) ended with no failed step of fourteen and rebuilt both
-layouts with DEFs byte for byte those of the runs of record, and so did the
-run from ``2c2e25e`` (signoff-04), whose only failed step was the hand-off's
-check of the committed pin order, written again in ``94d5749``. The
-sign-off's release runs (run release-1.0) were made on these layouts at
-``2c2e25e``. The commit that carries this note and tag changes only the
-records. Power, drop and every slack through a memory rest on the
-memories' typical-only views and are estimates.
+Release 1.0 is the partition ``spmm_part`` of run part-12 and the tile
+``spmm_tile`` of run tile-14 (its layout of record, step b), as commit
+``94d5749`` builds them, with the records at commit ``5f0a574``.
+``make signoff`` from a clean checkout of ``94d5749`` (run signoff-05) ended
+with no failed step of fourteen and rebuilt both layouts with DEFs byte for
+byte those of the runs of record, and so did the run from ``2c2e25e``
+(signoff-04), whose only failed step was the hand-off's check of the committed
+pin order, written again in ``94d5749``. The sign-off's release runs (run
+release-1.0) were made on these layouts at ``2c2e25e``. The commits after
+``94d5749`` up to ``5f0a574`` change only the documents and records. Power,
+drop and every slack through a memory rest on the memories' typical-only views
+and are estimates.
 
 What is signed off
 ------------------
@@ -52,12 +53,13 @@ What is open
 
 Each stands in ``signoff/pending`` with its figure, cause and attempts:
 
-* ``spmm_tile:ir`` (``tool:`` row): the sign-off's drop check draws each
-  hardened partition's whole current from the one grid node nearest its
-  centre and reads 4.65% there, again with signoff 1.6d. The project's own
-  drop check, ``make tile-drop``, with the partitions' current over their
-  supply pins and the grid fed at the bump sites alone, stands in for it and
-  passes (1.29% on VDD, 1.28% on VSS).
+* ``spmm_tile:ir`` (``tool:`` row): the sign-off's drop check injects each
+  hardened partition's whole current at the midpoints of its supply pins on
+  its centre line, from where 74% of ``u_part_0``'s reaches M7 through the two
+  middle straps, and reads 4.65% at the partitions' pins, again with signoff
+  1.6d. The project's own drop check, ``make tile-drop``, with the partitions'
+  current over their supply pins and the grid fed at the bump sites alone,
+  stands in for it and passes (1.29% on VDD, 1.28% on VSS).
 * ``budgets``: the product bundle's budget holds on both sides in all four
   placements, but the top overruns its 500 ps share of ``acc_slot_req`` of
   ``u_part_2`` by 69.5 ps and of the drain of ``u_part_1`` by 7.9 ps; the

@@ -25,10 +25,11 @@ Setup +32.3 ps at SS, hold +10.2 ps at FF, static drop 0.67%, power
 Every other check passed with the figures of run tile-14: setup +35.7 ps at
 SS, hold +5.6 ps at FF, no pin over its slew limit (the worst 308.6 ps), port
 skew 26.3 ps, clock slew 42.3 ps, DRC, LVS and routing clean, 467.7 mW. The
-one failed check is the drop check, whose pending row is a ``tool:`` row:
-the check draws each hardened partition's whole current from the one grid
-node nearest its centre. In the same map the top's own cells read 8.6 mV
+one failed check is the drop check, whose pending row is a ``tool:`` row: the
+check injects each hardened partition's whole current at the midpoints of its
+supply pins on its centre line, from where 74% of ``u_part_0``'s reaches M7
+through the two middle straps. In the same map the top's own cells read 8.6 mV
 (1.23%) on VDD and 7.5 mV (1.07%) on VSS, and ``make tile-drop``, with the
-partitions' current over their pins and the grid fed at the bump sites,
-reads 1.29% and 1.28% (run signoff-04). The tile is therefore released with
-that check open, not signed off.
+partitions' current over their pins and the grid fed at the bump sites, reads
+1.29% and 1.28% (run signoff-04). The tile is therefore released with that
+check open, not signed off.

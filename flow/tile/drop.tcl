@@ -3,8 +3,9 @@ tile_hook drop
 
 # Static drop of the routed tile, with each partition's current spread over
 # its supply pins as the partition's own grid draws it. The sign-off's drop
-# check draws a hardened block's whole current from the one grid node nearest
-# its centre (run tile-10), so this check stands in for the partitions' share.
+# check injects a hardened block's whole current at the midpoints of its
+# supply pins on its centre line, 74% of it reaching M7 through the two middle
+# straps (run tile-14), so this check stands in for the partitions' share.
 read_db $tile_dir/final.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

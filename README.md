@@ -86,10 +86,11 @@ Open (`signoff/pending`), each with its cause and the attempts in
 
 * **The tile is not signed off**: `SIGNOFF OPEN spmm_tile` (only the drop
   check's `tool:` row open) in runs tile-14 and signoff-04.
-* The sign-off's drop check draws each partition's whole current from the
-  one grid node nearest its centre and reads 4.65% there, again with
-  signoff 1.6d. The pending row marks this `tool:`, and `make tile-drop`
-  stands in for it.
+* The sign-off's drop check injects each partition's whole current at the
+  midpoints of its supply pins on its centre line, from where 74% of
+  `u_part_0`'s reaches M7 through the two middle straps, and reads 4.65%
+  at the partitions' pins, again with signoff 1.6d. The pending row marks
+  this `tool:`, and `make tile-drop` stands in for it.
 * Partition port budgets: every port group meets its flat slack, but the top
   overruns its share of `acc_slot_req` of `u_part_2` by 69.5 ps and of the
   drain of `u_part_1` by 7.9 ps, which the partition's unused share covers.
@@ -100,7 +101,8 @@ Open (`signoff/pending`), each with its cause and the attempts in
   miss, so it stays off.
 * The global route after the clock tree keeps 1,785 gcell edges over the
   router's reserve, which the detailed route closes.
-* Release 1.0 (`doc/release.rst`, tag `v1.0`) is made with these items open:
+* Release 1.0 (`doc/release.rst`), the layouts built by commit `94d5749`
+  with the records at `5f0a574`, is made with these items open:
   under the sign-off's release bars the partition passes and the tile fails
   on the drop check's `tool:` row alone (run release-1.0).
 
