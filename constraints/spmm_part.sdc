@@ -46,12 +46,18 @@ set_timing_derate -late 1.10 -cell_delay $typical_only
 # 649.8 ps of the period in the tile's layout (flat timing of run tile-13),
 # and the partition's side, from its port register to the pin, at most
 # 214.3 ps with the 30 ps of uncertainty on top, so the product outputs give
-# the top 72% and keep 28%.
+# the top 72% and keep 28%. The scan link between two partitions runs from
+# one partition's scan_out to the next one's scan_in with no register of the
+# top between them, and from the south-east to the north-west partition it
+# takes 110 ps of wire and three SLVT buffers of up to BUFx12f, and 13 ps of
+# skew, where the 55% shares leave it 121 ps (run tile-15), so the scan
+# inputs give the top 60% and keep 40%.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set top_delay [expr {0.55 * $clk_period}]
 set ready_delay [expr {0.45 * $clk_period}]
 set product_delay [expr {0.72 * $clk_period}]
+set scan_delay [expr {0.60 * $clk_period}]
 
 # reset
 set top_inputs [get_ports rst_n]
@@ -79,7 +85,7 @@ lappend top_inputs {*}[get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 lappend top_outputs {*}[get_ports {reg_ack reg_rdata[*]}]
 
 # scan chains
-lappend top_inputs {*}[get_ports {scan_in[*]}]
+set scan_inputs [get_ports {scan_in[*]}]
 lappend top_outputs {*}[get_ports {scan_out[*]}]
 if {$scan_en_value eq "free"} {
   lappend top_inputs {*}[get_ports scan_en]
@@ -95,3 +101,6 @@ set_input_delay {*}$core -min 0 $ready_inputs
 
 set_output_delay {*}$core -max $product_delay $product_outputs
 set_output_delay {*}$core -min 0 $product_outputs
+
+set_input_delay {*}$core -max $scan_delay $scan_inputs
+set_input_delay {*}$core -min 0 $scan_inputs

@@ -49,6 +49,10 @@ name = ["prod_valid", "prod_cblk*", "prod_data*"]
 output_pct = [0.0, 72.0]
 
 [[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
