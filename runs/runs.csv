@@ -31,3 +31,4 @@ part-12,ea2e3fb,spmm_part,sign-off,32.3,0.0,10.2,0,0,8724,-
 tile-14,91ccf00,spmm_tile,sign-off,35.7,0.0,5.6,1785,0,4653,32688
 signoff-04,2c2e25e clean clone,spmm_tile,sign-off,35.7,0.0,5.6,1785,0,4653,32688
 signoff-05,94d5749 clean clone,spmm_tile,sign-off,35.7,0.0,5.6,1785,0,4653,32688
+part-13,a2eba18,spmm_part,sign-off,45.5,0.0,8.7,0,0,8732,-

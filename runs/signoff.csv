@@ -9,18 +9,18 @@ spmm_part,bench_macs_per_cycle_rows8,64
 spmm_part,bench_macs_per_cycle_vector,42.508
 spmm_part,bench_middle_end_ns,34846.2
 spmm_part,bench_middle_start_ns,31123
-spmm_part,cell_area_um2,3253
+spmm_part,cell_area_um2,3260.32
 spmm_part,core_area_um2,13970
 spmm_part,die_area_um2,17360.7
 spmm_part,excepted_endpoints,0
 spmm_part,exceptions,1
-spmm_part,hold_slack_ns,0.010249
+spmm_part,hold_slack_ns,0.008734
 spmm_part,period_ns,0.909
-spmm_part,power_mw,107.859
-spmm_part,setup_slack_ns,0.032344
+spmm_part,power_mw,107.903
+spmm_part,setup_slack_ns,0.045504
 spmm_part,synth_cells,17366
 spmm_part,timed_endpoints,17976
-spmm_part,wire_length_um,223723
+spmm_part,wire_length_um,223108
 spmm_tile,bench_bundles_per_cycle_three_sources,1
 spmm_tile,bench_bundles_per_cycle_two_sources,1
 spmm_tile,bench_cycles,44661
