@@ -33,6 +33,7 @@ SIGNOFF_STEPS := \
 	"$(MAKE) check-vt LEVEL=spmm_tile" \
 	"$(MAKE) check-xreset" \
 	"$(MAKE) flat-timing" \
+	"$(MAKE) budget-table" \
 	"$(MAKE) part-check tile-check $(TILE)/final.check" \
 	"python3 -m unittest tests.test_latency" \
 	"$(MAKE) handoff"

@@ -20,6 +20,9 @@ Target              Holds                                       Runs on
 ``flat-timing``     no negative setup or hold slack, flat,      both levels' netlists and parasitics
                     in both modes at both corners, and a table
                     of slack by partition port group
+``budget-table``    both sides of every partition port group,   the flat timing's tables of ``func`` and
+                    in all four placements, and every scan      the partition's ``spmm_part_budgets.tcl``
+                    link between partitions inside its share
 ``tile-drop``       static drop at most 1.5% of the supply on   the routed tile, with the power of its
                     VDD and VSS, the partitions' current over   sign-off run (``flow/tile.mk``)
                     their supply pins
@@ -218,6 +221,31 @@ estimate. The age of the parasitics is judged by file times only, so a layout
 copied without its times can pass that condition with parasitics of an older
 layout.
 
+Port budgets
+------------
+
+``scripts/budget_table.py`` reads the port tables of ``func`` at SS and FF
+and the scan link table that ``flat-timing`` writes, and the budgets that the
+partition's abstract stage writes with its views. The top's share of each
+port group is that of its ports in the budgets, and the run stops if the
+ports of one group have different shares. For an input the top's side of the
+worst setup path is the top's share less the path's edge time and the
+partition keeps the rest of the slack; for an output the partition's side is
+its share less the 30 ps of uncertainty less the edge time and the top keeps
+the rest. Each side's least margin over the four placements goes into the
+table of *Timing budgets*, section Flat timing, together with the worst
+setup and hold slack of every group and placement.
+
+A scan link from ``scan_out[k]`` of one partition to ``scan_in[k]`` of the
+next has no register of the top between them, so ``flat-timing`` also times
+the worst path through each link and writes both of its edge times, each
+counted from its own partition's mean clock arrival. The link's share is the
+input's top share less the output's arrival budget (the partition's share
+less the uncertainty), its time is the difference of the two edge times, and
+its margin is the share less the time. The target writes the table to
+``build/checks/flat_timing/budgets.rst`` and fails on any negative margin, on
+a missing report or group, and on a line it cannot parse.
+
 Seen to fail
 ------------
 
@@ -276,6 +304,13 @@ Check            Input                                        Verdict
                  set to ``none``                              drain_start (func SS setup)``
 ``flat-timing``  the script with the group ``act_credit``     the run stops, ``u_part_0/act_credit is in no
                  left out                                     port group``
+``budget-table`` the flat timing of release 1.0's layouts     ``FAIL, 6 overruns``: ``acc_slot_req`` (the top
+                 (runs part-12 and tile-14), its links timed  by 69.5 ps), the drain (7.9 ps) and the four
+                 again with the link table                    chains of the link from ``u_part_1`` to
+                                                              ``u_part_2`` (11.7 to 74.9 ps)
+``budget-table`` a port table with a row cut after its group  exit status 2, ``unparsed line``
+                 (``tests/test_budget_table.py``)
+``budget-table`` the link table removed (same test)           exit status 1, the file is missing
 ================ ============================================ =================================================
 
 The tile's estimated parasitics were written from its placed DEF only to test

@@ -19,7 +19,7 @@ else
 LEVEL_NETLISTS = $(error LEVEL is spmm_part or spmm_tile, not $(LEVEL))
 endif
 
-.PHONY: check-scan check-vt check-xreset flat-timing
+.PHONY: check-scan check-vt check-xreset flat-timing budget-table
 
 # scan shift through every chain
 
@@ -84,3 +84,9 @@ flat-timing:
 	@python3 scripts/flat_timing.py --dir $(FLAT_DIR) --tile-netlist $(FLAT_TILE_NETLIST) --part-netlist $(FLAT_PART_NETLIST) \
 		$(foreach corner,SS FF,--layout spmm_tile=$(CHECK_TILE)/final.def,$(TILE_SPEF_$(corner)) \
 		--layout spmm_part=$(PART)/final.def,$(PART_SPEF_$(corner)))
+
+# the partition's port budgets against the flat timing of func, both sides of
+# every port group in every placement and the scan links between partitions
+budget-table:
+	python3 scripts/budget_table.py --dir $(FLAT_DIR) --budgets $(PART)/abstract/spmm_part_budgets.tcl \
+		--out $(FLAT_DIR)/budgets.rst

@@ -229,11 +229,13 @@ proc tile_ports_only {pins direction} {
 
 set ungrouped {clk scan_en}
 set rows {}
+set means {}
 foreach instance $partitions {
   if {[dict get $clock_count $instance] == 0} {
     error "flat timing: $instance has no register clock pin"
   }
   set mean [expr {[dict get $clock_total $instance] / [dict get $clock_count $instance]}]
+  dict set means $instance $mean
   puts [format "flat timing: mean clock arrival %.1f ps at the %d registers of %s" $mean [dict get $clock_count $instance] $instance]
   set grouped {}
   foreach {group direction ports} $port_groups {
@@ -270,6 +272,35 @@ foreach instance $partitions {
     }
   }
 }
+
+# The scan link from one partition's scan_out to the next one's scan_in has
+# no register of the top in between, so its budget is what the two
+# partitions' budgets leave, and its time is counted from both edges.
+set links {}
+foreach from [lrange $partitions 0 end-1] to [lrange $partitions 1 end] {
+  set in_pins {}
+  foreach in_pin [get_pins $to/scan_in[*]] {
+    regexp {\[(\d+)\]$} [get_full_name $in_pin] -> chain
+    dict set in_pins $chain $in_pin
+  }
+  foreach out_pin [get_pins $from/scan_out[*]] {
+    regexp {\[(\d+)\]$} [get_full_name $out_pin] -> chain
+    set in_pin [dict get $in_pins $chain]
+    set path [lindex [find_timing_paths -path_delay max -through $in_pin -group_path_count 1] 0]
+    if {$path eq "" || ![string match $from/* [get_full_name [get_property $path startpoint]]]} {
+      error "flat timing: no path from [get_full_name $out_pin] to [get_full_name $in_pin]"
+    }
+    lappend links [format "link  %-8s %-8s %5d %8.1f %8s %8s" $from $to $chain [get_property $path slack] \
+      [edge_time $path $from out [dict get $means $from]] [edge_time $path $to in [dict get $means $to]]]
+  }
+}
+
+set file [open $report_dir/links_${mode}_${corner}.rpt w]
+puts $file "scan links between the partitions, setup, $mode $corner, ps"
+puts $file [format "%-5s %-8s %-8s %5s %8s %8s %8s" side from to chain slack out_edge in_edge]
+puts $file [join $links \n]
+puts $file "end of table, [llength $links] rows"
+close $file
 
 set file [open $report_dir/ports_${mode}_${corner}.rpt w]
 puts $file "worst slack through the partitions' port groups, $mode $corner, ps"
