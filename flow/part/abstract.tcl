@@ -37,7 +37,7 @@ if {$corner eq "SS"} {
   }
   set mean [expr {$total / $count}]
   set inputs {}
-  foreach {delay ports} [list $top_delay $top_inputs $ready_delay $ready_inputs] {
+  foreach {delay ports} [list $top_delay $top_inputs $ready_delay $ready_inputs $scan_delay $scan_inputs] {
     foreach port $ports {
       dict set inputs [get_full_name $port] [format %.2f $delay]
     }
