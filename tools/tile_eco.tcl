@@ -8,10 +8,3 @@
 # tile whose routes already use the router's reserve (GRT-0115, GRT-9012).
 check_run -allow {STA-9764 STA-1122 STA-1556 DRT-9890 ANT-9700 GRT-0115 GRT-9012} \
   {placement power_grid antennas clocked routed route_violations}
-
-# The ECO's detailed route gets a wall-time limit of its own (15 minutes a
-# call), after which it stops with the violations left; the stage then routes
-# the nets at those violations again, and fails on any that remain.
-proc eco_route_options {} {
-  return {-droute_time_limit 900}
-}

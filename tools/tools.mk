@@ -5,6 +5,8 @@ LAYOUT_TOOL := laypnr
 EQUIVALENCE_TOOL := eqcheck
 SIMULATOR := poppy
 PICTURE_TOOL := openroad
+# the ECO's last slew check reads the wires as the sign-off extracts them
+export EXTRACT_TOOL := openroad
 
 export HOOK_DIR := $(CURDIR)/tools/hooks
 
