@@ -122,9 +122,12 @@ $(TILE)/scan.odb: $(TILE)/scan.stamp | $(TILE)/pdn.odb
 TILE_SLEW_BUFFERS := heads
 export TILE_SLEW_BUFFERS
 
-$(TILE)/place.stamp: $(TILE)/scan.stamp $(TILE_PART_BUDGETS_FILE) FORCE
+# the stages up to the route read the budgets only when they time the partitions at them
+TILE_TIMED_BUDGETS := $(if $(filter 1,$(TILE_BUDGET_TIMING)),$(TILE_PART_BUDGETS_FILE))
+
+$(TILE)/place.stamp: $(TILE)/scan.stamp $(TILE_TIMED_BUDGETS) FORCE
 	$(call input_stamp,$(THREADS) slew_buffers=$(TILE_SLEW_BUFFERS) budget_timing=$(TILE_BUDGET_TIMING),$< flow/tile/place.tcl flow/tile/scan_stitch.tcl flow/tile/picture.tcl $(TILE_FLOW) \
-		$(TILE_SDC_FILES) $(TILE_PART_BUDGETS_FILE) tools/tile_place.tcl)
+		$(TILE_SDC_FILES) $(TILE_TIMED_BUDGETS) tools/tile_place.tcl)
 
 $(TILE)/place.odb: $(TILE)/place.stamp | $(TILE)/scan.odb
 	$(call run_layout,flow/tile/place.tcl,$(TILE)/place.log)
@@ -187,15 +190,21 @@ $(TILE)/routed.odb: $(TILE)/final.stamp | $(TILE)/route.odb
 # =none only measures them and writes the routed tile as it is.
 TILE_ECO := all
 
-$(TILE)/eco.stamp: $(TILE)/final.stamp FORCE
-	$(call input_stamp,$(THREADS) $(REPAIR_CORNERS) eco=$(TILE_ECO),$< flow/tile/eco.tcl $(TILE_FLOW) $(TILE_SDC_FILES) \
-		tools/tile_eco.tcl)
+# TILE_ECO_BUDGETS=1 (the flow's choice) ends the ECO with the pass that
+# speeds up the top's cells on every port path over its share of the
+# partitions' budgets; =0 leaves it out, as the stand-in views need
+TILE_ECO_BUDGETS := $(if $(TILE_PART_BUDGETS_FILE),1,0)
+
+$(TILE)/eco.stamp: $(TILE)/final.stamp $(TILE_PART_BUDGETS_FILE) FORCE
+	$(call input_stamp,$(THREADS) $(REPAIR_CORNERS) eco=$(TILE_ECO) budgets=$(TILE_ECO_BUDGETS),$< flow/tile/eco.tcl \
+		flow/tile/extract.tcl $(TILE_FLOW) $(TILE_SDC_FILES) $(TILE_PART_BUDGETS_FILE) tools/tile_eco.tcl)
 
 $(TILE)/final.odb: $(TILE)/eco.stamp | $(TILE)/routed.odb
-	rm -f $(TILE)/final.def $(TILE)/final.v
-	CORNERS="$(REPAIR_CORNERS)" TILE_PART_LIBS="$(TILE_PART_LIBS)" TILE_ECO=$(TILE_ECO) \
+	rm -f $(TILE)/final.def $(TILE)/final.v $(TILE)/reports/eco_budgets.rpt
+	CORNERS="$(REPAIR_CORNERS)" TILE_PART_LIBS="$(TILE_PART_LIBS)" TILE_ECO=$(TILE_ECO) TILE_ECO_BUDGETS=$(TILE_ECO_BUDGETS) \
 		$(call run_layout,flow/tile/eco.tcl,$(TILE)/eco.log)
 	cat $(TILE)/reports/eco_before.rpt $(TILE)/reports/eco_after.rpt
+	if [ -f $(TILE)/reports/eco_budgets.rpt ]; then head -n 3 $(TILE)/reports/eco_budgets.rpt; fi
 
 # GDS, merged by KLayout from the routed DEF, the kit's cell layouts and the
 # partition's own GDS, which stands in each of its placements. The memories

@@ -29,12 +29,16 @@ proc output_arrival {to} {
   error "budgets: the worst path through [get_full_name $to] has no point there"
 }
 
-proc time_partitions_at_budgets {} {
+# With always set, as in the ECO's budget pass, the stage fails without them.
+proc time_partitions_at_budgets {{always 0}} {
   global corners
-  if {![info exists ::env(TILE_BUDGET_TIMING)] || $::env(TILE_BUDGET_TIMING) ne "1"} {
+  if {!$always && (![info exists ::env(TILE_BUDGET_TIMING)] || $::env(TILE_BUDGET_TIMING) ne "1")} {
     return
   }
   if {![info exists ::env(TILE_PART_BUDGETS)] || $::env(TILE_PART_BUDGETS) eq ""} {
+    if {$always} {
+      error "budgets: no partition budgets given"
+    }
     puts "budgets: no partition budgets given, the partitions are timed by their views alone"
     return
   }
