@@ -179,9 +179,10 @@ front of its register, the setup and the skew. ``prod_valid`` needs the most:
 59 ps of wire along the strip to the 528 entry bits, the gate in front of each
 bit, setup and skew, 408 ps in all. ``drain_valid`` takes the link's load
 enable through two stages, 236 ps. Between two partitions the scan link has
-the 121 ps from the first partition's output budget (379 ps after its mean
-clock arrival) to the second one's input budget (500 ps). Its wire and skew
-take 108 ps of that.
+no register of the top, so its budget is what the two partitions' budgets
+leave: from the first partition's output budget (379 ps after its mean clock
+arrival) to the second one's input budget (545 ps with the scan split of
+section Split). The estimate gave its wire and skew 108 ps.
 
 Inside the partition an ordinary input takes a port buffer, about 30 um of
 wire (20 ps), setup, skew and uncertainty, which is 160 ps, and an ordinary
@@ -220,8 +221,15 @@ longer one. The product outputs give the top 72% (654.5 ps) and keep 28%
 estimates: in the flat timing of run tile-13 the top's side of the product
 took up to 649.8 ps and the partition's side up to 214.3 ps with the 30 ps of
 uncertainty on top (section Flat timing, and run part-12, which hardened the
-partition on this split). The shares are fractions of the period, so they
-also hold in ``shift`` (5.5, 4.5, 7.2 and 2.8 ns).
+partition on this split). The scan inputs give the top 60% (545.4 ps) and
+keep 40% (363.6 ps), also from the wires: the link from ``u_part_1`` to
+``u_part_2`` runs from the south-east to the north-west partition, and with
+its three buffers sized up to BUFx12f and swapped to SLVT it took 110 ps of
+wire and cells and 13 ps of skew on the flow's extraction, over the 121 ps
+that the 55% shares leave it (run tile-15, step a). The partition's side of a
+scan input is its port buffer and the scan input of the first flop, at most
+266 ps with the uncertainty (run tile-14). The shares are fractions of the
+period, so they also hold in ``shift`` (5.5, 4.5, 7.2, 2.8, 6.0 and 3.6 ns).
 
 =============== ================================= ==== ===== ===== ==== ==== ======
 Interface       Ports                             Dir  Top   Part  Top  Part Least
@@ -246,7 +254,7 @@ Register bus    ``reg_req``, ``reg_we``,          in   500   409   182  160  249
                 ``reg_addr``, ``reg_wdata``
 \               ``reg_ack``, ``reg_rdata``        out  500   409   82   235  174
 Reset           ``rst_n``                         in   500   409   187  160  249
-Scan            ``scan_in``                       in   500   409   487  160  13
+Scan            ``scan_in``                       in   545   364   487  160  58
 \               ``scan_out``                      out  500   409   487  235  13
 =============== ================================= ==== ===== ===== ==== ==== ======
 
@@ -267,84 +275,95 @@ Flat timing
 
 ``make flat-timing`` times both levels flat and writes, for each mode and
 corner, the worst setup and hold slack of every path through each port group
-of each placement (*Project checks*, section Flat timing). The figures below
-are from the sign-off outputs of runs part-12 and tile-14 (the tile's layout
-of step b there), setup in ``func`` at SS and hold in ``func`` at FF. The
-flat timing passed: setup +27.8 ps and hold +5.6 ps in ``func``, +665.5 ps
-and +5.6 ps in ``shift``. ``scan_in`` of ``u_part_0`` is reached only from
-the tile's ``scan_in`` ports, which the tile's sign-off judges.
+of each placement and through each scan link between partitions, and
+``make budget-table`` holds both sides of each to the partition's budgets
+(*Project checks*, section Port budgets). The figures below are from the
+sign-off outputs of runs part-13 and tile-15, setup in ``func`` at SS and
+hold in ``func`` at FF. The flat timing passed: setup +40.2 ps and hold
++5.4 ps in ``func``, +647.6 ps and +5.4 ps in ``shift``. ``scan_in`` of
+``u_part_0`` is reached only from the tile's ``scan_in`` ports, which the
+tile's sign-off judges.
 
 ============= ===== ===== ===== ===== ===== ===== ===== ===== ====== ======
-Group         Setup (ps)              Hold (ps)               Least margin
+Group         Setup (ps)                   Hold (ps)                   Least margin
 ------------- ----------------------- ----------------------- -------------
 \             0     1     2     3     0     1     2     3     Top    Part
 ============= ===== ===== ===== ===== ===== ===== ===== ===== ====== ======
-activation    582.7 588.4 571.1 571.0 13.0  11.0  23.2  21.4  405.7  139.4
-act_credit    483.8 492.6 491.4 496.4 137.2 141.8 132.2 129.2 309.8  174.1
-product       167.5 137.4 173.1 137.6 93.3  92.3  108.9 102.7 27.4   103.8
-prod_ready    182.9 196.5 178.2 245.8 162.8 150.9 164.3 129.0 163.1  7.2
-bundle        309.7 270.9 312.1 285.9 95.0  102.4 99.9  96.4  92.4   140.5
-acc_slot_req  349.2 367.7 106.3 123.9 188.3 172.9 319.5 297.1 -69.5  171.7
-drain_start   613.6 613.6 619.6 619.2 34.6  33.9  28.9  28.2  453.7  159.8
-drain         293.2 195.2 213.2 213.5 127.4 125.5 132.6 133.3 -7.9   203.1
-drain_ready   425.3 408.9 417.6 419.8 42.3  46.1  40.1  38.5  349.6  59.3
-register_in   560.1 555.7 579.2 578.8 17.5  17.4  16.1  10.9  443.6  112.1
-register_out  485.1 489.8 488.2 463.3 99.3  100.2 102.7 98.5  311.1  152.2
-rst_n         590.4 578.2 544.6 530.4 55.8  59.6  72.6  82.4  340.6  181.8
-scan_in       \-    430.1 218.1 428.5 \-    94.2  160.4 93.7  75.0   143.1
-scan_out      430.1 218.1 428.5 360.1 94.2  160.4 93.7  115.2 68.2   143.9
+activation    568.6 574.7 520.3 571.6 21.0  19.4  24.0  20.3  373.6  135.9
+act_credit    488.0 487.8 488.7 483.0 136.0 136.7 140.8 136.1 310.8  172.2
+product       196.9 176.2 163.8 150.5 93.3  103.4 100.8 101.3 44.8   100.7
+prod_ready    165.4 210.3 247.3 264.2 181.1 158.2 145.4 143.1 117.7  47.7
+bundle        281.3 277.0 326.7 275.3 96.9  109.2 102.0 105.5 82.1   142.7
+acc_slot_req  388.0 401.7 376.1 396.5 175.3 168.9 193.9 173.8 174.7  195.6
+drain_start   595.7 595.1 611.6 608.5 41.5  41.9  32.3  32.4  449.9  143.8
+drain         244.1 218.8 248.6 213.7 120.7 120.8 125.6 127.7 19.7   194.0
+drain_ready   411.5 414.2 496.0 418.3 65.1  63.2  30.8  59.1  294.4  115.6
+register_in   531.0 544.7 560.6 558.0 19.6  17.9  17.6  11.9  431.6  99.4
+register_out  471.4 467.3 461.0 454.1 97.1  97.8  100.4 98.2  346.4  107.8
+rst_n         611.9 606.4 234.7 389.4 45.0  47.8  241.5 156.0 37.4   180.4
+scan_in       \-    423.7 268.1 423.6 \-    103.4 175.1 101.8 186.2  81.9
+scan_out      423.7 268.1 423.6 374.6 103.4 175.1 101.8 126.4 127.5  140.7
 ============= ===== ===== ===== ===== ===== ===== ===== ===== ====== ======
 
+=========== ===== ====== ====== ===== ======
+Scan link   Chain Slack  Share  Time  Margin
+=========== ===== ====== ====== ===== ======
+0 to 1      0     497.7  166.3  3.4   162.9
+0 to 1      1     446.9  166.3  3.7   162.6
+0 to 1      2     423.7  166.3  4.5   161.8
+0 to 1      3     545.8  166.3  4.6   161.7
+1 to 2      0     340.7  166.3  131.0 35.3
+1 to 2      1     281.0  166.3  144.4 21.9
+1 to 2      2     268.1  166.3  120.8 45.5
+1 to 2      3     369.6  166.3  143.2 23.1
+2 to 3      0     496.1  166.3  3.4   162.9
+2 to 3      1     444.7  166.3  3.6   162.7
+2 to 3      2     423.6  166.3  3.7   162.6
+2 to 3      3     546.9  166.3  3.8   162.5
+=========== ===== ====== ====== ===== ======
+
 The columns 0 to 3 are the placements ``u_part_0`` to ``u_part_3``. Every
-slack is positive. The least margins split the worst setup path of each group
-at the partition's pin, by its arrival there counted from the partition's mean
-clock arrival (the edge time of the check's table). For an input the top's
-margin is its share less that time, for an output the partition's margin is
-its share less the uncertainty less that time, and the other side keeps the
-rest of the slack. They are the least over the four placements, and another
-path of the same group can use more of one side's share. The shares are those
-of section Split: 72% of the period for the top on the product, 45% on the
-readys and 55% elsewhere.
+slack is positive, and every group holds its budget on both sides in all four
+placements. The least margins split the worst setup path of each group at the
+partition's pin, by its arrival there counted from the partition's mean clock
+arrival (the edge time of the check's table). For an input the top's margin
+is its share less that time, for an output the partition's margin is its
+share less the uncertainty less that time, and the other side keeps the rest
+of the slack. They are the least over the four placements, and another path
+of the same group can use more of one side's share. The shares are those of
+section Split: 72% of the period for the top on the product, 60% on the scan
+inputs, 45% on the readys and 55% elsewhere.
 
-The product's split holds on both sides in all four placements: the top
-keeps at least 27.4 ps of its 654.5 ps, the partition 103.8 ps of its
-254.5 ps (149.8 ps over the top's share of 500 ps on the layout of run
-tile-13, before the split). Two interfaces do not hold on the top's side, and
-the budgets are listed as open in ``signoff/pending``:
+A scan link's share is the next partition's scan input budget (545.4 ps)
+less the first one's output arrival budget (379.1 ps), 166.3 ps, and its time
+is the difference of the path's two edge times, each counted from its own
+partition's mean clock arrival. The links between ``u_part_0`` and
+``u_part_1`` and between ``u_part_2`` and ``u_part_3`` only cross the
+vertical channel (4 ps). The link from ``u_part_1`` to ``u_part_2`` crosses
+from the south-east to the north-west partition and takes 120.8 to 144.4 ps,
+21.9 ps inside its share on chain 1.
 
-* ``acc_slot_req`` of ``u_part_2``: the top takes 69.5 ps more than its
-  500 ps, from the partition's pin to the slot flag of its destination.
-  In the tile rebuilt on the partition of run part-12 that route passes
-  two BUFx3 and a BUFx2 of the RVT flavour, 315 ps for 18.8 fF (flow's
-  extraction); on the layout of run tile-13 the top kept 201.0 ps there.
-* The drain of ``u_part_1``: the top takes 7.9 ps more than its 500 ps, up to
-  the drain link's register in the vertical arm.
-
-The partition keeps 171.7 ps and 203.1 ps of its own shares on these two, so
-the flat slack stays positive (+106.3 ps and +195.2 ps). The cause is the
-top's flow, not the wires: its repair stops once a path meets the period
-through the partition's real timing view, and so the top's side of a port
-takes what the partition leaves over. With the partitions timed at their
-budgets in the top's stages up to the route (``TILE_BUDGET_TIMING=1``, run
-tile-14, steps c and d), every port group was inside its share on both sides
-in the flat timing of the flow's extraction, the least margin 7.1 ps (the
-partition's on ``prod_ready``); that flow is not yet the flow's choice,
-because the ECO's rounds on it did not repeat (*Flow*, section Tile flow).
-With both partitions at their budgets, the scan link in ``func`` from
-``u_part_1`` to ``u_part_2`` read -11.8 ps there: the link has the 121 ps
-between one partition's output budget and the next one's input budget, and
-the two partitions' clock pins stood 39.5 ps apart. In ``shift`` the link has
-over 9 ns.
+On the layout of release 1.0 (runs part-12 and tile-14) the top overran its
+share of ``acc_slot_req`` of ``u_part_2`` by 69.5 ps and of the drain of
+``u_part_1`` by 7.9 ps, and the link from ``u_part_1`` to ``u_part_2`` its
+120.9 ps by up to 74.9 ps. The top's repair stops once a path meets the
+period through the partition's real view, so the top's side of a port took
+what the partition left over. The ECO stage now ends with a pass that times
+the partitions at their budgets and speeds up the top's cells on every port
+path under 20 ps against them (*Flow*, section Port budgets). On that layout
+its 66 threshold swaps brought ``acc_slot_req`` and the drain inside their
+shares (``acc_slot_req`` passed two BUFx3 and a BUFx2, all RVT, 315 ps for
+18.8 fF, where the split estimated 192 ps for the whole route), and sizing
+brought the diagonal scan link to -2.1 ps, its wire's own need, for which the
+scan inputs' split moved (section Split, run part-13). On the tile of
+run tile-15 the pass needed 4 swaps on that link.
 
 The partitions' registers are clocked after the crossbar's: their mean late
-clock arrival is 473.6 and 474.1 ps at SS in the south placements and 488.0
-and 488.8 ps in the north ones, against 397.9 ps on average at the tile's
-port registers (the sign-off's clock check of run tile-14). The skew comes off the top's share of
-every output and adds to that of every input. Clocking the partitions' pins
-on the trunk, where the tree builder balances them on their views' insertion
-delay, moved that skew onto the bundle's inputs and the strip's own paths
-(run tile-14, step a).
+clock arrival is 157.4 ps after their clock pins in the partition's own view,
+and the pins sit 278.5 to 283.7 ps down the tile's tree at SS (the clock tree
+stage's estimate, run tile-15). The skew comes off
+the top's share of every output and adds to that of every input, and the
+pass judges each port path with it.
 
 Hold is least on the inputs from the link registers, whose early clock works
-against it: 10.9 ps on the register bus of ``u_part_3``, 11.0 ps on the
-activation of ``u_part_1`` at FF.
+against it: 11.9 ps on the register bus of ``u_part_3`` at FF.

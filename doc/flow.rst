@@ -392,8 +392,9 @@ flow's choice is 0, the partitions timed by their views alone: with the
 budgets, the routed tile had every port group inside its share in the flat
 timing of the flow's extraction, but the ECO's rounds left one pin over its
 slew limit by the sign-off's extraction or, in another run of the same
-rounds, setup misses (run tile-14, steps c to f). The stand-ins have no
-budgets.
+rounds, setup misses (run tile-14, steps c to f). The ECO stage's budget
+pass times the partitions at their budgets once more at its end, on the
+routed tile (section Port budgets). The stand-ins have no budgets.
 
 Placement
 ---------
@@ -626,14 +627,16 @@ measures. It works in rounds, at most four. Each round extracts the wires,
 reads the constraints again on them and writes the figures
 (``reports/eco_round_N.rpt``, the first also as ``eco_before.rpt``) and the
 pins over a slew or capacitance limit (``reports/eco_limits_round_N.rpt``).
-Slew is judged and repaired against 288 ps, 90% of the cells' limit, because
-the sign-off's extraction read up to 5.4% more slew than the flow's (run
-tile-13). Setup is repaired up to 20 ps at SS in the first round, because the
+Slew is judged and repaired against the cells' own limit of 320 ps on the
+flow's extraction, and judged once more at the end as the sign-off reads it
+(section Slew as the sign-off reads it). Against 288 ps, 90% of the limit,
+the first round on run tile-15's layout repaired 645 pins and its route
+stalled with 66 violations where the vertical channel meets the north strip;
+against 320 ps it repaired 395 and routed clean. Setup is repaired up to 20 ps at SS in the first round, because the
 sign-off read the worst setup path 13.1 ps worse than the flow's extraction
 (run tile-13), and hold up to 0 ps at FF. A round that finds nothing to
-repair ends the stage. The fourth round accepts pins between 288 ps and the
-cells' limit, and the stage fails on any pin over that limit or any setup or
-hold miss left then. Otherwise the round:
+repair ends the rounds, and the stage fails on any pin over the limit or any
+setup or hold miss left after the fourth. Otherwise the round:
 
 * with ``TILE_ECO=all``, lets the repair act on the nets over a limit and their drivers alone, every
   other net and cell kept from it for that call (on the whole tile the repair
@@ -645,15 +648,74 @@ hold miss left then. Otherwise the round:
 * legalizes with every unchanged cell locked, so that only new and resized
   cells move, none of them into the horizontal channel's west mouth,
 * takes the wires of every net whose cells moved, changed or came new, routes
-  those nets globally and then in detail, with the router's own time limit of
-  the hook, routes the nets at any violation left again, up to three times,
-  then every net of the tile again from its guides if any violation is still
-  left, and fails on any that remain,
+  those nets globally and then in detail, routes the nets at any violation
+  left again, up to three times, then every net of the tile again from its
+  guides if any violation is still left, and fails on any that remain,
 * fills the rows again.
 
-A routed tile with no miss passes through unchanged. The figures after the
-last round are in ``reports/eco_after.rpt`` and the limits in
-``reports/eco_limits_after.rpt``.
+The detailed route has no wall-time limit. With one, the router stops
+re-routing late nets in the last quarter of the limit and spends the time on
+new starts while they gain, so its result went by the clock: the same input
+routed once with 5 violations and twice clean (run tile-14, steps d and f).
+Without it the stage's result depends on its inputs and its thread count
+alone, which the stamp holds.
+
+A routed tile with no miss passes through the rounds unchanged. The figures
+after the stage are in ``reports/eco_after.rpt`` and the limits in
+``reports/eco_limits_after.rpt``, and the stage fails on any setup, hold,
+slew or capacitance miss there.
+
+Port budgets
+~~~~~~~~~~~~
+
+The rounds judge the partitions by their views, as the sign-off does, and a
+repair stops once a path meets the period, so the top's side of a port takes
+what the partition's layout leaves over (run tile-14: 569.5 ps of the 500 ps
+share of ``acc_slot_req``). With ``TILE_ECO_BUDGETS=1``, the flow's setting
+whenever the partition's budgets exist, the stage ends with a pass that
+times the partitions at their budgets at SS, as ``TILE_BUDGET_TIMING`` does
+in the earlier stages (section Tile flow), and works on every setup path that
+starts or ends at a partition and has less than 20 ps of slack against them:
+
+* It swaps the threshold of the top's cells on those paths, RVT to LVT to
+  SLVT, one flavour at a time and the slowest cell of each path first, until
+  every path has 20 ps or no cell of it has a faster flavour. The kit's three
+  flavours of a cell differ only in their implant layers, so every wire stays.
+* It sizes the cells of the paths still under 20 ps (``repair_timing
+  -sequence {size vt_swap}``, every other cell kept from it), then places and
+  routes those changes as a round does, up to three times.
+* It writes the port paths' slack against the budgets before and after, and
+  the swaps, to ``reports/eco_budgets.rpt``, and fails if the tile then
+  misses setup, hold or a limit against the views
+  (``reports/eco_budgets_views.rpt``).
+
+Slew as the sign-off reads it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's extraction and the sign-off's put the same resistance and
+capacitance on a net, but in different networks. The sign-off's lays a long
+straight wire as one resistor with its coupling capacitance at one end: on
+``acc_data[172]`` of ``u_part_1`` in run tile-14 one resistor of 1,803 ohms
+with 31.6 of the net's 41.0 fF behind it, an Elmore delay of 77.2 ps, where
+the flow's extraction cut the same wire into 48 ohm pieces with about 1 fF
+each, 44.0 ps. The sign-off read 234.2 ps of slew at that pin and the flow
+162.1 ps. Over the 3,203 pins that both read above 150 ps on that layout, the
+sign-off read 0.83 to 1.44 times the flow's slew, 1.14 times on its worst pin
+(308.6 against 270.0 ps), and on one net of run tile-14's step d 1.28 times
+(334.5 against 261.5 ps). A margin that covered such ratios would repair
+slew against 222 ps everywhere.
+
+So the stage ends by reading slew as the sign-off does: it writes its DEF,
+and the open layout tool extracts and times it at SS (``flow/tile/extract.tcl``).
+On run tile-14's layout that extraction wrote the sign-off's own parasitics
+file byte for byte but for its date, and its timer read the sign-off's worst
+pin to 0.01 ps. The flow's timer is not used for this reading: on that same
+file it read up to 49 ps less than the sign-off's on some pins. Every pin over
+the cells' 320 ps there has its net repaired against 320 ps scaled by that
+pin's ratio of the flow's reading to the sign-off's, every other net kept,
+and the changes placed and routed as a round's. The stage fails if pins are
+still over after two repairs. The readings are in
+``reports/eco_signoff_slew_N.rpt``.
 
 GDS
 ---

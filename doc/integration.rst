@@ -214,10 +214,13 @@ the driver and load of every port, the reference clock arrival and the wire
 estimates behind them are derived in *Timing budgets*, sections Tile and
 Partition. A top other than this tile must route each partition port within
 the top's share given there, counted from the same reference. The product
-outputs give the top 72% of the period, every other output and input 55%, and
-the two readys 45%. ``spmm_part_budgets.tcl`` holds the same figures for a
-top's flow, which can time its side of each port against them as this tile's
-flow can (``TILE_BUDGET_TIMING=1``, ``flow/tile/budgets.tcl``).
+outputs give the top 72% of the period, the scan inputs 60%, the two readys
+45% and every other port 55%. A scan link from one partition's ``scan_out``
+to the next one's ``scan_in`` has no register of the top, so it must fit
+between the two budgets (166.4 ps). ``spmm_part_budgets.tcl`` holds the same
+figures for a top's flow, which can time its side of each port against them
+as this tile's flow does at the end of its ECO stage (``flow/tile/budgets.tcl``,
+``flow/tile/eco.tcl``).
 
 Hand-off views
 --------------

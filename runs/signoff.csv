@@ -31,16 +31,16 @@ spmm_tile,bench_macs_per_cycle_rows8,64
 spmm_tile,bench_macs_per_cycle_vector,42.508
 spmm_tile,bench_middle_end_ns,34846.2
 spmm_tile,bench_middle_start_ns,31123
-spmm_tile,cell_area_um2,4652.77
+spmm_tile,cell_area_um2,4669.76
 spmm_tile,core_area_um2,106380
 spmm_tile,die_area_um2,107794
 spmm_tile,excepted_endpoints,352
 spmm_tile,exceptions,7
-spmm_tile,hold_slack_ns,0.005647
+spmm_tile,hold_slack_ns,0.005427
 spmm_tile,max_delays_ns,0.909
 spmm_tile,period_ns,0.909
-spmm_tile,power_mw,467.686
-spmm_tile,setup_slack_ns,0.035682
-spmm_tile,synth_cells,19420
+spmm_tile,power_mw,467.904
+spmm_tile,setup_slack_ns,0.04094
+spmm_tile,synth_cells,19425
 spmm_tile,timed_endpoints,23990
-spmm_tile,wire_length_um,883420
+spmm_tile,wire_length_um,885989
