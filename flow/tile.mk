@@ -250,7 +250,8 @@ $(TILE)/reports/ir_estimate.rpt: $(TILE)/place.odb flow/tile/ir.tcl tools/tile_i
 # Static drop of the routed tile with the partitions' current over their pins,
 # on the power of the tile's sign-off run of the same layout and the
 # partition's recorded power. It stands in for the sign-off's drop check at the
-# partitions' pins, which draws each partition's current from one node.
+# partitions' pins, which injects each partition's current at the midpoints
+# of its supply pins on its centre line.
 TILE_POWER := $(BUILD)/signoff/spmm_tile/power/instances.tsv
 
 tile-drop: $(TILE)/reports/drop.rpt

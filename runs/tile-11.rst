@@ -140,8 +140,8 @@ y \ x (um)  0    20   40   60   80   100  120  140  160  180  200  220  240  260
 =========== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
 
 (Rows without a reading of 8 mV or more are left out.) The partitions' pins
-read 24 to 32 mV, half of run tile-10, and the check still draws each
-partition's 154 mA from the one node nearest its centre. The flow's own check
+read 24 to 32 mV, half of run tile-10, and the check still injects each
+partition's 154 mA at the midpoints of its supply pins on its centre line. The flow's own check
 with the partitions' current over their supply pins (``make tile-drop``, on
 this run's power of every instance and the partition's recorded 107.7 mW)
 reads 4 to 6 mV at the partitions' pins. It fails all the same, on the top's

@@ -174,8 +174,8 @@ electrical      passes: no pin over its slew limit (the worst 317.5 ps
 clocks          passes: port skew 25.2 ps at SS against 45.45, clock slew
                 43.9 ps at TT against 60
 ir              **open** (``tool:`` row): 4.64% on VDD at ``u_part_0`` and
-                4.63% on VSS at ``u_part_1``, the nodes from which the check
-                draws each partition's current; the top's own cells read
+                4.63% on VSS at ``u_part_1``, on the centre lines where the
+                check injects each partition's current; the top's own cells read
                 8.6 mV (1.23%) on VDD and 8.3 mV (1.18%) on VSS in the same
                 map
 routing         0 opens, 0 shorts, 0 rule violations
@@ -191,8 +191,9 @@ others          pass: size, structure, design, crossings, equiv, rtl,
 Causes and next steps
 ~~~~~~~~~~~~~~~~~~~~~
 
-* The drop check's tool row stays: the check still draws each hardened
-  partition's whole current from one grid node. ``make tile-drop`` stands in
+* The drop check's tool row stays: the check still injects each hardened
+  partition's whole current at the midpoints of its supply pins on its
+  centre line. ``make tile-drop`` stands in
   and passes.
 * The top overruns its share of the product's period by up to 149.8 ps
   (*Timing budgets*, section Flat timing), because

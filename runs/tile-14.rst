@@ -128,8 +128,8 @@ electrical      passes: no pin over its slew limit (the worst 308.6 ps
 clocks          passes: port skew 25.9 ps at SS against 45.45, clock slew
                 42.3 ps at TT against 60
 ir              **open** (``tool:`` row): 4.65% on VDD at ``u_part_0`` and
-                4.64% on VSS at ``u_part_1``, the nodes from which the check
-                draws each partition's current
+                4.64% on VSS at ``u_part_1``, on the centre lines where the
+                check injects each partition's current
 routing         0 opens, 0 shorts, 0 rule violations
 drc, lvs        no marker of the deck's 258 rules; 0 shorts, 0 of 34,243
                 nets open
@@ -168,8 +168,9 @@ Causes and next steps
   one pin over its slew limit by the sign-off's extraction and once with
   setup misses. Next: the budget timing with an ECO whose rounds judge slew
   on the sign-off's kind of extraction and whose routes do not vary.
-* The drop check's tool row stays: the check still draws each hardened
-  partition's whole current from one grid node, again with signoff 1.6d.
+* The drop check's tool row stays: the check still injects each hardened
+  partition's whole current at the midpoints of its supply pins on its
+  centre line, again with signoff 1.6d.
   ``make tile-drop`` stands in.
 * The global route keeps gcell edges over the router's reserve, fewer than
   in run tile-13.
