@@ -325,37 +325,38 @@ under ``build/checks-budgets/faults/flat_timing_ports/``.
 Latest results
 --------------
 
-The checks ran in ``make signoff`` from a clean checkout of ``2c2e25e`` (run
-signoff-04), on the routed partition of run part-12 and the routed tile of
-run tile-14 (its layout of step b), both rebuilt there with the same DEF as
-the runs of record, flat timing and the drop on the sign-off outputs of that
-run. The netlists are named with the first twelve digits of their SHA-256.
-Run signoff-05 ran them again from a clean checkout of ``94d5749``, on the
-same netlists, with the same results.
+The checks ran in ``make signoff`` from a clean checkout of ``557bb81`` (run
+signoff-06), on the routed partition of run part-13 and the routed tile of
+run tile-15, both rebuilt there with the same DEF as the runs of record, flat
+timing, the budget table and the drop on the sign-off outputs of that run.
+The netlists are named with the first twelve digits of their SHA-256.
 
 ================ ============================================== ==========================================
 Check            Netlist                                        Result
 ================ ============================================== ==========================================
-``check-scan``   ``build/spmm_part/final.v`` (``024706cc34e3``) pass, 4 chains of 959, 960, 959 and 960
+``check-scan``   ``build/spmm_part/final.v`` (``cf7934b86d64``) pass, 4 chains of 959, 960, 959 and 960
                                                                 flops
-``check-scan``   ``build/spmm_tile/final.v`` (``2ff99c97d5d4``) pass, 5 chains of 5,109, 5,114, 5,109,
+``check-scan``   ``build/spmm_tile/final.v`` (``4e0d1c46d3c6``) pass, 5 chains of 5,109, 5,114, 5,109,
                  with the partition's ``final.v``               5,114 and 93 flops
 ``check-xreset`` RTL, and RTL with ``build/spmm_part/final.v``  pass, 3,371 samples in each run
-``check-vt``     ``build/spmm_part/final.v``                    pass, SLVT 1,454 of 21,343 cells (6.8%)
-``check-vt``     ``build/spmm_tile/final.v`` with the           pass, SLVT 1,960 of the top's 32,682 cells
-                 partition's ``final.v``                        (6.0%) and 7,776 of the tile's 118,054
-                                                                (6.6%)
+``check-vt``     ``build/spmm_part/final.v``                    pass, SLVT 2,378 of 21,493 cells (11.1%)
+``check-vt``     ``build/spmm_tile/final.v`` with the           pass, SLVT 1,812 of the top's 32,775 cells
+                 partition's ``final.v``                        (5.5%) and 11,324 of the tile's 118,747
+                                                                (9.5%)
 ``tile-check``   the placed and the routed                      pass, all twelve checks, the crossbar's
-                 ``build/spmm_tile/final.def``                  13,163 cells in the north strip
-``flat-timing``  the sign-off netlists of both levels           pass, setup +27.8 ps at SS and hold +5.6 ps
-                 (``d65bb4914975``, ``08f35efc94bd``) and their at FF in ``func``, +665.5 ps and +5.6 ps in
-                 parasitics                                     ``shift``, no driver without parasitics;
-                                                                port groups at least +106.3 ps of setup
-                                                                and +10.9 ps of hold in ``func``
-``tile-drop``    ``build/spmm_tile/final.odb`` with the power   pass, fed at the bump sites: 9.0 mV
-                 of its sign-off run                            (1.29%) on VDD at ``load_slew33839``,
-                                                                9.0 mV (1.28%) on VSS at
-                                                                ``clkleaf_strip_east_10``
+                 ``build/spmm_tile/final.def``                  13,045 and 12,970 cells in the north strip
+``flat-timing``  the sign-off netlists of both levels           pass, setup +40.2 ps at SS and hold +5.4 ps
+                 (``10caec613730``, ``affdf76fd793``) and their at FF in ``func``, +647.6 ps and +5.4 ps in
+                 parasitics                                     ``shift``, no driver without parasitics
+``budget-table`` the flat timing's tables of ``func`` and the   pass, every group and scan link inside its
+                 partition's budgets                            share on both sides; least 19.7 ps (top,
+                                                                drain), 47.7 ps (partition, ``prod_ready``),
+                                                                21.9 ps (scan link ``u_part_1`` to
+                                                                ``u_part_2``)
+``tile-drop``    ``build/spmm_tile/final.odb`` with the power   pass, fed at the bump sites: 8.6 mV
+                 of its sign-off run                            (1.22%) on VDD at ``clktap_strip_middle``,
+                                                                10.4 mV (1.49%) on VSS at
+                                                                ``reg_link[0].rdata[12]``
 ``test_latency`` the RTL's pipeline                             pass, 7 cycles for all 16 pairs
 ================ ============================================== ==========================================
 

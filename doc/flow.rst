@@ -710,10 +710,11 @@ and the open layout tool extracts and times it at SS (``flow/tile/extract.tcl``)
 On run tile-14's layout that extraction wrote the sign-off's own parasitics
 file byte for byte but for its date, and its timer read the sign-off's worst
 pin to 0.01 ps. The flow's timer is not used for this reading: on that same
-file it read up to 49 ps less than the sign-off's on some pins. Every pin over
-the cells' 320 ps there has its net repaired against 320 ps scaled by that
-pin's ratio of the flow's reading to the sign-off's, every other net kept,
-and the changes placed and routed as a round's. The stage fails if pins are
+file it read up to 49 ps less than the sign-off's on some pins. The nets of
+the pins over the cells' 320 ps there are repaired on the flow's extraction,
+every other net kept, against the least of 320 ps scaled by each such pin's
+ratio of the flow's reading to the sign-off's, and the changes are placed and
+routed as a round's. The stage fails if pins are
 still over after two repairs. The readings are in
 ``reports/eco_signoff_slew_N.rpt``.
 

@@ -1,5 +1,103 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is the partition ``spmm_part`` of run part-13 and the tile
+``spmm_tile`` of run tile-15, as commit ``557bb81`` builds them, with the
+records at the commit that carries this note. ``make signoff`` from a clean
+checkout of ``557bb81`` (run signoff-06) ended with no failed step of
+fifteen, rebuilt both layouts with DEFs byte for byte those of the runs of
+record, passed every project check, the budget table among them, and built
+the 21 hand-off views. The sign-off's
+release runs (run release-1.1) were made on these layouts at ``08f56cf``. The
+commits after ``557bb81`` change only records, documents and a comment. Power,
+drop and every slack through a memory rest on the memories' typical-only views
+and are estimates.
+
+What changed since 1.0 (commits ``4d07f5c`` to ``08f56cf``):
+
+* The partition port budgets hold in all four placements. The tile's ECO
+  stage ends with a pass that times the partitions at their budgets and swaps
+  the threshold of the top's cells, then sizes them, on every port path under
+  20 ps against them (``caff969``). The scan inputs give the top 60% of the
+  period, since the scan link from ``u_part_1`` to ``u_part_2`` needs more
+  than the 55% shares left it (``a2eba18``, run part-13). ``make
+  budget-table`` holds both sides of every port group and every scan link to
+  the budgets on the flat timing (``7023061``).
+* The ECO's detailed route has no wall-time limit, under which a route went
+  by the clock (``3fffbe7``), and its rounds judge slew at the cells' own
+  limit. The stage ends by reading slew as the sign-off does, in the open
+  layout tool, and repairs each net over the limit there (``caff969``).
+* The partition was re-hardened and signed off again (run part-13), and the
+  tile rebuilt on it (run tile-15). The tile's register port pins on the
+  south edge came out in another order; the committed pin order was written
+  again.
+* The documents state the drop check as its current file shows it, and name
+  each release by its commits (``4d07f5c``, ``08f56cf``).
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+* ``spmm_part`` is signed off: ``SIGNOFF PASS``, whole, both modes, in run
+  part-13, in the clean checkout's run and under the release bars.
+* ``spmm_tile`` is **not** signed off. Its sign-off ends ``SIGNOFF OPEN``
+  with 28 checks passed and only the drop check open, on its ``tool:`` row;
+  under the release bars that check fails (``SIGNOFF FAIL``, 29 passed).
+
+Figures
+~~~~~~~
+
+========================================= ================= ====================== ================
+Figure                                    Limit             Measured               Run
+========================================= ================= ====================== ================
+setup at SS, partition                    0 ps              +45.5 ps               part-13
+hold at FF, partition                     0 ps              +8.7 ps                part-13
+setup at SS, tile (``func``)              0 ps              +40.9 ps               tile-15
+hold at FF, tile                          0 ps              +5.4 ps                tile-15
+flat timing across both levels            0 ps              +40.2 ps, +5.4 ps      tile-15
+partition port budgets, both sides        0 ps              least 19.7 ps (top),   tile-15
+                                                            47.7 ps (partition),
+                                                            21.9 ps (scan link)
+slew at SS, tile                          320 ps            0 over, worst 318.7 ps tile-15
+clock slew at TT; port skew, tile         60 ps; 45.45 ps   43.9 ps; 22.7 ps       tile-15
+static drop, partition                    1.0%              0.67%                  part-13
+static drop, top's own cells              1.5%              1.22%, 1.49%           tile-15
+                                                            (``make tile-drop``)
+static drop, the sign-off's check, tile   1.5%              **4.65%** (``tool:``)  tile-15
+DRC, LVS, routing, tile                   clean             clean                  tile-15
+power, tile, sustained workload at TT     none              467.9 mW               tile-15
+sustained rate                            64 MACs/cycle     64.0                   bench
+latency, all 16 pairs                     equal, at most 9  7 cycles               signoff-06
+outline, tile and partition               107,795, 17,361   107,794, 17,361 um2    tile-15, part-13
+========================================= ================= ====================== ================
+
+What is open
+~~~~~~~~~~~~
+
+Each stands in ``signoff/pending`` with its figure and cause:
+
+* ``spmm_tile:ir`` (``tool:`` row): the sign-off's drop check injects each
+  hardened partition's whole current at the midpoints of its supply pins on
+  its centre line, from where 74% of ``u_part_0``'s reaches M7 through the two
+  middle straps, and reads 4.65% at the partitions' pins, again with signoff
+  1.6d. ``make tile-drop`` stands in for it and passes (1.22% on VDD, 1.49%
+  on VSS).
+* ``global-route``: 2,132 gcell edges over the router's 25% reserve after
+  the clock tree and every repair, by 2,866 tracks, none short of its free
+  tracks; the detailed route and every ECO round converge with no violation.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` builds the same 21 views as for release 1.0 (below), from
+commit ``557bb81`` in run signoff-06. The partition's budgets file gives the
+scan inputs 545.4 ps for the top, and the tile's pin order lists the
+register port on the south edge in its new order.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the partition ``spmm_part`` of run part-12 and the tile
 ``spmm_tile`` of run tile-14 (its layout of record, step b), as commit
@@ -15,7 +113,7 @@ drop and every slack through a memory rest on the memories' typical-only views
 and are estimates.
 
 What is signed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 * ``spmm_part`` is signed off: ``SIGNOFF PASS``, whole, both modes, in run
   part-12, in the clean checkout's runs and under the release bars
@@ -25,7 +123,7 @@ What is signed off
   under the release bars that check fails (``SIGNOFF FAIL``, 29 passed).
 
 Figures
--------
+~~~~~~~
 
 ========================================= ================= ====================== ================
 Figure                                    Limit             Measured               Run
@@ -49,7 +147,7 @@ outline, tile and partition               107,795, 17,361   107,794, 17,361 um2 
 ========================================= ================= ====================== ================
 
 What is open
-------------
+~~~~~~~~~~~~
 
 Each stands in ``signoff/pending`` with its figure, cause and attempts:
 
@@ -72,7 +170,7 @@ Each stands in ``signoff/pending`` with its figure, cause and attempts:
   grid, strip and budget changes of those runs; no change aimed at it alone.
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff`` builds every view of both levels from the final layouts and
 the sign-off runs (*Integration notes*, section Hand-off views): for the

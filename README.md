@@ -47,6 +47,17 @@ specification gives them, so they are estimates.
 | Partition cells (estimate 26,000) | none | 17,366 synthesized, 21,493 routed | part-13 |
 | Top cells (estimate 15,000) | none | 32,781 placed: 3,300 crossbar flops, 1,887 other flops, 13,747 logic, 13,445 repair and flow buffers, 402 clock | tile-15, `scripts/cell_kinds.py` |
 
+`make signoff` from a clean checkout of `557bb81` (run signoff-06, 56
+minutes) rebuilt both layouts with the same DEFs as the runs of record, ended
+`SIGNOFF PASS spmm_part` and `SIGNOFF OPEN spmm_tile` (29 passed, open: the
+drop check's `tool:` row alone) with the same figures, and passed every
+project check: scan shift, four-state reset, Vt mix (SLVT 11.1% of the
+partition, 5.5% of the top's own cells, 9.5% of the tile), floorplan checks,
+flat timing, the budget table, `make tile-drop`, latency and the 21 hand-off
+views (`doc/checks.rst`, section Latest results). The later commits change
+only records, documents and a comment. CI (`.ci/run`) passed on a clean clone
+of `08f56cf` with an empty HOME in 7 minutes.
+
 ## Status
 
 Closed:
@@ -83,6 +94,11 @@ Open (`signoff/pending`), each with its cause:
   this `tool:`, and `make tile-drop` stands in for it.
 * The global route after the clock tree keeps 2,132 gcell edges over the
   router's reserve, which the detailed route closes.
+* Release 1.1 (`doc/release.rst`, run release-1.1), the layouts built by
+  commit `557bb81` with the records at the commit that carries its note, is
+  made with these items open: under the sign-off's release bars the
+  partition passes and the tile fails on the drop check's `tool:` row alone.
+  Release 1.0 is the layouts of `94d5749` with the records at `5f0a574`.
 
 ## Building and testing
 ## Building and testing
