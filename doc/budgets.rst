@@ -352,14 +352,14 @@ what the partition left over. The ECO stage now ends with a pass that times
 the partitions at their budgets and speeds up the top's cells on every port
 path under 20 ps against them (*Flow*, section Port budgets). On that layout
 its 66 threshold swaps brought ``acc_slot_req`` and the drain inside their
-shares (``acc_slot_req`` passed two BUFx3 and a BUFx2, all RVT, 315 ps for
+shares on the flow's extraction (``acc_slot_req`` passed two BUFx3 and a BUFx2, all RVT, 315 ps for
 18.8 fF, where the split estimated 192 ps for the whole route), and sizing
 brought the diagonal scan link to -2.1 ps, its wire's own need, for which the
 scan inputs' split moved (section Split, run part-13). On the tile of
 run tile-15 the pass needed 4 swaps on that link.
 
 The partitions' registers are clocked after the crossbar's: their mean late
-clock arrival is 157.4 ps after their clock pins in the partition's own view,
+clock arrival is 157.3 ps after their clock pins in the partition's own view,
 and the pins sit 278.5 to 283.7 ps down the tile's tree at SS (the clock tree
 stage's estimate, run tile-15). The skew comes off
 the top's share of every output and adds to that of every input, and the
