@@ -10,7 +10,9 @@ records at the commit that carries this note. ``make signoff`` from a clean
 checkout of ``557bb81`` (run signoff-06) ended with no failed step of
 fifteen, rebuilt both layouts with DEFs byte for byte those of the runs of
 record, passed every project check, the budget table among them, and built
-the 21 hand-off views. The sign-off's
+the 21 hand-off views. Run signoff-07, from a clean checkout of
+``c523965``, the commit of this note, gave the same results in every step.
+The sign-off's
 release runs (run release-1.1) were made on these layouts at ``08f56cf``. The
 commits after ``557bb81`` change only records, documents and a comment. Power,
 drop and every slack through a memory rest on the memories' typical-only views

@@ -54,8 +54,10 @@ drop check's `tool:` row alone) with the same figures, and passed every
 project check: scan shift, four-state reset, Vt mix (SLVT 11.1% of the
 partition, 5.5% of the top's own cells, 9.5% of the tile), floorplan checks,
 flat timing, the budget table, `make tile-drop`, latency and the 21 hand-off
-views (`doc/checks.rst`, section Latest results). The later commits change
-only records, documents and a comment. CI (`.ci/run`) passed on a clean clone
+views (`doc/checks.rst`, section Latest results). Run signoff-07, from a
+clean checkout of `c523965`, which carries the note of release 1.1, gave the
+same results in every step in 50 minutes; the later commits change only
+records and documents. CI (`.ci/run`) passed on a clean clone
 of `08f56cf` with an empty HOME in 7 minutes.
 
 ## Status
