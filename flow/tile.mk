@@ -196,7 +196,7 @@ TILE_ECO := all
 TILE_ECO_BUDGETS := $(if $(TILE_PART_BUDGETS_FILE),1,0)
 
 $(TILE)/eco.stamp: $(TILE)/final.stamp $(TILE_PART_BUDGETS_FILE) FORCE
-	$(call input_stamp,$(THREADS) $(REPAIR_CORNERS) eco=$(TILE_ECO) budgets=$(TILE_ECO_BUDGETS),$< flow/tile/eco.tcl \
+	$(call input_stamp,$(THREADS) $(REPAIR_CORNERS) eco=$(TILE_ECO) budgets=$(TILE_ECO_BUDGETS),$< flow/tile/eco.tcl flow/tile/eco_procs.tcl flow/tile/eco_repair.tcl \
 		flow/tile/extract.tcl $(TILE_FLOW) $(TILE_SDC_FILES) $(TILE_PART_BUDGETS_FILE) tools/tile_eco.tcl)
 
 $(TILE)/final.odb: $(TILE)/eco.stamp | $(TILE)/routed.odb
