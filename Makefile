@@ -125,17 +125,17 @@ KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/a
 	$(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_64x64,$(KIT)/lef/$(macro).lef)
 KIT_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# The kit ships no layout of its memories, so their cells stay empty in the
-# GDS and the merge is told to let them.
-$(PART)/final.gds: $(PART)/final.odb
-	mkdir -p $(PART)/gds
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
-		--output $(PART)/gds/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(PART)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=spmm_part -rd in_def=$(PART)/final.def \
-		-rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$(PART)/merged.gds \
-		-rd tech_file=$(PART)/gds/klayout.lyt -rd layer_map= \
-		-r $(FLOW_HOME)/util/def2stream.py > $(PART)/gds/merge.log 2>&1 || { tail -n 30 $(PART)/gds/merge.log; exit 1; }
-	grep -E 'WARNING|ERROR' $(PART)/gds/merge.log | sort | uniq -c
+# what every merge reads besides its DEF and LEFs
+GDS_MERGE_FILES := flow/common/merge_gds.sh flow/common/gds_dates.py $(KIT)/KLayout/asap7.lyt \
+	$(FLOW_HOME)/util/generate_klayout_tech.py $(FLOW_HOME)/util/def2stream.py $(KIT_GDS)
+
+# The stamp hashes the routed DEF itself rather than the route's stamp,
+# because the router can write another DEF from the same inputs.
+$(PART)/gds.stamp: $(PART)/final.odb FORCE
+	$(call input_stamp,spmm_part,$(PART)/final.def $(KIT_LEFS) $(GDS_MERGE_FILES))
+
+$(PART)/final.gds: $(PART)/gds.stamp
+	flow/common/merge_gds.sh spmm_part $(PART) $(PART)/final.def "$(KIT_LEFS)" "$(KIT_GDS)"
 	mv $(PART)/merged.gds $@
 
 doc/images/spmm_part.png: $(PART)/final.odb flow/part/picture.tcl

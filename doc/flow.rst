@@ -30,7 +30,7 @@ Target                Script                         Result
                                                      ``reports/cts_clock.rpt``
 ``part-route``        ``flow/part/route.tcl``        ``grt.odb``, ``final.odb``,
                                                      ``final.def``, ``final.v``
-``part-gds``          ``Makefile``                   ``final.gds``,
+``part-gds``          ``flow/common/merge_gds.sh``   ``final.gds``,
                                                      ``doc/images/spmm_part.png``
 ``part-abstract``     ``flow/part/abstract.tcl``     ``abstract/spmm_part.lef``, one
                                                      Liberty view a corner and
@@ -253,15 +253,31 @@ and hold at each corner on extracted wires in ``reports/route_timing.rpt``.
 GDS
 ---
 
-``part-gds`` merges ``final.def`` with the kit's cell layouts in KLayout,
-through the flow's ``def2stream.py`` and a technology file generated under
-``build/spmm_part/gds/`` whose LEF paths count from the DEF's folder. The kit
-ships no layout of the memories, so their cells stay empty
-(``GDS_ALLOW_EMPTY``) and sign-off treats them as black boxes. Pins stay on
-the kit's pin datatype (251) with their labels on datatype 2. The layout
-picture ``doc/images/spmm_part.png`` is drawn by OpenROAD from the same DEF
-and reduced to 64 colours without metadata, so that it is the same file
-for the same layout.
+``part-gds`` merges ``final.def`` with the kit's cell layouts in KLayout
+(``flow/common/merge_gds.sh``), through the flow's ``def2stream.py`` and a
+technology file generated under ``build/spmm_part/gds/`` whose LEF paths
+count from the DEF's folder. The kit ships no layout of the memories, so
+their cells stay empty (``GDS_ALLOW_EMPTY``) and sign-off treats them as black
+boxes. Pins stay on the kit's pin datatype (251) with their labels on
+datatype 2.
+
+``def2stream.py`` writes the time of writing into the dates of the library
+and of every structure, and it takes no writer options. The merge script
+therefore sets those dates to zero (``flow/common/gds_dates.py``), as KLayout
+writes them when it is told to write no time stamps, so the same DEF and kit
+give the same GDS byte for byte. The script reads every record up to ENDLIB
+and stops on a stream that it cannot read to its end. It was seen to stop on
+a GDS cut short, on a DEF, on an empty file and on a GDS with bytes after
+ENDLIB.
+
+The GDS has a stamp of its own, ``gds.stamp``, which hashes ``final.def``
+itself, the kit's LEFs and cell layouts, the KLayout technology template and
+the merge scripts. The router can write another DEF from the same inputs, so
+the stamp reads the DEF rather than the route's stamp.
+
+The layout picture ``doc/images/spmm_part.png`` is drawn by OpenROAD from the
+same DEF and reduced to 64 colours without metadata, so that it is the same
+file for the same layout.
 
 Abstract
 --------
@@ -356,8 +372,9 @@ Target                 Script                           Result
                                                         ``final.odb``, ``final.def``,
                                                         ``final.v``,
                                                         ``reports/eco_after.rpt``
-``tile-gds``           ``flow/tile.mk``,                ``final.gds``,
-                       ``flow/tile/gds.py``             ``doc/images/spmm_tile.png``
+``tile-gds``           ``flow/tile/gds.py``,            ``final.gds``,
+                       ``flow/common/merge_gds.sh``     ``gds/spmm_part.gds``,
+                                                        ``doc/images/spmm_tile.png``
 ``tile-ir``            ``flow/tile/ir.tcl``             ``reports/ir_estimate.rpt``
 ``tile-drop``          ``flow/tile/drop.tcl``           ``reports/drop.rpt``
 ``tile-check``         ``checks/floorplan_tile.tcl``    ``place.check``
@@ -721,16 +738,17 @@ still over after two repairs. The readings are in
 GDS
 ---
 
-``tile-gds`` merges ``final.def`` in KLayout as the partition's rule does,
-with a technology file under ``build/spmm_tile/gds/`` whose LEF paths count
-from the DEF's folder. The directory memories stay empty
-(``GDS_ALLOW_EMPTY``). Each placement of the partition takes the partition's
-own GDS, ``build/spmm_part/final.gds``, through a copy in which every cell of
-the kit is emptied and every via is renamed after the partition
-(``spmm_part_VIA_...``). The merge adds each cell of a file to the cell of the
-same name, so without the copy every kit cell that the partition uses would
-carry its shapes twice, and the partition's vias would be drawn into the
-tile's vias of the same name.
+``tile-gds`` merges ``final.def`` in KLayout with the partition's merge
+script, and so with the same zeroed dates, with a technology file under
+``build/spmm_tile/gds/`` whose LEF paths count from the DEF's folder. The
+directory memories stay empty (``GDS_ALLOW_EMPTY``). Each placement of the
+partition takes the partition's own GDS, ``build/spmm_part/final.gds``,
+through a copy in which every cell of the kit is emptied and every via is
+renamed after the partition (``spmm_part_VIA_...``). The merge adds each cell
+of a file to the cell of the same name, so without the copy every kit cell
+that the partition uses would carry its shapes twice, and the partition's vias
+would be drawn into the tile's vias of the same name. The copy is written
+without time stamps.
 
 ``flow/tile/gds.py check`` then fails the rule unless the merged GDS holds the
 partition exactly as many times as ``flow/tile/config.tcl`` has orientations,
@@ -745,6 +763,15 @@ check was seen to fail on three bad inputs:
   were shifted,
 * a copy of the merged GDS with ``u_part_1`` drawn R0,
 * a copy with one placement deleted.
+
+The tile's ``gds.stamp`` hashes the tile's ``final.def``, the partition's
+``final.gds``, the partition's abstract and the kit's LEFs and cell layouts,
+``flow/tile/gds.py``, ``flow/tile/config.tcl`` and the merge scripts. A
+partition GDS written again with the same bytes leaves the tile's GDS as it
+is. The recipe is the make define ``tile_gds``, which takes the folder of the
+result and the routed DEF, so another layout of the tile can be merged by the
+same rule. Note that the GDS check in it reads the tile's own ``final.def``,
+whichever DEF the define is given.
 
 The picture ``doc/images/spmm_tile.png`` is drawn by OpenROAD from
 ``final.def`` at 1,400 pixels, since it drew no cells of the tile at 1,300 and

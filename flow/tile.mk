@@ -218,20 +218,23 @@ check_tile_gds = python3 flow/tile/gds.py check --gds $(1) --def $(TILE)/final.d
 
 TILE_GDS_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(TILE_LEFS)
+TILE_GDS_FILES = $(PART)/final.gds $(TILE_GDS_LEFS) $(GDS_MERGE_FILES) flow/tile/gds.py flow/tile/config.tcl
 
-$(TILE)/final.gds: $(TILE)/final.odb $(PART)/final.gds flow/tile/gds.py flow/tile/config.tcl
-	rm -rf $(TILE)/gds
-	mkdir -p $(TILE)/gds
-	python3 flow/tile/gds.py part --gds $(PART)/final.gds --top spmm_part --kit $(KIT_GDS) --out $(TILE)/gds/spmm_part.gds
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
-		--output $(TILE)/gds/klayout.lyt --lef-files $(TILE_GDS_LEFS) --reference-dir $(TILE)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=spmm_tile -rd in_def=$(TILE)/final.def \
-		-rd in_files="$(KIT_GDS) $(TILE)/gds/spmm_part.gds" -rd seal_file= -rd out_file=$(TILE)/merged.gds \
-		-rd tech_file=$(TILE)/gds/klayout.lyt -rd layer_map= \
-		-r $(FLOW_HOME)/util/def2stream.py > $(TILE)/gds/merge.log 2>&1 || { tail -n 30 $(TILE)/gds/merge.log; exit 1; }
-	grep -iE 'warning|error' $(TILE)/gds/merge.log | sed 's/ (line=.*//' | sort | uniq -c
-	$(call check_tile_gds,$(TILE)/merged.gds,$(TILE_PART_LEF))
-	mv $(TILE)/merged.gds $@
+# $(call tile_gds,FOLDER,DEF): FOLDER/final.gds from a routed DEF of the tile
+define tile_gds
+	rm -rf $(1)/gds
+	mkdir -p $(1)/gds
+	python3 flow/tile/gds.py part --gds $(PART)/final.gds --top spmm_part --kit $(KIT_GDS) --out $(1)/gds/spmm_part.gds
+	flow/common/merge_gds.sh spmm_tile $(1) $(2) "$(TILE_GDS_LEFS)" "$(KIT_GDS) $(1)/gds/spmm_part.gds"
+	$(call check_tile_gds,$(1)/merged.gds,$(TILE_PART_LEF))
+	mv $(1)/merged.gds $(1)/final.gds
+endef
+
+$(TILE)/gds.stamp: $(TILE)/final.odb $(PART)/final.gds FORCE
+	$(call input_stamp,spmm_tile,$(TILE)/final.def $(TILE_GDS_FILES))
+
+$(TILE)/final.gds: $(TILE)/gds.stamp
+	$(call tile_gds,$(TILE),$(TILE)/final.def)
 
 # OpenROAD draws no cells in a picture of the tile below about 1,300 pixels,
 # so the picture is drawn at 1,400 and reduced.

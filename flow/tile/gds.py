@@ -45,7 +45,9 @@ def prepare_part(args):
         elif cell.name.startswith("VIA_"):
             cell.name = f"{args.top}_{cell.name}"
             renamed += 1
-    layout.write(args.out)
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"gds: {args.top} with {cleared} kit cells emptied and {renamed} vias renamed")
 
 
