@@ -200,7 +200,7 @@ acknowledged.
 ==================== ============= ==== ==========================================
 Address              Name          Acc  Contents
 ==================== ============= ==== ==========================================
-0x00000              ID            R    0x0001_0410: version 1 in 31:16, four
+0x00000              ID            R    0x0002_0410: version 2 in 31:16, four
                                         partitions in 15:8, 16 lanes in 7:0
 0x00001              COLORS        RW   ACT in 4:0 (reset 0), DRAIN in 12:8
                                         (reset 31), OUT in 20:16 (reset 1)
@@ -213,11 +213,23 @@ Address              Name          Acc  Contents
 0x00004              ACT_COUNT     R    activations accepted, wraps
 0x00005              DROP_COUNT    R    wavelets of other colors, wraps
 0x00006              VECTOR_COUNT  R    drains finished, wraps
+0x00007              STALL_COUNT   R    cycles in which the tile holds the
+                                        fabric off, wraps
 0x01000 + r          DIR[r]        RW   directory entry of row ``r`` (0 to 4095),
                                         bits 31:0
 0x20000 + 0x4000 p   partition p   RW   partition space, ``p`` = 0 to 3
 + offset                                (offset below)
 ==================== ============= ==== ==========================================
+
+``STALL_COUNT`` counts the rising edges of ``clk`` at which ``fab_in_valid`` is
+high and ``fab_in_ready`` is low, whatever the reason (a full input queue, a
+drain or an access to the directory). After a core reset it is zero, and it
+counts no edge before ``fab_in_ready`` first rises again, so the reset and the
+accumulator clear that follows it are never counted. The fabric's software
+reads it to find the tiles that set the rate of a wafer.
+
+Release 1.2 added ``STALL_COUNT`` and raised the version in ``ID`` from 1 to 2.
+Releases 1.0 and 1.1 read 0x0001_0410 from ``ID`` and 0 from address 0x00007.
 
 A directory write stores ``{DIR_HIGH[6:0], wdata}`` in the entry. A directory
 read returns entry bits 31:0 and loads bits 38:32 into ``DIR_HIGH``.
@@ -285,6 +297,12 @@ drain                                         a read then returns 0 or a later w
 Drain wavelet while activations are in flight Drained sums include every earlier activation.
 Activation after a drain wavelet              Held (``fab_in_ready`` low) until the drain
                                               ends; it belongs to the next vector.
+Read of ``STALL_COUNT`` while the tile holds  The read returns the count at one ``clk``
+the fabric off                                edge between the request being taken and
+                                              ``cfg_ack`` rising. Which edge is free, so
+                                              the count is exact only when no edge in that
+                                              time has ``fab_in_valid`` high and
+                                              ``fab_in_ready`` low.
 ============================================= ==================================================
 
 Resets
@@ -305,7 +323,9 @@ after ``cfg_rst_n`` falls, and in the three cycles after ``rst_n`` falls.
 Core reset alone (``rst_n`` low, ``cfg_rst_n`` high):
 
 * Every activation, update and drain in progress is discarded. Counters and
-  ``COLORS`` return to their reset values.
+  ``COLORS`` return to their reset values. ``STALL_COUNT`` counts no edge
+  until ``fab_in_ready`` rises after the clear, even with ``fab_in_valid``
+  held high throughout.
 * The directory, headers and values keep their contents.
 * After the reset ends, the tile writes zero to every accumulator word, which
   takes 64 cycles. ``STATUS.CLEAR`` is high and ``fab_in_ready`` low until then,
