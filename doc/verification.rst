@@ -7,6 +7,15 @@ The model computes every expected sum and register value. The bench drives the
 tile's ports alone and judges it from the outside. It never looks inside the
 design.
 
+Release 1.2 added ``STALL_COUNT`` and version 2 of ``ID`` as an ECO on the
+released tile (see Functional ECO: STALL_COUNT), so its bench, model, generator
+and cases are patches in ``eco/`` that make applies to a copy in
+``build/spmm_tile_eco/src``. The bench there reads the copy's cases. The
+released files in ``tb/``, ``model/`` and ``tests/cases/`` stay those of
+release 1.1, which expect ``ID`` 0x0001_0410 and read 0x00007 as unmapped.
+This document describes release 1.2's bench, which is the released one with the
+checks of ``STALL_COUNT`` and the new ``ID`` added.
+
 Reference model and cases
 -------------------------
 
@@ -63,23 +72,29 @@ Run              What it checks                                          Review 
                  destination must take one bundle per cycle (at least
                  0.98, measured as acceptance rate times four bundles).
 ``regs``         Register reads and writes of the directory, headers,    R7, R9     (none)
-                 values, accumulators, tile registers and unmapped
-                 space at random cycles during traffic, including a
-                 phase in which one partition's queue is full, each
-                 within 8 or 10 ``cfg_clk`` cycles. An accumulator
-                 write into a burst of updates to its word, and reads
-                 and registers during a drain held by ``fab_out_ready``.
+                 values, accumulators, tile registers and unmapped space
+                 at random cycles during traffic, including a phase in
+                 which one partition's queue is full, each within 8 or
+                 10 ``cfg_clk`` cycles. ``ID`` must read 0x0002_0410,
+                 and ``STALL_COUNT`` is read with the other counters. An
+                 accumulator write into a burst of updates to its word,
+                 and reads and registers during a drain held by
+                 ``fab_out_ready``.
 ``core_reset``   Core reset alone in mid-traffic three times: with a     R10, R11,  (none)
-                 read pending, with a write pending, and with a read     R12
-                 raised in the first ``cfg_clk`` cycle after it. Each
-                 is answered once and only after the clear. Memories
-                 survive, the last accumulator word reads 0, and the
-                 next vector's sums are exact. Then four of the
-                 shortest resets, the pin low across two ``clk``
-                 edges, while products and credits are in flight, with
-                 the first activation offered as the tile opens. The
-                 input must open again and the vector after them must
-                 have exact sums.
+                 read pending, with a write pending, and with a read of  R12
+                 ``STALL_COUNT`` raised in the first ``cfg_clk`` cycle
+                 after it. Each is answered once and only after the
+                 clear. ``fab_in_valid`` is high through each reset and
+                 its clear, and eight directory reads before the third
+                 reset stall the input, so the third read must return 0
+                 although the count was not 0 before. Memories survive,
+                 the last accumulator word reads 0, and the next
+                 vector's sums are exact. Then four of the shortest
+                 resets, the pin low across two ``clk`` edges, while
+                 products and credits are in flight, with the first
+                 activation offered as the tile opens. The input must
+                 open again and the vector after them must have exact
+                 sums.
 ``cfg_reset``    Config reset alone in mid-traffic, cutting five         R10, R12   (none)
                  writes (value words, a header pair, a directory
                  entry) 0 to 4 cycles after the request, then a read in
@@ -87,18 +102,23 @@ Run              What it checks                                          Review 
                  effect whole or not at all, no other word changed, and
                  the sums are exact.
 ``drain``        A drain held 400 cycles and then stalled for long       R11        (none)
-                 stretches, and rows that update one sum in
-                 consecutive cycles and one cycle apart, from one and
-                 from several sources. An activation waits through the
-                 drain and opens the next vector. ``COLORS.OUT`` is
-                 written while the drain is held and about 150 times
-                 more through both drains.
+                 stretches, and rows that update one sum in consecutive
+                 cycles and one cycle apart, from one and from several
+                 sources. An activation waits through the drain and
+                 opens the next vector, and ``STALL_COUNT`` is read
+                 while it waits. ``COLORS.OUT`` is written while the
+                 drain is held and about 150 times more through both
+                 drains.
 ``regmap``       The register map at rest from a script that the model   (spec)     (none)
                  writes: ID, colors, status, counters, unmapped and
-                 read-only addresses, staging, ``DIR_HIGH``,
-                 accumulator halves and INT32 wrap, a row of 256 blocks,
-                 wavelets of other colors, equal activation and drain
-                 colors, and weights rewritten between two vectors.
+                 read-only addresses, staging, ``DIR_HIGH``, accumulator
+                 halves and INT32 wrap, a row of 256 blocks, wavelets of
+                 other colors, equal activation and drain colors, and
+                 weights rewritten between two vectors. An activation
+                 waits through the first drain, and ``STALL_COUNT`` is
+                 then read, written and read again. The unmapped words
+                 beside it (0x00008, and 0x00007 with one of bits 3 to
+                 11 inverted) must read 0.
 ``queue``        Each partition in turn walks a row of 128 blocks while  (spec)     (none)
                  four short rows wait in its queue and 60 short rows of
                  the other partitions follow. All 65 must be accepted
@@ -129,6 +149,15 @@ every run, once the reset of their domain has acted:
 * ``fab_in_ready``, ``fab_out_valid`` and ``cfg_ack`` are never unknown, and
   the data outputs are known whenever they are valid.
 
+The bench keeps its own count of the ``clk`` edges at which ``fab_in_valid`` is
+high and ``fab_in_ready`` is low. The count is cleared while ``rst_n`` is low,
+because the tile's synchronized reset clears any edge counted before it, and it
+starts again at the first edge after the clear with ``fab_in_ready`` high. The
+tile takes ``STALL_COUNT`` at one edge of a read, so a read must equal the
+bench's count when no edge between the request and ``cfg_ack`` stalled, and
+must lie between the counts at those two times otherwise. Every run reads it at
+rest in its closing counter check and fails if it was never compared exactly.
+
 The bench drives every input a fifth of a period after the clock edge and
 judges transfers on the values before the edge, so both simulators agree on
 every cycle.
@@ -136,33 +165,39 @@ every cycle.
 Results
 -------
 
-All eleven runs pass in Verilator, and together they take about 9 s of
-processor time. The four-state simulator and the random and all-ones start
-states were run on the ten earlier runs, before the ``queue`` run and the short
-resets of ``core_reset`` were added, and have not been repeated since.
+All eleven runs pass in Verilator and in the four-state simulator. In the
+sign-off's build they take 4.5 s together, from 0.17 s (``drain``) to 0.72 s
+(``rows8``). The random and all-ones start states were run on the ten earlier
+runs, before the ``queue`` run, the short resets of ``core_reset`` and
+``STALL_COUNT`` were added, and have not been repeated since.
 
-================ ======== ================================= ========
-Run              Cycles   Figure                            Result
-================ ======== ================================= ========
-``workload``     44,650   ``macs_per_cycle`` 64.000,        pass
-                          ``macs_per_cycle_vector`` 42.508
-``rows8``        70,783   ``macs_per_cycle_rows8`` 64.000   pass
-``rows5``        47,566   ``macs_per_cycle_rows5`` 64.000   pass
-``random``       83,594   ``macs_per_cycle_random`` 34.956  pass
-``contention``   47,786   1.000 bundles per cycle with two  pass
-                          and with three sources
-``regs``         47,973   slowest response 6 cycles, 7 for  pass
-                          an accumulator
-``core_reset``   63,594   pending requests answered 105 to  pass
-                          136 cycles after the reset ends,
-                          first activation after a short
-                          reset 91 cycles after it ends
-``cfg_reset``    48,017   every cut write took effect whole pass
-``drain``        25,222   152 writes of ``COLORS.OUT``      pass
-``regmap``       32,137                                     pass
-``queue``        47,676   65 activations in 68 cycles       pass
-                          behind each long row
-================ ======== ================================= ========
+================ ======== ======== ================================= ========
+Run              Cycles   Stalled  Figure                            Result
+================ ======== ======== ================================= ========
+``workload``     44,694   0        ``macs_per_cycle`` 64.000,        pass
+                                   ``macs_per_cycle_vector`` 42.508
+``rows8``        70,827   2,020    ``macs_per_cycle_rows8`` 64.000   pass
+``rows5``        47,599   627      ``macs_per_cycle_rows5`` 64.000   pass
+``random``       83,638   1,971    ``macs_per_cycle_random`` 34.956  pass
+``contention``   47,819   2,624    1.000 bundles per cycle with two  pass
+                                   and with three sources
+``regs``         47,951   877      slowest response 6 cycles, 7 for  pass
+                                   an accumulator
+``core_reset``   63,847   16, 0    pending requests answered 110 and pass
+                                   122 cycles after the reset ends,
+                                   ``STALL_COUNT`` read 0 at 124,
+                                   first activation after a short
+                                   reset 93 cycles after it ends
+``cfg_reset``    48,061   1,203    every cut write took effect whole pass
+``drain``        25,299   10,064   152 writes of ``COLORS.OUT``      pass
+``regmap``       33,304   4,646                                      pass
+``queue``        47,720   1,171    65 activations in 68 cycles       pass
+                                   behind each long row
+================ ======== ======== ================================= ========
+
+The stalled edges are the bench's count at the run's last ``STALL_COUNT`` read,
+which every run matched exactly. For ``core_reset`` they are the count before
+the third reset and the count at the end, since each reset clears it.
 
 Each check was seen to fail once. A sum changed by one in a case file, a
 wrong expected ``ID`` and a missing case file each fail their run. So do the
@@ -182,6 +217,30 @@ returned in the cycle of the reset was counted twice and the clear never saw
 all credits home. The unit test of the ``queue`` case failed when the run of
 empty rows after a long row was made shorter than that row.
 
+The release 1.1 RTL fails ten of the eleven runs. ``ID`` reads 0x0001_0410 in
+``regs`` and ``regmap``, and ``STALL_COUNT`` reads 0 wherever the ports had
+stalled, for example in ``drain``::
+
+   error: STALL_COUNT read 0, the ports stalled on 1664 to 1686 edges during the read
+   error: STALL_COUNT read 0, the ports stalled on 10064 edges
+
+Only ``workload``, in which no edge stalls and no ``ID`` is read, passes. A
+scratch copy whose counter also counted during the clear failed ``core_reset``
+alone, at the read after the third reset::
+
+   error: STALL_COUNT 90 at the first read after a core reset, not 0
+
+Scratch copies with other single faults failed as follows. With the counter's
+reset removed, ``core_reset`` read 70 after the reset. With ``fab_in_valid``
+left out of the enable, every run read several thousand edges too many. With
+the read select returning ``VECTOR_COUNT``, every run failed, and with the tile
+registers decoded from four address bits instead of three, ``regmap`` read
+``ID`` at 0x00008 and the count at 0x0000F. The bench's own conditions failed
+on a scratch bench each: no stalled edge before the third reset, ``fab_in_valid``
+low for two edges of a reset, a drain that stalls fewer edges than it must, no
+exact read in a run, a read at rest whose access stalled, and a script step of
+an unknown kind.
+
 The color check failed on a scratch copy of the drain merge whose output
 register took ``COLORS.OUT`` only between drains: ``drain`` reported that the
 writes during each of its two drains reached none of their sums.
@@ -191,7 +250,8 @@ Mutants
 
 For the committed RTL, the sign-off's mutant check catches 30 of its 30 drawn
 mutants and 18 of the 20 drawn in control logic. Two earlier survivors are now
-caught, and the two that remain cannot be seen at the ports.
+caught, and the two that remain cannot be seen at the ports. One drawn mutant
+lies in the stall counter.
 
 =============================== ================================================ ==============
 Mutant                          What the ports see                               Caught by
@@ -209,6 +269,10 @@ the credit test                 count never falls below two and no queue
                                 running when the links restart, so a credit
                                 returned then is counted twice and the input
                                 never opens again.
+``tile_regs.sv`` line 106,      ``STALL_COUNT`` also counts the edges of the     ``core_reset``
+``!clear_seen`` stuck at 1      reset and the clear while ``fab_in_valid`` is
+                                high, so the read after the third reset
+                                returns 90 instead of 0.
 ``value_store.sv`` line 69,     Nothing. The odd value macro is also read in     none
 ``access_odd`` stuck at 1       cycles in which it was idle before. Every cycle
                                 whose read data is used already enabled the
@@ -265,3 +329,15 @@ Limits
   stalled run and not as a named error.
 * The ``queue`` check shows that a partition holds at least four activations
   behind a busy row. A deeper queue would also pass.
+* ``STALL_COUNT`` never wraps in a run, since that takes 2^32 stalled edges.
+* A read of ``STALL_COUNT`` during stalls is only held between the counts at
+  its request and its ``cfg_ack``. The bench's window starts when ``cfg_req``
+  rises, a few edges before the tile takes the request.
+* No ``STALL_COUNT`` read is pending across a core reset, and the edges that
+  the tile counts between the pin falling and its synchronized reset are never
+  seen, because the reset clears them.
+* Where ``fab_in_ready`` rises in the first cycle after the clear, a counter
+  that starts at the end of the clear reads the same as one that starts when
+  ``fab_in_ready`` rises, so the bench does not tell the two apart there.
+* ``workload`` and ``core_reset`` end with no stalled edge, so their closing
+  reads check only that nothing was counted.
