@@ -212,8 +212,8 @@ $(TILE)/final.odb: $(TILE)/eco.stamp | $(TILE)/routed.odb
 # placements of the partition and its count of every via with the DEF.
 TILE_ORIENTATIONS = $(shell sed -n 's/^set orientations {\(.*\)}/\1/p' flow/tile/config.tcl)
 
-# $(call check_tile_gds,GDS,PARTITION_LEF), also run on the hand-off's copy
-check_tile_gds = python3 flow/tile/gds.py check --gds $(1) --def $(TILE)/final.def --top spmm_tile --part spmm_part \
+# $(call check_tile_gds,GDS,PARTITION_LEF,DEF), also run on the hand-off's copy
+check_tile_gds = python3 flow/tile/gds.py check --gds $(1) --def $(3) --top spmm_tile --part spmm_part \
 	--lef $(2) --tech-lef $(KIT)/lef/asap7_tech_1x_201209.lef --orientations $(TILE_ORIENTATIONS)
 
 TILE_GDS_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -226,7 +226,7 @@ define tile_gds
 	mkdir -p $(1)/gds
 	python3 flow/tile/gds.py part --gds $(PART)/final.gds --top spmm_part --kit $(KIT_GDS) --out $(1)/gds/spmm_part.gds
 	flow/common/merge_gds.sh spmm_tile $(1) $(2) "$(TILE_GDS_LEFS)" "$(KIT_GDS) $(1)/gds/spmm_part.gds"
-	$(call check_tile_gds,$(1)/merged.gds,$(TILE_PART_LEF))
+	$(call check_tile_gds,$(1)/merged.gds,$(TILE_PART_LEF),$(2))
 	mv $(1)/merged.gds $(1)/final.gds
 endef
 
