@@ -7,26 +7,32 @@ SIGNOFF_OUT := $(BUILD)/signoff
 test:
 	python3 -m unittest discover -s tests -v
 
-# what every landing runs: function, placement of the partition through global
-# placement with its checks and equivalence, and the early sign-off of both
-# levels. The tile is synthesized against the partition's stand-in views here,
-# because its abstract needs the routed partition.
+# what every landing runs: function of the released tile and of the ECO's
+# patched copy, placement of the partition through global placement with its
+# checks and equivalence, and the early sign-off of both levels. The tile is
+# synthesized against the partition's stand-in views here, because its
+# abstract needs the routed partition.
 ci: test
 	signoff run signoff/spmm_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
+	$(MAKE) eco-copy
+	signoff run signoff/spmm_tile_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_eco_function
 	$(MAKE) part-gpl part-equivalence
 	signoff run signoff/spmm_part.toml -j $(SIGNOFF_JOBS) --early $(PART)/gpl.def --out $(SIGNOFF_OUT)/ci_early_part
 	$(MAKE) tile-synth TILE_PART_VIEWS=standin TILE_STANDIN_TIMING=standin
 	signoff run signoff/spmm_tile.toml -j $(SIGNOFF_JOBS) --early $(TILE)/synth/spmm_tile.v --out $(SIGNOFF_OUT)/ci_early_tile
 
-# every level from a clean checkout to GDS, the sign-off of each, and the
-# project's own checks. Every step runs even after one has failed, so that one
+# every level from a clean checkout to GDS, the released tile and then its
+# ECO, the sign-off of the partition and of the ECO'd tile, and the project's
+# own checks on them. Every step runs even after one has failed, so that one
 # run lists every miss, and the target fails if any step did.
 SIGNOFF_STEPS := \
 	"$(MAKE) part-gds part-abstract" \
 	"signoff run signoff/spmm_part.toml -j $(SIGNOFF_JOBS)" \
 	"$(MAKE) tile-gds" \
-	"signoff run signoff/spmm_tile.toml -j $(SIGNOFF_JOBS)" \
-	"$(MAKE) tile-drop" \
+	"$(MAKE) released-check" \
+	"$(MAKE) eco-gds" \
+	"signoff run signoff/spmm_tile_eco.toml -j $(SIGNOFF_JOBS)" \
+	"$(MAKE) eco-drop" \
 	"$(MAKE) check-scan LEVEL=spmm_part" \
 	"$(MAKE) check-scan LEVEL=spmm_tile" \
 	"$(MAKE) check-vt LEVEL=spmm_part" \
@@ -34,8 +40,8 @@ SIGNOFF_STEPS := \
 	"$(MAKE) check-xreset" \
 	"$(MAKE) flat-timing" \
 	"$(MAKE) budget-table" \
-	"$(MAKE) part-check tile-check $(TILE)/final.check" \
-	"python3 -m unittest tests.test_latency" \
+	"$(MAKE) part-check tile-check $(ECO)/final.check" \
+	"env LATENCY_RTL=$(ECO_SRC)/rtl python3 -m unittest tests.test_latency" \
 	"$(MAKE) handoff"
 
 signoff:
@@ -59,21 +65,22 @@ HANDOFF_CORNERS := SS TT FF
 # keep their own count, which their stamps hold.
 handoff handoff-part handoff-tile: private THREADS := 4
 
-# $(call handoff_parasitics,LEVEL,DEF): each corner's parasitics from the
-# level's sign-off run, which must have read the routed DEF of this layout
+# $(call handoff_parasitics,LEVEL,SIGNOFF,DEF): each corner's parasitics from
+# the sign-off run of that name, which must have read the routed DEF of this
+# layout
 define handoff_parasitics
 	for corner in $(HANDOFF_CORNERS); do \
-		test -f $(SIGNOFF_OUT)/$(1)/parasitics/$$corner.spef || \
-			{ echo "handoff: no $$corner parasitics of $(1) in $(SIGNOFF_OUT)/$(1): run its sign-off first"; exit 1; }; \
-		cp $(SIGNOFF_OUT)/$(1)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; \
+		test -f $(SIGNOFF_OUT)/$(2)/parasitics/$$corner.spef || \
+			{ echo "handoff: no $$corner parasitics of $(2) in $(SIGNOFF_OUT)/$(2): run its sign-off first"; exit 1; }; \
+		cp $(SIGNOFF_OUT)/$(2)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; \
 	done
-	python3 scripts/handoff.py source --report $(SIGNOFF_OUT)/$(1)/report.json --file $(2)
+	python3 scripts/handoff.py source --report $(SIGNOFF_OUT)/$(2)/report.json --file $(3)
 endef
 
-# $(call handoff_sdc,LEVEL,SCRIPT): the constraints of each mode as the final database reads them
+# $(call handoff_sdc,LEVEL,SCRIPT,SETTINGS): the constraints of each mode as the final database reads them
 define handoff_sdc
 	for mode in func shift; do \
-		SIGNOFF_MODE=$$mode HANDOFF_SDC=$(CURDIR)/$(HANDOFF)/$(1)/$(1).$$mode.sdc \
+		$(3) SIGNOFF_MODE=$$mode HANDOFF_SDC=$(CURDIR)/$(HANDOFF)/$(1)/$(1).$$mode.sdc \
 			$(call run_layout,$(2),$(HANDOFF_LOGS)/$(1)/sdc_$$mode.log); \
 	done
 endef
@@ -94,22 +101,25 @@ handoff-part: $(PART)/abstract/spmm_part.lef $(PART)/final.gds
 		$(PART)/abstract/spmm_part_budgets.tcl $(HANDOFF)/spmm_part/
 	cp $(PART)/final.gds $(HANDOFF)/spmm_part/spmm_part.gds
 	cp $(PART)/final.v $(HANDOFF)/spmm_part/spmm_part.v
-	$(call handoff_parasitics,spmm_part,$(PART)/final.def)
+	$(call handoff_parasitics,spmm_part,spmm_part,$(PART)/final.def)
 	$(call handoff_sdc,spmm_part,flow/part/handoff_sdc.tcl)
 	$(call handoff_pin_order,spmm_part,--lef $(PART)/abstract/spmm_part.lef --macro spmm_part)
 	ls -l $(HANDOFF)/spmm_part
 
-# The GDS check runs again on the copy that is shipped, against the
-# partition's abstract.
-handoff-tile: $(TILE)/final.gds $(PART)/abstract/spmm_part.lef
+# The tile's views are those of the ECO'd tile of release 1.2. The GDS check
+# runs again on the copy that is shipped, against the partition's abstract.
+HANDOFF_TILE := $(ECO)
+HANDOFF_TILE_SIGNOFF := spmm_tile_eco
+
+handoff-tile: $(HANDOFF_TILE)/final.gds $(PART)/abstract/spmm_part.lef
 	rm -rf $(HANDOFF)/spmm_tile $(HANDOFF)/MANIFEST $(HANDOFF_LOGS)/spmm_tile
 	mkdir -p $(HANDOFF)/spmm_tile $(HANDOFF_LOGS)/spmm_tile
-	cp $(TILE)/final.gds $(HANDOFF)/spmm_tile/spmm_tile.gds
-	$(call check_tile_gds,$(HANDOFF)/spmm_tile/spmm_tile.gds,$(PART)/abstract/spmm_part.lef)
-	cp $(TILE)/final.v $(HANDOFF)/spmm_tile/spmm_tile.v
-	$(call handoff_parasitics,spmm_tile,$(TILE)/final.def)
-	$(call handoff_sdc,spmm_tile,flow/tile/handoff_sdc.tcl)
-	$(call handoff_pin_order,spmm_tile,--def $(TILE)/final.def)
+	cp $(HANDOFF_TILE)/final.gds $(HANDOFF)/spmm_tile/spmm_tile.gds
+	$(call check_tile_gds,$(HANDOFF)/spmm_tile/spmm_tile.gds,$(PART)/abstract/spmm_part.lef,$(HANDOFF_TILE)/final.def)
+	cp $(HANDOFF_TILE)/final.v $(HANDOFF)/spmm_tile/spmm_tile.v
+	$(call handoff_parasitics,spmm_tile,$(HANDOFF_TILE_SIGNOFF),$(HANDOFF_TILE)/final.def)
+	$(call handoff_sdc,spmm_tile,flow/tile/handoff_sdc.tcl,TILE_DIR=$(CURDIR)/$(HANDOFF_TILE))
+	$(call handoff_pin_order,spmm_tile,--def $(HANDOFF_TILE)/final.def)
 	ls -l $(HANDOFF)/spmm_tile
 
 handoff: handoff-part handoff-tile

@@ -2,7 +2,9 @@ include tools/checks.mk
 
 CHECK_DIR := $(BUILD)/checks
 CHECK_THREADS := 4
-CHECK_TILE := $(BUILD)/spmm_tile
+# the tile's checks judge the ECO'd tile of release 1.2 and its sign-off run
+CHECK_TILE := $(BUILD)/spmm_tile_eco
+CHECK_TILE_SIGNOFF := spmm_tile_eco
 LEVEL ?= spmm_part
 MACRO_MODELS := $(sort $(wildcard sim/macros/*.v))
 
@@ -42,12 +44,14 @@ check-vt:
 XRESET_DIR := $(CHECK_DIR)/xreset
 KIT_SEQUENTIAL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 XRESET_NETLIST = $(or $(NETLIST),$(PART_NETLIST))
+# the RTL of release 1.2, the patched copy
+XRESET_RTL_FILES = $(ECO_RTL_FILES)
 
-check-xreset:
+check-xreset: $(ECO)/src.done
 	@rm -rf $(XRESET_DIR)
-	@python3 scripts/xreset.py files --out $(XRESET_DIR)/rtl --rtl $(RTL_FILES) --macro-models $(MACRO_MODELS) \
+	@python3 scripts/xreset.py files --out $(XRESET_DIR)/rtl --rtl $(XRESET_RTL_FILES) --macro-models $(MACRO_MODELS) \
 		--clock-gate-model $(KIT_SEQUENTIAL) --bench scripts/xreset_tb.sv
-	@python3 scripts/xreset.py files --out $(XRESET_DIR)/netlist --rtl $(RTL_FILES) --macro-models $(MACRO_MODELS) \
+	@python3 scripts/xreset.py files --out $(XRESET_DIR)/netlist --rtl $(XRESET_RTL_FILES) --macro-models $(MACRO_MODELS) \
 		--clock-gate-model $(KIT_SEQUENTIAL) --part-netlist $(XRESET_NETLIST) --bench scripts/xreset_tb.sv
 	@rtl=0; $(call run_check_simulation,$(XRESET_DIR)/rtl/files.f,xreset_tb,$(XRESET_DIR)/rtl/run.log) || rtl=$$?; \
 		gates=0; $(call run_check_simulation,$(XRESET_DIR)/netlist/files.f,xreset_tb,$(XRESET_DIR)/netlist/run.log) || gates=$$?; \
@@ -61,10 +65,10 @@ SIGNOFF_DIR := $(BUILD)/signoff
 
 # each level's netlist and parasitics from its sign-off run, or the flow's netlist without parasitics
 level_spef = $(wildcard $(SIGNOFF_DIR)/$(1)/parasitics/$(2).spef)
-FLAT_TILE_NETLIST = $(if $(call level_spef,spmm_tile,SS),$(SIGNOFF_DIR)/spmm_tile/layout/final.v,$(TILE_NETLIST))
+FLAT_TILE_NETLIST = $(if $(call level_spef,$(CHECK_TILE_SIGNOFF),SS),$(SIGNOFF_DIR)/$(CHECK_TILE_SIGNOFF)/layout/final.v,$(TILE_NETLIST))
 FLAT_PART_NETLIST = $(if $(call level_spef,spmm_part,SS),$(SIGNOFF_DIR)/spmm_part/layout/final.v,$(PART_NETLIST))
-TILE_SPEF_SS ?= $(call level_spef,spmm_tile,SS)
-TILE_SPEF_FF ?= $(call level_spef,spmm_tile,FF)
+TILE_SPEF_SS ?= $(call level_spef,$(CHECK_TILE_SIGNOFF),SS)
+TILE_SPEF_FF ?= $(call level_spef,$(CHECK_TILE_SIGNOFF),FF)
 PART_SPEF_SS ?= $(call level_spef,spmm_part,SS)
 PART_SPEF_FF ?= $(call level_spef,spmm_part,FF)
 

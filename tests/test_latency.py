@@ -11,10 +11,14 @@ PAIRS = 16
 BANKS = 8
 
 
+# LATENCY_RTL names another RTL folder, such as the ECO's patched copy
 def design_files():
-    rtl = sorted(p for p in (ROOT / "rtl").glob("*.sv") if p.name != "spmm_pkg.sv")
+    folder = ROOT / os.environ.get("LATENCY_RTL", "rtl")
+    if not (folder / "spmm_pkg.sv").is_file():
+        raise FileNotFoundError(f"no RTL in {folder}")
+    rtl = sorted(p for p in folder.glob("*.sv") if p.name != "spmm_pkg.sv")
     models = sorted((ROOT / "sim" / "macros").glob("*.v"))
-    return [ROOT / "rtl" / "spmm_pkg.sv", *rtl, *models]
+    return [folder / "spmm_pkg.sv", *rtl, *models]
 
 
 def run_bench(bench):
