@@ -26,7 +26,16 @@ Target              Holds                                       Runs on
 ``tile-drop``       static drop at most 1.5% of the supply on   the routed tile, with the power of its
                     VDD and VSS, the partitions' current over   sign-off run (``flow/tile.mk``)
                     their supply pins
+``eco-drop``        the same on the ECO'd tile                  the ECO'd tile and its sign-off run
+                                                                (``flow/tile_eco.mk``)
+``released-check``  the released tile's DEF byte for byte that  ``build/spmm_tile/final.def`` against
+                    of run tile-15, the ECO's start             ``eco/released_tile.sha256``
 =================== =========================================== ==========================================
+
+From release 1.2 the tile's checks judge the ECO'd tile
+(``build/spmm_tile_eco``) and its sign-off run, ``check-xreset`` and the
+latency test read the patched copy's RTL, and ``make tile-drop`` and the
+released tile's own checks stay for release 1.1's layout.
 
 ``tile-drop`` stands in for the sign-off's drop check at the partitions' pins,
 where that check injects each partition's current at the midpoints of its
@@ -311,6 +320,9 @@ Check            Input                                        Verdict
 ``budget-table`` a port table with a row cut after its group  exit status 2, ``unparsed line``
                  (``tests/test_budget_table.py``)
 ``budget-table`` the link table removed (same test)           exit status 1, the file is missing
+``released-``    the released DEF with one space added to its  exit status 1, ``final.def: FAILED``
+``check``        first line
+``test_latency`` ``LATENCY_RTL`` naming a folder without RTL  ``FAILED (errors=1)``, no RTL in the folder
 ================ ============================================ =================================================
 
 The tile's estimated parasitics were written from its placed DEF only to test
