@@ -499,3 +499,69 @@ the strips' read data leave at their south end, which rests on the memory's
 pin order. The kit's view of the memory puts ``rd_out`` on the lowest
 67.6 um of its pin edge and the address, enables and clock on its top 26 um,
 so the claim holds in either placement.
+
+STALL_COUNT as an ECO
+---------------------
+
+The plan of release 1.2's change, ``STALL_COUNT`` added to the released tile
+as an ECO, was reviewed before any script, with only the requirements, the
+plan and the released design. Its cases and what covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 34 12 7
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - E1
+     - high
+     - The ECO's configuration has a name of its own, so the pending row
+       ``spmm_tile:ir`` does not cover its drop check, and a whole sign-off
+       of the ECO'd tile would fail on it.
+     - The ECO'd tile has its own pending rows (``spmm_tile_eco:ir``, a
+       ``tool:`` row with this layout's figures), and ``make eco-drop``
+       stands in for the check at the partitions' pins.
+     - sign-off run eco-01, whole
+     - open on its ``tool:`` row alone
+   * - E2
+     - high
+     - The generated ``regmap`` script reads the old ``ID`` and 0x00007 as
+       unmapped, and the bench's ``ID`` check compares against the package
+       constant that the RTL patch edits, so both would follow a wrong
+       ``ID``.
+     - The patched generator writes ``regmap`` again with the new ``ID`` and
+       ``STALL_COUNT``, and the patched bench holds the specification's
+       0x0002_0410 itself.
+     - ``regmap`` and ``regs`` on the patched copy; the patched bench on the
+       release RTL
+     - pass; the release RTL's ``ID`` fails both runs
+   * - E3
+     - high
+     - With ``fab_in_valid`` held through a core reset and the 64-cycle
+       clear, a counter of every such edge reads about 65 at the first
+       access after the reset.
+     - The counter starts when ``fab_in_ready`` first rises after the clear.
+     - ``core_reset`` with ``fab_in_valid`` held and a read at the first
+       access, and ``drain`` with its count checked
+     - pass; a counter that counts the clear fails ``core_reset`` (90)
+   * - E4
+     - medium
+     - Coverage and mutants of the counter, its enable and its read select
+       are only judged if they run on the patched copy.
+     - CI runs the ECO configuration's ``lock``, ``design``, ``bench``,
+       ``coverage`` and ``mutants`` on the patched copy.
+     - ``make ci``; sign-off run eco-01
+     - pass (100% lines, 30 of 30 and 18 of 20 mutants)
+   * - E5
+     - medium
+     - ``cells_moved`` and ``nets_rerouted`` cannot be bounded by the
+       synthesized difference alone: the clock leaves that new flops join,
+       resized cells and the router's moves of neighbours add to them.
+     - The ECO note derives each goal with a written allowance for these,
+       and the sign-off judges the goals.
+     - sign-off run eco-01, ``goals`` and ``frozen``
+     - pass

@@ -35,3 +35,4 @@ part-13,a2eba18,spmm_part,sign-off,45.5,0.0,8.7,0,0,8732,-
 tile-15,caff969,spmm_tile,sign-off,40.9,0.0,5.4,2132,0,4670,32781
 signoff-06,557bb81 clean clone,spmm_tile,sign-off,40.9,0.0,5.4,2132,0,4670,32781
 signoff-07,c523965 clean clone,spmm_tile,sign-off,40.9,0.0,5.4,2132,0,4670,32781
+eco-01,98ecdc0,spmm_tile_eco,sign-off,33.6,0.0,5.4,-,0,4698,33016

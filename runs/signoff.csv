@@ -44,3 +44,26 @@ spmm_tile,setup_slack_ns,0.04094
 spmm_tile,synth_cells,19425
 spmm_tile,timed_endpoints,23990
 spmm_tile,wire_length_um,885989
+spmm_tile_eco,bench_bundles_per_cycle_three_sources,1
+spmm_tile_eco,bench_bundles_per_cycle_two_sources,1
+spmm_tile_eco,bench_cycles,44694
+spmm_tile_eco,bench_macs_per_cycle,64
+spmm_tile_eco,bench_macs_per_cycle_random,34.956
+spmm_tile_eco,bench_macs_per_cycle_rows5,64
+spmm_tile_eco,bench_macs_per_cycle_rows8,64
+spmm_tile_eco,bench_macs_per_cycle_vector,42.508
+spmm_tile_eco,bench_middle_end_ns,34846.2
+spmm_tile_eco,bench_middle_start_ns,31123
+spmm_tile_eco,cell_area_um2,4697.59
+spmm_tile_eco,core_area_um2,106380
+spmm_tile_eco,die_area_um2,107794
+spmm_tile_eco,excepted_endpoints,352
+spmm_tile_eco,exceptions,7
+spmm_tile_eco,hold_slack_ns,0.005427
+spmm_tile_eco,max_delays_ns,0.909
+spmm_tile_eco,period_ns,0.909
+spmm_tile_eco,power_mw,467.962
+spmm_tile_eco,setup_slack_ns,0.033603
+spmm_tile_eco,synth_cells,19597
+spmm_tile_eco,timed_endpoints,24126
+spmm_tile_eco,wire_length_um,889435
