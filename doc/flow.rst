@@ -818,3 +818,27 @@ Sign-off
 ``synth/spmm_tile.v``, ``final.def`` and ``final.gds``, after ``make
 tile-gds``. The tile is not signed off. Its open checks are listed in
 ``signoff/pending``.
+
+Functional ECO
+--------------
+
+From release 1.2 the tile is the released tile of run tile-15 with
+``STALL_COUNT`` added as an ECO on its routed database (*Functional ECO:
+STALL_COUNT*). ``flow/tile_eco.mk`` holds the stages, which write into
+``build/spmm_tile_eco``:
+
+====================== ================================= ==========================================
+Target                 Script                            Result
+====================== ================================= ==========================================
+``eco-copy``           the patches in ``eco/``           ``src/``, the patched copy, whose cases its
+                                                         own generator must write again
+``eco-synth``          ``tools/tile_synth.tcl``          ``synth/spmm_tile.v``
+``eco-final``          ``scripts/eco_patch.py``,         ``patch.tcl``, ``final.odb``, ``final.def``,
+                       ``flow/tile/functional_eco.tcl``  ``final.v``, ``reports/functional_eco.rpt``
+``eco-gds``            ``flow/common/merge_gds.sh``      ``final.gds``, ``doc/images/spmm_tile_eco.png``
+``eco-drop``           ``flow/tile/drop.tcl``            ``reports/drop.rpt``
+``released-check``     ``eco/released_tile.sha256``      the start's DEF against run tile-15's
+====================== ================================= ==========================================
+
+``signoff run signoff/spmm_tile_eco.toml -j 8`` judges the ECO'd tile, with
+the released tile's routed DEF as its frozen start.
