@@ -228,7 +228,10 @@ Hand-off views
 ``make handoff`` builds the views of both levels from the committed files,
 the final databases and each level's sign-off run into ``build/handoff/``, a
 folder for each level. The logs of its tool runs go to
-``build/handoff-logs/``, outside the views.
+``build/handoff-logs/``, outside the views. From release 1.2 the tile's views
+are those of the ECO'd tile (``build/spmm_tile_eco`` and its sign-off run
+``spmm_tile_eco``), under the design's own name ``spmm_tile``. Its pins and pin
+order are those of release 1.1.
 
 ===================================== ===============================================
 File                                  Contents
