@@ -337,40 +337,49 @@ under ``build/checks-budgets/faults/flat_timing_ports/``.
 Latest results
 --------------
 
-The checks ran in ``make signoff`` from a clean checkout of ``557bb81`` (run
-signoff-06), on the routed partition of run part-13 and the routed tile of
-run tile-15, both rebuilt there with the same DEF as the runs of record, flat
-timing, the budget table and the drop on the sign-off outputs of that run.
-The netlists are named with the first twelve digits of their SHA-256.
+The checks ran in ``make signoff`` from a clean checkout of ``7577618`` (run
+signoff-08), on the routed partition of run part-13 and the ECO'd tile of run
+eco-01, both rebuilt there with the same DEF as the runs of record, after the
+released tile's DEF had matched run tile-15's. Flat timing, the budget table
+and the drop ran on the sign-off outputs of that run. The netlists are named
+with the first twelve digits of their SHA-256.
 
-================ ============================================== ==========================================
-Check            Netlist                                        Result
-================ ============================================== ==========================================
-``check-scan``   ``build/spmm_part/final.v`` (``cf7934b86d64``) pass, 4 chains of 959, 960, 959 and 960
-                                                                flops
-``check-scan``   ``build/spmm_tile/final.v`` (``4e0d1c46d3c6``) pass, 5 chains of 5,109, 5,114, 5,109,
-                 with the partition's ``final.v``               5,114 and 93 flops
-``check-xreset`` RTL, and RTL with ``build/spmm_part/final.v``  pass, 3,371 samples in each run
-``check-vt``     ``build/spmm_part/final.v``                    pass, SLVT 2,378 of 21,493 cells (11.1%)
-``check-vt``     ``build/spmm_tile/final.v`` with the           pass, SLVT 1,812 of the top's 32,775 cells
-                 partition's ``final.v``                        (5.5%) and 11,324 of the tile's 118,747
-                                                                (9.5%)
-``tile-check``   the placed and the routed                      pass, all twelve checks, the crossbar's
-                 ``build/spmm_tile/final.def``                  13,045 and 12,970 cells in the north strip
-``flat-timing``  the sign-off netlists of both levels           pass, setup +40.2 ps at SS and hold +5.4 ps
-                 (``10caec613730``, ``affdf76fd793``) and their at FF in ``func``, +647.6 ps and +5.4 ps in
-                 parasitics                                     ``shift``, no driver without parasitics
-``budget-table`` the flat timing's tables of ``func`` and the   pass, every group and scan link inside its
-                 partition's budgets                            share on both sides; least 19.7 ps (top,
-                                                                drain), 47.7 ps (partition, ``prod_ready``),
-                                                                21.9 ps (scan link ``u_part_1`` to
-                                                                ``u_part_2``)
-``tile-drop``    ``build/spmm_tile/final.odb`` with the power   pass, fed at the bump sites: 8.6 mV
-                 of its sign-off run                            (1.22%) on VDD at ``clktap_strip_middle``,
-                                                                10.4 mV (1.49%) on VSS at
-                                                                ``reg_link[0].rdata[12]``
-``test_latency`` the RTL's pipeline                             pass, 7 cycles for all 16 pairs
-================ ============================================== ==========================================
+================ ================================================== ==========================================
+Check            Netlist                                            Result
+================ ================================================== ==========================================
+``check-scan``   ``build/spmm_part/final.v`` (``cf7934b86d64``)     pass, 4 chains of 959, 960, 959 and 960
+                                                                    flops
+``check-scan``   ``build/spmm_tile_eco/final.v`` (``d8ea52db0da1``) pass, 5 chains of 5,143, 5,114, 5,109,
+                 with the partition's ``final.v``                   5,114 and 93 flops
+``check-xreset`` the ECO's RTL copy, and with                       pass, 3,371 samples in each run
+                 ``build/spmm_part/final.v``
+``check-vt``     ``build/spmm_part/final.v``                        pass, SLVT 2,378 of 21,493 cells (11.1%)
+``check-vt``     ``build/spmm_tile_eco/final.v`` with the           pass, SLVT 1,841 of the top's 33,016 cells
+                 partition's ``final.v``                            (5.6%) and 11,353 of the tile's 118,988
+                                                                    (9.5%)
+``tile-check``   the placed and the routed                          pass, every check on both, the crossbar's
+                 ``build/spmm_tile/final.def``, and                 12,970 cells in the north strip of the
+                 ``build/spmm_tile_eco/final.check``                ECO'd tile
+``flat-timing``  the sign-off netlists of both levels               pass, setup +33.5 ps at SS and hold +5.4 ps
+                 (``23f1aafb3f80``, ``affdf76fd793``) and their     at FF in ``func``, +647.4 ps and +5.4 ps in
+                 parasitics                                         ``shift``, no driver without parasitics
+``budget-table`` the flat timing's tables of ``func`` and the       pass, every group and scan link inside its
+                 partition's budgets                                share on both sides; least 19.7 ps (top,
+                                                                    drain), 47.7 ps (partition, ``prod_ready``),
+                                                                    21.9 ps (scan link ``u_part_1`` to
+                                                                    ``u_part_2``)
+``eco-drop``     ``build/spmm_tile_eco/final.odb`` with the power   pass, fed at the bump sites: 8.6 mV
+                 of its sign-off run                                (1.22%) on VDD at ``clktap_strip_middle``,
+                                                                    10.4 mV (1.49%) on VSS at
+                                                                    ``reg_link[0].rdata[12]``
+``test_latency`` the ECO's RTL copy                                 pass, 7 cycles for all 16 pairs
+================ ================================================== ==========================================
+
+Run signoff-06, from a clean checkout of ``557bb81``, ran the same checks on
+the released tile of run tile-15 (``4e0d1c46d3c6``): 5 chains of 5,109,
+5,114, 5,109, 5,114 and 93 flops, SLVT 5.5% of the top's 32,775 cells, flat
+timing +40.2 ps and +5.4 ps, and the drop of ``make tile-drop``, 1.22% and
+1.49%.
 
 Flat timing leaves the tile's own ports to the tile's sign-off, which judges
 them with their budgets. On the tile of run tile-13, step g, the drop check

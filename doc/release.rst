@@ -1,6 +1,104 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 adds the register ``STALL_COUNT`` at 0x00007 and version 2 of
+``ID`` (the interface specification, section Register map) to the tile of
+release 1.1, as a functional ECO on its routed database (*Functional ECO:
+STALL_COUNT*). The partition is that of run part-13, byte for byte. The
+ECO'd tile is that of run eco-01, as commit ``92af531`` and every later
+commit of the release build it: ``make signoff`` first rebuilds the released
+tile, whose DEF it checks against run tile-15's, then the ECO. Power, drop and every slack through a memory rest on
+the memories' typical-only views and are estimates.
+
+The change (commits ``bdf806b`` to ``92af531``):
+
+* The specification gains ``STALL_COUNT`` and the new ``ID``, and says which
+  edge a read during stalls samples and that a core reset and its clear are
+  never counted.
+* Patches in ``eco/`` change the RTL (``tile_regs``: the counter, a register
+  of the stalled edge, its read select and ``ID``), the model, the case
+  generator, the cases and the bench. The released sources stay as they are,
+  and make applies the patches to a copy.
+* The ECO stage (``flow/tile/functional_eco.tcl``) brings in the fan-in cones
+  of the 32 changed and 34 new registers from the copy's synthesis, sweeps
+  the released cone that they replace, places only the new cells, stitches
+  the new scan flops into chain 0 and runs the repair stage's rounds, whose
+  procedures now stand in files of their own.
+* Every GDS is the same bytes from the same inputs, and is rebuilt, with what
+  depends on it, only when its inputs' content changes (``5a28c84``).
+
+ECO figures against their targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ================== =========
+Figure              Goal               eco-01
+=================== ================== =========
+``cells_added``     362 to 612         366
+``cells_removed``   at most 175        125
+``cells_moved``     at most 34         0
+``nets_rerouted``   at most 1,400      921
+=================== ================== =========
+
+The frozen check keeps ports, pin shapes, pin order, outline and placement
+from the released tile, with the 125 swept cells under ``except``.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+* ``spmm_part`` is signed off: ``SIGNOFF PASS``, whole, both modes.
+* The ECO'd tile is **not** signed off, as release 1.1's tile was not. Its
+  sign-off ends ``SIGNOFF OPEN spmm_tile_eco`` with 29 checks passed and only
+  the drop check open, on its ``tool:`` row. Every other check that release
+  1.1's tile passed passes on the ECO'd tile, and so do equivalence against
+  the patched copy's synthesis, frozen and the goals.
+
+Figures
+~~~~~~~
+
+========================================= ================= ====================== ================
+Figure                                    Limit             Measured               Run
+========================================= ================= ====================== ================
+setup at SS, partition                    0 ps              +45.5 ps               part-13
+hold at FF, partition                     0 ps              +8.7 ps                part-13
+setup at SS, tile (``func``)              0 ps              +33.6 ps               eco-01
+hold at FF, tile                          0 ps              +5.4 ps                eco-01
+flat timing across both levels            0 ps              +33.5 ps, +5.4 ps      eco-01
+partition port budgets, both sides        0 ps              every group and link   eco-01
+                                                            inside its share,
+                                                            21.9 ps (scan link)
+slew at SS, tile                          320 ps            0 over, worst 318.7 ps eco-01
+clock slew at TT; port skew, tile         60 ps; 45.45 ps   43.9 ps; 22.7 ps       eco-01
+static drop, partition                    1.0%              0.67%                  part-13
+static drop, top's own cells              1.5%              1.22%, 1.49%           eco-01
+                                                            (``make eco-drop``)
+static drop, the sign-off's check, tile   1.5%              **4.65%** (``tool:``)  eco-01
+DRC, LVS, routing, tile                   clean             clean                  eco-01
+power, tile, sustained workload at TT     none              468.0 mW               eco-01
+sustained rate                            64 MACs/cycle     64.0                   bench
+latency, all 16 pairs                     equal, at most 9  7 cycles               eco-01
+========================================= ================= ====================== ================
+
+What is open
+~~~~~~~~~~~~
+
+The drop check's ``tool:`` row (``spmm_tile_eco:ir``) and the global route's
+2,132 gcell edges over the router's reserve, as in release 1.1.
+
+Runs
+~~~~
+
+``make signoff`` from a clean checkout of ``7577618`` (run signoff-08) failed
+no step: it rebuilt the partition with run part-13's DEF and the released
+tile with run tile-15's, byte for byte, then the ECO with run eco-01's DEF,
+ended ``SIGNOFF PASS spmm_part`` and ``SIGNOFF OPEN spmm_tile_eco`` (30
+passed, open: ir), and passed every project check on the ECO'd tile and the
+21 hand-off views. Under the release bars (run release-1.2) the partition
+passes and the ECO'd tile fails on the drop check alone, whose pending row is
+a ``tool:`` row. CI passed on a clean clone of ``7577618``.
+
 Release 1.1
 -----------
 
