@@ -10,7 +10,6 @@ PART := $(BUILD)/spmm_part
 
 include tools/tools.mk
 -include flow/tile.mk
--include flow/tile_eco.mk
 -include scripts/checks.mk
 include ci.mk
 

@@ -16,10 +16,11 @@ REG_DIR_HIGH = 0x00003
 REG_ACT_COUNT = 0x00004
 REG_DROP_COUNT = 0x00005
 REG_VECTOR_COUNT = 0x00006
+REG_STALL_COUNT = 0x00007
 DIR_BASE = 0x01000
 PART_BASE = 0x20000
 PART_SPAN = 0x4000
-ID_VALUE = 0x0001_0410
+ID_VALUE = 0x0002_0410
 
 # partition space
 PREG_STATUS = 0x0000
@@ -116,6 +117,7 @@ class Tile:
         self.act_count = 0
         self.drop_count = 0
         self.vector_count = 0
+        self.stall_count = 0
         for part in self.parts:
             part.sums = [0] * LOCAL_SUMS
 
@@ -165,6 +167,8 @@ class Tile:
 
     def wavelet(self, color, data):
         # returns the drained sums for a drain wavelet
+        # a wavelet may wait, and the model has no cycles to count the stalls in
+        self.stall_count = None
         if color == self.act:
             self.activation(data >> 8 & 0xFFF, data & 0xFF)
         elif color == self.drain_color:
@@ -216,6 +220,10 @@ class Tile:
             return self.drop_count
         if address == REG_VECTOR_COUNT:
             return self.vector_count
+        if address == REG_STALL_COUNT:
+            if self.stall_count is None:
+                raise UnknownContents("STALL_COUNT depends on the timing of the wavelets")
+            return self.stall_count
         # STATUS reads 0 at rest, which is the only time the model is asked
         return 0
 

@@ -44,8 +44,9 @@ package spmm_pkg;
   localparam logic [17:0] REG_ACT_COUNT = 18'h00004;
   localparam logic [17:0] REG_DROP_COUNT = 18'h00005;
   localparam logic [17:0] REG_VECTOR_COUNT = 18'h00006;
+  localparam logic [17:0] REG_STALL_COUNT = 18'h00007;
   localparam logic [17:0] DIR_BASE = 18'h01000;
-  localparam logic [31:0] ID_VALUE = 32'h0001_0410;
+  localparam logic [31:0] ID_VALUE = 32'h0002_0410;
 
   // register map, partition space offsets
   localparam logic [13:0] PREG_STATUS = 14'h0000;

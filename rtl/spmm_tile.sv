@@ -337,7 +337,9 @@ module spmm_tile
     .quiet           (quiet),
     .act_accepted    (act_accepted),
     .wavelet_dropped (wavelet_dropped),
-    .drain_done      (drain_done)
+    .drain_done      (drain_done),
+    .fab_in_valid    (fab_in_valid),
+    .fab_in_ready    (fab_in_ready)
   );
 
   // register links

@@ -26,12 +26,17 @@ module tile_regs
   input  logic        quiet,
   input  logic        act_accepted,
   input  logic        wavelet_dropped,
-  input  logic        drain_done
+  input  logic        drain_done,
+  input  logic        fab_in_valid,
+  input  logic        fab_in_ready
 );
 
   logic [31:0] act_count;
   logic [31:0] drop_count;
   logic [31:0] vector_count;
+  logic [31:0] stall_count;
+  logic        stall_seen;
+  logic        clear_seen;
   logic [31:0] read_value;
   logic        write;
 
@@ -47,7 +52,7 @@ module tile_regs
       REG_ACT_COUNT[2:0]: read_value = act_count;
       REG_DROP_COUNT[2:0]: read_value = drop_count;
       REG_VECTOR_COUNT[2:0]: read_value = vector_count;
-      default: read_value = '0;
+      REG_STALL_COUNT[2:0]: read_value = stall_count;
     endcase
   end
 
@@ -62,6 +67,9 @@ module tile_regs
       act_count <= '0;
       drop_count <= '0;
       vector_count <= '0;
+      stall_count <= '0;
+      stall_seen <= 1'b0;
+      clear_seen <= 1'b1;
     end else begin
       access_ack <= access_req;
       if (access_req) begin
@@ -89,6 +97,15 @@ module tile_regs
       end
       if (drain_done) begin
         vector_count <= vector_count + 1'b1;
+      end
+
+      // Stalled cycles are registered once before they count, and none is
+      // counted in reset or while the clear holds fab_in_ready low: the clear
+      // reaches the ready register one cycle after it reaches clear_seen.
+      clear_seen <= clearing;
+      stall_seen <= fab_in_valid & !fab_in_ready & !clear_seen;
+      if (stall_seen) begin
+        stall_count <= stall_count + 1'b1;
       end
     end
   end

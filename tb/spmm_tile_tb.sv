@@ -22,6 +22,8 @@ module spmm_tile_tb;
   localparam real MACS_TOLERANCE = 0.1;
   localparam real BUNDLES_TARGET = 0.98;
   localparam logic [31:0] COLORS_DEFAULT = 32'h0001_1F00;
+  localparam logic [31:0] ID_RELEASE = 32'h0002_0410;
+  localparam logic [17:0] STALL_COUNT_ADDRESS = 18'h00007;
   localparam int RECOLOR_MARGIN = 256;
 
   // stream entry kinds
@@ -110,6 +112,9 @@ module spmm_tile_tb;
   logic [31:0] held_data;
   logic [4:0] held_color;
   int sum_errors;
+  logic [31:0] stall_edges;
+  bit stall_armed;
+  int valid_low_edges;
 
   // config domain, kept by the monitor
   int cfg_low_edges;
@@ -164,6 +169,10 @@ module spmm_tile_tb;
   int acts_at_req;
   int acts_at_ack;
   int hot_at_ack;
+  logic [31:0] stalls_at_req;
+  logic [31:0] stalls_at_ack;
+  int stall_exact_reads;
+  int stall_window_reads;
 
   // fab_out_ready driver
   int ready_mode;
@@ -356,6 +365,20 @@ module spmm_tile_tb;
       drain_open <= 0;
       drains_started <= drains_done;
     end
+
+    // fab_in_valid through a reset and its clear
+    if ((!rst_n || core_low_edges > 0 || cycle - release_cycle <= CLEAR_CYCLES) && !fab_in_valid)
+      valid_low_edges <= valid_low_edges + 1;
+
+    // stall edges, from fab_in_ready first high after the clear
+    // the count is cleared at the pin, because the synchronized reset that follows clears the edges counted before it
+    if (!rst_n) begin
+      stall_edges <= 0;
+      stall_armed <= 0;
+    end else begin
+      if (stall_armed && fab_in_valid && !fab_in_ready) stall_edges <= stall_edges + 1;
+      if (fab_in_ready && core_low_edges == 0 && cycle - release_cycle > CLEAR_CYCLES) stall_armed <= 1;
+    end
   end
 
   // config domain monitor, on the values before each cfg_clk edge
@@ -458,6 +481,7 @@ module spmm_tile_tb;
     cfg_req = 1;
     cfg_reading = !we;
     acts_at_req = acts_accepted;
+    stalls_at_req = stall_edges;
     if (we && address == REG_COLORS && data[20:16] != colors_out) begin
       recolor_before = colors_out;
       recolor_after = data[20:16];
@@ -477,6 +501,7 @@ module spmm_tile_tb;
     cfg_ack_time = $realtime;
     acts_at_ack = acts_accepted;
     hot_at_ack = hot_accepted;
+    stalls_at_ack = stall_edges;
     if (bound > 0 && waited > bound)
       error($sformatf("cfg_ack for %h after %0d cfg_clk cycles, bound %0d", address, waited, bound));
     if (bound > 0 && is_acc(address) && waited > acc_wait_max) acc_wait_max = waited;
@@ -509,6 +534,23 @@ module spmm_tile_tb;
     cfg_read(address, seen);
     if ((seen & mask) !== (expected & mask))
       error($sformatf("register %h: expected %h (mask %h), read %h", address, expected, mask, seen));
+  endtask
+
+  // the read takes the count at one free edge of its access, so it is exact only when no edge of the access stalled
+  task automatic stall_expect(input bit at_rest);
+    logic [31:0] seen;
+    cfg_read(STALL_COUNT_ADDRESS, seen);
+    if (stalls_at_req == stalls_at_ack) begin
+      stall_exact_reads++;
+      if (seen !== stalls_at_ack)
+        error($sformatf("STALL_COUNT read %0d, the ports stalled on %0d edges", seen, stalls_at_ack));
+    end else begin
+      stall_window_reads++;
+      if (at_rest) error($sformatf("STALL_COUNT read at rest while %0d edges stalled", stalls_at_ack - stalls_at_req));
+      if ($isunknown(seen) || seen - stalls_at_req > stalls_at_ack - stalls_at_req)
+        error($sformatf("STALL_COUNT read %0d, the ports stalled on %0d to %0d edges during the read", seen,
+                        stalls_at_req, stalls_at_ack));
+    end
   endtask
 
   // case files
@@ -625,8 +667,12 @@ module spmm_tile_tb;
       step = script_mem[1 + script_pos];
       script_pos++;
       address = step[113:96];
-      if (step[119:116] != 0) cfg_write(address, step[95:64]);
-      else cfg_expect(address, step[63:32], step[31:0]);
+      case (int'(step[119:116]))
+        0: cfg_expect(address, step[63:32], step[31:0]);
+        1: cfg_write(address, step[95:64]);
+        2: stall_expect(1);
+        default: stop($sformatf("script step %0d has kind %0d", script_pos - 1, step[119:116]));
+      endcase
     end
   endtask
 
@@ -677,7 +723,8 @@ module spmm_tile_tb;
         default: stop($sformatf("stream entry %0d has kind %0d", i, entry[23:20]));
       endcase
     end
-    fab_in_valid = 0;
+    // a stopped stream leaves fab_in_valid high for the activation that replaces it
+    if (!stop_stream) fab_in_valid = 0;
     playing = 0;
   endtask
 
@@ -745,6 +792,7 @@ module spmm_tile_tb;
     cfg_expect(REG_ACT_COUNT, acts, 32'hFFFF_FFFF);
     cfg_expect(REG_DROP_COUNT, drops, 32'hFFFF_FFFF);
     cfg_expect(REG_VECTOR_COUNT, vectors, 32'hFFFF_FFFF);
+    stall_expect(1);
     cfg_expect(REG_STATUS, 0, 32'h7);
   endtask
 
@@ -838,6 +886,7 @@ module spmm_tile_tb;
         if (drains_done != 0) error("a drain ended while fab_out_ready was held low");
         cfg_expect(REG_STATUS, 32'h2, 32'h3);
         for (int part = 0; part < PARTS; part++) cfg_expect(part_address(part, 0), 32'h4, 32'h7);
+        stall_expect(0);
         recolor();
         ticks(random_below(RNG_RUN, 8));
         ready_hold = 0;
@@ -857,6 +906,7 @@ module spmm_tile_tb;
     wait_drains();
     $display("%0d writes of COLORS.OUT during the drains", recolors);
     if (recolors < 20) error($sformatf("only %0d writes of COLORS.OUT during the drains", recolors));
+    if (stall_edges < 400) error($sformatf("the drains held the input off on only %0d edges", stall_edges));
     cfg_expect(REG_COLORS, colors_word(colors_act, colors_drain, colors_out), 32'hFFFF_FFFF);
     check_counters(acts_accepted, 0, 2);
   endtask
@@ -1022,7 +1072,7 @@ module spmm_tile_tb;
         for (int q = 0; q < 4; q++) cfg_write(load_address(i + q), load_data(i + q));
       end
       9: begin
-        cfg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+        cfg_expect(REG_ID, ID_RELEASE, 32'hFFFF_FFFF);
         cfg_expect(REG_COLORS, COLORS_DEFAULT, 32'hFFFF_FFFF);
         cfg_read(REG_STATUS, value);
         if (value[1:0] != 0) error($sformatf("STATUS %h during traffic", value));
@@ -1032,6 +1082,7 @@ module spmm_tile_tb;
           error($sformatf("ACT_COUNT %0d, accepted between %0d and %0d", value, acts_at_req, acts_at_ack));
         cfg_expect(REG_DROP_COUNT, 0, 32'hFFFF_FFFF);
         cfg_expect(REG_VECTOR_COUNT, 0, 32'hFFFF_FFFF);
+        stall_expect(0);
       end
       10: begin
         word = random_word(RNG_CFG);
@@ -1165,6 +1216,7 @@ module spmm_tile_tb;
 
   task automatic run_core_reset();
     logic [31:0] value;
+    logic [31:0] stalls_before;
     int last;
     read_case("workload", "workload");
     load_image();
@@ -1189,8 +1241,19 @@ module spmm_tile_tb;
     reset_with_request(1, acc_address(last), 32'h5EED_0001, 5 + random_below(RNG_RUN, 4), value);
     cfg_expect(acc_address(last), 32'h5EED_0001, 32'hFFFF_FFFF);
 
-    // a request in the first cfg_clk cycle after the reset, and the next vector from cleared sums
+    // directory reads in traffic stall the input, so the next reset has a count to clear
+    wait_acts(300);
+    repeat (8) begin
+      int i;
+      i = used_load(0, 0, 1);
+      cfg_expect(load_address(i), load_data(i), 32'hFFFF_FFFF);
+    end
+    stall_expect(0);
+
+    // STALL_COUNT read in the first cfg_clk cycle after a reset held against fab_in_valid, then the next vector
     wait_acts(500);
+    stalls_before = stall_edges;
+    valid_low_edges = 0;
     core_reset_assert();
     hold_first_activation();
     ticks(20);
@@ -1202,14 +1265,21 @@ module spmm_tile_tb;
       end
       begin
         cfg_late_scramble = 1;
-        cfg_access(0, acc_address(last), 0, value, 0);
+        cfg_access(0, STALL_COUNT_ADDRESS, 0, value, 0);
         cfg_late_scramble = 0;
       end
     join
-    $display("read raised in the first cfg_clk cycle after a core reset answered %0.1f cycles after its release",
-             cycles_since_release(cfg_ack_time));
-    if (value !== 0) error($sformatf("last accumulator word after the clear: %h, not 0", value));
+    $display("STALL_COUNT %0d before a core reset, %0d at the first read after it, %0.1f cycles after its release",
+             stalls_before, value, cycles_since_release(cfg_ack_time));
     if (cycles_since_release(cfg_ack_time) < CLEAR_CYCLES) error("register access answered before the clear ended");
+    if (stalls_before == 0) error("no edge stalled before the core reset, so its clearing of STALL_COUNT is not seen");
+    if (valid_low_edges != 0)
+      error($sformatf("fab_in_valid low on %0d edges of the reset and the clear", valid_low_edges));
+    if (stalls_at_ack != 0)
+      error($sformatf("%0d edges stalled during the first read after a core reset", stalls_at_ack));
+    else if (value !== 0)
+      error($sformatf("STALL_COUNT %0d at the first read after a core reset, not 0", value));
+    cfg_expect(acc_address(last), 0, 32'hFFFF_FFFF);
     while (playing) tick();
     wait_drains();
     cfg_expect(REG_COLORS, COLORS_DEFAULT, 32'hFFFF_FFFF);
@@ -1390,6 +1460,9 @@ module spmm_tile_tb;
     held_data = 0;
     held_color = 0;
     sum_errors = 0;
+    stall_edges = 0;
+    stall_armed = 0;
+    valid_low_edges = 0;
     cfg_low_edges = 0;
     cfg_checked = 0;
     req_seen = 0;
@@ -1425,6 +1498,10 @@ module spmm_tile_tb;
     acts_at_req = 0;
     acts_at_ack = 0;
     hot_at_ack = 0;
+    stalls_at_req = 0;
+    stalls_at_ack = 0;
+    stall_exact_reads = 0;
+    stall_window_reads = 0;
     ready_mode = READY_ALWAYS;
     ready_hold = 0;
     stall_left = 0;
@@ -1461,6 +1538,9 @@ module spmm_tile_tb;
 
     ticks(8);
     if (drains_done == 0) error("no drain was checked");
+    $display("%0d stall edges at the ports, STALL_COUNT read %0d times exactly and %0d times within its access",
+             stall_edges, stall_exact_reads, stall_window_reads);
+    if (stall_exact_reads == 0) error("STALL_COUNT was never read exactly");
     $display("FIGURE cycles %0d", cycle);
     $display("%0d drains checked, %0d sum mismatches, %0d errors", drains_done, sum_errors, errors);
     if (errors == 0) $display("BENCH PASS");
