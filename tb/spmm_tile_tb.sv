@@ -1210,6 +1210,46 @@ module spmm_tile_tb;
                       cycles_since_release(cfg_ack_time)));
   endtask
 
+  // a directory write pending across a core reset stores the DIR_HIGH written
+  // before it, read back through DIR_HIGH, which the directory read loads; the
+  // reset pin falls thirds/3 cfg_clk cycles after the edge at which cfg_req
+  // rose and stays low for 6 to 24 clk cycles
+  task automatic dir_write_across_reset(input int row, input int thirds);
+    logic [17:0] address;
+    logic [31:0] data;
+    logic [31:0] unused;
+    logic [31:0] seen;
+    address = DIR_BASE + 18'(row);
+    data = random_word(RNG_RUN);
+    cfg_write(REG_DIR_HIGH, 32'h1);
+    cfg_late_scramble = 1;
+    fork
+      cfg_access(1, address, data, unused, 0);
+      begin
+        @(posedge cfg_req);
+        #(CFG_PERIOD_NS * thirds / 3.0 - CFG_DRIVE_NS);
+        rst_n = 0;
+        ticks(6 + random_below(RNG_RUN, 19));
+        rst_n = 1;
+        set_colors(COLORS_DEFAULT);
+        recolor_open = 0;
+      end
+    join
+    cfg_late_scramble = 0;
+    // the write is performed after the clear or completed by the acknowledge
+    // that was crossing, which is free this close to the reset
+    ticks(2);
+    while (cycles_since_release($realtime) < CLEAR_CYCLES + 40) tick();
+    cfg_read(address, seen);
+    if (seen !== data)
+      error($sformatf("DIR[%0d] written across a core reset %0d/3 cfg_clk cycles after the request: read %h, wrote %h",
+                      row, thirds, seen, data));
+    cfg_read(REG_DIR_HIGH, seen);
+    if (seen !== 32'h1)
+      error($sformatf("DIR[%0d] written across a core reset %0d/3 cfg_clk cycles after the request holds %h in bits 38:32, not DIR_HIGH's 1",
+                      row, thirds, seen));
+  endtask
+
   task automatic wait_acts(input int acts);
     while (acts_accepted < acts) tick();
   endtask
@@ -1301,6 +1341,10 @@ module spmm_tile_tb;
     wait_drains();
     cfg_expect(REG_COLORS, COLORS_DEFAULT, 32'hFFFF_FFFF);
     check_counters(acts_accepted, 0, 1);
+
+    // directory writes pending across a core reset one to three cfg_clk cycles
+    // after their request, in steps of a third of a cycle, each to a row of its own
+    for (int thirds = 3; thirds <= 9; thirds++) dir_write_across_reset(4000 + thirds, thirds);
   endtask
 
   // config reset alone
