@@ -13,6 +13,7 @@ module cfg_bridge_core
   output logic                   core_ack,
   output logic                   core_busy,
   output logic [31:0]            core_rdata,
+  output logic                   replay,
 
   // access fields shared by every target
   output logic                   access_we,
@@ -124,6 +125,16 @@ module cfg_bridge_core
         end
       end
     endcase
+  end
+
+  // a request still held when a core reset ends was taken before or during the
+  // reset, and its access keeps the settings from before it until it falls
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay <= request_sync;
+    end else if (!request_sync) begin
+      replay <= 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -94,6 +94,8 @@ module spmm_tile
   logic                             dir_ack;
   logic [DIR_WIDTH-1:0]             dir_rdata;
   logic                             dir_high_load;
+  logic                             replay;
+  logic [6:0]                       dir_write_high;
 
   // partition links
   logic [PARTS-1:0]                 sent_valid;
@@ -207,7 +209,7 @@ module spmm_tile
     .access_req   (dir_req),
     .access_we    (access_we),
     .access_row   (access_addr[ROW_W-1:0]),
-    .access_wdata ({dir_high, access_wdata}),
+    .access_wdata ({dir_write_high, access_wdata}),
     .access_ack   (dir_ack),
     .access_rdata (dir_rdata),
     .empty        (directory_empty)
@@ -300,6 +302,7 @@ module spmm_tile
     .core_ack     (core_ack),
     .core_busy    (core_busy),
     .core_rdata   (core_rdata),
+    .replay       (replay),
     .access_we    (access_we),
     .access_addr  (access_addr),
     .access_wdata (access_wdata),
@@ -332,6 +335,8 @@ module spmm_tile
     .dir_high        (dir_high),
     .dir_high_load   (dir_high_load),
     .dir_high_value  (dir_rdata[DIR_WIDTH-1:32]),
+    .replay          (replay),
+    .dir_write_high  (dir_write_high),
     .clearing        (clearing_seen),
     .draining        (draining),
     .quiet           (quiet),

@@ -19,6 +19,8 @@ module tile_regs
   output logic [6:0]  dir_high,
   input  logic        dir_high_load,
   input  logic [6:0]  dir_high_value,
+  input  logic        replay,
+  output logic [6:0]  dir_write_high,
 
   // status and events
   input  logic        clearing,
@@ -39,6 +41,7 @@ module tile_regs
   logic        clear_seen;
   logic [31:0] read_value;
   logic        write;
+  logic [6:0]  kept_high;
 
   assign write = access_req & access_we;
 
@@ -109,5 +112,15 @@ module tile_regs
       end
     end
   end
+
+  // a core reset clears DIR_HIGH, so a directory write that the register port
+  // replays after the reset takes the copy from before it
+  always_ff @(posedge clk) begin
+    if (rst_n & !replay) begin
+      kept_high <= dir_high;
+    end
+  end
+
+  assign dir_write_high = replay ? kept_high : dir_high;
 
 endmodule
