@@ -1,7 +1,8 @@
 # mode and periods
-# Sign-off names the mode in SIGNOFF_MODE, the flow in SDC_MODE. The build mode
-# is func with scan_en left free, so that placement and hold repair also see the
-# paths that only shift uses.
+# Sign-off names the mode in SIGNOFF_MODE, the flow in SDC_MODE. scan_en is held
+# at 0 in func and left free in shift, so that shift times it to every
+# scan-enable pin. The build mode is func with scan_en left free, so that
+# placement and hold repair also see the paths that only shift uses.
 set mode func
 foreach name {SIGNOFF_MODE SDC_MODE} {
   if {[info exists ::env($name)]} {
@@ -19,7 +20,7 @@ switch $mode {
   shift {
     set clk_period 10000
     set cfg_clk_period 10000
-    set scan_en_value 1
+    set scan_en_value free
   }
   build {
     set clk_period 909

@@ -11,7 +11,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # scan enable
 if {$scan_en_value ne "free"} {
-  # scan_en is a mode pin, held at 0 in func and at 1 in shift
+  # scan_en is a mode pin in func, held at 0 there
   set_case_analysis $scan_en_value [get_ports scan_en]
 }
 
@@ -87,7 +87,12 @@ lappend top_outputs {*}[get_ports {reg_ack reg_rdata[*]}]
 # scan chains
 set scan_inputs [get_ports {scan_in[*]}]
 lappend top_outputs {*}[get_ports {scan_out[*]}]
-if {$scan_en_value eq "free"} {
+# Shift times scan_en to every scan-enable pin, the clock gates' test enables
+# included, with the scan inputs' share. The build mode bounds it with the
+# other inputs.
+if {$mode eq "shift"} {
+  lappend scan_inputs {*}[get_ports scan_en]
+} elseif {$scan_en_value eq "free"} {
   lappend top_inputs {*}[get_ports scan_en]
 }
 

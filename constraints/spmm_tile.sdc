@@ -16,7 +16,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # scan enable
 if {$scan_en_value ne "free"} {
-  # scan_en is a mode pin, held at 0 in func and at 1 in shift
+  # scan_en is a mode pin in func, held at 0 there
   set_case_analysis $scan_en_value [get_ports scan_en]
 }
 
@@ -43,8 +43,9 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set config [at_mean_arrival cfg_clk]
 
-# In shift every port has the test budget. In func the scan ports take the
-# budget of the other ports on their clock.
+# In shift every port has the test budget, scan_en included, so the turn from
+# shift to capture and back is timed to every scan-enable pin at 10 ns. In func
+# the scan ports take the budget of the other ports on their clock.
 if {$mode eq "shift"} {
   set core_budget 2500
   set config_budget 2500
@@ -83,7 +84,8 @@ set_output_delay {*}$config -min 0 $config_outputs
 # scan ports in the build mode
 # The build mode runs shift paths at the func period only so that placement and
 # hold repair see them. Setup from scan_en and scan_in is judged in the shift
-# mode at 10 ns, so the flow drops it here and keeps their hold. The scan
+# mode at 10 ns with the test budget, so the flow drops it here and keeps their
+# hold. The scan
 # outputs keep their setup: func times each chain's last register to its
 # scan_out at the output budget of its domain (-8.1 ps at scan_out[1] in run
 # tile-12, where the flow had dropped it).
