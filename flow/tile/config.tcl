@@ -20,6 +20,8 @@ set scan_clocks {clk clk clk clk cfg_clk}
 # first stages of the sync_2ff synchronizers, on which no chain may end
 set synchronizer_first_stage {*.first_stage*}
 
-# timing repair from the clock tree on, in ps, as in the partition
-set setup_margin 5
+# Timing repair from the clock tree on works to 20 ps of setup, as in the
+# partition and in the last repair rounds, because the sign-off's extraction
+# reads the worst path about 13 ps worse than the flow's.
+set setup_margin 20
 set hold_margin 6

@@ -8,9 +8,7 @@ set eco_mode $::env(TILE_ECO)
 if {$eco_mode ni {none timing all}} {
   error "eco: TILE_ECO is $eco_mode, expected none, timing or all"
 }
-# Setup is repaired up to 20 ps, because the sign-off's extraction reads
-# the worst path about 13 ps worse than the flow's.
-set eco_setup_margin 20
+set eco_setup_margin $setup_margin
 # The rounds judge slew at the cells' own limit. A tighter one repaired so
 # many pins that the route stalled where the vertical channel meets the
 # north strip; the last check below reads slew as the sign-off does.
