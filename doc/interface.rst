@@ -169,10 +169,8 @@ The register port is a four-phase handshake on ``cfg_clk``. The master sets
 ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and raises ``cfg_req``. The tile
 takes the request, performs it in the core clock and raises ``cfg_ack``, with
 ``cfg_rdata`` valid for a read. The master then lowers ``cfg_req`` and the tile
-lowers ``cfg_ack``. The master may change ``cfg_we``, ``cfg_addr`` and
-``cfg_wdata`` from the cycle after the tile took the request: the tile
-captures them in the config domain when it takes a request and holds them in
-registers that no reset clears until the core domain has finished with them.
+lowers ``cfg_ack``. The master holds ``cfg_we``, ``cfg_addr`` and
+``cfg_wdata`` until ``cfg_ack`` rises.
 
 The tile takes a new request only while ``cfg_ack`` is low and the core domain
 is idle (not in reset, not clearing accumulators, and with no access pending).
@@ -181,21 +179,22 @@ A request waits with ``cfg_req`` high until then.
 Response time, from ``cfg_req`` rising to ``cfg_ack`` rising, with the core
 domain idle at the request:
 
-================================== =====================================
-Target                             Bound
-================================== =====================================
-tile registers, staging registers  8 cfg_clk cycles
-directory, headers, values         8 cfg_clk cycles
-accumulators, outside a drain      10 cfg_clk cycles, under any traffic
-accumulators, during a drain       after that partition's drain ends
-================================== =====================================
+============================================== =====================================
+Target                                         Bound
+============================================== =====================================
+tile registers, staging registers              8 cfg_clk cycles
+``PART_STATUS``, unmapped addresses            8 cfg_clk cycles
+directory, headers, values                     8 cfg_clk cycles
+accumulators, outside their partition's drain  10 cfg_clk cycles, under any traffic
+accumulators, during their partition's drain   after that drain ends
+============================================== =====================================
 
 Register map
 ~~~~~~~~~~~~
 
 Addresses are 18-bit word addresses. Every access transfers 32 bits. A read of
-an unmapped address returns 0, and a write to one is ignored. Both are
-acknowledged.
+an unmapped address returns 0. A write to an unmapped address or to a
+read-only register is ignored. Every such access is acknowledged.
 
 ==================== ============= ==== ==========================================
 Address              Name          Acc  Contents
@@ -206,10 +205,12 @@ Address              Name          Acc  Contents
                                         (reset 31), OUT in 20:16 (reset 1)
 0x00002              STATUS        R    bit 0 CLEAR (accumulator clear after
                                         reset), bit 1 DRAIN, bit 2 BUSY (any
-                                        activation or update in flight)
-0x00003              DIR_HIGH      RW   bits 6:0: entry bits 38:32 for
-                                        directory writes, loaded by directory
-                                        reads
+                                        activation or update in flight, and
+                                        the partitions reading their sums in
+                                        a drain)
+0x00003              DIR_HIGH      RW   bits 6:0 (reset 0): entry bits 38:32
+                                        for directory writes, loaded by
+                                        directory reads
 0x00004              ACT_COUNT     R    activations accepted, wraps
 0x00005              DROP_COUNT    R    wavelets of other colors, wraps
 0x00006              VECTOR_COUNT  R    drains finished, wraps
@@ -220,6 +221,8 @@ Address              Name          Acc  Contents
 0x20000 + 0x4000 p   partition p   RW   partition space, ``p`` = 0 to 3
 + offset                                (offset below)
 ==================== ============= ==== ==========================================
+
+The four counters are 32 bits wide and wrap from 0xFFFF_FFFF to 0.
 
 ``STALL_COUNT`` counts the rising edges of ``clk`` at which ``fab_in_valid`` is
 high and ``fab_in_ready`` is low, whatever the reason (a full input queue, a
@@ -258,8 +261,9 @@ for ``VAL[4m]``, ``STAGE[1]`` for ``VAL[4m+1]``, ``STAGE[2]`` for
 ``2m+1``, ``VAL[4m+3]``) writes the whole word, made of the staging registers
 and the written data. To write a word, software writes its parts in ascending
 address order. Reads return the memory's contents and never the staging
-registers. Writes to ``STAGE`` load the staging registers directly. The staging
-registers are shared by headers and values and are not cleared by reset.
+registers. Writes to ``STAGE`` load the staging registers directly, and a read
+of ``STAGE`` returns 0. The staging registers are shared by headers and values
+and are not cleared by reset.
 
 A header word is ``{8'h0, HDR[2m+1], 8'h0, HDR[2m]}``; a write of ``HDR[2m+1]``
 takes ``HDR[2m]``'s 24 bits from ``STAGE[0]`` bits 23:0.
@@ -282,6 +286,10 @@ traffic                                       access and a re-read of the held r
 Register access to headers or values during   The owner's front end stops for two cycles in
 traffic                                       the same way. A write takes effect for every
                                               activation accepted after ``cfg_ack`` rises.
+Write of ``COLORS`` during traffic            ``ACT`` and ``DRAIN`` take effect for every
+                                              wavelet accepted after ``cfg_ack`` rises. For
+                                              a wavelet in flight at the write the order is
+                                              free. For ``OUT`` see Fabric output.
 Register access to an accumulator during      The access takes one empty slot of that
 traffic                                       partition's crossbar port, granted round-robin
                                               with the four sources, and passes through the
@@ -292,17 +300,20 @@ traffic                                       partition's crossbar port, granted
                                               current vector come before the access is free.
 Two updates to one sum in consecutive cycles  Both are applied (forwarding). The same holds
 or one cycle apart                            for a register write and an update.
-Register access to an accumulator during a    Waits until that partition's drain has ended;
-drain                                         a read then returns 0 or a later write's value.
+Register access to an accumulator during a    From the start of that partition's drain
+drain                                         (``PART_STATUS.DRAIN``) until it ends, the
+                                              access waits, and a read then returns 0 or a
+                                              later write's value. An access served between
+                                              the drain wavelet's acceptance and that start
+                                              belongs to the vector that the drain ends.
 Drain wavelet while activations are in flight Drained sums include every earlier activation.
 Activation after a drain wavelet              Held (``fab_in_ready`` low) until the drain
                                               ends; it belongs to the next vector.
-Read of ``STALL_COUNT`` while the tile holds  The read returns the count at one ``clk``
-the fabric off                                edge between the request being taken and
-                                              ``cfg_ack`` rising. Which edge is free, so
-                                              the count is exact only when no edge in that
-                                              time has ``fab_in_valid`` high and
-                                              ``fab_in_ready`` low.
+Read of ``ACT_COUNT``, ``DROP_COUNT``,        The read returns the count at one ``clk``
+``VECTOR_COUNT`` or ``STALL_COUNT`` in        edge between the request being taken and
+traffic                                       ``cfg_ack`` rising. Which edge is free, so
+                                              the count is exact only when it does not
+                                              change in that time.
 ============================================= ==================================================
 
 Resets
@@ -322,23 +333,27 @@ after ``cfg_rst_n`` falls, and in the three cycles after ``rst_n`` falls.
 
 Core reset alone (``rst_n`` low, ``cfg_rst_n`` high):
 
-* Every activation, update and drain in progress is discarded. Counters and
-  ``COLORS`` return to their reset values. ``STALL_COUNT`` counts no edge
-  until ``fab_in_ready`` rises after the clear, even with ``fab_in_valid``
-  held high throughout.
+* Every activation, update and drain in progress is discarded. Counters,
+  ``COLORS`` and ``DIR_HIGH`` return to their reset values. A directory write
+  whose request the tile took before or during the reset stores the
+  ``DIR_HIGH`` that stood before the reset, so it is performed with the data
+  of the request. ``STALL_COUNT`` counts no edge until ``fab_in_ready`` rises
+  after the clear, even with ``fab_in_valid`` held high throughout.
 * The directory, headers and values keep their contents.
 * After the reset ends, the tile writes zero to every accumulator word, which
   takes 64 cycles. ``STATUS.CLEAR`` is high and ``fab_in_ready`` low until then,
   and the register port takes no new request until it has finished.
+  ``fab_in_ready`` first rises on the 94th or 95th rising edge of ``clk``
+  after ``rst_n`` rises (94 in simulation).
 * A register request that was taken before or during the reset and not yet
   acknowledged is acknowledged exactly once. If the core domain had not
   finished the access when the reset arrived, the access is performed once the
   clear has finished, and a read returns the value after the reset. If the core
   domain had finished it, the acknowledge that was already crossing completes
-  the request, and a read returns the value from before the reset. Which of the
-  two applies is free for a reset in the last three cfg_clk cycles before
-  ``cfg_ack`` rises. A write is never performed with other data or at another
-  address.
+  the request, and a read returns the value from before the reset. At the rated
+  clocks, which of the two applies is free for a reset in the last three
+  cfg_clk cycles before ``cfg_ack`` rises. A write is never performed with
+  other data or at another address.
 * The first activation and the first register access after the clear are
   served normally.
 
@@ -350,11 +365,13 @@ Config reset alone (``cfg_rst_n`` low, ``rst_n`` high):
   address and data, so a write either takes effect whole or not at all and
   never reaches another address. It is not acknowledged.
 * The core domain keeps running: activations, updates and drains continue.
-* A request made in the first cfg_clk cycle after the reset ends is taken as
-  soon as the core domain is idle.
+* A request that the master still holds high when the reset ends, or raises
+  in the first cfg_clk cycle after it, is taken as a new request as soon as
+  the core domain is idle.
 
 Both resets together: as a core reset, with no request pending.
 
-After power-up both resets must be asserted together for at least four cycles
-of the slower clock. The directory, header and value memories then hold
-unknown contents until they are written.
+A reset of one domain alone must be held low for at least four cycles of that
+domain's clock. After power-up both resets must be asserted together for at
+least four cycles of the slower clock. The directory, header and value
+memories then hold unknown contents until they are written.

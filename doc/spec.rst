@@ -275,8 +275,12 @@ reference model.
 The drain is outside that window. A vector that applies each of the 4,096 rows
 once, with four blocks a row, takes 4,096 cycles of computation and 4,096
 cycles of drain. Its whole-vector rate is about (4,096 rows x 64 MACs) / 8,192
-cycles = 32 MACs per cycle. The bench reports this rate beside the figure. It
-is not a target, and neither are the rates of rows spread at random.
+cycles = 32 MACs per cycle. Beside the figure the bench reports
+``FIGURE macs_per_cycle_vector``, the whole-vector rate of its own workload
+(8,192 activations on rows of four blocks, then one drain), counted from the
+first activation accepted to the last sum taken. It is 42.5 MACs per cycle in
+the bench's ``workload`` test. Neither whole-vector rate is a target, and
+neither are the rates of rows spread at random.
 
 With 8 lanes (see `Size estimates`_) a block takes two cycles, and partitions
 that start one cycle apart send to one destination at once. An 8-lane build

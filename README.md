@@ -38,8 +38,8 @@ that the specification gives them, so they are estimates.
 | Tile DRC, LVS, routing | clean | 0 markers of 258 rules, 0 shorts, 0 nets open, 0 router violations | eco-01 sign-off |
 | ECO's frozen figures | goals of `doc/eco.rst` | 366 cells added, 125 removed, none moved, 921 nets rerouted; ports, pins, pin order, outline and placement kept | eco-01 sign-off |
 | Tile power on the sustained workload | none | 468.0 mW at TT | eco-01 sign-off |
-| Sustained rate, rows of four blocks | 64 MACs/cycle | 64.0 | bench `workload` |
-| Sustained rate, rows of five and eight blocks | 64 MACs/cycle | 64.0 and 64.0 | bench `rows5`, `rows8` |
+| Sustained rate, rows of four blocks in rotating owner order | 64 MACs/cycle | 64.0 | bench `workload` |
+| Sustained rate, rows of five and eight blocks in rotating owner order | 64 MACs/cycle | 64.0 and 64.0 | bench `rows5`, `rows8` |
 | Whole-vector rate with the drain (no target) | none | 42.5 MACs/cycle | bench `workload` |
 | Product to accumulator latency, all 16 pairs and 8 banks | at most 9, equal | 7 cycles, equal | `tests/test_latency.py` on the ECO's RTL |
 | Outline | 107,795 um2 tile, 17,361 um2 partition | 107,794 and 17,361 um2 | eco-01, part-13 sign-off |
