@@ -114,8 +114,11 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 report_check_types -max_slew -violators > $reports/slew_left.rpt
 
-# setup at the slow corner, hold at the fast one, on the global routes
-repair_timing -setup -setup_margin $setup_margin
+# Setup at the slow corner is repaired by sizing and threshold swaps alone, and
+# hold at the fast one, on the global routes. Buffers added for setup here
+# crowd the north strip and the channel mouth, where the detailed route then
+# does not converge.
+repair_timing -setup -setup_margin $setup_margin -sequence {size vt_swap}
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
