@@ -14,8 +14,11 @@ set eco_setup_margin $setup_margin
 # north strip; the last check below reads slew as the sign-off does.
 set eco_slew_limit 320
 
-# rounds of extraction, repair and route, until nothing is left
-set rounds 4
+# Rounds of extraction, repair and route, until nothing is left. The nets that
+# a round routes again move their neighbours' wires, and on the layout of
+# release 1.3 that left 1 to 3 pins under 0.4 ps over the limit in rounds 3
+# and 4, each on another net, so the last two rounds are for those.
+set rounds 6
 for {set round 1} {$round <= $rounds} {incr round} {
   # the port budgets' reference on the extracted wires (see cts.tcl)
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
