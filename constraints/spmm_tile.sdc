@@ -81,12 +81,29 @@ set_input_delay {*}$config -min 0 $config_inputs
 set_output_delay {*}$config -max $config_budget $config_outputs
 set_output_delay {*}$config -min 0 $config_outputs
 
+# scan enable in shift
+# scan_en enables the chains of both clocks, so in shift it also has the test
+# budget on cfg_clk, and each chain's enable is timed on its own clock. Its
+# arrival on the other clock is bounded to one shift period instead of one core
+# period, the bound of the crossings below, because the tester moves scan_en
+# between shift clock edges and every chain takes it within that period.
+if {$mode eq "shift"} {
+  set scan_enable [get_ports scan_en]
+  set_input_delay {*}$config -max $config_budget -add_delay $scan_enable
+  set_input_delay {*}$config -min 0 -add_delay $scan_enable
+  # the arrival on clk, at the chains of cfg_clk
+  set_max_delay $cfg_clk_period -ignore_clock_latency -from [get_clocks clk] -through $scan_enable \
+    -to [get_clocks cfg_clk]
+  # the arrival on cfg_clk, at the chains of clk
+  set_max_delay $clk_period -ignore_clock_latency -from [get_clocks cfg_clk] -through $scan_enable \
+    -to [get_clocks clk]
+}
+
 # scan ports in the build mode
 # The build mode runs shift paths at the func period only so that placement and
 # hold repair see them. Setup from scan_en and scan_in is judged in the shift
 # mode at 10 ns with the test budget, so the flow drops it here and keeps their
-# hold. The scan
-# outputs keep their setup: func times each chain's last register to its
+# hold. The scan outputs keep their setup: func times each chain's last register to its
 # scan_out at the output budget of its domain (-8.1 ps at scan_out[1] in run
 # tile-12, where the flow had dropped it).
 if {$mode eq "build"} {
