@@ -62,15 +62,12 @@ foreach iterm [$clock_net getITerms] {
   # Every cell west of the array's edge stands in the west column: in run
   # tile-13 the reset synchronizer at the horizontal channel's west mouth,
   # inside the 1 um margin, fell to the south arm's group and its leaf 150 um
-  # away (182 ps of clock slew at TT on that leaf's 16 pins). Every cell below
-  # or above the array stands in its strip: within the margin, the tile
-  # registers on the south strip's top row fell to the south arm's leaf 80 um
-  # away (85 ps, run tile-16).
+  # away (182 ps of clock slew at TT on that leaf's 16 pins).
   if {$x < $array_west} {
     set group west
-  } elseif {$y < $array_south} {
+  } elseif {$y < $array_south - $margin} {
     set group south
-  } elseif {$y > $array_north} {
+  } elseif {$y > $array_north + $margin} {
     set group [lindex {strip_west strip_middle strip_east} [expr {min(2, ($x - $array_west) / $strip_third)}]]
   } elseif {$y >= $inner_south - $margin && $y <= $inner_north + $margin} {
     set group [expr {$x < ($inner_west + $inner_east) / 2 ? "west_arm" : "east_arm"}]
