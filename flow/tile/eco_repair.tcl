@@ -132,6 +132,69 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 }
 
+# Clock leaves
+# The clock tree groups registers by region, and two tile registers on the
+# south strip's top row stand within the array's 1 um margin, so they joined
+# the south arm's leaf 103 and 114 um away (85.1 ps of clock slew at TT, run
+# tile-16). A register more than 80 um from its leaf buffer is hung on the
+# nearest leaf here, after the rounds, so that only the two leaves' nets are
+# routed again. Every other register stands within 55 um of its leaf.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkleaf_* [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+set far_sinks {}
+foreach leaf $leaves {
+  lassign [$leaf getLocation] leaf_x leaf_y
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $leaf || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) > 80 * $dbu} {
+      lappend far_sinks [list $iterm $leaf]
+    }
+  }
+}
+if {[llength $far_sinks]} {
+  global_route -start_incremental
+  # the extracted wires are dropped first, since they lack the moved pins
+  estimate_parasitics -global_routing
+  note_cells
+  set clock_nets [dict create]
+  foreach sink $far_sinks {
+    lassign $sink iterm old_leaf
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest NULL
+    set nearest_distance 0
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$nearest eq "NULL" || $distance < $nearest_distance} {
+        set nearest $leaf
+        set nearest_distance $distance
+      }
+    }
+    set old_net [$iterm getNet]
+    set new_net [[$nearest findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $new_net
+    dict set clock_nets [$old_net getName] $old_net
+    dict set clock_nets [$new_net getName] $new_net
+    puts [format "eco: %s moved from %s to %s, %.1f um away" [[$iterm getInst] getName] [$old_leaf getName] \
+      [$nearest getName] [expr {double($nearest_distance) / $dbu}]]
+  }
+  foreach net [dict values $clock_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  place_and_route_changes
+}
+
 # Port budgets
 # The rounds time the partitions by their views, so the top's side of a port
 # can take more than its share. This pass times the partitions at their
