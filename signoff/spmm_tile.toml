@@ -79,5 +79,5 @@ reason = "held while the synchronized request or acknowledge that qualifies them
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
-modes = ["func"]
-reason = "asynchronous pins, each through a two-flop synchronizer in its own domain"
+modes = ["func", "shift"]
+reason = "asynchronous pins, each through a two-flop synchronizer in its own domain; shift leaves scan_en free, so the path into each synchronizer is live there too"
