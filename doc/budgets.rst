@@ -3,7 +3,8 @@ Timing budgets
 
 The tile is timed in two modes. In ``func`` the core clock runs at 909 ps and
 the config clock at 5 ns, with ``scan_en`` held at 0. In ``shift`` both clocks
-run at 10 ns with ``scan_en`` held at 1. Periods, uncertainties and the tile's
+run at 10 ns, and ``scan_en`` is timed to every scan enable with the test
+budget (2.5 ns at the tile's pin, the scan inputs' 60% at the partition's). Periods, uncertainties and the tile's
 port budgets are those of the specification (see *Clocks, modes and test* in
 the *Engine specification*). This document gives how the constraints apply them,
 derives the port budgets of the partition ``spmm_part`` for its four
@@ -267,8 +268,8 @@ first partition's 379 ps, the wire and the skew. In ``func`` the scan ports are
 timed only so that no endpoint is unconstrained, and in ``shift`` they have
 over 9 ns. The minimum delay of every port is 0, so hold at the port registers
 is judged as if the top's side had no delay, and the partition's own path
-covers it. ``scan_en`` is held by case analysis in both modes and has no
-budget. The estimates use RVT cells throughout.
+covers it. ``scan_en`` is held by case analysis in ``func`` and has no
+budget there. The estimates use RVT cells throughout.
 
 Flat timing
 ~~~~~~~~~~~

@@ -26,16 +26,13 @@ Target              Holds                                       Runs on
 ``tile-drop``       static drop at most 1.5% of the supply on   the routed tile, with the power of its
                     VDD and VSS, the partitions' current over   sign-off run (``flow/tile.mk``)
                     their supply pins
-``eco-drop``        the same on the ECO'd tile                  the ECO'd tile and its sign-off run
-                                                                (``flow/tile_eco.mk``)
-``released-check``  the released tile's DEF byte for byte that  ``build/spmm_tile/final.def`` against
-                    of run tile-15, the ECO's start             ``eco/released_tile.sha256``
 =================== =========================================== ==========================================
 
-From release 1.2 the tile's checks judge the ECO'd tile
-(``build/spmm_tile_eco``) and its sign-off run, ``check-xreset`` and the
-latency test read the patched copy's RTL, and ``make tile-drop`` and the
-released tile's own checks stay for release 1.1's layout.
+The tile's checks judge ``build/spmm_tile`` and its sign-off run, and
+``check-xreset`` and the latency test read ``rtl/``. Release 1.2's
+``eco-drop`` and ``released-check`` judged the ECO'd tile and its start
+(``flow/tile_eco.mk``). They are outside the build from release 1.3 and run
+at commit ``49bd370``.
 
 ``tile-drop`` stands in for the sign-off's drop check at the partitions' pins,
 where that check injects each partition's current at the midpoints of its
@@ -337,43 +334,43 @@ under ``build/checks-budgets/faults/flat_timing_ports/``.
 Latest results
 --------------
 
-The checks ran in ``make signoff`` from a clean checkout of ``7577618`` (run
-signoff-08), on the routed partition of run part-13 and the ECO'd tile of run
-eco-01, both rebuilt there with the same DEF as the runs of record, after the
-released tile's DEF had matched run tile-15's. Flat timing, the budget table
-and the drop ran on the sign-off outputs of that run. The netlists are named
-with the first twelve digits of their SHA-256.
+The checks ran at ``654ed1f`` in the build of run tile-16, on the routed
+partition of run part-13 and the tile of run tile-16, each after its
+sign-off. Flat timing, the budget table and the drop ran on the sign-off
+outputs of that run. The netlists are named with the first twelve digits of
+their SHA-256.
 
 ================ ================================================== ==========================================
 Check            Netlist                                            Result
 ================ ================================================== ==========================================
 ``check-scan``   ``build/spmm_part/final.v`` (``cf7934b86d64``)     pass, 4 chains of 959, 960, 959 and 960
                                                                     flops
-``check-scan``   ``build/spmm_tile_eco/final.v`` (``d8ea52db0da1``) pass, 5 chains of 5,143, 5,114, 5,109,
-                 with the partition's ``final.v``                   5,114 and 93 flops
-``check-xreset`` the ECO's RTL copy, and with                       pass, 3,371 samples in each run
-                 ``build/spmm_part/final.v``
+``check-scan``   ``build/spmm_tile/final.v`` (``9b3d87b2ec4b``)     pass, 5 chains of 5,120, 5,124, 5,120,
+                 with the partition's ``final.v``                   5,124 and 93 flops
+``check-xreset`` the RTL, and with ``build/spmm_part/final.v``      pass, 3,371 samples in each run
 ``check-vt``     ``build/spmm_part/final.v``                        pass, SLVT 2,378 of 21,493 cells (11.1%)
-``check-vt``     ``build/spmm_tile_eco/final.v`` with the           pass, SLVT 1,841 of the top's 33,016 cells
-                 partition's ``final.v``                            (5.6%) and 11,353 of the tile's 118,988
-                                                                    (9.5%)
+``check-vt``     ``build/spmm_tile/final.v`` with the partition's   pass, SLVT 1,952 of the top's 32,829 cells
+                 ``final.v``                                        (5.9%) and 11,464 of the tile's 118,801
+                                                                    (9.6%)
 ``tile-check``   the placed and the routed                          pass, every check on both, the crossbar's
-                 ``build/spmm_tile/final.def``, and                 12,970 cells in the north strip of the
-                 ``build/spmm_tile_eco/final.check``                ECO'd tile
-``flat-timing``  the sign-off netlists of both levels               pass, setup +33.5 ps at SS and hold +5.4 ps
-                 (``23f1aafb3f80``, ``affdf76fd793``) and their     at FF in ``func``, +647.4 ps and +5.4 ps in
+                 ``build/spmm_tile/final.def``                      13,156 cells in the north strip
+``flat-timing``  the sign-off netlists of both levels               pass, setup +44.8 ps at SS and hold +7.3 ps
+                 (``0c8bb222502f``, ``affdf76fd793``) and their     at FF in ``func``, +658.3 ps and +7.3 ps in
                  parasitics                                         ``shift``, no driver without parasitics
 ``budget-table`` the flat timing's tables of ``func`` and the       pass, every group and scan link inside its
-                 partition's budgets                                share on both sides; least 19.7 ps (top,
-                                                                    drain), 47.7 ps (partition, ``prod_ready``),
-                                                                    21.9 ps (scan link ``u_part_1`` to
-                                                                    ``u_part_2``)
-``eco-drop``     ``build/spmm_tile_eco/final.odb`` with the power   pass, fed at the bump sites: 8.6 mV
-                 of its sign-off run                                (1.22%) on VDD at ``clktap_strip_middle``,
-                                                                    10.4 mV (1.49%) on VSS at
-                                                                    ``reg_link[0].rdata[12]``
-``test_latency`` the ECO's RTL copy                                 pass, 7 cycles for all 16 pairs
+                 partition's budgets                                share on both sides; 25.1 ps on the scan
+                                                                    link ``u_part_1`` to ``u_part_2``
+``tile-drop``    ``build/spmm_tile/final.odb`` with the power of    pass, fed at the bump sites: 9.4 mV
+                 its sign-off run                                   (1.35%) on VDD at ``clkleaf_south_arm_22``,
+                                                                    8.4 mV (1.20%) on VSS at
+                                                                    ``clkleaf_strip_east_55``
+``test_latency`` ``rtl/``                                           pass, 7 cycles for all 16 pairs
 ================ ================================================== ==========================================
+
+Run signoff-08, from a clean checkout of ``7577618``, ran the same checks on
+the ECO'd tile of release 1.2 (run eco-01): 5 chains of 5,143, 5,114, 5,109,
+5,114 and 93 flops, SLVT 5.6% of the top's 33,016 cells, flat timing
++33.5 ps and +5.4 ps, and ``make eco-drop``, 1.22% and 1.49%.
 
 Run signoff-06, from a clean checkout of ``557bb81``, ran the same checks on
 the released tile of run tile-15 (``4e0d1c46d3c6``): 5 chains of 5,109,

@@ -6,6 +6,11 @@ tile's register map and raises the version in ``ID`` to 2 (see the interface
 specification, section Register map). The change lies in the top alone, in
 ``tile_regs``. The partition is that of release 1.1, byte for byte.
 
+From release 1.3 the sources hold this change and the tile is laid out from
+them, so the patches in ``eco/``, ``flow/tile_eco.mk``,
+``signoff/spmm_tile_eco.toml`` and the stage below are outside the build and
+CI. They run at commit ``49bd370``, whose sources they patch.
+
 The released design stays as it is, so that make rebuilds release 1.1's
 layouts. The change is written as patches in ``eco/``, which make applies, in
 order, to a copy of the sources in ``build/spmm_tile_eco/src``:

@@ -391,7 +391,9 @@ From the clock tree on, every stage loads the slow and fast corners
 (``spmm_part_SS.lib`` and ``spmm_part_FF.lib`` of the abstract). The
 stand-in's view of fixed delays has no fast corner, so these stages need
 ``TILE_STANDIN_TIMING=abstract``. Setup is repaired at the slow corner with a
-5 ps margin and hold at the fast one with a 6 ps margin, as in the partition.
+20 ps margin and hold at the fast one with a 6 ps margin, as in the partition
+and in the ECO stage's rounds. The sign-off's extraction reads the worst setup
+path about 13 ps worse than the flow's (run tile-13).
 
 ``TILE_BUDGET_TIMING=1`` times the partitions at their port budgets at the
 slow corner in the stages from placement to the route
@@ -570,8 +572,12 @@ buffering was not used here because on the global routes of run tile-10 it
 added 42,607 buffers and left the rows 3,324 sites short.
 
 Timing is then repaired on the global routes at both corners with the margins
-above, and the nets that the repair and the legalization touched are routed
-again. The slack before and after repair is in
+above, setup by sizing and threshold swaps alone, and the nets that the repair
+and the legalization touched are routed again. Buffers for setup at this point
+land among the crossbar's accumulator paths in the north strip. On the RTL of
+release 1.3 the repair added about 1,750 of them, the global route then left
+86 to 1,012 gcell edges short of free tracks, and the detailed route did not
+converge (run tile-16). The slack before and after repair is in
 ``reports/grt_timing_before.rpt`` and ``reports/grt_timing.rpt``.
 
 Once ``route.odb`` is written, a second route without track limits gives the
@@ -822,9 +828,11 @@ tile-gds``. The tile is not signed off. Its open checks are listed in
 Functional ECO
 --------------
 
-From release 1.2 the tile is the released tile of run tile-15 with
-``STALL_COUNT`` added as an ECO on its routed database (*Functional ECO:
-STALL_COUNT*). ``flow/tile_eco.mk`` holds the stages, which write into
+Release 1.2 was the released tile of run tile-15 with ``STALL_COUNT`` added
+as an ECO on its routed database (*Functional ECO: STALL_COUNT*). From release
+1.3 the tile is laid out from sources that hold that change, so the ECO's
+stages are outside the build. ``flow/tile_eco.mk`` holds them, and they run at
+commit ``49bd370``, where the Makefile includes it. They write into
 ``build/spmm_tile_eco``:
 
 ====================== ================================= ==========================================

@@ -78,9 +78,10 @@ the stages are the same.
 Two inputs are registered on the top's side only: the partition's port
 registers take ``prod_ready`` and ``drain_ready`` directly as their enable, so
 the partition keeps the larger share of their period. ``clk`` and ``scan_en``
-are not data ports. ``scan_en`` is a mode pin, held at 0 in ``func`` and at 1
-in ``shift`` by case analysis, and the partition buffers it to the scan enable
-of every flop and clock gate. Chain ``k`` of each partition is part of the
+are not data ports. ``scan_en`` is held at 0 in ``func`` by case analysis. In
+``shift`` it is timed like the scan inputs, with 60% of the 10 ns period for
+the top, and the partition buffers it to the scan enable of every flop and
+clock gate. Chain ``k`` of each partition is part of the
 tile's chain ``k`` (0 to 3), as the note *Tile floorplan* gives in its section
 Scan chains.
 
@@ -228,10 +229,11 @@ Hand-off views
 ``make handoff`` builds the views of both levels from the committed files,
 the final databases and each level's sign-off run into ``build/handoff/``, a
 folder for each level. The logs of its tool runs go to
-``build/handoff-logs/``, outside the views. From release 1.2 the tile's views
-are those of the ECO'd tile (``build/spmm_tile_eco`` and its sign-off run
-``spmm_tile_eco``), under the design's own name ``spmm_tile``. Its pins and pin
-order are those of release 1.1.
+``build/handoff-logs/``, outside the views. The tile's views come from
+``build/spmm_tile`` and its sign-off run ``spmm_tile``. Release 1.3 lays the
+tile out anew (run tile-16): every pin keeps its edge and layer, but 151 of the
+178 pins stand up to 18 um along their edge from where releases 1.1 and 1.2 had
+them, as ``doc/handoff/spmm_tile_pin_order.csv`` gives.
 
 ===================================== ===============================================
 File                                  Contents

@@ -1,6 +1,73 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 keeps the partition of run part-13, byte for byte, and lays the
+tile out anew (run tile-16) from sources that hold release 1.2's
+``STALL_COUNT`` and three changes. ``ID`` still reads version 2. Power, drop
+and every slack through a memory rest on the memories' typical-only views and
+are estimates.
+
+* A directory write that the register port replays after a core reset stores
+  the ``DIR_HIGH`` from before the reset (the interface specification,
+  section Resets). A core reset still clears ``DIR_HIGH``. On release 1.2 such
+  a write stored 0 in entry bits 38:32 when the reset came within about two
+  ``cfg_clk`` cycles of the request (``5449d87``, the bench's test in
+  ``c3042e9``).
+* ``shift`` times ``scan_en`` to every scan enable, with 2.5 ns for the tile's
+  pin and the scan inputs' share for the partition's, where both modes had
+  held it by case analysis (``df4d22a``, ``4f2c799``).
+* The tile's clock tree and route stages repair setup to 20 ps, as the
+  partition and the ECO stage's rounds do (``95b6676``).
+
+The new layout needed four changes of the tile's flow, each with its cause in
+run tile-16: the route stage repairs setup by sizing and threshold swaps alone
+(``e85738c``), the ECO stage runs up to six rounds (``45c5ea0``) and hangs a
+register far from its clock leaf on the nearest leaf (``d488cbf``), and the
+reset crossing is declared in ``shift`` too (``654ed1f``). Release 1.2's
+functional ECO stays in the tree outside the build and CI and runs at
+``49bd370``.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+* ``spmm_part`` is signed off: ``SIGNOFF PASS``, whole, both modes, on its
+  DEF of run part-13 with the new constraints.
+* The tile is **not** signed off. Its sign-off ends ``SIGNOFF OPEN spmm_tile``
+  with 28 checks passed and only the drop check open, on its ``tool:`` row.
+* The new layout moved 151 of the tile's 178 pins by up to 18 um along their
+  edges, on the same edges and layers. The hand-off's pin order is the new
+  one.
+* ``make signoff`` from a clean checkout and the release bars were not run on
+  this release.
+
+Figures
+~~~~~~~
+
+========================================= ================= ====================== ================
+Figure                                    Limit             Measured               Run
+========================================= ================= ====================== ================
+setup at SS, partition                    0 ps              +45.5 ps               part-13
+hold at FF, partition                     0 ps              +8.7 ps                part-13
+setup at SS, tile (``func``)              0 ps              +45.4 ps               tile-16
+hold at FF, tile                          0 ps              +7.3 ps                tile-16
+``scan_en`` in ``shift``, tile; partition 0 ps              +5.05 ns; +3.63 ns     tile-16
+flat timing across both levels            0 ps              +44.8 ps, +7.3 ps      tile-16
+partition port budgets, both sides        0 ps              every group and link   tile-16
+                                                            inside its share,
+                                                            25.1 ps (scan link)
+slew at SS, tile                          320 ps            0 over, worst 319.4 ps tile-16
+clock slew at TT; port skew, tile         60 ps; 45.45 ps   50.2 ps; 40.2 ps       tile-16
+static drop, partition                    1.0%              0.67%                  part-13
+static drop, top's own cells              1.5%              1.35%, 1.20%           tile-16
+                                                            (``make tile-drop``)
+static drop, the sign-off's check, tile   1.5%              **4.65%** (``tool:``)  tile-16
+DRC, LVS, routing, tile                   clean             clean                  tile-16
+power, tile, sustained workload at TT     none              468.0 mW               tile-16
+========================================= ================= ====================== ================
+
 Release 1.2
 -----------
 

@@ -376,7 +376,9 @@ Test (shift mode)                     south   both        2.5 ns
 The library set is RVT, LVT and SLVT, with SLVT on at most 32% of the cells.
 
 There are two modes. In ``func`` the pin ``scan_en`` is held at 0. In
-``shift`` it is held at 1 and both clocks run at 100 MHz. Each partition has
+``shift`` both clocks run at 100 MHz and ``scan_en``, which is 1 while the
+chains shift, is timed like the other test ports, so that its turn between
+shift and capture reaches every scan enable within the period. Each partition has
 four scan chains on ``clk``. The top joins chain ``i`` of each of the four
 partitions with the top's core-clock flops into top chain ``i`` (0 to 3) and
 balances the four in length. The config domain has a separate chain, top chain

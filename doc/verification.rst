@@ -94,7 +94,11 @@ Run              What it checks                                          Review 
                  products and credits are in flight, with the first
                  activation offered as the tile opens. The input must
                  open again and the vector after them must have exact
-                 sums.
+                 sums. Last, seven directory writes with ``DIR_HIGH``
+                 at 1, each held until ``cfg_ack`` with the core reset
+                 pin falling one to three ``cfg_clk`` cycles after the
+                 request in steps of a third; each entry's bits 38:32
+                 must read back as 1 through ``DIR_HIGH``.
 ``cfg_reset``    Config reset alone in mid-traffic, cutting five         R10, R12   (none)
                  writes (value words, a header pair, a directory
                  entry) 0 to 4 cycles after the request, then a read in
@@ -183,11 +187,13 @@ Run              Cycles   Stalled  Figure                            Result
                                    and with three sources
 ``regs``         47,951   877      slowest response 6 cycles, 7 for  pass
                                    an accumulator
-``core_reset``   63,847   16, 0    pending requests answered 110 and pass
+``core_reset``   65,618   16, 0    pending requests answered 110 and pass
                                    122 cycles after the reset ends,
                                    ``STALL_COUNT`` read 0 at 124,
                                    first activation after a short
-                                   reset 93 cycles after it ends
+                                   reset 93 cycles after it ends,
+                                   7 of 7 directory writes hold
+                                   ``DIR_HIGH``
 ``cfg_reset``    48,061   1,203    every cut write took effect whole pass
 ``drain``        25,299   10,064   152 writes of ``COLORS.OUT``      pass
 ``regmap``       33,304   4,646                                      pass
@@ -216,6 +222,14 @@ before the accumulator clear had ended, the first short reset in
 returned in the cycle of the reset was counted twice and the clear never saw
 all credits home. The unit test of the ``queue`` case failed when the run of
 empty rows after a long row was made shorter than that row.
+
+The directory writes across a core reset failed on the RTL of release 1.2,
+whose core reset cleared ``DIR_HIGH`` before the write that the register port
+replays after the clear. The four writes whose reset fell 1 to 2 ``cfg_clk``
+cycles after the request stored 0 in bits 38:32; in the three later ones the
+acknowledge that was crossing completed the write, which had stored 1::
+
+   error: DIR[4003] written across a core reset 3/3 cfg_clk cycles after the request holds 00000000 in bits 38:32, not DIR_HIGH's 1
 
 The release 1.1 RTL fails ten of the eleven runs. ``ID`` reads 0x0001_0410 in
 ``regs`` and ``regmap``, and ``STALL_COUNT`` reads 0 wherever the ports had
