@@ -334,9 +334,18 @@ Limits
 * Directory, header and value writes during traffic go to unused words or
   rewrite used words with the same data. Writes that change the weights are
   checked at rest in ``regmap``.
-* Reads of ``STAGE`` are acknowledged but their value is not checked, since
-  the specification makes these registers write-only. ``scan_out`` is not
-  checked.
+* Reads of ``STAGE`` are acknowledged but their value, 0 by the
+  specification, is not checked. ``scan_out`` is not checked.
+* The bench's register master changes ``cfg_we``, ``cfg_addr`` and
+  ``cfg_wdata`` three ``cfg_clk`` cycles after raising ``cfg_req``, where the
+  specification has the master hold them until ``cfg_ack`` rises. It raises
+  requests with the core domain idle, where the tile takes them within two
+  cycles, and the accesses across a core reset hold their fields until
+  ``cfg_ack``.
+* Across a core reset the bench writes the directory with ``DIR_HIGH`` at 1
+  only. A ``DIR_HIGH`` write or a directory read pending across a reset, a
+  second reset during the replayed write, and a config reset during it are
+  not run.
 * After a short reset the bench waits for the input to open only up to its
   stall limit of 50,000 cycles. The specification gives the clear's 64 cycles
   but no bound on when the input opens, so a credit counted twice shows as a
