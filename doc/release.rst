@@ -40,8 +40,8 @@ What is signed off
 * The new layout moved 151 of the tile's 178 pins by up to 18 um along their
   edges, on the same edges and layers. The hand-off's pin order is the new
   one.
-* ``make signoff`` from a clean checkout and the release bars were not run on
-  this release.
+* A clean clone of ``81ca1db`` rebuilt both layouts with the same DEFs and GDS
+  byte for byte. The release bars were not run on this release.
 
 Figures
 ~~~~~~~

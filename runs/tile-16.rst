@@ -118,5 +118,8 @@ link from ``u_part_1`` to ``u_part_2`` with 25.1 ps), ``make tile-drop``, scan
 shift (the tile's chains of 5,120, 5,124, 5,120, 5,124 and 93 flops), the
 four-state reset check (3,371 samples in each run), the Vt mix (SLVT 5.9% of
 the top's own cells, 9.6% of the tile), the floorplan checks and the latency
-test (7 cycles). The release bars (``--release``) and ``make signoff`` from a
-clean checkout were not run on this layout.
+test (7 cycles). ``make part-gds part-abstract`` and then ``make tile-gds`` in a clean clone
+of ``81ca1db`` with an empty build folder took 21 minutes and gave the same
+partition DEF (``173acd43c08f``), tile DEF (``c4214966fca4``) and tile GDS
+(``a97dc9b3265f``) byte for byte. The release bars (``--release``) were not
+run on this layout.

@@ -56,8 +56,9 @@ check's `tool:` row alone), and the partition's, on its unchanged DEF,
 (SLVT 11.1% of the partition, 5.9% of the top's own cells, 9.6% of the tile),
 floorplan checks, flat timing, the budget table, `make tile-drop`, latency and
 the hand-off views (`runs/tile-16.rst`). CI (`.ci/run`) passed on a clean
-clone of `654ed1f` in 5 minutes. `make signoff` from a clean checkout and the
-release bars (`signoff run --release`) were not run on release 1.3.
+clone of `654ed1f` in 5 minutes. A clean clone of `81ca1db` rebuilt both
+layouts in 21 minutes with the same DEFs and GDS byte for byte. The release
+bars (`signoff run --release`) were not run on release 1.3.
 
 ## Status
 
