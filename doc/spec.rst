@@ -305,7 +305,10 @@ choices.
   half finds the request still raised and its own acknowledge low, performs
   the access and acknowledges it, so a pending request ends in exactly one
   acknowledge. A write that had already completed before the reset is
-  performed again with the same data, which leaves the same result.
+  performed again with the same data, which leaves the same result. The core
+  half flags a request still raised when the reset ends, and while the flag
+  stands a directory write takes a copy of ``DIR_HIGH`` that stopped at the
+  reset, since the reset clears ``DIR_HIGH`` itself.
 * Address, data and write strobe are captured in config-domain registers
   that have no reset and are loaded only when a request is taken. A config
   reset can arrive while the core half is sampling them. Because the reset
