@@ -7,14 +7,9 @@ The model computes every expected sum and register value. The bench drives the
 tile's ports alone and judges it from the outside. It never looks inside the
 design.
 
-Release 1.2 added ``STALL_COUNT`` and version 2 of ``ID`` as an ECO on the
-released tile (see Functional ECO: STALL_COUNT), so its bench, model, generator
-and cases are patches in ``eco/`` that make applies to a copy in
-``build/spmm_tile_eco/src``. The bench there reads the copy's cases. The
-released files in ``tb/``, ``model/`` and ``tests/cases/`` stay those of
-release 1.1, which expect ``ID`` 0x0001_0410 and read 0x00007 as unmapped.
-This document describes release 1.2's bench, which is the released one with the
-checks of ``STALL_COUNT`` and the new ``ID`` added.
+The bench, model, generator and cases in ``tb/``, ``model/`` and
+``tests/cases/`` check ``STALL_COUNT`` and version 2 of ``ID``, which release
+1.2 added, and from release 1.3 the directory writes across a core reset.
 
 Reference model and cases
 -------------------------
