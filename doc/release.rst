@@ -41,7 +41,8 @@ What is signed off
   edges, on the same edges and layers. The hand-off's pin order is the new
   one.
 * A clean clone of ``81ca1db`` rebuilt both layouts with the same DEFs and GDS
-  byte for byte. The release bars were not run on this release.
+  byte for byte, and ``make signoff`` there failed no step of seventeen
+  (run signoff-09). The release bars were not run on this release.
 
 Figures
 ~~~~~~~

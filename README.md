@@ -57,8 +57,10 @@ check's `tool:` row alone), and the partition's, on its unchanged DEF,
 floorplan checks, flat timing, the budget table, `make tile-drop`, latency and
 the hand-off views (`runs/tile-16.rst`). CI (`.ci/run`) passed on a clean
 clone of `654ed1f` in 5 minutes. A clean clone of `81ca1db` rebuilt both
-layouts in 21 minutes with the same DEFs and GDS byte for byte. The release
-bars (`signoff run --release`) were not run on release 1.3.
+layouts in 21 minutes with the same DEFs and GDS byte for byte, and `make
+signoff` there then failed no step of seventeen with the same verdicts and
+figures (run signoff-09, `runs/signoff-09.rst`). The release bars (`signoff
+run --release`) were not run on release 1.3.
 
 ## Status
 
