@@ -358,42 +358,48 @@ foreach register $new_registers {
 
 # The new registers enter a chain of the top in front of the scan flop
 # nearest to them, ordered by a walk from that flop's serial source.
-set count [llength $new_registers]
-set clock [lindex $new_registers 0 1]
-set next_flop [nearest_flop [expr {$sum_x / $count}] [expr {$sum_y / $count}] $clock]
-set serial [[$next_flop findITerm SI] getNet]
-note_net $serial
+# A patch without new registers leaves the chains alone.
 set order {}
-set left [lmap register $new_registers {lindex $register 0}]
-lassign [$next_flop getLocation] x y
-while {[llength $left]} {
-  set best_index 0
-  set best_distance 1e18
-  set index 0
-  foreach candidate $left {
-    lassign [$candidate getLocation] candidate_x candidate_y
-    set distance [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
-    if {$distance < $best_distance} {
-      set best_index $index
-      set best_distance $distance
+set chain_note "no new registers"
+if {[llength $new_registers] > 0} {
+  set count [llength $new_registers]
+  set clock [lindex $new_registers 0 1]
+  set next_flop [nearest_flop [expr {$sum_x / $count}] [expr {$sum_y / $count}] $clock]
+  set serial [[$next_flop findITerm SI] getNet]
+  note_net $serial
+  set order {}
+  set left [lmap register $new_registers {lindex $register 0}]
+  lassign [$next_flop getLocation] x y
+  while {[llength $left]} {
+    set best_index 0
+    set best_distance 1e18
+    set index 0
+    foreach candidate $left {
+      lassign [$candidate getLocation] candidate_x candidate_y
+      set distance [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_index $index
+        set best_distance $distance
+      }
+      incr index
     }
-    incr index
+    set inst [lindex $left $best_index]
+    set left [lreplace $left $best_index $best_index]
+    lappend order $inst
+    lassign [$inst getLocation] x y
   }
-  set inst [lindex $left $best_index]
-  set left [lreplace $left $best_index $best_index]
-  lappend order $inst
-  lassign [$inst getLocation] x y
+  set order [lreverse $order]
+  set source_net $serial
+  foreach inst $order {
+    [$inst findITerm SI] connect $source_net
+    set source_net [[$inst findITerm QN] getNet]
+    note_net $source_net
+  }
+  [$next_flop findITerm SI] disconnect
+  [$next_flop findITerm SI] connect $source_net
+  puts "functional eco: [llength $order] registers enter the chain before [$next_flop getName]"
+  set chain_note "[llength $order] registers before [$next_flop getName]"
 }
-set order [lreverse $order]
-set source_net $serial
-foreach inst $order {
-  [$inst findITerm SI] connect $source_net
-  set source_net [[$inst findITerm QN] getNet]
-  note_net $source_net
-}
-[$next_flop findITerm SI] disconnect
-[$next_flop findITerm SI] connect $source_net
-puts "functional eco: [llength $order] registers enter the chain before [$next_flop getName]"
 
 foreach net [dict values $changed_nets] {
   if {[$net getWire] ne "NULL"} {
@@ -409,7 +415,7 @@ foreach name [lsort $removed] {
   puts $channel "  $name"
 }
 puts $channel "nets with changed pins [dict size $changed_nets]"
-puts $channel "scan: [llength $order] registers before [$next_flop getName]"
+puts $channel "scan: $chain_note"
 close $channel
 puts "functional eco: [llength $new_insts] cells added, [llength $removed] removed, [dict size $changed_nets] nets with changed pins"
 
