@@ -10,6 +10,7 @@ PART := $(BUILD)/spmm_part
 
 include tools/tools.mk
 -include flow/tile.mk
+-include flow/tile_eco.mk
 -include scripts/checks.mk
 include ci.mk
 

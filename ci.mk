@@ -7,26 +7,32 @@ SIGNOFF_OUT := $(BUILD)/signoff
 test:
 	python3 -m unittest discover -s tests -v
 
-# what every landing runs: function, placement of the partition through global
-# placement with its checks and equivalence, and the early sign-off of both
-# levels. The tile is synthesized against the partition's stand-in views here,
-# because its abstract needs the routed partition.
+# what every landing runs: function of the released tile and of the ECO's
+# patched copy, placement of the partition through global placement with its
+# checks and equivalence, and the early sign-off of both levels. The tile is
+# synthesized against the partition's stand-in views here, because its
+# abstract needs the routed partition.
 ci: test
 	signoff run signoff/spmm_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
+	$(MAKE) eco-copy
+	signoff run signoff/spmm_tile_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_eco_function
 	$(MAKE) part-gpl part-equivalence
 	signoff run signoff/spmm_part.toml -j $(SIGNOFF_JOBS) --early $(PART)/gpl.def --out $(SIGNOFF_OUT)/ci_early_part
 	$(MAKE) tile-synth TILE_PART_VIEWS=standin TILE_STANDIN_TIMING=standin
 	signoff run signoff/spmm_tile.toml -j $(SIGNOFF_JOBS) --early $(TILE)/synth/spmm_tile.v --out $(SIGNOFF_OUT)/ci_early_tile
 
-# every level from a clean checkout to GDS, the sign-off of each, and the
-# project's own checks. Every step runs even after one has failed, so that one
+# every level from a clean checkout to GDS, the released tile and then its
+# ECO, the sign-off of the partition and of the ECO'd tile, and the project's
+# own checks on them. Every step runs even after one has failed, so that one
 # run lists every miss, and the target fails if any step did.
 SIGNOFF_STEPS := \
 	"$(MAKE) part-gds part-abstract" \
 	"signoff run signoff/spmm_part.toml -j $(SIGNOFF_JOBS)" \
 	"$(MAKE) tile-gds" \
-	"signoff run signoff/spmm_tile.toml -j $(SIGNOFF_JOBS)" \
-	"$(MAKE) tile-drop" \
+	"$(MAKE) released-check" \
+	"$(MAKE) eco-gds" \
+	"signoff run signoff/spmm_tile_eco.toml -j $(SIGNOFF_JOBS)" \
+	"$(MAKE) eco-drop" \
 	"$(MAKE) check-scan LEVEL=spmm_part" \
 	"$(MAKE) check-scan LEVEL=spmm_tile" \
 	"$(MAKE) check-vt LEVEL=spmm_part" \
@@ -34,8 +40,8 @@ SIGNOFF_STEPS := \
 	"$(MAKE) check-xreset" \
 	"$(MAKE) flat-timing" \
 	"$(MAKE) budget-table" \
-	"$(MAKE) part-check tile-check $(TILE)/final.check" \
-	"python3 -m unittest tests.test_latency" \
+	"$(MAKE) part-check tile-check $(ECO)/final.check" \
+	"env LATENCY_RTL=$(ECO_SRC)/rtl python3 -m unittest tests.test_latency" \
 	"$(MAKE) handoff"
 
 signoff:
@@ -100,10 +106,10 @@ handoff-part: $(PART)/abstract/spmm_part.lef $(PART)/final.gds
 	$(call handoff_pin_order,spmm_part,--lef $(PART)/abstract/spmm_part.lef --macro spmm_part)
 	ls -l $(HANDOFF)/spmm_part
 
-# The GDS check runs again on the copy that is shipped, against the
-# partition's abstract.
-HANDOFF_TILE := $(TILE)
-HANDOFF_TILE_SIGNOFF := spmm_tile
+# The tile's views are those of the ECO'd tile of release 1.4. The GDS check
+# runs again on the copy that is shipped, against the partition's abstract.
+HANDOFF_TILE := $(ECO)
+HANDOFF_TILE_SIGNOFF := spmm_tile_eco
 
 handoff-tile: $(HANDOFF_TILE)/final.gds $(PART)/abstract/spmm_part.lef
 	rm -rf $(HANDOFF)/spmm_tile $(HANDOFF)/MANIFEST $(HANDOFF_LOGS)/spmm_tile

@@ -1,1 +1,1 @@
-015e17ec31b559c53e8c9cf82ce6abb20414ecd215da7e4d0cbd68cbb09f1a1b  build/spmm_tile/final.def
+c4214966fca4cf0c0d135fd6916531c892817d5154c609425251f1a901db9731  build/spmm_tile/final.def

@@ -8,7 +8,7 @@ export ECO_DIR := $(CURDIR)/$(ECO)
 # The released RTL, bench, model and cases stay as they are. The patches are
 # applied in this order to a copy, and the copy's cases must be those that its
 # own generator writes.
-ECO_PATCHES := eco/stall_count_rtl.patch $(wildcard eco/stall_count_bench.patch)
+ECO_PATCHES := eco/replay_rtl.patch $(wildcard eco/replay_bench.patch)
 ECO_SOURCES := $(TILE_RTL_FILES) tb/spmm_tile_tb.sv $(sort $(wildcard model/*.py)) $(sort $(wildcard tests/cases/*))
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(TILE_RTL_FILES))
 
@@ -76,7 +76,7 @@ $(ECO)/final.odb: $(ECO)/eco.stamp $(ECO)/patch.tcl | $(TILE)/final.odb
 	head -n 2 $(ECO)/reports/functional_eco.rpt
 	cat $(ECO)/reports/eco_before.rpt $(ECO)/reports/eco_after.rpt
 
-# the ECO's start must be the released tile of run tile-15, byte for byte
+# the ECO's start must be the released tile of run tile-16, byte for byte
 .PHONY: released-check
 
 released-check: $(TILE)/final.odb

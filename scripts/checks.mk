@@ -2,8 +2,9 @@ include tools/checks.mk
 
 CHECK_DIR := $(BUILD)/checks
 CHECK_THREADS := 4
-CHECK_TILE := $(BUILD)/spmm_tile
-CHECK_TILE_SIGNOFF := spmm_tile
+# the tile's checks judge the ECO'd tile of release 1.4 and its sign-off run
+CHECK_TILE := $(BUILD)/spmm_tile_eco
+CHECK_TILE_SIGNOFF := spmm_tile_eco
 LEVEL ?= spmm_part
 MACRO_MODELS := $(sort $(wildcard sim/macros/*.v))
 
@@ -43,9 +44,10 @@ check-vt:
 XRESET_DIR := $(CHECK_DIR)/xreset
 KIT_SEQUENTIAL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 XRESET_NETLIST = $(or $(NETLIST),$(PART_NETLIST))
-XRESET_RTL_FILES = $(TILE_RTL_FILES)
+# the RTL of release 1.4, the patched copy
+XRESET_RTL_FILES = $(ECO_RTL_FILES)
 
-check-xreset:
+check-xreset: $(ECO)/src.done
 	@rm -rf $(XRESET_DIR)
 	@python3 scripts/xreset.py files --out $(XRESET_DIR)/rtl --rtl $(XRESET_RTL_FILES) --macro-models $(MACRO_MODELS) \
 		--clock-gate-model $(KIT_SEQUENTIAL) --bench scripts/xreset_tb.sv

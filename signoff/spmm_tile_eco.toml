@@ -79,157 +79,31 @@ reason = "held while the synchronized request or acknowledge that qualifies them
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
-modes = ["func"]
-reason = "asynchronous pins, each through a two-flop synchronizer in its own domain"
+modes = ["func", "shift"]
+reason = "asynchronous pins, each through a two-flop synchronizer in its own domain; shift leaves scan_en free, so the path into each synchronizer is live there too"
 
 # the released tile's routed database is the ECO's start
 [frozen]
 start = "build/spmm_tile/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# the released cone of access_rdata that the new read select replaces, swept as dead logic
-except = [
-  "rebuffer10751",
-  "rebuffer10807",
-  "rebuffer12715",
-  "rebuffer13057",
-  "rebuffer13942",
-  "rebuffer14055",
-  "rebuffer4280",
-  "rebuffer4281",
-  "rebuffer4282",
-  "rebuffer4283",
-  "rebuffer4285",
-  "rebuffer4286",
-  "rebuffer8075",
-  "rebuffer8076",
-  "rebuffer8077",
-  "rebuffer8078",
-  "rebuffer8080",
-  "rebuffer9113",
-  "rebuffer9140",
-  "rebuffer9159",
-  "rebuffer9160",
-  "rebuffer9173",
-  "remap23936",
-  "u_drain_merge._1577_",
-  "u_tile_regs._1060_",
-  "u_tile_regs._1061_",
-  "u_tile_regs._1063_",
-  "u_tile_regs._1064_",
-  "u_tile_regs._1065_",
-  "u_tile_regs._1066_",
-  "u_tile_regs._1068_",
-  "u_tile_regs._1069_",
-  "u_tile_regs._1070_",
-  "u_tile_regs._1071_",
-  "u_tile_regs._1074_",
-  "u_tile_regs._1075_",
-  "u_tile_regs._1076_",
-  "u_tile_regs._1077_",
-  "u_tile_regs._1078_",
-  "u_tile_regs._1079_",
-  "u_tile_regs._1080_",
-  "u_tile_regs._1081_",
-  "u_tile_regs._1082_",
-  "u_tile_regs._1083_",
-  "u_tile_regs._1084_",
-  "u_tile_regs._1085_",
-  "u_tile_regs._1086_",
-  "u_tile_regs._1087_",
-  "u_tile_regs._1088_",
-  "u_tile_regs._1089_",
-  "u_tile_regs._1090_",
-  "u_tile_regs._1091_",
-  "u_tile_regs._1092_",
-  "u_tile_regs._1093_",
-  "u_tile_regs._1094_",
-  "u_tile_regs._1095_",
-  "u_tile_regs._1097_",
-  "u_tile_regs._1098_",
-  "u_tile_regs._1099_",
-  "u_tile_regs._1100_",
-  "u_tile_regs._1101_",
-  "u_tile_regs._1102_",
-  "u_tile_regs._1103_",
-  "u_tile_regs._1104_",
-  "u_tile_regs._1105_",
-  "u_tile_regs._1106_",
-  "u_tile_regs._1107_",
-  "u_tile_regs._1108_",
-  "u_tile_regs._1109_",
-  "u_tile_regs._1110_",
-  "u_tile_regs._1111_",
-  "u_tile_regs._1112_",
-  "u_tile_regs._1113_",
-  "u_tile_regs._1114_",
-  "u_tile_regs._1115_",
-  "u_tile_regs._1116_",
-  "u_tile_regs._1117_",
-  "u_tile_regs._1118_",
-  "u_tile_regs._1119_",
-  "u_tile_regs._1120_",
-  "u_tile_regs._1121_",
-  "u_tile_regs._1122_",
-  "u_tile_regs._1123_",
-  "u_tile_regs._1124_",
-  "u_tile_regs._1125_",
-  "u_tile_regs._1126_",
-  "u_tile_regs._1127_",
-  "u_tile_regs._1128_",
-  "u_tile_regs._1129_",
-  "u_tile_regs._1130_",
-  "u_tile_regs._1131_",
-  "u_tile_regs._1132_",
-  "u_tile_regs._1133_",
-  "u_tile_regs._1134_",
-  "u_tile_regs._1135_",
-  "u_tile_regs._1136_",
-  "u_tile_regs._1137_",
-  "u_tile_regs._1138_",
-  "u_tile_regs._1139_",
-  "u_tile_regs._1140_",
-  "u_tile_regs._1141_",
-  "u_tile_regs._1142_",
-  "u_tile_regs._1143_",
-  "u_tile_regs._1144_",
-  "u_tile_regs._1145_",
-  "u_tile_regs._1146_",
-  "u_tile_regs._1147_",
-  "u_tile_regs._1148_",
-  "u_tile_regs._1149_",
-  "u_tile_regs._1150_",
-  "u_tile_regs._1151_",
-  "u_tile_regs._1152_",
-  "u_tile_regs._1153_",
-  "u_tile_regs._1154_",
-  "u_tile_regs._1155_",
-  "u_tile_regs._1156_",
-  "u_tile_regs._1157_",
-  "u_tile_regs._1158_",
-  "u_tile_regs._1159_",
-  "u_tile_regs._1160_",
-  "u_tile_regs._1161_",
-  "u_tile_regs._1162_",
-  "u_tile_regs._1163_",
-  "u_tile_regs._1164_",
-  "u_tile_regs._1165_",
-]
-reason = "release 1.2 adds STALL_COUNT as an ECO on release 1.1's routed tile; the cells under except are the released cone of access_rdata, which drives nothing once the new read select takes its place, so the stage removes them"
+# the released cone of the replay flag's data input that the new cone replaces, swept as dead logic
+except = ["u_bridge_core._0664_"]
+reason = "release 1.4 mends the replay flag of the register port's core half as an ECO on release 1.3's routed tile; the cell under except is the released cone of that flag's data input, which drives nothing once the new cone takes its place, so the stage removes it"
 
 # goals on the frozen figures, derived in the ECO note from the synthesized difference
 [[goal]]
 figure = "cells_added"
-min = 362
-max = 612
+min = 7
+max = 12
 
 [[goal]]
 figure = "cells_removed"
-max = 175
+max = 2
 
 [[goal]]
 figure = "cells_moved"
-max = 34
+max = 1
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1400
+max = 32
