@@ -172,9 +172,10 @@ takes the request, performs it in the core clock and raises ``cfg_ack``, with
 lowers ``cfg_ack``. The master holds ``cfg_we``, ``cfg_addr`` and
 ``cfg_wdata`` until ``cfg_ack`` rises.
 
-The tile takes a new request only while ``cfg_ack`` is low and the core domain
-is idle (not in reset, not clearing accumulators, and with no access pending).
-A request waits with ``cfg_req`` high until then.
+An idle tile (``cfg_ack`` low and the core domain idle, that is not in reset,
+not clearing accumulators and with no access pending, for four ``cfg_clk``
+cycles) takes a request at the first rising edge of ``cfg_clk`` that samples
+``cfg_req`` high. A request waits with ``cfg_req`` high until then.
 
 Response time, from ``cfg_req`` rising to ``cfg_ack`` rising, with the core
 domain idle at the request:
@@ -196,31 +197,31 @@ Addresses are 18-bit word addresses. Every access transfers 32 bits. A read of
 an unmapped address returns 0. A write to an unmapped address or to a
 read-only register is ignored. Every such access is acknowledged.
 
-==================== ============= ==== ==========================================
-Address              Name          Acc  Contents
-==================== ============= ==== ==========================================
-0x00000              ID            R    0x0002_0410: version 2 in 31:16, four
-                                        partitions in 15:8, 16 lanes in 7:0
-0x00001              COLORS        RW   ACT in 4:0 (reset 0), DRAIN in 12:8
-                                        (reset 31), OUT in 20:16 (reset 1)
-0x00002              STATUS        R    bit 0 CLEAR (accumulator clear after
-                                        reset), bit 1 DRAIN, bit 2 BUSY (any
-                                        activation or update in flight, and
-                                        the partitions reading their sums in
-                                        a drain)
-0x00003              DIR_HIGH      RW   bits 6:0 (reset 0): entry bits 38:32
-                                        for directory writes, loaded by
-                                        directory reads
-0x00004              ACT_COUNT     R    activations accepted, wraps
-0x00005              DROP_COUNT    R    wavelets of other colors, wraps
-0x00006              VECTOR_COUNT  R    drains finished, wraps
-0x00007              STALL_COUNT   R    cycles in which the tile holds the
-                                        fabric off, wraps
-0x01000 + r          DIR[r]        RW   directory entry of row ``r`` (0 to 4095),
-                                        bits 31:0
-0x20000 + 0x4000 p   partition p   RW   partition space, ``p`` = 0 to 3
-+ offset                                (offset below)
-==================== ============= ==== ==========================================
+============================ ============= ==== ==========================================
+Address                      Name          Acc  Contents
+============================ ============= ==== ==========================================
+0x00000                      ID            R    0x0002_0410: version 2 in 31:16, four
+                                                partitions in 15:8, 16 lanes in 7:0
+0x00001                      COLORS        RW   ACT in 4:0 (reset 0), DRAIN in 12:8
+                                                (reset 31), OUT in 20:16 (reset 1)
+0x00002                      STATUS        R    bit 0 CLEAR (accumulator clear after
+                                                reset), bit 1 DRAIN, bit 2 BUSY (any
+                                                activation or update in flight, and
+                                                the partitions reading their sums in
+                                                a drain)
+0x00003                      DIR_HIGH      RW   bits 6:0 (reset 0): entry bits 38:32
+                                                for directory writes, loaded by
+                                                directory reads
+0x00004                      ACT_COUNT     R    activations accepted, wraps
+0x00005                      DROP_COUNT    R    wavelets of other colors, wraps
+0x00006                      VECTOR_COUNT  R    drains finished, wraps
+0x00007                      STALL_COUNT   R    cycles in which the tile holds the
+                                                fabric off, wraps
+0x01000 + r                  DIR[r]        RW   directory entry of row ``r`` (0 to 4095),
+                                                bits 31:0
+0x20000 + 0x4000 p + offset  partition p   RW   partition space, ``p`` = 0 to 3
+                                                (offset below)
+============================ ============= ==== ==========================================
 
 The four counters are 32 bits wide and wrap from 0xFFFF_FFFF to 0.
 
@@ -274,47 +275,55 @@ unchanged.
 Where accesses meet
 -------------------
 
-============================================= ==================================================
-Case                                          Outcome
-============================================= ==================================================
-Register access to the directory during       The input pipeline stops for two cycles (the
-traffic                                       access and a re-read of the held row). No
-                                              activation is lost or applied twice. A write
-                                              takes effect for every activation accepted
-                                              after ``cfg_ack`` rises; for an activation in
-                                              flight at the write the order is free.
-Register access to headers or values during   The owner's front end stops for two cycles in
-traffic                                       the same way. A write takes effect for every
-                                              activation accepted after ``cfg_ack`` rises.
-Write of ``COLORS`` during traffic            ``ACT`` and ``DRAIN`` take effect for every
-                                              wavelet accepted after ``cfg_ack`` rises. For
-                                              a wavelet in flight at the write the order is
-                                              free. For ``OUT`` see Fabric output.
-Register access to an accumulator during      The access takes one empty slot of that
-traffic                                       partition's crossbar port, granted round-robin
-                                              with the four sources, and passes through the
-                                              same read-modify-write stage as the updates. A
-                                              read returns every update that reached the
-                                              bank before it, and a write is followed by
-                                              every later update. Which updates of the
-                                              current vector come before the access is free.
-Two updates to one sum in consecutive cycles  Both are applied (forwarding). The same holds
-or one cycle apart                            for a register write and an update.
-Register access to an accumulator during a    From the start of that partition's drain
-drain                                         (``PART_STATUS.DRAIN``) until it ends, the
-                                              access waits, and a read then returns 0 or a
-                                              later write's value. An access served between
-                                              the drain wavelet's acceptance and that start
-                                              belongs to the vector that the drain ends.
-Drain wavelet while activations are in flight Drained sums include every earlier activation.
-Activation after a drain wavelet              Held (``fab_in_ready`` low) until the drain
-                                              ends; it belongs to the next vector.
-Read of ``ACT_COUNT``, ``DROP_COUNT``,        The read returns the count at one ``clk``
-``VECTOR_COUNT`` or ``STALL_COUNT`` in        edge between the request being taken and
-traffic                                       ``cfg_ack`` rising. Which edge is free, so
-                                              the count is exact only when it does not
-                                              change in that time.
-============================================= ==================================================
++-----------------------------------------------+------------------------------------------------+
+| Case                                          | Outcome                                        |
++===============================================+================================================+
+| Register access to the directory during       | The input pipeline stops for two cycles (the   |
+| traffic                                       | access and a re-read of the held row). No      |
+|                                               | activation is lost or applied twice. A write   |
+|                                               | takes effect for every activation accepted     |
+|                                               | after ``cfg_ack`` rises; for an activation in  |
+|                                               | flight at the write the order is free.         |
++-----------------------------------------------+------------------------------------------------+
+| Register access to headers or values during   | The owner's front end stops for two cycles in  |
+| traffic                                       | the same way. A write takes effect for every   |
+|                                               | activation accepted after ``cfg_ack`` rises.   |
++-----------------------------------------------+------------------------------------------------+
+| Write of ``COLORS`` during traffic            | ``ACT`` and ``DRAIN`` take effect for every    |
+|                                               | wavelet accepted after ``cfg_ack`` rises. For  |
+|                                               | a wavelet in flight at the write the order is  |
+|                                               | free. For ``OUT`` see Fabric output.           |
++-----------------------------------------------+------------------------------------------------+
+| Register access to an accumulator during      | The access takes one empty slot of that        |
+| traffic                                       | partition's crossbar port, granted round-robin |
+|                                               | with the four sources, and passes through the  |
+|                                               | same read-modify-write stage as the updates. A |
+|                                               | read returns every update that reached the     |
+|                                               | bank before it, and a write is followed by     |
+|                                               | every later update. Which updates of the       |
+|                                               | current vector come before the access is free. |
++-----------------------------------------------+------------------------------------------------+
+| Two updates to one sum in consecutive cycles  | Both are applied (forwarding). The same holds  |
+| or one cycle apart                            | for a register write and an update.            |
++-----------------------------------------------+------------------------------------------------+
+| Register access to an accumulator during a    | From the start of that partition's drain       |
+| drain                                         | (``PART_STATUS.DRAIN``) until it ends, the     |
+|                                               | access waits, and a read then returns 0 or a   |
+|                                               | later write's value. An access served between  |
+|                                               | the drain wavelet's acceptance and that start  |
+|                                               | belongs to the vector that the drain ends.     |
++-----------------------------------------------+------------------------------------------------+
+| Drain wavelet while activations are in flight | Drained sums include every earlier activation. |
++-----------------------------------------------+------------------------------------------------+
+| Activation after a drain wavelet              | Held (``fab_in_ready`` low) until the drain    |
+|                                               | ends; it belongs to the next vector.           |
++-----------------------------------------------+------------------------------------------------+
+| Read of ``ACT_COUNT``, ``DROP_COUNT``,        | The read returns the count at one ``clk``      |
+| ``VECTOR_COUNT`` or ``STALL_COUNT`` in        | edge between the request being taken and       |
+| traffic                                       | ``cfg_ack`` rising. Which edge is free, so     |
+|                                               | the count is exact only when it does not       |
+|                                               | change in that time.                           |
++-----------------------------------------------+------------------------------------------------+
 
 Resets
 ------
@@ -337,14 +346,15 @@ Core reset alone (``rst_n`` low, ``cfg_rst_n`` high):
   ``COLORS`` and ``DIR_HIGH`` return to their reset values. A directory write
   whose request the tile took before or during the reset stores the
   ``DIR_HIGH`` that stood before the reset, so it is performed with the data
-  of the request. ``STALL_COUNT`` counts no edge until ``fab_in_ready`` rises
+  of the request. A request raised while ``rst_n`` is low may be taken during
+  the reset or after the clear. ``STALL_COUNT`` counts no edge until ``fab_in_ready`` rises
   after the clear, even with ``fab_in_valid`` held high throughout.
 * The directory, headers and values keep their contents.
 * After the reset ends, the tile writes zero to every accumulator word, which
   takes 64 cycles. ``STATUS.CLEAR`` is high and ``fab_in_ready`` low until then,
   and the register port takes no new request until it has finished.
-  ``fab_in_ready`` first rises on the 94th or 95th rising edge of ``clk``
-  after ``rst_n`` rises (94 in simulation).
+  ``fab_in_ready`` is first high at the 94th or 95th rising edge of ``clk``
+  after ``rst_n`` rises (the 94th in simulation).
 * A register request that was taken before or during the reset and not yet
   acknowledged is acknowledged exactly once. If the core domain had not
   finished the access when the reset arrived, the access is performed once the
