@@ -54,16 +54,16 @@ spmm_tile_eco,bench_macs_per_cycle_rows8,64
 spmm_tile_eco,bench_macs_per_cycle_vector,42.508
 spmm_tile_eco,bench_middle_end_ns,34846.2
 spmm_tile_eco,bench_middle_start_ns,31123
-spmm_tile_eco,cell_area_um2,4697.59
+spmm_tile_eco,cell_area_um2,4701.39
 spmm_tile_eco,core_area_um2,106380
 spmm_tile_eco,die_area_um2,107794
-spmm_tile_eco,excepted_endpoints,352
-spmm_tile_eco,exceptions,7
-spmm_tile_eco,hold_slack_ns,0.005427
-spmm_tile_eco,max_delays_ns,0.909
+spmm_tile_eco,excepted_endpoints,16051
+spmm_tile_eco,exceptions,9
+spmm_tile_eco,hold_slack_ns,0.007253
+spmm_tile_eco,max_delays_ns,10.909
 spmm_tile_eco,period_ns,0.909
-spmm_tile_eco,power_mw,467.962
-spmm_tile_eco,setup_slack_ns,0.033603
-spmm_tile_eco,synth_cells,19597
-spmm_tile_eco,timed_endpoints,24126
-spmm_tile_eco,wire_length_um,889435
+spmm_tile_eco,power_mw,468.008
+spmm_tile_eco,setup_slack_ns,0.04543
+spmm_tile_eco,synth_cells,19670
+spmm_tile_eco,timed_endpoints,29391
+spmm_tile_eco,wire_length_um,888338
