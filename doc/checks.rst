@@ -28,11 +28,13 @@ Target              Holds                                       Runs on
                     their supply pins
 =================== =========================================== ==========================================
 
-The tile's checks judge ``build/spmm_tile`` and its sign-off run, and
-``check-xreset`` and the latency test read ``rtl/``. Release 1.2's
-``eco-drop`` and ``released-check`` judged the ECO'd tile and its start
-(``flow/tile_eco.mk``). They are outside the build from release 1.3 and run
-at commit ``49bd370``.
+The tile's checks judge the ECO'd tile of release 1.4,
+``build/spmm_tile_eco``, and its sign-off run ``spmm_tile_eco``, and
+``check-xreset`` and the latency test read the patched copy's RTL
+(``build/spmm_tile_eco/src/rtl``). ``make eco-drop`` is ``tile-drop`` on the
+ECO'd tile, and ``make released-check`` holds the ECO's start to run
+tile-16's DEF (``flow/tile_eco.mk``). ``tile-drop`` and ``tile-check`` still
+judge the released tile of release 1.3 when named.
 
 ``tile-drop`` stands in for the sign-off's drop check at the partitions' pins,
 where that check injects each partition's current at the midpoints of its
@@ -334,8 +336,8 @@ under ``build/checks-budgets/faults/flat_timing_ports/``.
 Latest results
 --------------
 
-The checks ran at ``654ed1f`` in the build of run tile-16, on the routed
-partition of run part-13 and the tile of run tile-16, each after its
+The checks ran at ``5471138`` in the build of run eco-02, on the routed
+partition of run part-13 and the ECO'd tile of run eco-02, each after its
 sign-off. Flat timing, the budget table and the drop ran on the sign-off
 outputs of that run. The netlists are named with the first twelve digits of
 their SHA-256.
@@ -345,27 +347,33 @@ Check            Netlist                                            Result
 ================ ================================================== ==========================================
 ``check-scan``   ``build/spmm_part/final.v`` (``cf7934b86d64``)     pass, 4 chains of 959, 960, 959 and 960
                                                                     flops
-``check-scan``   ``build/spmm_tile/final.v`` (``9b3d87b2ec4b``)     pass, 5 chains of 5,120, 5,124, 5,120,
+``check-scan``   ``build/spmm_tile_eco/final.v`` (``eff1834915dc``) pass, 5 chains of 5,120, 5,124, 5,120,
                  with the partition's ``final.v``                   5,124 and 93 flops
-``check-xreset`` the RTL, and with ``build/spmm_part/final.v``      pass, 3,371 samples in each run
+``check-xreset`` the patched RTL, and with                          pass, 3,371 samples in each run
+                 ``build/spmm_part/final.v``
 ``check-vt``     ``build/spmm_part/final.v``                        pass, SLVT 2,378 of 21,493 cells (11.1%)
-``check-vt``     ``build/spmm_tile/final.v`` with the partition's   pass, SLVT 1,952 of the top's 32,829 cells
-                 ``final.v``                                        (5.9%) and 11,464 of the tile's 118,801
+``check-vt``     ``build/spmm_tile_eco/final.v`` with the           pass, SLVT 1,952 of the top's 32,835 cells
+                 partition's ``final.v``                            (5.9%) and 11,464 of the tile's 118,807
                                                                     (9.6%)
-``tile-check``   the placed and the routed                          pass, every check on both, the crossbar's
-                 ``build/spmm_tile/final.def``                      13,156 cells in the north strip
+floorplan        ``checks/floorplan_tile.tcl`` on the routed        pass, every check, the crossbar's 13,123
+                 ``build/spmm_tile_eco/final.def``                  cells in the north strip
 ``flat-timing``  the sign-off netlists of both levels               pass, setup +44.8 ps at SS and hold +7.3 ps
-                 (``0c8bb222502f``, ``affdf76fd793``) and their     at FF in ``func``, +658.3 ps and +7.3 ps in
+                 (``c6fa1dfe3150``, ``affdf76fd793``) and their     at FF in ``func``, +658.3 ps and +7.3 ps in
                  parasitics                                         ``shift``, no driver without parasitics
 ``budget-table`` the flat timing's tables of ``func`` and the       pass, every group and scan link inside its
                  partition's budgets                                share on both sides; 25.1 ps on the scan
                                                                     link ``u_part_1`` to ``u_part_2``
-``tile-drop``    ``build/spmm_tile/final.odb`` with the power of    pass, fed at the bump sites: 9.4 mV
-                 its sign-off run                                   (1.35%) on VDD at ``clkleaf_south_arm_22``,
+``eco-drop``     ``build/spmm_tile_eco/final.odb`` with the power   pass, fed at the bump sites: 9.4 mV
+                 of its sign-off run                                (1.35%) on VDD at ``clkleaf_south_arm_22``,
                                                                     8.4 mV (1.20%) on VSS at
                                                                     ``clkleaf_strip_east_55``
-``test_latency`` ``rtl/``                                           pass, 7 cycles for all 16 pairs
+``test_latency`` the patched RTL                                    pass, 7 cycles for all 16 pairs
 ================ ================================================== ==========================================
+
+``make released-check`` passed on the ECO's start, the DEF of run tile-16.
+Run tile-16 ran the same checks at ``654ed1f`` on the released tile of
+release 1.3 (``9b3d87b2ec4b``), with the same chains, flat timing, budget
+table and drop, and SLVT in 1,952 of the top's 32,829 cells.
 
 Run signoff-08, from a clean checkout of ``7577618``, ran the same checks on
 the ECO'd tile of release 1.2 (run eco-01): 5 chains of 5,143, 5,114, 5,109,

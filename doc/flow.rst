@@ -820,19 +820,18 @@ specification's limit. ``make signoff`` runs it after the tile's sign-off.
 Sign-off
 --------
 
-``signoff run signoff/spmm_tile.toml -j 4`` judges the tile from
-``synth/spmm_tile.v``, ``final.def`` and ``final.gds``, after ``make
-tile-gds``. The tile is not signed off. Its open checks are listed in
+``signoff run signoff/spmm_tile.toml -j 4`` judges the released tile of
+release 1.3 from ``synth/spmm_tile.v``, ``final.def`` and ``final.gds``, after
+``make tile-gds``. ``make signoff`` judges the ECO'd tile of release 1.4 in
+its place (below). Neither is signed off. Their open checks are listed in
 ``signoff/pending``.
 
 Functional ECO
 --------------
 
-Release 1.2 was the released tile of run tile-15 with ``STALL_COUNT`` added
-as an ECO on its routed database (*Functional ECO: STALL_COUNT*). From release
-1.3 the tile is laid out from sources that hold that change, so the ECO's
-stages are outside the build. ``flow/tile_eco.mk`` holds them, and they run at
-commit ``49bd370``, where the Makefile includes it. They write into
+Release 1.4 is the released tile of run tile-16 with the replay flag of the
+register port mended as an ECO on its routed database (*Functional ECO: the
+replay flag*). ``flow/tile_eco.mk`` holds its stages, which write into
 ``build/spmm_tile_eco``:
 
 ====================== ================================= ==========================================
@@ -845,8 +844,13 @@ Target                 Script                            Result
                        ``flow/tile/functional_eco.tcl``  ``final.v``, ``reports/functional_eco.rpt``
 ``eco-gds``            ``flow/common/merge_gds.sh``      ``final.gds``, ``doc/images/spmm_tile_eco.png``
 ``eco-drop``           ``flow/tile/drop.tcl``            ``reports/drop.rpt``
-``released-check``     ``eco/released_tile.sha256``      the start's DEF against run tile-15's
+``released-check``     ``eco/released_tile.sha256``      the start's DEF against run tile-16's
 ====================== ================================= ==========================================
 
-``signoff run signoff/spmm_tile_eco.toml -j 8`` judges the ECO'd tile, with
+``signoff run signoff/spmm_tile_eco.toml -j 4`` judges the ECO'd tile, with
 the released tile's routed DEF as its frozen start.
+
+Release 1.2's ECO, which added ``STALL_COUNT`` to the tile of run tile-15, is
+held by the sources from release 1.3 on. Its patches stay in ``eco/`` outside
+the build and CI, and they run with the stages of that time at commit
+``49bd370``.

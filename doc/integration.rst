@@ -229,11 +229,12 @@ Hand-off views
 ``make handoff`` builds the views of both levels from the committed files,
 the final databases and each level's sign-off run into ``build/handoff/``, a
 folder for each level. The logs of its tool runs go to
-``build/handoff-logs/``, outside the views. The tile's views come from
-``build/spmm_tile`` and its sign-off run ``spmm_tile``. Release 1.3 lays the
-tile out anew (run tile-16): every pin keeps its edge and layer, but 151 of the
-178 pins stand up to 18 um along their edge from where releases 1.1 and 1.2 had
-them, as ``doc/handoff/spmm_tile_pin_order.csv`` gives.
+``build/handoff-logs/``, outside the views. The tile's views are those of the
+ECO'd tile of release 1.4, from ``build/spmm_tile_eco`` and its sign-off run
+``spmm_tile_eco``. The ECO keeps the ports, pin shapes, pin order and outline
+of release 1.3 (run tile-16), in which every pin kept its edge and layer but
+151 of the 178 pins stand up to 18 um along their edge from where releases 1.1
+and 1.2 had them, as ``doc/handoff/spmm_tile_pin_order.csv`` gives.
 
 ===================================== ===============================================
 File                                  Contents

@@ -1,6 +1,75 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is the partition of run part-13, byte for byte, and the tile of
+release 1.3 (run tile-16) with one mend made as a functional ECO on its routed
+database (run eco-02, *Functional ECO: the replay flag*). ``ID`` still reads
+version 2. Power, drop and every slack through a memory rest on the memories'
+typical-only views and are estimates.
+
+* A directory write that the register port replays after a core reset is
+  performed with the data of its request even when a config reset withdraws
+  the request as the core half starts the write: the entry then holds the new
+  data with the ``DIR_HIGH`` from before the core reset, or keeps its old
+  contents (the interface specification, section Resets). On release 1.3 such
+  a write could store the new data with bits 38:32 at 0. The core half's
+  replay flag now falls only when the sequence is back in IDLE with the
+  request low (``eco/replay_rtl.patch``, ``38aae61``); the bench's test is
+  ``eco/replay_bench.patch`` (``5f54e33``).
+* The released sources stay those of release 1.3. Make applies the patches to
+  a copy, synthesizes it and runs the ECO stage on the released tile, whose
+  DEF it first holds to run tile-16's. The stage adds the 7 cells of the
+  flag's new cone, sweeps 1 cell of the old one and reroutes 19 nets; ports,
+  pins, pin order, outline and every other cell stay as they were.
+* The interface specification also says at which edge ``fab_in_ready`` is
+  first high after a core reset, when the tile takes a request, and that a
+  request raised during a core reset may be taken during it or after the
+  clear; two of its tables render as written (``1d1229d``).
+
+Release 1.2's ECO stays in the tree outside the build and CI and runs at
+``49bd370``.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+* ``spmm_part`` is signed off: ``SIGNOFF PASS``, whole, both modes, on its
+  DEF of run part-13.
+* The ECO'd tile is **not** signed off. Its sign-off in run eco-02 passed 29
+  checks and failed only the drop check, on its ``tool:`` row; that run read
+  the pending list before the ECO'd tile's row was in it, so it ended
+  ``SIGNOFF FAIL`` and not ``OPEN``.
+* The hand-off's pin order is that of release 1.3.
+
+Figures
+~~~~~~~
+
+========================================= ================= ====================== ================
+Figure                                    Limit             Measured               Run
+========================================= ================= ====================== ================
+setup at SS, partition                    0 ps              +45.5 ps               part-13
+hold at FF, partition                     0 ps              +8.7 ps                part-13
+setup at SS, tile (``func``)              0 ps              +45.4 ps               eco-02
+hold at FF, tile                          0 ps              +7.3 ps                eco-02
+setup at SS, tile (``shift``)             0 ps              +664.7 ps              eco-02
+flat timing across both levels            0 ps              +44.8 ps, +7.3 ps      eco-02
+partition port budgets, both sides        0 ps              every group and link   eco-02
+                                                            inside its share,
+                                                            25.1 ps (scan link)
+slew at SS, tile                          320 ps            0 over, worst 319.4 ps eco-02
+clock slew at TT; port skew, tile         60 ps; 45.45 ps   50.2 ps; 40.2 ps       eco-02
+static drop, partition                    1.0%              0.67%                  part-13
+static drop, top's own cells              1.5%              1.35%, 1.20%           eco-02
+                                                            (``make eco-drop``)
+static drop, the sign-off's check, tile   1.5%              **4.65%** (``tool:``)  eco-02
+DRC, LVS, routing, tile                   clean             clean                  eco-02
+power, tile, sustained workload at TT     none              468.0 mW               eco-02
+ECO: cells added, removed, moved          7 to 12, 2, 1     7, 1, 0                eco-02
+ECO: nets rerouted                        32                19                     eco-02
+========================================= ================= ====================== ================
+
 Release 1.3
 -----------
 

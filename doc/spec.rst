@@ -308,7 +308,9 @@ choices.
   performed again with the same data, which leaves the same result. The core
   half flags a request still raised when the reset ends, and while the flag
   stands a directory write takes a copy of ``DIR_HIGH`` that stopped at the
-  reset, since the reset clears ``DIR_HIGH`` itself.
+  reset, since the reset clears ``DIR_HIGH`` itself. The flag falls only when
+  the sequence is back in IDLE with the request low, so an access that has
+  started keeps the copy even where a config reset withdraws its request.
 * Address, data and write strobe are captured in config-domain registers
   that have no reset and are loaded only when a request is taken. A config
   reset can arrive while the core half is sampling them. Because the reset

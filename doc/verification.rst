@@ -10,6 +10,13 @@ design.
 The bench, model, generator and cases in ``tb/``, ``model/`` and
 ``tests/cases/`` check ``STALL_COUNT`` and version 2 of ``ID``, which release
 1.2 added, and from release 1.3 the directory writes across a core reset.
+Release 1.4 is an ECO, so its bench is release 1.3's with the patch
+``eco/replay_bench.patch`` applied in the ECO's copy of the sources
+(*Functional ECO: the replay flag*): ``core_reset`` also cuts the directory
+write that the register port replays after a core reset with a config reset,
+and the config monitor accepts the acknowledge that the interface allows in
+the two cycles after ``cfg_rst_n`` falls. The results below are those of the
+patched bench on release 1.4's RTL.
 
 Reference model and cases
 -------------------------
@@ -165,8 +172,8 @@ Results
 -------
 
 All eleven runs pass in Verilator and in the four-state simulator. In the
-sign-off's build they take 4.5 s together, from 0.17 s (``drain``) to 0.72 s
-(``rows8``). The random and all-ones start states were run on the ten earlier
+sign-off's build of release 1.4 (run eco-02) they take 4.1 s together, the
+longest ``core_reset`` with 0.93 s. The random and all-ones start states were run on the ten earlier
 runs, before the ``queue`` run, the short resets of ``core_reset`` and
 ``STALL_COUNT`` were added, and have not been repeated since.
 
@@ -182,13 +189,16 @@ Run              Cycles   Stalled  Figure                            Result
                                    and with three sources
 ``regs``         47,951   877      slowest response 6 cycles, 7 for  pass
                                    an accumulator
-``core_reset``   65,618   16, 0    pending requests answered 110 and pass
+``core_reset``   167,103  16, 0    pending requests answered 110 and pass
                                    122 cycles after the reset ends,
                                    ``STALL_COUNT`` read 0 at 124,
                                    first activation after a short
                                    reset 93 cycles after it ends,
                                    7 of 7 directory writes hold
-                                   ``DIR_HIGH``
+                                   ``DIR_HIGH``; of 275 replayed
+                                   writes cut by a config reset,
+                                   257 performed whole and 18
+                                   withdrawn
 ``cfg_reset``    48,061   1,203    every cut write took effect whole pass
 ``drain``        25,299   10,064   152 writes of ``COLORS.OUT``      pass
 ``regmap``       33,304   4,646                                      pass
@@ -225,6 +235,23 @@ cycles after the request stored 0 in bits 38:32; in the three later ones the
 acknowledge that was crossing completed the write, which had stored 1::
 
    error: DIR[4003] written across a core reset 3/3 cfg_clk cycles after the request holds 00000000 in bits 38:32, not DIR_HIGH's 1
+
+The replayed directory writes cut by a config reset fail on the RTL of
+release 1.3, which lowered the replay flag as soon as the request fell, even
+in the cycle in which the core half had started the write. With seeds 7, 11,
+12 and 13, 4, 5, 3 and 4 of the 275 points stored the new data with bits
+38:32 at 0, each with the config reset falling 76.5 or 79.3 ``clk`` cycles
+after ``rst_n`` rose; release 1.4's RTL passes at all four seeds::
+
+   error: DIR[1031] written across a core reset of 7 clk cycles, cut by a config reset 76.5 clk cycles after rst_n rose: read 83d45729 with DIR_HIGH 00000000, not 83d45729 with 1 or 17f7a78a with 0
+
+Before the config monitor accepted an acknowledge in the two cycles after
+``cfg_rst_n`` falls, the same sweep reported about twenty acknowledges with no
+request on either RTL, each one or two ``cfg_clk`` edges after the fall, where
+the master had already lowered ``cfg_req``. The narrowed check still fails
+elsewhere: on a scratch copy of release 1.4's RTL whose config half takes a
+request with ``cfg_req`` low, it reported acknowledges with no request in
+``regs``, ``core_reset`` and ``workload`` (3, 20 and 20).
 
 The release 1.1 RTL fails ten of the eleven runs. ``ID`` reads 0x0001_0410 in
 ``regs`` and ``regmap``, and ``STALL_COUNT`` reads 0 wherever the ports had
@@ -338,9 +365,12 @@ Limits
   cycles, and the accesses across a core reset hold their fields until
   ``cfg_ack``.
 * Across a core reset the bench writes the directory with ``DIR_HIGH`` at 1
-  only. A ``DIR_HIGH`` write or a directory read pending across a reset, a
-  second reset during the replayed write, and a config reset during it are
-  not run.
+  only. A ``DIR_HIGH`` write or a directory read pending across a reset and a
+  second core reset during the replayed write are not run. A config reset
+  across the replayed write is run for directory writes alone, at one seed
+  in the sign-off's runs (seeds 11, 12 and 13 were run by hand), and it
+  samples the phase between the two clocks at the eleven core reset lengths,
+  not at every phase.
 * After a short reset the bench waits for the input to open only up to its
   stall limit of 50,000 cycles. The specification gives the clear's 64 cycles
   but no bound on when the input opens, so a credit counted twice shows as a
