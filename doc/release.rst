@@ -37,11 +37,17 @@ What is signed off
 
 * ``spmm_part`` is signed off: ``SIGNOFF PASS``, whole, both modes, on its
   DEF of run part-13.
-* The ECO'd tile is **not** signed off. Its sign-off in run eco-02 passed 29
-  checks and failed only the drop check, on its ``tool:`` row; that run read
-  the pending list before the ECO'd tile's row was in it, so it ended
-  ``SIGNOFF FAIL`` and not ``OPEN``.
+* The ECO'd tile is **not** signed off. Its sign-off ends ``SIGNOFF OPEN
+  spmm_tile_eco`` with 29 checks passed and only the drop check open, on its
+  ``tool:`` row (run signoff-10). Run eco-02's sign-off of the same layout
+  ended ``SIGNOFF FAIL`` on that check alone, because it read the pending
+  list before the ECO'd tile's row was back in it.
 * The hand-off's pin order is that of release 1.3.
+* A clean clone of ``5471138`` rebuilt the partition, the released tile and
+  the ECO'd tile with the same DEFs and GDS byte for byte, and ``make
+  signoff`` there failed no step of seventeen (run signoff-10). Under the
+  release bars the partition passes and the ECO'd tile fails on the drop
+  check alone (run release-1.4).
 
 Figures
 ~~~~~~~

@@ -40,3 +40,4 @@ signoff-08,7577618 clean clone,spmm_tile_eco,sign-off,33.6,0.0,5.4,-,0,4698,3301
 tile-16,d488cbf,spmm_tile,sign-off,45.4,0.0,7.3,2060,0,4701,32829
 signoff-09,81ca1db clean clone,spmm_tile,sign-off,45.4,0.0,7.3,2060,0,4701,32829
 eco-02,1d0a1a4,spmm_tile_eco,sign-off,45.4,0.0,7.3,-,0,4701,32835
+signoff-10,5471138 clean clone,spmm_tile_eco,sign-off,45.4,0.0,7.3,-,0,4701,32835

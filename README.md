@@ -64,9 +64,14 @@ shift (chains of 5,120, 5,124, 5,120, 5,124 and 93 flops), four-state reset,
 Vt mix (SLVT 11.1% of the partition, 5.9% of the top's own cells, 9.6% of the
 tile), floorplan checks, flat timing, the budget table, `make eco-drop`,
 `make released-check`, latency and the hand-off views, whose pin order is
-that of release 1.3 (`runs/eco-02.rst`). `make signoff` from a clean clone
-and CI on release 1.4 are not yet recorded here, and the release bars
-(`signoff run --release`) have not been run on it.
+that of release 1.3 (`runs/eco-02.rst`). A clean clone of `5471138` with an
+empty build folder ran `make signoff` alone in 46 minutes: it rebuilt the
+partition, the released tile and the ECO'd tile with the same DEFs and GDS
+byte for byte, and failed no step of seventeen, ending `SIGNOFF PASS
+spmm_part` and `SIGNOFF OPEN spmm_tile_eco` (29 passed, open: the drop check's
+`tool:` row alone) with run eco-02's figures (run signoff-10). Under the
+release bars the partition passes and the ECO'd tile fails on that drop check
+alone (run release-1.4).
 
 ## Status
 
@@ -93,9 +98,9 @@ Closed:
 
 Open (`signoff/pending`), each with its cause:
 
-* **The tile is not signed off**: the ECO'd tile's sign-off passes every
-  check but the drop check's `tool:` row (run eco-02), as for releases 1.1 to
-  1.3.
+* **The tile is not signed off**: `SIGNOFF OPEN spmm_tile_eco` (29 passed,
+  only the drop check's `tool:` row open) in run signoff-10, as for releases
+  1.1 to 1.3.
 * The sign-off's drop check injects each partition's whole current at the
   midpoints of its supply pins on its centre line and reads 4.65% at the
   partitions' pins. The pending row marks this `tool:`, and `make eco-drop`
