@@ -171,9 +171,10 @@ every cycle.
 Results
 -------
 
-All eleven runs pass in Verilator and in the four-state simulator. In the
-sign-off's build of release 1.4 (run eco-02) they take 4.1 s together, the
-longest ``core_reset`` with 0.93 s. The random and all-ones start states were run on the ten earlier
+All eleven runs pass in Verilator and in the four-state simulator, with the
+same cycle counts in both; the four-state runs of release 1.4 were made on the
+ECO's patched copy of the sources. In the sign-off's build of release 1.4 (run
+eco-02) they take 4.1 s together, the longest ``core_reset`` with 0.93 s. The random and all-ones start states were run on the ten earlier
 runs, before the ``queue`` run, the short resets of ``core_reset`` and
 ``STALL_COUNT`` were added, and have not been repeated since.
 
@@ -241,7 +242,8 @@ release 1.3, which lowered the replay flag as soon as the request fell, even
 in the cycle in which the core half had started the write. With seeds 7, 11,
 12 and 13, 4, 5, 3 and 4 of the 275 points stored the new data with bits
 38:32 at 0, each with the config reset falling 76.5 or 79.3 ``clk`` cycles
-after ``rst_n`` rose; release 1.4's RTL passes at all four seeds::
+after ``rst_n`` rose, and the four-state simulator gave the same 4 failures
+at seed 7; release 1.4's RTL passes at all four seeds::
 
    error: DIR[1031] written across a core reset of 7 clk cycles, cut by a config reset 76.5 clk cycles after rst_n rose: read 83d45729 with DIR_HIGH 00000000, not 83d45729 with 1 or 17f7a78a with 0
 

@@ -71,7 +71,9 @@ byte for byte, and failed no step of seventeen, ending `SIGNOFF PASS
 spmm_part` and `SIGNOFF OPEN spmm_tile_eco` (29 passed, open: the drop check's
 `tool:` row alone) with run eco-02's figures (run signoff-10). Under the
 release bars the partition passes and the ECO'd tile fails on that drop check
-alone (run release-1.4).
+alone (run release-1.4). CI (`.ci/run`, with an empty HOME) passed on a
+clean clone of `314eb2b` in 8 minutes 20 seconds, with the function checks of
+both the released sources and the ECO's patched copy.
 
 ## Status
 
