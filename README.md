@@ -17,8 +17,8 @@ partitions.
 Release 1.4 is the partition of run part-13 and the tile of release 1.3
 (run tile-16) with the register port's replay flag mended as a functional ECO
 on its routed database (run eco-02, `doc/eco.rst`). The released sources in
-`rtl/`, `tb/`, `model/` and `tests/cases/` are those of release 1.3, laid out
-from sources that hold release 1.2's `STALL_COUNT`, the directory write that
+`rtl/`, `tb/`, `model/` and `tests/cases/` are those of release 1.3, which
+hold release 1.2's `STALL_COUNT`, the first mend of the directory write that
 the register port replays after a core reset, and `scan_en` timed in `shift`;
 make applies release 1.4's patches in `eco/` to a copy (`doc/release.rst`).
 Figures come from the runs named beside them, recorded in `runs/` and, for
@@ -59,7 +59,7 @@ The ECO'd tile's sign-off in run eco-02 passed 29 checks and failed only the
 drop check, on its `tool:` row; that run read `signoff/pending` before the
 ECO'd tile's row was back in it, so it ended `SIGNOFF FAIL spmm_tile_eco` and
 not `OPEN`. The partition's, on its unchanged DEF, is `SIGNOFF PASS
-spmm_part` (run tile-16). Every project check passed on the ECO'd tile: scan
+spmm_part` (runs tile-16 and signoff-10). Every project check passed on the ECO'd tile: scan
 shift (chains of 5,120, 5,124, 5,120, 5,124 and 93 flops), four-state reset,
 Vt mix (SLVT 11.1% of the partition, 5.9% of the top's own cells, 9.6% of the
 tile), floorplan checks, flat timing, the budget table, `make eco-drop`,
