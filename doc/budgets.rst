@@ -48,19 +48,16 @@ repair setting of the flow rather than a target.
 Tile
 ----
 
-================== =========== ============ ============ =========================
-Ports              Clock       func         shift        Note
-================== =========== ============ ============ =========================
-``fab_in_*``,      ``clk``     360 ps       2.5 ns       specification
-``fab_out_*``
-``cfg_*``          ``cfg_clk`` 2.75 ns      2.5 ns       specification
-``scan_in[3:0]``,  ``clk``     360 ps       2.5 ns       func: as the fabric ports
-``scan_out[3:0]``
-``scan_in[4]``,    ``cfg_clk`` 2.75 ns      2.5 ns       func: as the register
-``scan_out[4]``                                          port
-``rst_n``,         none        909 ps bound 909 ps bound asynchronous
-``cfg_rst_n``
-================== =========== ============ ============ =========================
+=================================== =========== ============ ============ =========================
+Ports                               Clock       func         shift        Note
+=================================== =========== ============ ============ =========================
+``fab_in_*``, ``fab_out_*``         ``clk``     360 ps       2.5 ns       specification
+``cfg_*``                           ``cfg_clk`` 2.75 ns      2.5 ns       specification
+``scan_in[3:0]``, ``scan_out[3:0]`` ``clk``     360 ps       2.5 ns       func: as the fabric ports
+``scan_in[4]``, ``scan_out[4]``     ``cfg_clk`` 2.75 ns      2.5 ns       func: as the register
+                                                                          port
+``rst_n``, ``cfg_rst_n``            none        909 ps bound 909 ps bound asynchronous
+=================================== =========== ============ ============ =========================
 
 In ``func`` the scan ports are held or unread, but they are timed all the same,
 with the budget of the other ports on their clock, so that no endpoint is left
@@ -140,32 +137,37 @@ partition's half of the vertical arm, in a window of 42 um centered on its
 control pins. The table gives the top's longest route to any of the four
 placements.
 
-====================== ==================================== ========== =========
-Interface              Top end of the route                 Length     Wire
-                                                            (um)       (ps)
-====================== ==================================== ========== =========
-Product and bundle     skid or destination register of the  225        113
-data                   bit in the strip, for a south
-                       partition's bit that jogs 16 um
-                       into the crossing, climbs the north
-                       arm and returns along the strip
-Handshake, block and   skid control or arbiter at the       190        95
-slot, ``prod_ready``   middle of the strip, from a south
-                       partition's corner up the north arm
-                       to the top of the strip
-Write select of the    from the skid control along the      117        59
-source skid            strip to the farthest bit column
-Activation, drain and  link register in the window beside   33         22
-register bus           the pins, along and across the arm
-Reset                  ``part_copy_rst_n[N]``, which is     40         27
-                       placed freely and stands in the
-                       vertical arm within 40 um of the
-                       pin in run tile-10
-Scan                   the next partition's ``scan_in``,    156        78
-                       up the vertical arm from the
-                       south-east to the north-west
-                       partition
-====================== ==================================== ========== =========
++-----------------------+-------------------------------------+--------+------+
+| Interface             | Top end of the route                | Length | Wire |
+|                       |                                     | (um)   | (ps) |
++=======================+=====================================+========+======+
+| Product and bundle    | skid or destination register of the | 225    | 113  |
+| data                  | bit in the strip, for a south       |        |      |
+|                       | partition's bit that jogs 16 um     |        |      |
+|                       | into the crossing, climbs the north |        |      |
+|                       | arm and returns along the strip     |        |      |
++-----------------------+-------------------------------------+--------+------+
+| Handshake, block and  | skid control or arbiter at the      | 190    | 95   |
+| slot, ``prod_ready``  | middle of the strip, from a south   |        |      |
+|                       | partition's corner up the north arm |        |      |
+|                       | to the top of the strip             |        |      |
++-----------------------+-------------------------------------+--------+------+
+| Write select of the   | from the skid control along the     | 117    | 59   |
+| source skid           | strip to the farthest bit column    |        |      |
++-----------------------+-------------------------------------+--------+------+
+| Activation, drain and | link register in the window beside  | 33     | 22   |
+| register bus          | the pins, along and across the arm  |        |      |
++-----------------------+-------------------------------------+--------+------+
+| Reset                 | ``part_copy_rst_n[N]``, which is    | 40     | 27   |
+|                       | placed freely and stands in the     |        |      |
+|                       | vertical arm within 40 um of the    |        |      |
+|                       | pin in run tile-10                  |        |      |
++-----------------------+-------------------------------------+--------+------+
+| Scan                  | the next partition's ``scan_in``,   | 156    | 78   |
+|                       | up the vertical arm from the        |        |      |
+|                       | south-east to the north-west        |        |      |
+|                       | partition                           |        |      |
++-----------------------+-------------------------------------+--------+------+
 
 Scan chain ``k`` enters ``u_part_0`` from the tile's ``scan_in[k]`` and passes
 from each partition's ``scan_out[k]`` to the next one's ``scan_in[k]``

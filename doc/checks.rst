@@ -260,69 +260,69 @@ Seen to fail
 Each check was run on inputs with one fault, most of them edited copies under
 ``build/checks/faults/``, and each run ended with a non-zero status.
 
-================ ============================================ =================================================
-Check            Input                                        Verdict
-================ ============================================ =================================================
-``check-scan``   ``place.v`` with the scan enable of one flop ``chain 2 of 959 flops: 485 mismatches of 1936
-                 of chain 2 tied to 0                         bits, the walking one seen 0 times``
-``check-scan``   ``place.v`` with the serial input of the     ``36 other faults, the first:
-                 same flop tied to 0                          bundle_data[100]$_DFF_P_ takes its serial input
-                                                              from constant const0``
-``check-scan``   the tile's ``place.v``, not yet stitched     ``4247 flops without a serial input and 1 other
-                                                              fault``
-``check-scan``   a netlist that does not exist                ``netlist ... is missing``
-``check-scan``   the simulator named wrongly                  ``no result for chain 0, the simulation ended
-                                                              with status 127``
-``check-xreset`` the RTL with the reset of ``prod_valid``     ``RTL: 430 of 3371 samples unknown``, with
-                 removed in ``prod_out.sv``                   ``prod_valid is xxxx at 18.200 ns``
-``check-xreset`` ``place.v`` with the data input of           ``netlist: 741 of 3371 samples unknown``
-                 ``u_prod_out.prod_valid`` left open
-``check-xreset`` the simulator named wrongly                  ``the RTL run did not finish (status 127)``
-``check-vt``     ``place.v`` with every second RVT cell       ``SLVT 8785 of 18776 (46.8%)``
-                 made SLVT
-``check-vt``     ``place.def`` with the component count       ``declares 121824 components and lists 21824``
-                 raised
-``check-vt``     ``place.v`` with a cell of an unknown name   ``cell INVx1_UNKNOWN is neither a kit cell, a kit
-                                                              macro nor a module``
-``tile-check``   the routed ``final.def`` with an M2 wire     ``keepout_routing: FAIL, signal metal inside:
-                 added to net ``_0001_`` inside the keep-out  _0001_``
-``flat-timing``  the placed tile without parasitics, with the ``the tile's wires are unannotated, for want of
-                 partition's                                  its parasitics``
-``flat-timing``  the tile's netlist with ``u_part_2`` removed every run stops at the link, on 338 undriven nets
-``flat-timing``  the same netlist with ``u_part_2`` renamed   ``the tile has no instance u_part_2``
-``flat-timing``  ``PART_SPEF_SS`` and ``PART_SPEF_FF`` naming every run stops, as the file cannot be read
-                 a file that does not exist
-``flat-timing``  ``PART_SPEF_SS`` and ``PART_SPEF_FF`` empty  ``the wires of u_part_0, u_part_1, u_part_2,
-                                                              u_part_3 are unannotated, for want of the
-                                                              partition's parasitics``
-``flat-timing``  the tile's parasitics estimated from the     ``loaded nets without parasitics or with them in
-                 placement, without the top's part of         part``, with 1 partial driver in ``u_part_0`` and
-                 ``u_part_0/act_credit`` and without one net  1 unannotated driver in the top
-                 of the top
-``flat-timing``  the partition's sign-off parasitics, with    ``the parasitics of spmm_part (...) are older
-                 its ``final.def`` rebuilt since              than its layout``
-``flat-timing``  the whole estimated parasitics of the tile   ``negative slack in func SS, func FF, shift SS,
-                                                              shift FF``, with no unannotated or partial driver
-``flat-timing``  the port table of ``func`` at SS cut after   ``func SS has a port table ports_func_SS.rpt cut
-                 5,000 bytes, within a row                    short or without its closing line``
-``flat-timing``  the port table of ``shift`` at FF removed    ``shift FF has no port table ports_shift_FF.rpt``
-``flat-timing``  one slack of that table written ``1O2.1``    ``func SS has an unparsed line 19 in
-                                                              ports_func_SS.rpt``
-``flat-timing``  the row of ``drain_start`` of ``u_part_2``   ``no path between registers through u_part_2
-                 set to ``none``                              drain_start (func SS setup)``
-``flat-timing``  the script with the group ``act_credit``     the run stops, ``u_part_0/act_credit is in no
-                 left out                                     port group``
-``budget-table`` the flat timing of release 1.0's layouts     ``FAIL, 6 overruns``: ``acc_slot_req`` (the top
-                 (runs part-12 and tile-14), its links timed  by 69.5 ps), the drain (7.9 ps) and the four
-                 again with the link table                    chains of the link from ``u_part_1`` to
-                                                              ``u_part_2`` (11.7 to 74.9 ps)
-``budget-table`` a port table with a row cut after its group  exit status 2, ``unparsed line``
-                 (``tests/test_budget_table.py``)
-``budget-table`` the link table removed (same test)           exit status 1, the file is missing
-``released-``    the released DEF with one space added to its  exit status 1, ``final.def: FAILED``
-``check``        first line
-``test_latency`` ``LATENCY_RTL`` naming a folder without RTL  ``FAILED (errors=1)``, no RTL in the folder
-================ ============================================ =================================================
+================== ============================================ =================================================
+Check              Input                                        Verdict
+================== ============================================ =================================================
+``check-scan``     ``place.v`` with the scan enable of one flop ``chain 2 of 959 flops: 485 mismatches of 1936
+                   of chain 2 tied to 0                         bits, the walking one seen 0 times``
+``check-scan``     ``place.v`` with the serial input of the     ``36 other faults, the first:
+                   same flop tied to 0                          bundle_data[100]$_DFF_P_ takes its serial input
+                                                                from constant const0``
+``check-scan``     the tile's ``place.v``, not yet stitched     ``4247 flops without a serial input and 1 other
+                                                                fault``
+``check-scan``     a netlist that does not exist                ``netlist ... is missing``
+``check-scan``     the simulator named wrongly                  ``no result for chain 0, the simulation ended
+                                                                with status 127``
+``check-xreset``   the RTL with the reset of ``prod_valid``     ``RTL: 430 of 3371 samples unknown``, with
+                   removed in ``prod_out.sv``                   ``prod_valid is xxxx at 18.200 ns``
+``check-xreset``   ``place.v`` with the data input of           ``netlist: 741 of 3371 samples unknown``
+                   ``u_prod_out.prod_valid`` left open
+``check-xreset``   the simulator named wrongly                  ``the RTL run did not finish (status 127)``
+``check-vt``       ``place.v`` with every second RVT cell       ``SLVT 8785 of 18776 (46.8%)``
+                   made SLVT
+``check-vt``       ``place.def`` with the component count       ``declares 121824 components and lists 21824``
+                   raised
+``check-vt``       ``place.v`` with a cell of an unknown name   ``cell INVx1_UNKNOWN is neither a kit cell, a kit
+                                                                macro nor a module``
+``tile-check``     the routed ``final.def`` with an M2 wire     ``keepout_routing: FAIL, signal metal inside:
+                   added to net ``_0001_`` inside the keep-out  _0001_``
+``flat-timing``    the placed tile without parasitics, with the ``the tile's wires are unannotated, for want of
+                   partition's                                  its parasitics``
+``flat-timing``    the tile's netlist with ``u_part_2`` removed every run stops at the link, on 338 undriven nets
+``flat-timing``    the same netlist with ``u_part_2`` renamed   ``the tile has no instance u_part_2``
+``flat-timing``    ``PART_SPEF_SS`` and ``PART_SPEF_FF`` naming every run stops, as the file cannot be read
+                   a file that does not exist
+``flat-timing``    ``PART_SPEF_SS`` and ``PART_SPEF_FF`` empty  ``the wires of u_part_0, u_part_1, u_part_2,
+                                                                u_part_3 are unannotated, for want of the
+                                                                partition's parasitics``
+``flat-timing``    the tile's parasitics estimated from the     ``loaded nets without parasitics or with them in
+                   placement, without the top's part of         part``, with 1 partial driver in ``u_part_0`` and
+                   ``u_part_0/act_credit`` and without one net  1 unannotated driver in the top
+                   of the top
+``flat-timing``    the partition's sign-off parasitics, with    ``the parasitics of spmm_part (...) are older
+                   its ``final.def`` rebuilt since              than its layout``
+``flat-timing``    the whole estimated parasitics of the tile   ``negative slack in func SS, func FF, shift SS,
+                                                                shift FF``, with no unannotated or partial driver
+``flat-timing``    the port table of ``func`` at SS cut after   ``func SS has a port table ports_func_SS.rpt cut
+                   5,000 bytes, within a row                    short or without its closing line``
+``flat-timing``    the port table of ``shift`` at FF removed    ``shift FF has no port table ports_shift_FF.rpt``
+``flat-timing``    one slack of that table written ``1O2.1``    ``func SS has an unparsed line 19 in
+                                                                ports_func_SS.rpt``
+``flat-timing``    the row of ``drain_start`` of ``u_part_2``   ``no path between registers through u_part_2
+                   set to ``none``                              drain_start (func SS setup)``
+``flat-timing``    the script with the group ``act_credit``     the run stops, ``u_part_0/act_credit is in no
+                   left out                                     port group``
+``budget-table``   the flat timing of release 1.0's layouts     ``FAIL, 6 overruns``: ``acc_slot_req`` (the top
+                   (runs part-12 and tile-14), its links timed  by 69.5 ps), the drain (7.9 ps) and the four
+                   again with the link table                    chains of the link from ``u_part_1`` to
+                                                                ``u_part_2`` (11.7 to 74.9 ps)
+``budget-table``   a port table with a row cut after its group  exit status 2, ``unparsed line``
+                   (``tests/test_budget_table.py``)
+``budget-table``   the link table removed (same test)           exit status 1, the file is missing
+``released-check`` the released DEF with one space added to its  exit status 1, ``final.def: FAILED``
+                   first line
+``test_latency``   ``LATENCY_RTL`` naming a folder without RTL  ``FAILED (errors=1)``, no RTL in the folder
+================== ============================================ =================================================
 
 The tile's estimated parasitics were written from its placed DEF only to test
 the script, and the tile's clock is one unbuffered net there. They and their

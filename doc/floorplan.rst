@@ -335,15 +335,14 @@ sum counter that it feeds stand next to the port.
 Tile pins
 ---------
 
-=========================== ======= ================================================
-Ports                       Edge    Span
-=========================== ======= ================================================
-``clk``, ``rst_n``,         west    15.00 to 135.76 um, below the fabric output
-``fab_in_*``
-``fab_out_*``               west    136.76 to 156.76 um, below the directory strips
-``cfg_*``, ``scan_*``       south   10.00 to 173.92 um, under the south-west
-                                    partition
-=========================== ======= ================================================
+================================ ======= ================================================
+Ports                            Edge    Span
+================================ ======= ================================================
+``clk``, ``rst_n``, ``fab_in_*`` west    15.00 to 135.76 um, below the fabric output
+``fab_out_*``                    west    136.76 to 156.76 um, below the directory strips
+``cfg_*``, ``scan_*``            south   10.00 to 173.92 um, under the south-west
+                                         partition
+================================ ======= ================================================
 
 Pins are placed on M4 on the west edge and on M5 on the south edge.
 

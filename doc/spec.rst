@@ -182,17 +182,22 @@ forwarding register, and both sample it at edge R+1. This loop from the read
 data through the adders and the forwarding multiplexer to the write data must
 close in one cycle. Its budget at the slow corner:
 
-======================================================= ==========
-Item                                                    Time (ps)
-======================================================= ==========
-clock period                                            909
-setup uncertainty                                       -30
-macro read data after the edge (218 ps in the typical   -240
-model, with the Liberty derate)
-macro write data setup                                  -50
-skew between the macro's read and write clock pins      -10
-left for adders, multiplexer and wire                   about 580
-======================================================= ==========
++-------------------------------------------------------+-----------+
+| Item                                                  | Time (ps) |
++=======================================================+===========+
+| clock period                                          | 909       |
++-------------------------------------------------------+-----------+
+| setup uncertainty                                     | -30       |
++-------------------------------------------------------+-----------+
+| macro read data after the edge (218 ps in the typical | -240      |
+| model, with the Liberty derate)                       |           |
++-------------------------------------------------------+-----------+
+| macro write data setup                                | -50       |
++-------------------------------------------------------+-----------+
+| skew between the macro's read and write clock pins    | -10       |
++-------------------------------------------------------+-----------+
+| left for adders, multiplexer and wire                 | about 580 |
++-------------------------------------------------------+-----------+
 
 The 240 ps and 50 ps come from the typical-only macro model, so the 580 ps is
 an estimate until the macro has a slow-corner model.

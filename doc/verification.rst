@@ -291,49 +291,53 @@ mutants and 18 of the 20 drawn in control logic. Two earlier survivors are now
 caught, and the two that remain cannot be seen at the ports. One drawn mutant
 lies in the stall counter.
 
-=============================== ================================================ ==============
-Mutant                          What the ports see                               Caught by
-=============================== ================================================ ==============
-``dispatch.sv`` line 46, bit 1  Two credits read as none and none as some. A     ``queue``
-of a credit count inverted in   link loses a credit only by sending, so its
-the credit test                 count never falls below two and no queue
-                                overflows. The sums stay exact, but a
-                                partition takes two activations behind a busy
-                                row instead of four and the input waits for
-                                that row.
-``spmm_tile.sv`` line 126,      The partition links leave reset before the       ``core_reset``
-``!clearing`` stuck at 1        accumulator clear. After a reset whose pin is
-                                low for two edges the partitions are still
-                                running when the links restart, so a credit
-                                returned then is counted twice and the input
-                                never opens again.
-``tile_regs.sv`` line 106,      ``STALL_COUNT`` also counts the edges of the     ``core_reset``
-``!clear_seen`` stuck at 1      reset and the clear while ``fab_in_valid`` is
-                                high, so the read after the third reset
-                                returns 90 instead of 0.
-``value_store.sv`` line 69,     Nothing. The odd value macro is also read in     none
-``access_odd`` stuck at 1       cycles in which it was idle before. Every cycle
-                                whose read data is used already enabled the
-                                macro at the same address, and writes are
-                                unchanged. The extra reads only change the
-                                window of a block that is not valid, whose
-                                product lanes stay clock gated and masked.
-                                Only power changes.
-``drain_merge.sv`` line 185,    Nothing that the specification forbids. The      none
-``out_free`` stuck at 1 for     output register takes ``COLORS.OUT`` in every
-``out_color``                   cycle, also while its sum waits behind a full
-                                port stage, so a write of ``COLORS.OUT`` then
-                                reaches that sum, one sum earlier than in the
-                                design. The port still holds every wavelet and
-                                the color still changes once, from old to new,
-                                and the specification leaves free which sum
-                                takes it. In ``drain`` 61 of the 152 writes
-                                reach a sum one earlier, and the run passes.
-                                In the cycle after a core reset acts during
-                                such a hold, ``fab_out_color`` shows the new
-                                color with ``fab_out_valid`` low, where no
-                                color is promised.
-=============================== ================================================ ==============
++--------------------------------+-------------------------------------------------+----------------+
+| Mutant                         | What the ports see                              | Caught by      |
++================================+=================================================+================+
+| ``dispatch.sv`` line 46, bit 1 | Two credits read as none and none as some. A    | ``queue``      |
+| of a credit count inverted in  | link loses a credit only by sending, so its     |                |
+| the credit test                | count never falls below two and no queue        |                |
+|                                | overflows. The sums stay exact, but a           |                |
+|                                | partition takes two activations behind a busy   |                |
+|                                | row instead of four and the input waits for     |                |
+|                                | that row.                                       |                |
++--------------------------------+-------------------------------------------------+----------------+
+| ``spmm_tile.sv`` line 126,     | The partition links leave reset before the      | ``core_reset`` |
+| ``!clearing`` stuck at 1       | accumulator clear. After a reset whose pin is   |                |
+|                                | low for two edges the partitions are still      |                |
+|                                | running when the links restart, so a credit     |                |
+|                                | returned then is counted twice and the input    |                |
+|                                | never opens again.                              |                |
++--------------------------------+-------------------------------------------------+----------------+
+| ``tile_regs.sv`` line 106,     | ``STALL_COUNT`` also counts the edges of the    | ``core_reset`` |
+| ``!clear_seen`` stuck at 1     | reset and the clear while ``fab_in_valid`` is   |                |
+|                                | high, so the read after the third reset         |                |
+|                                | returns 90 instead of 0.                        |                |
++--------------------------------+-------------------------------------------------+----------------+
+| ``value_store.sv`` line 69,    | Nothing. The odd value macro is also read in    | none           |
+| ``access_odd`` stuck at 1      | cycles in which it was idle before. Every cycle |                |
+|                                | whose read data is used already enabled the     |                |
+|                                | macro at the same address, and writes are       |                |
+|                                | unchanged. The extra reads only change the      |                |
+|                                | window of a block that is not valid, whose      |                |
+|                                | product lanes stay clock gated and masked.      |                |
+|                                | Only power changes.                             |                |
++--------------------------------+-------------------------------------------------+----------------+
+| ``drain_merge.sv`` line 185,   | Nothing that the specification forbids. The     | none           |
+| ``out_free`` stuck at 1 for    | output register takes ``COLORS.OUT`` in every   |                |
+| ``out_color``                  | cycle, also while its sum waits behind a full   |                |
+|                                | port stage, so a write of ``COLORS.OUT`` then   |                |
+|                                | reaches that sum, one sum earlier than in the   |                |
+|                                | design. The port still holds every wavelet and  |                |
+|                                | the color still changes once, from old to new,  |                |
+|                                | and the specification leaves free which sum     |                |
+|                                | takes it. In ``drain`` 61 of the 152 writes     |                |
+|                                | reach a sum one earlier, and the run passes.    |                |
+|                                | In the cycle after a core reset acts during     |                |
+|                                | such a hold, ``fab_out_color`` shows the new    |                |
+|                                | color with ``fab_out_valid`` low, where no      |                |
+|                                | color is promised.                              |                |
++--------------------------------+-------------------------------------------------+----------------+
 
 Limits
 ------
