@@ -101,23 +101,23 @@ Synthesis of the top alone with the stand-in partition views, the flow's
 script and constraints, build mode; wires by fan-out, no placement and no
 repair. Before is the RTL at the commit before this one.
 
-======================================== ============== ==============
-Figure                                   before         after
-======================================== ============== ==============
-own cells                                16,886         17,799
-own cell area                            2,426.4 um2    2,576.1 um2
-registers                                4,247          4,648
-worst end from ``fab_out_ready``         -36.7 ps,      +54.4 ps,
-                                         drain ready    port register
-worst end into a partition's register    +605.8 ps,     +722.9 ps,
-pins                                     ``access_*``   ``reg_link``
-worst setup slack                        -123.2 ps      -28.0 ps
-total negative slack                     -2.69 ns       -0.32 ns
-``macs_per_cycle``                       64.000         64.000
-``macs_per_cycle_vector``                42.525         42.521
-slowest register response                6, 7           6, 7
-latency, all 16 pairs                    7              7
-======================================== ============== ==============
+========================================== ============== ==============
+Figure                                     before         after
+========================================== ============== ==============
+own cells                                  16,886         17,799
+own cell area                              2,426.4 um2    2,576.1 um2
+registers                                  4,247          4,648
+worst end from ``fab_out_ready``           -36.7 ps,      +54.4 ps,
+                                           drain ready    port register
+worst end into a partition's register pins +605.8 ps,     +722.9 ps,
+                                           ``access_*``   ``reg_link``
+worst setup slack                          -123.2 ps      -28.0 ps
+total negative slack                       -2.69 ns       -0.32 ns
+``macs_per_cycle``                         64.000         64.000
+``macs_per_cycle_vector``                  42.525         42.521
+slowest register response                  6, 7           6, 7
+latency, all 16 pairs                      7              7
+========================================== ============== ==============
 
 The 401 new registers are 324 in the links and 77 in the port stage. The worst
 ends of both runs lie in ``fabric_in``, ``directory`` and ``tile_regs``,

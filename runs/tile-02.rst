@@ -58,21 +58,25 @@ beside them.
 
 The worst ends at placement, slow corner, 5% derates, ideal clocks:
 
-=============================================== ========== ===========
-Start and end                                   Slack (ps) Cause
-=============================================== ========== ===========
-``scan_en`` to ``u_part_2`` and ``u_part_3``    -108.1     build-mode
-                                                           budget
-``u_drain_merge.fab_out_data[16]`` to port      -90.5      register far
-``fab_out_data[16]``                                       from the port
-``u_part_3`` to ``scan_out[1]``                 -43.7      build-mode
-                                                           budget
-``u_reset.u_core_sync.second_stage`` to         -35.7      register far
-``fab_out_valid``                                          from the port
-``u_crossbar.u_source_0`` request loop          -27.8      arbitration
-                                                           across the
-                                                           crossing
-=============================================== ========== ===========
++----------------------------------------------+------------+---------------+
+| Start and end                                | Slack (ps) | Cause         |
++==============================================+============+===============+
+| ``scan_en`` to ``u_part_2`` and ``u_part_3`` | -108.1     | build-mode    |
+|                                              |            | budget        |
++----------------------------------------------+------------+---------------+
+| ``u_drain_merge.fab_out_data[16]`` to port   | -90.5      | register far  |
+| ``fab_out_data[16]``                         |            | from the port |
++----------------------------------------------+------------+---------------+
+| ``u_part_3`` to ``scan_out[1]``              | -43.7      | build-mode    |
+|                                              |            | budget        |
++----------------------------------------------+------------+---------------+
+| ``u_reset.u_core_sync.second_stage`` to      | -35.7      | register far  |
+| ``fab_out_valid``                            |            | from the port |
++----------------------------------------------+------------+---------------+
+| ``u_crossbar.u_source_0`` request loop       | -27.8      | arbitration   |
+|                                              |            | across the    |
+|                                              |            | crossing      |
++----------------------------------------------+------------+---------------+
 
 The build mode times ``scan_en`` and the scan ports with the fabric ports'
 360 ps, which neither the func nor the shift mode asks of them. The drain

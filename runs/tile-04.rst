@@ -50,20 +50,23 @@ Placed timing with the present pins
 
 Slow corner, 5% derates, ideal clocks, wires estimated from placement:
 
-================================================ ========== ==================
-Start and end                                    Slack (ps) Cause
-================================================ ========== ==================
-``u_drain_merge.fab_out_data[31]`` to            -117.5     output register
-port ``fab_out_data[31]``                                   held away from the
-                                                            port by the drain
-                                                            ready
-``u_bridge_core.access_wdata[4]`` to             -107.6     register bus from
-``u_part_2``                                                the south strip to
-                                                            the north-west
-                                                            partition's pins
-``scan_en`` to ``u_part_2``, ``u_part_3``        -74.1      build-mode budget
-``u_part_3`` to ``scan_out[3]``                  -68.0      build-mode budget
-================================================ ========== ==================
++-------------------------------------------+------------+--------------------+
+| Start and end                             | Slack (ps) | Cause              |
++===========================================+============+====================+
+| ``u_drain_merge.fab_out_data[31]`` to     | -117.5     | output register    |
+| port ``fab_out_data[31]``                 |            | held away from the |
+|                                           |            | port by the drain  |
+|                                           |            | ready              |
++-------------------------------------------+------------+--------------------+
+| ``u_bridge_core.access_wdata[4]`` to      | -107.6     | register bus from  |
+| ``u_part_2``                              |            | the south strip to |
+|                                           |            | the north-west     |
+|                                           |            | partition's pins   |
++-------------------------------------------+------------+--------------------+
+| ``scan_en`` to ``u_part_2``, ``u_part_3`` | -74.1      | build-mode budget  |
++-------------------------------------------+------------+--------------------+
+| ``u_part_3`` to ``scan_out[3]``           | -68.0      | build-mode budget  |
++-------------------------------------------+------------+--------------------+
 
 The top has 24,470 own cells after repair, 3,135 um2.
 

@@ -104,16 +104,18 @@ least +100 ps.
 
 The worst placed ends lie in the drain merge:
 
-=============================================== ========== ========================
-Start and end                                   Slack (ps) Cause
-=============================================== ========== ========================
-``u_part_1`` to ``u_drain_merge.skid_data[69]`` -142.2     drain merge in the north
-                                                           strip, 250 um from the
-                                                           south partitions
-``u_drain_merge.out_valid`` to ``out_color[4]`` -124.9     the same
-``u_crossbar.u_source_1.request`` to            -92.1      arbitration across the
-``u_crossbar.u_source_0.request``                          crossing, unchanged
-=============================================== ========== ========================
++-------------------------------------------------+------------+--------------------------+
+| Start and end                                   | Slack (ps) | Cause                    |
++=================================================+============+==========================+
+| ``u_part_1`` to ``u_drain_merge.skid_data[69]`` | -142.2     | drain merge in the north |
+|                                                 |            | strip, 250 um from the   |
+|                                                 |            | south partitions         |
++-------------------------------------------------+------------+--------------------------+
+| ``u_drain_merge.out_valid`` to ``out_color[4]`` | -124.9     | the same                 |
++-------------------------------------------------+------------+--------------------------+
+| ``u_crossbar.u_source_1.request`` to            | -92.1      | arbitration across the   |
+| ``u_crossbar.u_source_0.request``               |            | crossing, unchanged      |
++-------------------------------------------------+------------+--------------------------+
 
 In tile-04 and tile-05 the drain merge's median cell stood at 190.2, 23.8 um, by the south
 end of the vertical channel. In this run 763 of its 1,436 cells stand in the

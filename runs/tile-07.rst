@@ -83,17 +83,16 @@ Function
 11 bench runs. ``python3 -m unittest tests.test_latency`` gives seven cycles
 for all 16 pairs and 8 banks.
 
-=============================== ============== ==============
-Bench figure                    before         after
-=============================== ============== ==============
-``macs_per_cycle``              64             64
-``macs_per_cycle_rows5``        64             64
-``macs_per_cycle_rows8``        64             64
-``macs_per_cycle_vector``       42.521         42.508
-``macs_per_cycle_random``       35.282         34.956
-bundles a cycle, two and three  1, 1           1, 1
-sources
-=============================== ============== ==============
+====================================== ============== ==============
+Bench figure                           before         after
+====================================== ============== ==============
+``macs_per_cycle``                     64             64
+``macs_per_cycle_rows5``               64             64
+``macs_per_cycle_rows8``               64             64
+``macs_per_cycle_vector``              42.521         42.508
+``macs_per_cycle_random``              35.282         34.956
+bundles a cycle, two and three sources 1, 1           1, 1
+====================================== ============== ==============
 
 Four credits still keep each partition's queue fed at one activation every
 four cycles. The whole-vector and random rates, which are no targets, lose

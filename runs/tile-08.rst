@@ -77,17 +77,16 @@ the builder's subtrees under them and then with three levels built by the
 flow, each buffer joined to the region where it stands
 (``flow/tile/cts.tcl``). Same placement, before repair, SS:
 
-======================== ============ ============ ============
-Figure                   one tree     six taps,    six taps,
-                                      builder      built
-======================== ============ ============ ============
-worst setup              -511.4 ps    -565.6 ps    -219.5 ps
-total negative setup     -242.8 ns    -105.4 ns    -21.9 ns
-worst hold               -564.4 ps    -239.8 ps    -67.8 ps
-port registers, spread   354.8 ps     164.9 ps     62.6 ps
-partition clock pins,    68.1 ps      41.7 ps      2.8 ps
-spread
-======================== ============ ============ ============
+============================ ============ ============ ============
+Figure                       one tree     six taps,    six taps,
+                                          builder      built
+============================ ============ ============ ============
+worst setup                  -511.4 ps    -565.6 ps    -219.5 ps
+total negative setup         -242.8 ns    -105.4 ns    -21.9 ns
+worst hold                   -564.4 ps    -239.8 ps    -67.8 ps
+port registers, spread       354.8 ps     164.9 ps     62.6 ps
+partition clock pins, spread 68.1 ps      41.7 ps      2.8 ps
+============================ ============ ============ ============
 
 RTL
 ---
@@ -197,27 +196,37 @@ the GDS merge placed the partition in its four orientations with every via of
 the DEF, and the whole sign-off run of the tile (``signoff run
 signoff/spmm_tile.toml``, 70 minutes) gave:
 
-======================== ==========================================================
-Check                    Result
-======================== ==========================================================
-lock, size, design,      pass
-bench, coverage, mutants
-equiv, rtl, structure    pass, the routed netlist proved equal to the RTL
-crossings                failed on a shift-mode entry that matched nothing; with
-                         it taken out of the configuration, a run of the check
-                         alone passed
-gatesim                  pass, the bench on the routed netlist
-placement, grid, macros  pass
-routing                  3 of 49 items, 1,325 open signal nets
-lvs                      253 shorts (VDD to VSS among them) and 1,280 open nets
-drc                      5,125 violations in 12 rule classes, 4,721 of them in the
-                         horizontal channel
-parasitics and timing,   not judged: the extraction writes two nets whose metal
-power, ir                reaches none of their pins with an empty connection
-                         section, and the timer stops there (STA-1670)
-levels                   the partition's run had judged another build of its GDS
-record                   no row of the tile in ``runs/signoff.csv``
-======================== ==========================================================
++--------------------------+-----------------------------------------------------------+
+| Check                    | Result                                                    |
++==========================+===========================================================+
+| lock, size, design,      | pass                                                      |
+| bench, coverage, mutants |                                                           |
++--------------------------+-----------------------------------------------------------+
+| equiv, rtl, structure    | pass, the routed netlist proved equal to the RTL          |
++--------------------------+-----------------------------------------------------------+
+| crossings                | failed on a shift-mode entry that matched nothing; with   |
+|                          | it taken out of the configuration, a run of the check     |
+|                          | alone passed                                              |
++--------------------------+-----------------------------------------------------------+
+| gatesim                  | pass, the bench on the routed netlist                     |
++--------------------------+-----------------------------------------------------------+
+| placement, grid, macros  | pass                                                      |
++--------------------------+-----------------------------------------------------------+
+| routing                  | 3 of 49 items, 1,325 open signal nets                     |
++--------------------------+-----------------------------------------------------------+
+| lvs                      | 253 shorts (VDD to VSS among them) and 1,280 open nets    |
++--------------------------+-----------------------------------------------------------+
+| drc                      | 5,125 violations in 12 rule classes, 4,721 of them in the |
+|                          | horizontal channel                                        |
++--------------------------+-----------------------------------------------------------+
+| parasitics and timing,   | not judged: the extraction writes two nets whose metal    |
+| power, ir                | reaches none of their pins with an empty connection       |
+|                          | section, and the timer stops there (STA-1670)             |
++--------------------------+-----------------------------------------------------------+
+| levels                   | the partition's run had judged another build of its GDS   |
++--------------------------+-----------------------------------------------------------+
+| record                   | no row of the tile in ``runs/signoff.csv``                |
++--------------------------+-----------------------------------------------------------+
 
 Every miss stands in ``signoff/pending`` with its figure. The flat timing
 across both levels stops at 34 loads of 21 nets across the partitions' edges

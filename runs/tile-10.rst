@@ -32,17 +32,17 @@ on any violation left (``TILE_CLEAN_ROUTE`` is 1).
 Channels after the tree and its repair (``reports/channels.rpt``; demand from
 the route without track limits, against 75% of the free tracks):
 
-============================ ========== ===================
-Cut                          demand     share of usable
-============================ ========== ===================
+============================ =========== ===================
+Cut                          demand      share of usable
+============================ =========== ===================
 M7 over the north-west       1,048-1,132 70-76%
-M7 over the north-east       995-1,001  88-89%
-north arm                    186-286    33-50%
-gap under the keep-out       33         26%
-strip, middle                1,375      83%
-strip, west quarter          900        54%
-strip, east quarter          932        56%
-============================ ========== ===================
+M7 over the north-east       995-1,001   88-89%
+north arm                    186-286     33-50%
+gap under the keep-out       33          26%
+strip, middle                1,375       83%
+strip, west quarter          900         54%
+strip, east quarter          932         56%
+============================ =========== ===================
 
 The 2,681 overflowing edges are all but 115 horizontal, in columns of the
 strip at the M7 supply straps between x = 140 and 215 um (the congestion map
@@ -62,32 +62,41 @@ whole run of the tile that reads its parasitics:
 figures; ten of them are marked failed only because a pending row of the
 earlier layout no longer fails (``pending/*``), and those rows go:
 
-=============== ===========================================================
-Check           Result
-=============== ===========================================================
-parasitics      0 of 34,180 loaded nets without parasitics, every corner
-slack           setup +35.2 ps at SS (``scan_out[1]`` output; between
-                registers +41.5 ps), hold +2.2 ps at FF (a scan shift path
-                between two read-pointer copies), both modes
-clocks          tree built; port registers within 32.0 ps of the mean at SS
-                (bar 45.5 ps); clock slew 46.9 ps at TT (bar 60)
-routing         0 opens, 0 shorts, 0 rule violations, no net above M7
-drc             258 rules of the deck, no marker; the GDS holds every wire,
-                via and pin of the database
-lvs             0 shorts, 0 of 34,207 nets open, every port labelled
-power           467 mW on the sustained workload at TT (the four partitions
-                at 107.7 mW each from their own run, the top's own cells
-                20.2 mW); an estimate, as the memories' views are typical only
-electrical      **fails**: 892 pins over their slew limit at SS (502 at TT,
-                322 at FF), the worst 607 ps against 320 on ``rebuffer8170/A``;
-                48 ports (``cfg_ack``, ``cfg_addr``, ``cfg_wdata`` ...) meet
-                logic with no buffer between
-ir              **fails**: static drop 9.56% on VDD at ``u_part_1`` and
-                10.04% on VSS at ``u_part_2``, against 1.5%
-bench, gatesim, all pass as before
-mutants, rtl,
-equiv, crossings
-=============== ===========================================================
++------------------+-----------------------------------------------------------------+
+| Check            | Result                                                          |
++==================+=================================================================+
+| parasitics       | 0 of 34,180 loaded nets without parasitics, every corner        |
++------------------+-----------------------------------------------------------------+
+| slack            | setup +35.2 ps at SS (``scan_out[1]`` output; between           |
+|                  | registers +41.5 ps), hold +2.2 ps at FF (a scan shift path      |
+|                  | between two read-pointer copies), both modes                    |
++------------------+-----------------------------------------------------------------+
+| clocks           | tree built; port registers within 32.0 ps of the mean at SS     |
+|                  | (bar 45.5 ps); clock slew 46.9 ps at TT (bar 60)                |
++------------------+-----------------------------------------------------------------+
+| routing          | 0 opens, 0 shorts, 0 rule violations, no net above M7           |
++------------------+-----------------------------------------------------------------+
+| drc              | 258 rules of the deck, no marker; the GDS holds every wire,     |
+|                  | via and pin of the database                                     |
++------------------+-----------------------------------------------------------------+
+| lvs              | 0 shorts, 0 of 34,207 nets open, every port labelled            |
++------------------+-----------------------------------------------------------------+
+| power            | 467 mW on the sustained workload at TT (the four partitions     |
+|                  | at 107.7 mW each from their own run, the top's own cells        |
+|                  | 20.2 mW); an estimate, as the memories' views are typical only  |
++------------------+-----------------------------------------------------------------+
+| electrical       | **fails**: 892 pins over their slew limit at SS (502 at TT,     |
+|                  | 322 at FF), the worst 607 ps against 320 on ``rebuffer8170/A``; |
+|                  | 48 ports (``cfg_ack``, ``cfg_addr``, ``cfg_wdata`` ...) meet    |
+|                  | logic with no buffer between                                    |
++------------------+-----------------------------------------------------------------+
+| ir               | **fails**: static drop 9.56% on VDD at ``u_part_1`` and         |
+|                  | 10.04% on VSS at ``u_part_2``, against 1.5%                     |
++------------------+-----------------------------------------------------------------+
+| bench, gatesim,  | all pass as before                                              |
+| mutants, rtl,    |                                                                 |
+| equiv, crossings |                                                                 |
++------------------+-----------------------------------------------------------------+
 
 The project's flat timing across both levels, on the two sign-off runs'
 netlists and parasitics (``make flat-timing``), failed on output hold at FF:
